@@ -381,7 +381,7 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
      - WO
      - bit 0 clears every counter of this table from 0x064 on
 
-Counters are 32 bits and wrap. A slice's job-busy counter counts the cycles of each job from its first transform start to its last transform end, stalls included, once for cycles in which two jobs overlap.
+Counters are 32 bits and wrap. A transform occupies the 256/``LANES`` cycles in which it takes in its 64 points. A slice's job-busy counter counts the cycles of each job from the first cycle of its first transform to the last cycle of its last transform, stalls included, once for cycles in which two jobs overlap. The transform's fixed latency after its last point is not counted, because back to back it overlaps the next job's first transform.
 
 User entry
 ~~~~~~~~~~
@@ -453,7 +453,7 @@ Requests that meet
      - Outcome
    * - ring buffer of one carrier
      - sample write, pass broadcast, tracker replay
-     - A queued write waits at most 16 cycles, then takes one cycle from the reader and leaves a bubble. Broadcast and tracker replay never share a buffer: a pass and a replay each hold the buffer until they end. When a tracker block is waiting on a carrier, the dispatcher starts no new pass on it until the replay has run.
+     - A queued write goes ahead whenever its buffer is idle. While a reader holds the buffer, writes wait until the queue holds three words, or until the oldest has waited 4,096 cycles, and then one word takes one cycle from the reader and leaves a bubble. Broadcast and tracker replay never share a buffer: a pass and a replay each hold the buffer until they end. When a tracker block is waiting on a carrier, the dispatcher starts no new pass on it until the replay has run.
    * - user table
      - AHB command, dispatcher fetch, tracker fetch, merge
      - One access a cycle, AHB first, then dispatcher, then tracker. A search reads its entry once when it starts, so an entry written during a search applies from the next search of that user. A tracker visit reads whichever entry is stored at its fetch.
@@ -521,7 +521,7 @@ Every functional slice input is registered inside the slice, and every output co
      - job word valid
    * - ``job_data``
      - in
-     - 106
+     - 111
      - ``job_t``
    * - ``job_ready``
      - out
@@ -533,7 +533,7 @@ Every functional slice input is registered inside the slice, and every output co
      - peak word valid
    * - ``pk_data``
      - out
-     - 48
+     - 53
      - ``peak_t``
    * - ``pk_ready``
      - in
@@ -558,7 +558,7 @@ Every functional slice input is registered inside the slice, and every output co
 
 The job link runs on credit. The slice holds two jobs. After reset the top holds two job credits, and it spends one for each job word sent. The slice returns a credit when a job has sent its last peak word. The peak link runs on credit too. The top holds a four-word queue for each slice, and the slice starts with four peak credits after reset. The top returns a credit when the merge takes a word from the queue.
 
-A job starts at the first ``bc_first`` whose pass id equals the job's. Fields of ``job_t``:
+A job starts at the first ``bc_first`` whose pass id equals the job's. The job word must reach the slice at least 128 cycles before that chip, because the slice slews the job's masks in that time. The dispatcher sends the jobs of the next pass during the current one, so back-to-back passes lose no cycle to it. Fields of ``job_t``:
 
 .. list-table::
    :header-rows: 1
@@ -578,6 +578,6 @@ A job starts at the first ``bc_first`` whose pass id equals the job's. Fields of
    * - threshold
      - energy threshold, 28 bits used
    * - tag
-     - bit 7 carrier, bit 6 search slot, bits 5:0 job index in the search; returned with every peak
+     - bits 12:8 pass block, bit 7 carrier, bit 6 search slot, bits 5:0 job index in the search; returned with every peak
 
 Fields of ``peak_t``: energy (28 bits), Walsh index of the last symbol, antenna, offset in half chips from the job's delay, ``empty`` (the job has no peak and this word only ends it), ``last`` (the job's last word) and the tag. A job's peaks leave antenna 0 first, then antenna 1, each in increasing offset.

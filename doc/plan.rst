@@ -79,7 +79,7 @@ Each carrier's 32 bits are written with seven check bits into that carrier's rin
      - 0
      - uncorrectable, data used as read, double error counted
 
-The buffer has one port. Writes wait in a four-word queue for each carrier, and ``smp_ready`` falls when either queue is full. A write goes ahead whenever its buffer is idle. While a pass or a replay reads the buffer, a queued write waits at most 16 cycles and then takes one cycle, which the reader sees as a bubble. W is the number of chips written into a buffer, counted from time valid.
+The buffer has one port. Writes wait in a four-word queue for each carrier, and ``smp_ready`` falls when either queue is full. A write goes ahead whenever its buffer is idle. While a pass or a replay reads the buffer, writes wait until the queue holds three words or the oldest has waited 4,096 cycles, and then one word takes one cycle, which the reader sees as a bubble. At the real sample rate three words take about 2,700 cycles to arrive, longer than a pass, so alternating passes see no bubble, while a carrier that streams back to back still writes within a bounded time. W is the number of chips written into a buffer, counted from time valid.
 
 Searches, jobs and passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~

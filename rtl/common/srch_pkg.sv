@@ -11,7 +11,7 @@ package srch_pkg;
   localparam int USERS = 128;
   localparam int FINGERS = 128;
   localparam int CANDIDATES = 4;
-  localparam int TRACK_SETS = 8;
+  localparam int TRACK_SETS = 4;
 
   // system time
   localparam int CHIP_BITS = 17;
@@ -43,7 +43,7 @@ package srch_pkg;
 
   // job descriptor, top to slice
   typedef struct packed {
-    logic [7:0] tag;
+    logic [12:0] tag;
     logic [31:0] threshold;
     logic [1:0] nsym;
     logic [1:0] pass_id;
@@ -54,7 +54,7 @@ package srch_pkg;
 
   // peak word, slice to top
   typedef struct packed {
-    logic [7:0] tag;
+    logic [12:0] tag;
     logic last;
     logic empty;
     logic [2:0] offset;

@@ -1,0 +1,9 @@
+source flow/load.tcl
+read_db $::env(IN)
+source flow/timing.tcl
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+report_timing 3_1_global_place
+write_db $::env(OUT)

@@ -1,0 +1,60 @@
+source flow/load.tcl
+read_db $::env(IN)
+set block [ord::get_db_block]
+
+# the strip, north to south: port band, slice 0, channel, slice 1, top stretch, slice 2, channel, slice 3, port band
+set slices [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {find_macro $name}]
+set slice_height [height_of [lindex $slices 0]]
+set width 85.05
+set band 5.4
+set channel 9.18
+set stretch 199.8
+set height [expr {2 * $band + 4 * $slice_height + 2 * $channel + $stretch}]
+puts [format "top outline %.2f x %.2f um" $width $height]
+
+# the core stands back from the edge so that the outer rails keep their vias
+set margin_x 0.54
+set margin_y 0.27
+initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" \
+  -core_area "$margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]"
+source $kit/openRoad/make_tracks.tcl
+
+# slices 0 and 1 as drawn and 2 and 3 mirrored, so that every slice's pins face the top stretch
+set slice3 $band
+set slice2 [expr {$slice3 + $slice_height + $channel}]
+set stretch_south [expr {$slice2 + $slice_height}]
+set stretch_north [expr {$stretch_south + $stretch}]
+set slice1 $stretch_north
+set slice0 [expr {$slice1 + $slice_height + $channel}]
+foreach inst $slices y [list $slice0 $slice1 $slice2 $slice3] orientation {R0 R0 MX MX} {
+  place_macro -macro_name [$inst getName] -location "0 $y" -orientation $orientation
+}
+
+# ring buffers back to back in the middle of the stretch, pins facing the columns on either side
+set ring0 [find_macro u_ring0]
+set ring1 [find_macro u_ring1]
+set ring_width [width_of $ring0]
+set ring_south [expr {$stretch_south + ($stretch - [height_of $ring0]) / 2}]
+set middle [expr {$width / 2}]
+place_macro -macro_name [$ring0 getName] -location "[expr {$middle - $ring_width}] $ring_south" -orientation R0
+place_macro -macro_name [$ring1 getName] -location "$middle $ring_south" -orientation MY
+
+# the user table in the western column and the finger table in the eastern one, each against the outer edge with
+# its pins towards the column's logic
+set user [find_macro u_user_ram]
+set finger [find_macro u_finger_ram]
+set table_south [expr {$stretch_south + ($stretch - [height_of $user]) / 2}]
+place_macro -macro_name [$user getName] -location "$margin_x $table_south" -orientation MY
+place_macro -macro_name [$finger getName] -location "[expr {$width - $margin_x - [width_of $finger]}] $table_south" -orientation R0
+
+# rows stop 1 um short of each macro, and taps stand at most 25 um apart
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 1.08 -halo_width_y 1.08
+
+# samples enter on the north edge and reports leave on the south edge; the rest uses the west edge beside the stretch
+set_io_pin_constraint -pin_names [get_ports smp_*] -region top:*
+set_io_pin_constraint -pin_names [get_ports rpt_*] -region bottom:*
+set west [get_ports {clk rst_n hclk hresetn h* pm_* irq scan_en test_mode scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $west -region left:$stretch_south-$stretch_north
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+write_db $::env(OUT)

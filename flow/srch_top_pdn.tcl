@@ -1,0 +1,38 @@
+source flow/load.tcl
+read_db $::env(IN)
+
+# the top and its memories on VDD, the slices on VDDS, one ground
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDS -inst_pattern {u_slice[0-3]} -pin_pattern {^VDDS$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDS
+
+# rails on M1 and M2 and straps on M5 and M6 where the top has cells; M7 to M9 carry all three nets over the whole
+# strip, so VDD reaches the channels and port bands and VDDS crosses the stretch beside it
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 8.1 -offset 1.0 -nets {VDD VDDS VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 8.4 -offset 1.0 -nets {VDD VDDS VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 8.4 -offset 1.0 -nets {VDD VDDS VSS}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# vias between M6 and M7, and between M8 and M9, at the pitches that the kit's spacing rules allow
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# slices: their M6 straps join the M7 straps above them
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells srch_slice -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# memories: their M4 rails join the M5 straps that cross them
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeram7_128x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+write_db $::env(OUT)

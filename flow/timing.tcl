@@ -1,0 +1,19 @@
+source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
+
+read_sdc $::env(SDC)
+
+proc report_timing {stage} {
+  set reports $::env(REPORTS)
+  file mkdir $reports
+  tee -file $reports/$stage.txt {report_worst_slack -max}
+  tee -file $reports/$stage.txt -append {report_tns -max}
+  tee -file $reports/$stage.txt -append {report_worst_slack -min}
+  tee -file $reports/$stage.txt -append {report_tns -min}
+  tee -file $reports/$stage.txt -append {report_design_area}
+  report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew capacitance fanout} > $reports/$stage.setup.txt
+  report_checks -path_delay min -scenes fast -format full_clock_expanded > $reports/$stage.hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.txt
+  check_setup -verbose > $reports/$stage.check_setup.txt
+}

@@ -1,0 +1,45 @@
+include = "signoff/srch_slice.limits.toml"
+design = "designs/srch_slice.json"
+
+[files]
+synth = "build/srch_slice/1_synth.v"
+odb = "build/srch_slice/6_final.odb"
+gds = "build/srch_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srch_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srch_slice_shift.sdc"]
+
+# every port, as at the top
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+# the top registers both ends of every slice port and keeps 60% of the cycle for its register and the channel wire
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+
+# in shift the tester and the top's unregistered scan wiring take the same share of the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and clock gates take scan_en after synthesis; chains are stitched after placement"
