@@ -18,6 +18,9 @@ foreach port $::env(TEST_PORTS) {
   set_case_analysis 0 [get_ports $port]
 }
 
+# new buffers onto the grid
+global_connect
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

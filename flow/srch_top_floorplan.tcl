@@ -27,7 +27,7 @@ set stretch_north [expr {$stretch_south + $stretch}]
 set slice1 $stretch_north
 set slice0 [expr {$slice1 + $slice_height + $channel}]
 foreach inst $slices y [list $slice0 $slice1 $slice2 $slice3] orientation {R0 R0 MX MX} {
-  place_macro -macro_name [$inst getName] -location "0 $y" -orientation $orientation
+  place_macro -macro_name [$inst getName] -location "$margin_x $y" -orientation $orientation
 }
 
 # ring buffers back to back in the middle of the stretch, pins facing the columns on either side

@@ -1,11 +1,24 @@
+import re
 from dataclasses import dataclass, replace
+from pathlib import Path as FilePath
 
 import numpy as np
 
-LANES = 16
-SLICES = 4
-FINGERS = 128
-CANDIDATES = 4
+PACKAGE = FilePath(__file__).resolve().parent.parent / "rtl" / "common" / "srch_pkg.sv"
+
+
+def package_value(name):
+    """Integer parameter of the RTL package, so that the model follows the build."""
+    match = re.search(rf"localparam int {name} = (\d+);", PACKAGE.read_text())
+    assert match, f"{name} is not in {PACKAGE.name}"
+    return int(match.group(1))
+
+
+LANES = package_value("LANES")
+TRACK_SETS = package_value("TRACK_SETS")
+SLICES = package_value("SLICES")
+FINGERS = package_value("FINGERS")
+CANDIDATES = package_value("CANDIDATES")
 
 PERIOD_CHIPS = 98304
 PN_PERIOD = 32768
@@ -63,8 +76,8 @@ def unpack(layout, word):
 
 
 CODE_STATE_LAYOUT = [("lc_state", 42), ("pni_state", 15), ("pnq_state", 15), ("pn_count", 15), ("pass_id", 2)]
-JOB_LAYOUT = [("mask", 42), ("delay", 11), ("skip", 9), ("pass_id", 2), ("nsym", 2), ("threshold", 32), ("tag", 8)]
-PEAK_LAYOUT = [("energy", 28), ("walsh", 6), ("antenna", 1), ("offset", 3), ("empty", 1), ("last", 1), ("tag", 8)]
+JOB_LAYOUT = [("mask", 42), ("delay", 11), ("skip", 9), ("pass_id", 2), ("nsym", 2), ("threshold", 32), ("tag", 13)]
+PEAK_LAYOUT = [("energy", 28), ("walsh", 6), ("antenna", 1), ("offset", 3), ("empty", 1), ("last", 1), ("tag", 13)]
 USER_LAYOUT = [("mask", 42), ("start", 10), ("jobs", 6), ("nsym", 2), ("thr_sel", 2), ("spare", 2)]
 FINGER_LAYOUT = [("user", 7), ("carrier", 1), ("antenna", 1), ("position", 14), ("misses", 2), ("energy", 16), ("spare", 23)]
 
@@ -482,6 +495,15 @@ def search_plan(user, written, lanes=LANES):
     return plan
 
 
+def chip_block(chip):
+    """Bits 12 to 8 of the system chip count."""
+    return (chip % PERIOD_CHIPS) >> 8 & 31
+
+
+def job_tag(pass_start_chip, carrier, slot, job_index):
+    return (chip_block(pass_start_chip) << 8) | (carrier << 7) | (slot << 6) | job_index
+
+
 def peak_report(user_index, carrier, antenna, delay, walsh, pass_start_chip, energy):
     return (
         (RPT_PEAK << 60)
@@ -490,7 +512,7 @@ def peak_report(user_index, carrier, antenna, delay, walsh, pass_start_chip, ene
         | (antenna << 51)
         | (delay << 39)
         | (walsh << 33)
-        | (((pass_start_chip % PERIOD_CHIPS) >> 8 & 31) << 28)
+        | (chip_block(pass_start_chip) << 28)
         | energy
     )
 
@@ -535,7 +557,7 @@ def run_search(user_index, user, carrier, threshold, samples, lc0, written, slot
         words = samples[search_pass.start:search_pass.start + search_pass.length]
         assert len(words) == search_pass.length
         for slot_index, delay in enumerate(search_pass.jobs):
-            tag = (carrier << 7) | (slot << 6) | job_index
+            tag = job_tag(search_pass.start, carrier, slot, job_index)
             job = Job(user.mask, delay, slot_index * job_chips(lanes), user.nsym, threshold, tag, number % 4)
             for peak in slice_job(words, state, job, lanes):
                 if peak.empty:
@@ -637,3 +659,9 @@ def track_visit(fingers, index, block, samples, lc0, mask, lock):
         return lost_report(moved, index)
     fingers[index] = moved
     return position_report(moved, index, block, min(total, (1 << TRACK_ENERGY_BITS) - 1))
+
+
+def track_replays(fingers, carrier):
+    """Replays of one carrier's block, one for each group of TRACK_SETS active fingers."""
+    count = sum(1 for finger in fingers if finger is not None and finger.carrier == carrier)
+    return -(-count // TRACK_SETS)

@@ -9,12 +9,10 @@ sys.path.insert(0, str(FilePath(__file__).resolve().parent))
 import srch_model as model  # noqa: E402
 from srch_signal import Path, Transmitter, received, sample_words, walsh_symbols, FIRST_SYMBOL  # noqa: E402
 
-PACKAGE = FilePath(__file__).resolve().parent.parent / "rtl" / "common" / "srch_pkg.sv"
-
 
 def package_layouts():
     """Struct fields of the package, least significant first."""
-    text = PACKAGE.read_text()
+    text = model.PACKAGE.read_text()
     layouts = {}
     for body, name in re.findall(r"typedef struct packed \{(.*?)\}\s*(\w+);", text, re.S):
         fields = []
@@ -39,6 +37,17 @@ def test_layouts():
     for layout in expected.values():
         values = {name: int(rng.integers(0, 1 << width)) for name, width in layout}
         assert model.unpack(layout, model.pack(layout, values)) == values
+
+
+def test_tags():
+    """Job tags and PEAK words carry bits 12 to 8 of the system chip count of the pass's first chip."""
+    tag_bits = dict(model.JOB_LAYOUT)["tag"]
+    for chip, block in ((0, 0), (255, 0), (256, 1), (8191, 31), (8192, 0), (98303, 31), (98304 + 4096, 16)):
+        tag = model.job_tag(chip, 1, 0, 45)
+        assert tag < 1 << tag_bits and tag >> 8 == block and tag & 0xFF == 0x80 | 45, (chip, tag)
+        word = model.peak_report(5, 1, 0, 100, 7, chip, 1000)
+        assert (word >> 28) & 31 == block and word & ((1 << 28) - 1) == 1000
+        assert model.Job.unpack(model.Job(1, 2, 3, 1, 9, tag, 2).pack()).tag == tag
 
 
 def test_short_pn():

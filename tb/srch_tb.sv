@@ -6,7 +6,7 @@ module srch_tb;
   localparam int PROGRAM_WORDS = 4096;
   localparam int SAMPLE_WORDS = 262144;
   localparam int EXPECT_WORDS = 1024;
-  localparam int WATCHDOG_CYCLES = 4000000;
+  localparam int WATCHDOG_CYCLES = 1000000;
   localparam int SAMPLE_STALL_CYCLES = 20000;
   localparam int AHB_STALL_CYCLES = 4000;
   localparam int POLL_CYCLES = 100000;
@@ -38,7 +38,6 @@ module srch_tb;
   localparam logic [7:0] OP_END = 8'hff;
 
   localparam logic [7:0] KIND_EXACT = 8'h01;
-  localparam logic [7:0] KIND_ALLOWED = 8'h02;
   localparam logic [7:0] KIND_RANGE = 8'h03;
   localparam logic [7:0] KIND_AT_LEAST = 8'h04;
 

@@ -1,7 +1,7 @@
 package srch_pkg;
 
   // lane count, supported values 8 and 16
-  localparam int LANES = 16;
+  localparam int LANES = 8;
   localparam int OFFSETS = LANES / 2;
   localparam int POINTS = LANES / 4;
   localparam int HYP_CYCLES = 256 / LANES;
