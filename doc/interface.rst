@@ -242,7 +242,7 @@ The sources share the link in round-robin order: peak merge, then tracker. A sou
 AHB-Lite slave
 ~~~~~~~~~~~~~~
 
-The slave takes 32-bit transfers only (``hsize`` = 2). Any other size, and any access while the core domain is in reset, gets a two-cycle ERROR response. ``hburst`` and ``hprot`` are not ports, since bursts and protection are ignored. Every register lives in the ``clk`` domain. A transfer is carried across by a four-phase handshake and takes about eight ``hclk`` cycles, during which ``hreadyout`` is low. Addresses that no register uses read zero and ignore writes, with an OKAY response.
+The slave takes 32-bit transfers only (``hsize`` = 2). Any other size gets a two-cycle ERROR response. So does an access that the slave takes while it sees the core domain in reset, and one that a core reset cuts into. An access in the first cycles after the core leaves reset waits with ``hreadyout`` low and completes with OKAY. ``hburst`` and ``hprot`` are not ports, since bursts and protection are ignored. Every register lives in the ``clk`` domain. A transfer is carried across by a four-phase handshake and takes about eight ``hclk`` cycles, during which ``hreadyout`` is low. Addresses that no register uses read zero and ignore writes, with an OKAY response. A write to USER_CMD or FINGER_CMD completes only when the command has finished, so a read right after it sees the result. Of the command bits, bit 0 is served first, then bit 1, then bit 2.
 
 Registers
 ---------
@@ -263,7 +263,7 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x004
      - CTRL
      - RW
-     - bit 0 search enable, bit 1 tracker enable
+     - bit 0 search enable (gates the start of new searches), bit 1 tracker enable
    * - 0x008
      - STATUS
      - RO
@@ -271,7 +271,7 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x00C
      - IRQ_STATUS
      - W1C
-     - bit 0 search done, bit 1 ECC single error, bit 2 ECC double error, bit 3 request queue overflow, bit 4 finger lost
+     - bit 0 search done, bit 1 ECC single error, bit 2 ECC double error, bit 3 request queue overflow, bit 4 finger lost by the tracker
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -327,7 +327,7 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x050
      - FINGER_CMD
      - WO
-     - bit 0 writes the finger and sets it active, bit 1 reads it, bit 2 releases it
+     - bit 0 writes the finger and sets it active, bit 1 reads it, bit 2 releases it without a LOST word
    * - 0x054 to 0x060
      - ACTIVE0 to ACTIVE3
      - RO
@@ -347,7 +347,7 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x070
      - CHIP_COUNT
      - RO
-     - system chip count
+     - system chip count of the last chip written; not cleared by COUNTER_CLEAR
    * - 0x080 + 8s
      - SLICE_HYP(s)
      - RO
@@ -473,7 +473,7 @@ Requests that meet
 Resets
 ------
 
-``rst_n`` resets the core domain alone: sample input, ring-buffer bookkeeping, system time, dispatcher, merge, tracker, report output and every register of the map. The active-finger register clears, so no finger is tracked. The power controller resets to the slices-off state (isolation on, slice clocks stopped, slice resets asserted, ``pm_sleep_ack`` high). Searching and tracking resume at the first armed mark after reset. While the core is in reset, ``smp_ready`` and ``rpt_valid`` are low and AHB accesses get ERROR.
+``smp_ready`` and ``rpt_valid`` fall as soon as ``rst_n`` falls. ``rst_n`` resets the core domain alone: sample input, ring-buffer bookkeeping, system time, dispatcher, merge, tracker, report output and every register of the map. The active-finger register clears, so no finger is tracked. The power controller resets to the slices-off state (isolation on, slice clocks stopped, slice resets asserted, ``pm_sleep_ack`` high). Searching and tracking resume at the first armed mark after reset. While the core is in reset, ``smp_ready`` and ``rpt_valid`` are low and AHB accesses get ERROR.
 
 ``hresetn`` resets the AHB slave alone. A transfer in the first cycle after ``hresetn`` rises is accepted. If a register access was crossing to ``clk`` when ``hresetn`` asserted, the core domain completes it and then waits for the request to fall before it takes another, so no access is performed twice.
 
@@ -558,7 +558,7 @@ Every functional slice input is registered inside the slice, and every output co
 
 The job link runs on credit. The slice holds two jobs. After reset the top holds two job credits, and it spends one for each job word sent. The slice returns a credit when a job has sent its last peak word. The peak link runs on credit too. The top holds a four-word queue for each slice, and the slice starts with four peak credits after reset. The top returns a credit when the merge takes a word from the queue.
 
-A job starts at the first ``bc_first`` whose pass id equals the job's. The job word must reach the slice at least 128 cycles before that chip, because the slice slews the job's masks in that time. The dispatcher sends the jobs of the next pass during the current one, so back-to-back passes lose no cycle to it. Fields of ``job_t``:
+A job starts at the first ``bc_first`` whose pass id equals the job's. The job word must reach the slice at least 128 cycles before that chip, because the slice slews the job's masks in that time, and after the ``bc_first`` of the pass four passes before its own, because the pass id has two bits. The dispatcher sends the jobs of the next pass during the current one, so back-to-back passes lose no cycle to it. Fields of ``job_t``:
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Plan
 
 Baotou-SRCH is the reverse-link searcher of a cdma2000 base-station modem. It buffers the received chips of two 1x carriers on two antennas, searches each user's delay window for paths, assigns the strongest paths to fingers and keeps the fingers on their paths. It is built in ASAP7 for a 1.125 GHz core clock (889 ps), with an always-on top, ``srch_top``, and four copies of a hardened searcher slice, ``srch_slice``, on a rail that the chip switches off at light traffic.
 
-This document is the specification. Ports, registers and report words are tabled in the interface document. ``LANES`` is the slice's lane count, 16 in this build, and the RTL supports 8 and 16.
+This document is the specification. Ports, registers and report words are tabled in the interface document. ``LANES`` is the slice's lane count. The RTL supports 8 and 16, and this build uses 8, set from the first synthesis (see Size).
 
 Function
 --------
@@ -90,7 +90,7 @@ A pass takes the next J jobs of one search, at most four, and gives job i of the
 
    L = 256 N + J * ``LANES``/4 - 1
 
-and P is the largest count with P = d_0 modulo 256, P + L at most W, and P at least W minus the chips written since time valid. The dispatcher waits until such a P exists. Job i of the pass skips i * ``LANES``/4 chips, so that every job starts on its own symbol boundary. Passes alternate between the carriers whenever both have work, and a carrier's searches run in queue order. Before the broadcast starts, the top steps the block-table entry of P forward to P, several steps a cycle.
+and P is the largest count with P = d_0 modulo 256, P + L at most W, and P at least W minus the chips written since time valid. The dispatcher waits until such a P exists. It chooses the next pass up to 256 chips before the current one ends, with W at that moment, and launches it at least 128 cycles after its last job word, so that the slices have slewed their masks. A sample write never overtakes the oldest chip that a chosen or running pass, or a replay, has still to read: the write queue fills and ``smp_ready`` falls instead. This matters only when samples arrive far faster than the real rate. Job i of the pass skips i * ``LANES``/4 chips, so that every job starts on its own symbol boundary. Passes alternate between the carriers whenever both have work, and a carrier's searches run in queue order. Before the broadcast starts, the top steps the block-table entry of P forward to P, several steps a cycle.
 
 Broadcast
 ~~~~~~~~~
@@ -119,14 +119,14 @@ Peak merge
 
 A search owns one of two merge slots of its carrier from its start until its last job's last peak word. The merge takes peak words from the slices' queues in slice order and reports each peak as a PEAK word. A peak's delay in half chips is 2 d_j + offset. For each search the merge keeps the four strongest peaks, ordered by energy, then lower delay, then antenna 0 first.
 
-When the search's last job ends, the merge takes its candidates strongest first. A candidate is dropped when an accepted candidate of the same antenna lies within one chip (two half chips), or when an active finger of the same user, carrier and antenna lies within one chip (eight eighth chips) of it. Otherwise it goes to the lowest free finger at position 4 x delay (eighth chips), with energy (candidate energy >> 12, saturated to 16 bits) and misses 0, and an ASSIGN word. With no free finger, it replaces the active finger of lowest energy (lowest index on ties) when its own finger energy is larger: a LOST word for the old finger, then the ASSIGN word. The search then counts as done.
+When the search's last job ends, the merge takes its candidates strongest first. A candidate is dropped when a candidate already given a finger at this search end, of the same antenna, lies within one chip (at most two half chips), or when an active finger of the same user, carrier and antenna lies within one chip (eight eighth chips) of it. Otherwise it goes to the lowest free finger at position 4 x delay (eighth chips), with energy (candidate energy >> 12, saturated to 16 bits) and misses 0, and an ASSIGN word. With no free finger, it replaces the active finger of lowest energy (lowest index on ties) when its own finger energy is larger: a LOST word for the old finger, then the ASSIGN word. The search then counts as done.
 
 Tracker
 ~~~~~~~
 
-Once per 256-chip block of each carrier, the tracker visits every active finger of that carrier in index order, in groups of eight. Block B is ready when W reaches 256 B + 262. A finger at position D has integer delay D_i = D >> 3 and fraction f = D modulo 8. It processes the 256 code chips from t_0, the smallest multiple of 4 with t_0 + D_i at least 256 B + 1, with its user's mask slewed by D_i as in a search. The early and late samples of code chip t lie at eighth-chip positions 8 (t + D_i) + f - 4 and + 4. A sample at position p is interpolated between half chips m = p >> 2 and m + 1 as x[m] (4 - r) + x[m + 1] r, with r = p modulo 4. The despread values of four consecutive code chips (a Walsh chip) are summed coherently, squared and added over the 64 Walsh chips into E (early) and L (late), 24 bits each.
+Once per 256-chip block of each carrier, the tracker visits every active finger of that carrier in index order, in groups of four, one group for each replay of the block. Block B is ready when W reaches 256 B + 262. The tracker keeps one waiting block for each carrier. When the next block of a carrier becomes ready before the waiting one has started, the waiting one is skipped and counted. From the start of a block's first replay to the end of its last, the dispatcher starts no pass on that carrier. A finger at position D has integer delay D_i = D >> 3 and fraction f = D modulo 8. It processes the 256 code chips from t_0, the smallest multiple of 4 with t_0 + D_i at least 256 B + 1, with its user's mask slewed by D_i as in a search. The early and late samples of code chip t lie at eighth-chip positions 8 (t + D_i) + f - 4 and + 4. A sample at position p is interpolated between half chips m = p >> 2 and m + 1 as x[m] (4 - r) + x[m + 1] r, with r = p modulo 4. The despread values of four consecutive code chips (a Walsh chip) are summed coherently, squared and added over the 64 Walsh chips into E (early) and L (late), 24 bits each.
 
-The finger moves one eighth chip earlier when E - L exceeds (E + L) >> 3, and one later when L - E does, never below 0. When E + L is below TRK_LOCK the miss count rises, otherwise it clears, and a finger with three misses is released with a LOST word. Every visit that keeps the finger sends a POSITION word. Blocks that the tracker cannot reach before their table entry is overwritten are skipped and counted.
+The finger moves one eighth chip earlier when E - L exceeds (E + L) >> 3, and one later when L - E does, never below 0. When E + L is below TRK_LOCK the miss count rises, otherwise it clears, and a finger with three misses is released with a LOST word. The move rule applies on a miss too, and the position is held within 0 to 16,383. E + L saturates at 24 bits. Every visit that keeps the finger sends a POSITION word, and a release a LOST word, both with the position after the move.
 
 Power sequence
 ~~~~~~~~~~~~~~

@@ -9,17 +9,6 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# setup at SS, hold at FF; the SRAM views are typical only and serve both
-source $kit/liberty_suppressions.tcl
-set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
-define_corners {*}$corners
-foreach corner $corners {
-  set libs [string toupper $corner]
-  foreach lib [concat $::env(LIBS_$libs) $::env(MACRO_LIBS_$libs)] {
-    read_liberty -corner $corner $lib
-  }
-}
-
 # a macro by the name of its instance or of the wrapper that holds it
 proc find_macro {name} {
   foreach inst [[ord::get_db_block] getInsts] {

@@ -38,8 +38,9 @@ place_macro -macro_name [$walsh0 getName] -location "$west $top" -orientation MY
 place_macro -macro_name [$walsh1 getName] -location "[expr {$west + $macro_width + $pin_channel}] $top" -orientation R0
 place_macro -macro_name [$profile getName] -location "[expr {$west + 2 * $macro_width + $pin_channel}] $top" -orientation MY
 
-# rows stop 1 um short of each memory, and taps stand at most 25 um apart
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 1.08 -halo_width_y 1.08
+# keep-outs: rows stop 1.08 um short of each macro, and taps stand at most 25 um apart
+set halo 1.08
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
 
 # pins on the south edge, which faces the top stretch; west to east as the top's units sit: power control and
 # registers, dispatcher, broadcast from the ring buffers in the middle, peak merge
@@ -49,7 +50,7 @@ set groups {
   {bc_*}
   {pk_*}
 }
-set edges {0 12 30 64 85.05}
+set edges [list 0 12 30 64 $width]
 foreach group $groups start [lrange $edges 0 end-1] end [lrange $edges 1 end] {
   set_io_pin_constraint -pin_names [get_ports $group] -region bottom:$start-$end
 }

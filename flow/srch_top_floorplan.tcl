@@ -6,15 +6,28 @@ set block [ord::get_db_block]
 set slices [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {find_macro $name}]
 set slice_height [height_of [lindex $slices 0]]
 set width 85.05
-set band 5.4
-set channel 9.18
-set stretch 199.8
-set height [expr {2 * $band + 4 * $slice_height + 2 * $channel + $stretch}]
-puts [format "top outline %.2f x %.2f um" $width $height]
-
-# the core stands back from the edge so that the outer rails keep their vias
 set margin_x 0.54
 set margin_y 0.27
+set row 0.27
+set band 5.4
+set channel 9.18
+
+# the stretch is as long as it takes for the top's own cells and memories to fill 53% of the core outside the
+# slices, as the slices start at 53% too
+set area 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "srch_slice"} {
+    set area [expr {$area + [width_of $inst] * [height_of $inst]}]
+  }
+}
+set core_width [expr {$width - 2 * $margin_x}]
+set outside [expr {$area / 0.53 / $core_width - 2 * $band - 2 * $channel + 2 * $margin_y}]
+set stretch [expr {ceil($outside / $row) * $row}]
+set height [expr {2 * $band + 4 * $slice_height + 2 * $channel + $stretch}]
+puts [format "top outline %.2f x %.2f um (%.1f to 1), stretch %.2f um for %.0f um2 of cells and memories" \
+  $width $height [expr {$height / $width}] $stretch $area]
+
+# the core stands back from the edge so that the outer rails keep their vias
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" \
   -core_area "$margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]"
 source $kit/openRoad/make_tracks.tcl
@@ -47,8 +60,9 @@ set table_south [expr {$stretch_south + ($stretch - [height_of $user]) / 2}]
 place_macro -macro_name [$user getName] -location "$margin_x $table_south" -orientation MY
 place_macro -macro_name [$finger getName] -location "[expr {$width - $margin_x - [width_of $finger]}] $table_south" -orientation R0
 
-# rows stop 1 um short of each macro, and taps stand at most 25 um apart
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 1.08 -halo_width_y 1.08
+# keep-outs: rows stop 1.08 um short of each macro, and taps stand at most 25 um apart
+set halo 1.08
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
 
 # samples enter on the north edge and reports leave on the south edge; the rest uses the west edge beside the stretch
 set_io_pin_constraint -pin_names [get_ports smp_*] -region top:*

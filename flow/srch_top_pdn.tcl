@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDS
 
 # rails on M1 and M2 and straps on M5 and M6 where the top has cells; M7 to M9 carry all three nets over the whole
 # strip, so VDD reaches the channels and port bands and VDDS crosses the stretch beside it
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD VSS}
@@ -35,4 +35,53 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_204
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# bumps: a 50 um array centred on the strip; over the slices they alternate between VDDS and VSS, elsewhere between
+# VDD and VSS. Each bump's 20 um pad becomes the block's supply pins where the M9 straps of its net cross it.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set pitch [ord::microns_to_dbu 50.0]
+set pad [ord::microns_to_dbu 20.0]
+set m9 [[ord::get_db_tech] findLayer M9]
+set slice_boxes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "srch_slice"} continue
+  $inst getBBox
+}]
+foreach name {VDD VDDS VSS} {
+  set net [$block findNet $name]
+  set terminal [odb::dbBTerm_create $net $name]
+  $terminal setIoType INOUT
+  $terminal setSigType [$net getSigType]
+  dict set terminals $name $terminal
+}
+set first_x [expr {([$die xMax] - ([$die xMax] - $pad) / $pitch * $pitch) / 2}]
+set first_y [expr {([$die yMax] - ([$die yMax] - $pad) / $pitch * $pitch) / 2}]
+set row 0
+for {set y $first_y} {$y < [$die yMax]} {incr y $pitch} {
+  set over_slice 0
+  foreach box $slice_boxes {
+    if {$y >= [$box yMin] && $y <= [$box yMax]} {
+      set over_slice 1
+    }
+  }
+  set column 0
+  for {set x $first_x} {$x < [$die xMax]} {incr x $pitch} {
+    set name [expr {($row + $column) % 2 ? "VSS" : ($over_slice ? "VDDS" : "VDD")}]
+    set pin [odb::dbBPin_create [dict get $terminals $name]]
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $m9} continue
+        set left [expr {max([$shape xMin], $x - $pad / 2)}]
+        set right [expr {min([$shape xMax], $x + $pad / 2)}]
+        if {$left < $right} {
+          odb::dbBox_create $pin $m9 $left [expr {$y - $pad / 2}] $right [expr {$y + $pad / 2}]
+        }
+      }
+    }
+    $pin setPlacementStatus FIRM
+    incr column
+  }
+  incr row
+}
+
 write_db $::env(OUT)

@@ -16,7 +16,7 @@ read_slang {*}$slang_args {*}$::env(SOURCES)
 setattr -unset init
 hierarchy -check -top $design
 
-# generic synthesis, hierarchy kept for per-unit reports and names
+# generic synthesis, hierarchy kept
 synth -top $design -noabc
 opt -purge
 
@@ -37,6 +37,7 @@ opt
 
 setundef -zero
 
+# mapping at the core clock, each output loaded as by four small buffers
 set libs {}
 foreach lib $::env(SYNTH_LIBS) {
   lappend libs -liberty $lib
@@ -48,11 +49,13 @@ puts $handle "set_load 3.898"
 close $handle
 abc -script $::env(ABC_SCRIPT) {*}$libs {*}$dont_use -constr $constraints -D $::env(PERIOD_PS)
 
+# ties and buffers
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
+# reports
 tee -o $out/1_synth.check.txt check -mapped
 foreach lib $::env(MACRO_LIBS) {
   lappend libs -liberty $lib

@@ -1,3 +1,14 @@
+# setup at SS, hold at FF; the SRAM views are typical only and serve every corner
+source $kit/liberty_suppressions.tcl
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set libs [string toupper $corner]
+  foreach lib [concat $::env(LIBS_$libs) $::env(MACRO_LIBS_$libs)] {
+    read_liberty -corner $corner $lib
+  }
+}
+
 source $kit/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)

@@ -1,7 +1,6 @@
 source flow/load.tcl
 read_db $::env(IN)
 source flow/timing.tcl
-set_case_analysis 0 [get_ports scan_en]
 
 # write_timing_model counts a port's driving cell into every arc, so the view is taken with ideal drivers
 set_drive 0 [all_inputs]

@@ -9,7 +9,7 @@ case prints its passes, its report counts and an estimate of its length in clk c
 import math
 import sys
 from collections import Counter
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path as FilePath
 
 import numpy as np
@@ -47,6 +47,8 @@ ECC_SINGLE = 0x064
 ECC_DOUBLE = 0x068
 ECC_INJECT = 0x06C
 CHIP_COUNT = 0x070
+SLICE_HYP = 0x080
+SLICE_BUSY = 0x084
 PASS_COUNT = 0x0A0
 BUBBLE_COUNT = 0x0A4
 SEARCH_COUNT = 0x0A8
@@ -62,9 +64,18 @@ STATUS_SLEEP_ACK = 1 << 2
 STATUS_SLICE0_BUSY = 1 << 4
 STATUS_QUEUE0 = 1 << 8
 STATUS_QUEUE1 = 1 << 9
+STATUS_IDLE = 1 << 10
+STATUS_ACTIVITY = 0x7F0
 IRQ_SEARCH_DONE = 1 << 0
 IRQ_ECC_SINGLE = 1 << 1
 IRQ_ECC_DOUBLE = 1 << 2
+IRQ_OVERFLOW = 1 << 3
+IRQ_FINGER_LOST = 1 << 4
+USER_WRITE = 1
+USER_READ = 2
+FINGER_WRITE = 1
+FINGER_READ = 2
+FINGER_RELEASE = 4
 
 # bench commands
 AHB_WRITE = 0x01
@@ -89,6 +100,7 @@ END = 0xFF
 EXACT = 0x01
 ALLOWED = 0x02
 RANGE = 0x03
+AT_LEAST = 0x04
 
 # report fields
 ALL = (1 << 64) - 1
@@ -96,6 +108,7 @@ TYPE = 0xF << 60
 CARRIER = 1 << 52
 ANTENNA = 1 << 51
 FINGER = 0x7F << 30
+USER = 0x7F << 53
 
 # ring-buffer writes behind a reader: words a queue holds, and the longest wait at its head
 WRITE_QUEUE_HOLD = 2
@@ -106,7 +119,7 @@ AHB_CYCLES = 20
 PASS_OVERHEAD = 120
 REPLAY_CYCLES = 600
 
-LN_FALSE_ALARM = {1e-4: 9.21, 1e-5: 11.51, 1e-6: 13.82}
+LN_FALSE_ALARM = {1e-2: 4.61, 1e-3: 6.91, 1e-4: 9.21, 1e-5: 11.51, 1e-6: 13.82}
 
 
 def threshold(symbols, variance, false_alarm=1e-6):
@@ -145,6 +158,7 @@ class Case:
     pending_cycles: int = 0
     candidates: dict = field(default_factory=dict)
     peaks: dict = field(default_factory=dict)
+    hypotheses: list = field(default_factory=lambda: [0] * model.SLICES)
 
     def __post_init__(self):
         self.rng = np.random.default_rng(self.seed)
@@ -253,7 +267,7 @@ class Case:
             self.write(USER_IDX, index)
             self.write(USER_LO, entry & 0xFFFFFFFF)
             self.write(USER_HI, entry >> 32)
-            self.write(USER_CMD, 1)
+            self.write(USER_CMD, USER_WRITE)
 
     def load_fingers(self, fingers):
         """FINGER_CMD writes for (index, Finger) pairs; FINGER_HI is written only when it changes."""
@@ -265,13 +279,53 @@ class Case:
             if entry >> 32 != high:
                 high = entry >> 32
                 self.write(FINGER_HI, high)
-            self.write(FINGER_CMD, 1)
+            self.write(FINGER_CMD, FINGER_WRITE)
             self.fingers[index] = finger
 
     def release_finger(self, index):
         self.write(FINGER_IDX, index)
-        self.write(FINGER_CMD, 4)
+        self.write(FINGER_CMD, FINGER_RELEASE)
         self.fingers[index] = None
+
+    def check_fingers(self, indices):
+        """Reads finger entries back through FINGER_CMD and FINGER_LO/HI."""
+        for index in indices:
+            entry = self.fingers[index].pack()
+            self.write(FINGER_IDX, index)
+            self.write(FINGER_CMD, FINGER_READ)
+            self.read(FINGER_LO, entry & 0xFFFFFFFF)
+            self.read(FINGER_HI, entry >> 32)
+
+    def check_active(self):
+        active = sum(1 << index for index, finger in enumerate(self.fingers) if finger is not None)
+        for word in range(4):
+            self.read(ACTIVE + 4 * word, (active >> (32 * word)) & 0xFFFFFFFF)
+
+    # counters
+
+    def count_jobs(self, user):
+        """Hypotheses that a search adds to each slice: job i of a pass runs on slice i."""
+        for first in range(0, user.jobs + 1, model.SLICES):
+            for slice_index in range(min(model.SLICES, user.jobs + 1 - first)):
+                self.hypotheses[slice_index] += model.LANES * (user.nsym + 1)
+
+    def restart_counts(self):
+        self.searches = 0
+        self.hypotheses = [0] * model.SLICES
+
+    def clear_counters(self):
+        self.write(COUNTER_CLEAR, 1)
+        self.restart_counts()
+
+    def check_slices(self, busy=True):
+        """Hypotheses of each slice, and job-busy cycles where no bubble stalls a job."""
+        for index, count in enumerate(self.hypotheses):
+            self.read(SLICE_HYP + 8 * index, count)
+            if busy:
+                self.read(SLICE_BUSY + 8 * index, model.hypothesis_cycles() * count)
+
+    def check_idle(self):
+        self.read(STATUS, STATUS_IDLE, STATUS_ACTIVITY | STATUS_IDLE)
 
     # searches
 
@@ -287,6 +341,7 @@ class Case:
             user_index, user, carrier, threshold_value, segment.carriers[carrier], segment.lc0, low
         )
         self.passes += len(plan)
+        self.count_jobs(user)
         self.pending_cycles += sum(search_pass.length + PASS_OVERHEAD for search_pass in plan)
         delays = [(word >> 39) & 0xFFF for word in peaks]
         print(f"  search user {user_index} carrier {carrier}: passes at {[p.start for p in plan]}, peaks at {delays}")
@@ -302,6 +357,32 @@ class Case:
         self.candidates[user_index] = candidates
         self.peaks[user_index] = peaks
         return candidates
+
+    def search_between(self, user_index, carrier, low, high):
+        """Queues a search of one pass that starts while low to high chips are written; returns
+        every PEAK word it may send and the fewest it sends."""
+        user = self.users[user_index]
+        segment = self.base()
+        plans = {}
+        for count in range(low, high + 1):
+            plan = tuple(model.search_plan(user, count))
+            assert len(plan) == 1, plan
+            if plan[0].start is not None:
+                plans.setdefault(plan, count)
+        words = set()
+        fewest = None
+        for plan, count in plans.items():
+            peaks, _ = model.run_search(
+                user_index, user, carrier, self.thresholds[user.thr_sel], segment.carriers[carrier], segment.lc0, count
+            )
+            words.update(peaks)
+            fewest = len(peaks) if fewest is None else min(fewest, len(peaks))
+        self.write(SRCH_REQ, (carrier << 8) | user_index)
+        self.searches += 1
+        self.passes += 1
+        self.count_jobs(user)
+        print(f"  search user {user_index} carrier {carrier}: passes at {sorted(plan[0].start for plan in plans)}")
+        return words, fewest
 
     def merge(self, user_index, carrier, candidates):
         reports = model.merge_search(self.fingers, user_index, carrier, candidates)
@@ -371,11 +452,11 @@ def make_user(rng, start, jobs, nsym=1, thr_sel=0):
     return model.User(random_mask(rng), start, jobs, nsym, thr_sel)
 
 
-def begin(case, lc0, control, symbols=2, lock=0):
+def begin(case, lc0, control, symbols=2, lock=0, false_alarm=1e-6):
     """Power-up, long-code state for the first mark, threshold 0 from the samples, lock threshold and CTRL."""
     case.power_up()
     case.arm(lc0)
-    case.set_threshold(0, threshold(symbols, sample_variance(case.segments[0])))
+    case.set_threshold(0, threshold(symbols, sample_variance(case.segments[0]), false_alarm))
     case.write(TRK_LOCK, lock)
     case.write(CTRL, control)
 
@@ -401,8 +482,8 @@ def case_tracker():
     segment = case.segment(lc0, chips, [transmitter], noise)
     blocks = [block for block in range(8) if model.block_ready(block) <= chips]
 
-    # every block visited in order; positions do not depend on the lock threshold, so it is
-    # set between the two fingers' totals, and the noise finger is lost at its third visit
+    # every block visited in order, with the lock threshold between the two fingers' totals, so
+    # that the noise finger is lost at its third visit
     fingers = [None] * model.FINGERS
     fingers[path_finger] = full_finger(path_user, 0, 0, path_delay + 1)
     fingers[noise_finger] = full_finger(noise_user, 0, 0, 8 * 96 + 2)
@@ -426,9 +507,10 @@ def case_tracker():
     print("  path finger positions", positions, "lock", lock)
     assert fingers[noise_finger] is None and all(abs(position - path_delay) <= 1 for position in positions[2:]), positions
 
-    # a replay of two fingers takes far less than the 256 chips of a block at this rate, so
-    # no block is skipped
+    # the replay of a block ends well within the 256 chips of the next, so no block is skipped
+    assert model.BLOCK_CHIPS * (gap + 1) > model.track_replays([finger for _, finger in begin_fingers], 0) * REPLAY_CYCLES
     begin(case, lc0, TRACKER_ENABLE, lock=lock)
+    case.write(IRQ_ENABLE, IRQ_FINGER_LOST)
     for index in (path_user, noise_user):
         case.add_user(index, case.users[index])
     case.load_fingers(begin_fingers)
@@ -438,6 +520,14 @@ def case_tracker():
     case.wait_reports(case.reports_expected(), 20000)
     case.read(ACTIVE, 1 << path_finger)
     case.read(SKIP_COUNT, 0)
+
+    # the loss raised the interrupt, and the tracker wrote the kept finger back as the model moved it
+    case.read(IRQ_STATUS, IRQ_FINGER_LOST, 0x1F)
+    case.write(IRQ_STATUS, IRQ_FINGER_LOST)
+    case.read(IRQ_STATUS, 0, 0x1F)
+    case.fingers = fingers
+    case.check_active()
+    case.check_fingers([path_finger])
     case.finish()
 
 
@@ -454,12 +544,21 @@ def case_job_boundary():
     fillers = list(range(20, 24))
     for index in fillers:
         case.add_user(index, make_user(rng, 0, 0), write=False)
+    order_user = 5
+    case.add_user(order_user, make_user(rng, 700, 3), write=False)
+    order_start = 8 * case.users[order_user].start
 
     transmitters = [
         Transmitter(case.users[boundary_user].mask, 0, [Path(382, 1.0, 0, rng.random() * 6.28)], seed=11),
         Transmitter(case.users[batch_user].mask, 0, [Path(8 * 303, 0.5, 0, 1.0), Path(8 * 313, 1.2, 0, 2.0)], seed=12),
         Transmitter(case.users[antenna_user].mask, 1, both_antennas(8 * 202, 1.0, rng), seed=13),
         Transmitter(case.users[replace_user].mask, 1, [Path(8 * 503, 1.0, 1, 0.3)], seed=14),
+        Transmitter(
+            case.users[order_user].mask,
+            0,
+            [Path(order_start + 16, 1.6, 0, 0.5), Path(order_start + 28, 1.0, 0, 1.5), Path(order_start + 32, 0.5, 0, 1.5 + math.pi)],
+            seed=15,
+        ),
     ]
     chips = 1400
     case.segment(lc0, chips, transmitters, noise)
@@ -467,6 +566,18 @@ def case_job_boundary():
     begin(case, lc0, SEARCH_ENABLE)
     for index, user in case.users.items():
         case.add_user(index, user)
+    case.send(chips)
+
+    # with every finger free, a path across two jobs gives two peaks half a chip apart and
+    # the second is dropped; the next candidate lies within one chip of the dropped peak and
+    # is judged only against the accepted one
+    reports = case.search_and_merge(order_user, 0)
+    first = 2 * case.users[order_user].start
+    delays = [candidate.delay - first for candidate in case.candidates[order_user]]
+    assert sorted(delays[:2]) == [3, 4] and delays[2] == 6, delays
+    assert len(reports) == 2, reports
+    case.check_fingers(range(len(reports)))
+
     antenna_finger = 60
     free = (40, 90)
     fingers = []
@@ -476,7 +587,6 @@ def case_job_boundary():
         elif index not in free:
             fingers.append((index, full_finger(int(rng.choice(fillers)), int(rng.integers(2)), int(rng.integers(2)), int(rng.integers(0, 8000)))))
     case.load_fingers(fingers)
-    case.send(chips)
 
     # one finger for a path between two jobs
     reports = case.search_and_merge(boundary_user, 0)
@@ -498,9 +608,10 @@ def case_job_boundary():
     reports = case.search_and_merge(replace_user, 1)
     assert [word >> 60 for word in reports] == [model.RPT_LOST, model.RPT_ASSIGN] and all((word >> 30) & 0x7F == weak for word in reports), reports
 
-    for index in range(4):
-        case.read(ACTIVE + 4 * index, 0xFFFFFFFF)
+    case.check_active()
     case.wait_reports(case.reports_expected(), 5000)
+    case.check_slices()
+    case.check_idle()
     case.finish()
 
 
@@ -543,7 +654,7 @@ def case_workload():
         for number, jobs in enumerate(pattern):
             index = len(pattern) * carrier + number
             user = window_user(case, 0, 1024 - model.job_chips() * (jobs + 1), jobs, (written, written))
-            case.add_user(index, user, write=False)
+            case.add_user(index, replace(user, thr_sel=number % 2), write=False)
             paths = window_paths(case, user, 1 + int(rng.integers(2)))
             transmitters.append(Transmitter(user.mask, carrier, paths, seed=1000 + index))
     segment = case.segment(lc0, written, transmitters, 1.0)
@@ -560,7 +671,9 @@ def case_workload():
             position = 8 * (user.start + int(rng.integers(-32, model.job_chips() * (user.jobs + 1) + 32)))
         fingers.append((index, full_finger(user_index, user_index // len(pattern), int(rng.integers(2)), max(position, 0))))
 
+    # every other search at a false-alarm rate of 1e-2, so that most of its jobs report peaks
     begin(case, lc0, SEARCH_ENABLE | TRACKER_ENABLE)
+    case.set_threshold(1, threshold(2, sample_variance(segment), 1e-2))
     for index, user in case.users.items():
         case.add_user(index, user)
     case.send(fill)
@@ -573,11 +686,12 @@ def case_workload():
         case.expect(model.track_visit(tracked, index, block, segment.carriers[finger.carrier], lc0, mask, 0))
     replays = sum(model.track_replays(tracked, carrier) for carrier in range(2))
     print(f"  block {block}: {replays} replays")
-    case.write(COUNTER_CLEAR, 1)
+    case.clear_counters()
     case.send(written - fill)
 
     # samples stay paused while the searches run, so every pass start is fixed and no write
-    # takes a broadcast cycle; four searches queued on each carrier, the rest as the queues empty
+    # takes a broadcast cycle
+    # four searches queued on each carrier, the rest as the queues empty
     order = []
     for number in range(len(pattern)):
         for carrier in range(2):
@@ -601,6 +715,11 @@ def case_workload():
     case.read(BUBBLE_COUNT, 0)
     case.read(SKIP_COUNT, 0)
     case.read(CHIP_COUNT, written - 1)
+    case.check_slices()
+    case.check_idle()
+    case.fingers = tracked
+    case.check_active()
+    case.check_fingers([0, 1, model.FINGERS - 1])
     case.finish()
 
 
@@ -645,11 +764,17 @@ def case_pn_wrap():
     case.fingers = fingers
     assigned = case.merge(finger_user, 0, case.candidates[finger_user])
     assert all(word & ANTENNA for word in assigned)
-    for word in assigned + case.merge(search_user, 1, case.candidates[search_user]):
-        case.expect(model.RPT_POSITION << 60 | (word & FINGER), TYPE | FINGER, ALLOWED)
+
+    # block 128 was replayed while the last chips arrived and no later block becomes ready,
+    # so the new fingers get no visit
+    case.merge(search_user, 1, case.candidates[search_user])
     case.wait_searches()
     case.read(CHIP_COUNT, fill + rest - 1)
     case.wait(2000)
+    case.check_slices()
+    case.check_idle()
+    case.check_active()
+    case.check_fingers([index for index, finger in enumerate(case.fingers) if finger is not None])
     case.finish()
 
 
@@ -696,6 +821,8 @@ def case_secded():
     case.write(IRQ_STATUS, IRQ_ECC_SINGLE | IRQ_ECC_DOUBLE)
     case.read(IRQ_STATUS, IRQ_SEARCH_DONE, 0x1F)
     case.wait_reports(case.reports_expected(), 5000)
+    case.check_slices()
+    case.check_idle()
     case.finish()
 
 
@@ -744,6 +871,10 @@ def case_backpressure():
     case.search_and_merge(2, 0)
     print(f"  peak words per search: {Counter((word >> 53) & 0x7F for (mask, word) in case.exact if word >> 60 == 1)}")
     case.wait_reports(case.reports_expected(), 5000)
+
+    # the burst stalls the second search's jobs, so only the hypotheses are exact
+    case.check_slices(busy=False)
+    case.check_idle()
     case.finish()
 
 
@@ -793,25 +924,39 @@ def case_one_carrier():
         for index, finger in fingers:
             case.expect(model.track_visit(tracked, index, block, segment.carriers[0], lc0, case.users[finger.user].mask, 0))
 
-    # searches on carrier 0 alone while samples stream
+    # searches on carrier 0 alone while samples stream, so that a pass may start at any count of
+    # written chips in the stream; the first four wait with searching off, so that a fifth
+    # request finds the queue full and is dropped
     case.stream(stream, gap)
+    case.write(CTRL, TRACKER_ENABLE)
+    possible = set()
+    fewest = Counter()
     for round_number in range(3):
         if round_number:
             case.poll(STATUS, 0, STATUS_QUEUE0)
         for index in range(4):
             user_index = (4 * round_number + index) % users
-            case.searches += 1
-            case.write(SRCH_REQ, user_index)
+            words, count = case.search_between(user_index, 0, fill, streamed)
+            possible.update(words)
+            fewest[user_index] += count
+        if round_number == 0:
+            case.write(SRCH_REQ, 4)
+            case.read(STATUS, STATUS_QUEUE0, STATUS_QUEUE0 | STATUS_QUEUE1)
+            case.read(IRQ_STATUS, IRQ_OVERFLOW, IRQ_OVERFLOW)
+            case.write(CTRL, SEARCH_ENABLE | TRACKER_ENABLE)
+    for word in possible:
+        case.expect(word, kind=ALLOWED)
+    for user_index, count in fewest.items():
+        case.expect(model.RPT_PEAK << 60 | user_index << 53, TYPE | USER | CARRIER, AT_LEAST, count)
     case.poll(SEARCH_COUNT, case.searches)
     case.poll(CHIP_COUNT, streamed - 1, cycles=stream * (gap + 1))
     case.stream_finished()
-    case.expect(model.RPT_PEAK << 60, TYPE | CARRIER, ALLOWED)
     case.read(SKIP_COUNT, 0)
+    case.check_slices(busy=False)
 
     # a burst inside one pass: a word written while the pass holds the buffer takes one
     # bubble, and at most two words wait for the pass to end
-    case.write(COUNTER_CLEAR, 1)
-    case.searches = 0
+    case.clear_counters()
     candidates = case.search(final_user, 0)
     assert model.merge_search(list(case.fingers), final_user, 0, candidates) == []
     case.poll(STATUS, STATUS_SLICE0_BUSY, STATUS_SLICE0_BUSY, cycles=5000)
@@ -819,10 +964,10 @@ def case_one_carrier():
     case.wait_searches()
     case.read_between(BUBBLE_COUNT, burst - WRITE_QUEUE_HOLD, burst)
     case.read(PASS_COUNT, 1)
+    case.check_slices(busy=False)
 
     # one word alone behind passes that hold the buffer for longer than the longest wait
-    case.write(COUNTER_CLEAR, 1)
-    case.searches = 0
+    case.clear_counters()
     plan = model.search_plan(long, written)
     assert sum(search_pass.length for search_pass in plan[1:]) > WRITE_WAIT_CYCLES + 1000
     candidates = case.search(long_user, 0, written=(written, written + 1))
@@ -834,6 +979,11 @@ def case_one_carrier():
     case.read(PASS_COUNT, len(plan))
     case.read(SKIP_COUNT, 0)
     case.read(CHIP_COUNT, written)
+    case.check_slices(busy=False)
+    case.check_idle()
+    case.fingers = tracked
+    case.check_active()
+    case.check_fingers([0, 77])
     case.finish()
 
 
@@ -908,13 +1058,22 @@ def case_sleep():
     case.merge(queued_user, 1, candidates)
     case.wait_searches()
     case.wait_reports(case.reports_expected(), 5000)
+    case.check_slices()
+    case.check_idle()
+    case.check_active()
+    case.check_fingers([0, 1])
 
-    # a core reset while the slices are off keeps them off until both levels allow
+    # a core reset while the slices are off keeps them off until both levels allow, and
+    # clears the counters and the active fingers
     case.command(SLEEP_REQ, c=1)
     case.command(WAIT_ACK, b=5000, c=1, cycles=100)
     case.command(VDDS_OK, c=0)
     case.command(CORE_RESET, c=80, cycles=120)
+    case.restart_counts()
+    case.fingers = [None] * model.FINGERS
     case.read(STATUS, STATUS_SLEEP_ACK, STATUS_SLICES_ON | STATUS_SLEEP_ACK)
+    case.check_slices()
+    case.check_active()
     case.command(SLEEP_REQ, c=0)
     case.wait(300)
     case.read(STATUS, STATUS_SLEEP_ACK, STATUS_SLICES_ON | STATUS_SLEEP_ACK)
@@ -943,10 +1102,10 @@ def case_reset_core():
 
     # the reset cuts this search short, so its words may or may not arrive
     case.search(before_user, 0, ALLOWED, (fill, fill + tail), first)
-    case.searches = 0
     case.stream(tail + head, 30)
     case.wait(700)
     case.command(RESET_AND_WRITE, LC_NEXT_LO, lc0_after & 0xFFFFFFFF, 80, cycles=120)
+    case.restart_counts()
     case.read(LC_NEXT_LO, lc0_after & 0xFFFFFFFF)
     case.write(LC_NEXT_HI, lc0_after >> 32)
     case.read(STATUS, 0, STATUS_TIME_VALID)
@@ -965,6 +1124,8 @@ def case_reset_core():
     case.search_and_merge(after_user, 0)
     case.read(CHIP_COUNT, head + after - 1)
     case.wait_reports(case.reports_expected(), 5000)
+    case.check_slices()
+    case.check_idle()
     case.finish()
 
 
@@ -1007,11 +1168,56 @@ def case_reset_ahb():
     case.command(AHB_ERROR, THR + 4, 0x77, 1)
     case.read(THR + 4, 0xABCDE)
     case.read(0x0FC, 0)
+
+    # every bit of the RW registers that no search or replay uses, and zeros above the fields
+    fields = {
+        IRQ_ENABLE: 0x1F,
+        LC_NEXT_LO: 0xFFFFFFFF,
+        LC_NEXT_HI: 0x3FF,
+        THR + 12: 0x0FFFFFFF,
+        TRK_LOCK: 0xFFFFFF,
+        USER_IDX: 0x7F,
+        USER_LO: 0xFFFFFFFF,
+        USER_HI: 0xFFFFFFFF,
+        FINGER_IDX: 0x7F,
+        FINGER_LO: 0xFFFFFFFF,
+        FINGER_HI: 0xFFFFFFFF,
+        ECC_INJECT: 0x33F3F,
+    }
+    for address in fields:
+        case.write(address, 0x7FFFFFFF if address == ECC_INJECT else 0xFFFFFFFF)
+    for address, value in fields.items():
+        case.read(address, value)
+    case.write(IRQ_ENABLE, enable)
+    case.write(TRK_LOCK, lock)
+    case.write(ECC_INJECT, 0)
+
+    # a table read, and command writes without a command bit, which complete at once and
+    # change nothing
+    entry = case.users[0].pack()
+    case.write(USER_IDX, 0)
+    case.write(USER_CMD, USER_READ)
+    case.read(USER_LO, entry & 0xFFFFFFFF)
+    case.read(USER_HI, entry >> 32)
+    case.write(USER_CMD, 0)
+    case.read(USER_HI, entry >> 32)
+    spare = full_finger(1, 1, 1, 1234).pack()
+    case.write(FINGER_IDX, model.FINGERS - 1)
+    case.write(FINGER_LO, spare & 0xFFFFFFFF)
+    case.write(FINGER_HI, spare >> 32)
+    case.write(FINGER_CMD, 0)
+    case.read(FINGER_LO, spare & 0xFFFFFFFF)
     case.merge(0, 0, candidates)
     case.wait_searches()
     case.search_and_merge(1, 1)
     case.read(IRQ_STATUS, IRQ_SEARCH_DONE, 0x1F)
     case.wait_reports(case.reports_expected(), 5000)
+
+    # samples streamed during the first search, so its bubbles count as job-busy cycles
+    case.check_slices(busy=False)
+    case.check_idle()
+    case.check_active()
+    case.check_fingers([index for index, finger in enumerate(case.fingers) if finger is not None])
     case.finish()
 
 

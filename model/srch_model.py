@@ -54,6 +54,10 @@ def job_chips(lanes=LANES):
     return lanes // 4
 
 
+def hypothesis_cycles(lanes=LANES):
+    return 256 // lanes
+
+
 # bit fields, least significant first
 
 def pack(layout, values):

@@ -6,8 +6,10 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("level", choices=["srch_slice", "srch_top"])
-parser.add_argument("floorplan", help="database after the floorplan stage")
-parser.add_argument("placed", help="database after placement")
+parser.add_argument("database", help="the latest database, from the power grid on")
+parser.add_argument("--floorplan", required=True, help="database of the floorplan stage")
+parser.add_argument("--placed", action="store_true", help="every cell has been placed")
+parser.add_argument("--legal", action="store_true", help="placement has been legalised")
 parser.add_argument("--signal-layer", required=True, help="highest layer for signal routing")
 parser.add_argument("--upf", help="power intent of the top")
 args = parser.parse_args()
@@ -27,7 +29,7 @@ def load(path):
     return db, db.getChip().getBlock()
 
 
-db, block = load(args.placed)
+db, block = load(args.database)
 tech = db.getTech()
 dbu = block.getDbUnitsPerMicron()
 
@@ -36,8 +38,8 @@ def um(value):
     return value / dbu
 
 
-def area(rect):
-    return um(rect.dx()) * um(rect.dy())
+def area(box):
+    return um(box.xMax() - box.xMin()) * um(box.yMax() - box.yMin())
 
 
 def level_of(layer_name):
@@ -51,8 +53,7 @@ cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 
 
 def box_of(inst):
-    box = inst.getBBox()
-    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    return inst.getBBox()
 
 
 def macro(name):
@@ -68,8 +69,11 @@ macro_area = sum(area(box_of(inst)) for inst in macros.values())
 cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells)
 placed_utilisation = (cell_area + macro_area) / area(core)
 print(f"      outline {um(die.dx()):.2f} x {um(die.dy()):.2f} um, core {area(core):.0f} um2, "
-      f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, placed utilisation {100 * placed_utilisation:.1f}%")
-check("strip width", 84.0 <= um(die.dx()) <= 86.0, f"{um(die.dx()):.2f} um against about 85")
+      f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilisation {100 * placed_utilisation:.1f}%")
+if args.level == "srch_top":
+    check("strip width", 84.0 <= um(die.dx()) <= 86.0, f"{um(die.dx()):.2f} um against about 85")
+else:
+    check("slice width", 83.0 <= um(die.dx()) <= 84.51, f"{um(die.dx()):.2f} um against the top's core of 83.97")
 
 if args.level == "srch_slice":
     start_db, start_block = load(args.floorplan)
@@ -99,21 +103,28 @@ for first_index, first in enumerate(names):
         if overlap:
             check("macro overlap", False, f"{first} and {second}")
 
-# keep-outs: no cell within 1.08 um of a macro
+# keep-outs: no row, and once legalised no cell, within 1.08 um of a macro
 halo = int(round(1.08 * dbu))
-intruders = []
-for inst in cells:
-    if not inst.isPlaced():
-        continue
-    cell = box_of(inst)
+
+
+def in_halo(box):
     for name, macro_inst in macros.items():
-        box = box_of(macro_inst)
-        if (cell.xMin() < box.xMax() + halo and box.xMin() - halo < cell.xMax()
-                and cell.yMin() < box.yMax() + halo and box.yMin() - halo < cell.yMax()):
-            intruders.append(f"{inst.getName()} at {name}")
-unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
-check("keep-outs", not intruders, f"{len(intruders)} cells inside a macro halo {intruders[:3]}")
-check("cells placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:3]}")
+        other = box_of(macro_inst)
+        if (box.xMin() < other.xMax() + halo and other.xMin() - halo < box.xMax()
+                and box.yMin() < other.yMax() + halo and other.yMin() - halo < box.yMax()):
+            return name
+    return None
+
+
+rows = [f"{row.getName()} at {in_halo(row.getBBox())}" for row in block.getRows() if in_halo(row.getBBox())]
+check("keep-out rows", not rows, f"{len(rows)} rows inside a macro halo {rows[:3]}")
+if args.legal:
+    intruders = [f"{inst.getName()} at {in_halo(box_of(inst))}" for inst in cells if in_halo(box_of(inst))]
+    check("keep-out cells", not intruders, f"{len(intruders)} cells inside a macro halo {intruders[:3]}")
+if args.placed:
+    unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
+    check("cells placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:3]}")
+
 
 # floorplan arrangement
 
@@ -139,7 +150,7 @@ else:
             gap = um(box_of(slices[north_slice]).yMin() - box_of(slices[south_slice]).yMax())
             check(f"channel {north_slice}-{south_slice}", 0 < gap <= 12.0, f"{gap:.2f} um against at most 12")
         stretch = um(box_of(slices[1]).yMin() - box_of(slices[2]).yMax())
-        print(f"      top stretch {stretch:.1f} um")
+        print(f"      top stretch {stretch:.1f} um, strip {um(die.dy()) / um(die.dx()):.1f} times as long as wide")
     ring0, ring1 = macro("u_ring0"), macro("u_ring1")
     if ring0 and ring1 and all(slices):
         check("ring orientation", [ring0.getOrient(), ring1.getOrient()] == ["R0", "MY"],
@@ -231,6 +242,14 @@ for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         check(f"grid {net.getName()}", net.isSpecial() and len(net.getSWires()) > 0,
               f"{sum(len(swire.getWires()) for swire in net.getSWires())} shapes")
+
+# bumps of the top: pads on M9, over the straps of their own net
+if args.level == "srch_top":
+    for name in ("VDD", "VDDS", "VSS"):
+        terminal = block.findBTerm(name)
+        pads = list(terminal.getBPins()) if terminal else []
+        empty = [pad for pad in pads if not [box for box in pad.getBoxes() if box.getTechLayer().getName() == "M9"]]
+        check(f"bumps {name}", pads and not empty, f"{len(pads)} pads, {len(empty)} without an M9 strap")
 
 # threshold voltage mix: SLVT at most 35% of cells
 flavours = {"L": 0, "R": 0, "SL": 0}

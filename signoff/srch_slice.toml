@@ -43,3 +43,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and clock gates take scan_en after synthesis; chains are stitched after placement"
+
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "project model of an SRAM macro, which stands for a hard cell; the wrapper and all logic around it are mutated"

@@ -18,12 +18,32 @@ sdc = ["constraints/srch_top_func.sdc", "constraints/srch_top_sleep.sdc"]
 name = "shift"
 sdc = ["constraints/srch_top_shift.sdc"]
 
+# the interrupt controller samples irq on the fabric clock, like the AHB outputs
+[[timing.port]]
+name = "irq"
+modes = ["func", "sleep"]
+output_ns = [0.0, 1.0]
+
+# scan ports carry no data outside shift and keep half a core cycle there
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "sleep"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+# in shift the tester takes 40% of its period at every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # the hardened slice, from its own run
 [[macro]]
 name = "srch_slice"
 lef = "build/srch_slice/views/srch_slice.lef"
 gds = "build/srch_slice/6_final.gds"
-lib = { slow = "build/srch_slice/views/srch_slice_slow.lib", fast = "build/srch_slice/views/srch_slice_fast.lib" }
+lib = { slow = "build/srch_slice/views/srch_slice_slow.lib", typical = "build/srch_slice/views/srch_slice_typical.lib", fast = "build/srch_slice/views/srch_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -47,8 +67,30 @@ scheme = "synchroniser"
 from = ["pm_sleep_req", "pm_vdds_ok"]
 reason = "the power manager's requests are asynchronous outside pins"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["bus_req", "bus_ack", "core_ready", "core_rst_n", "irq_level"]
+reason = "the AHB handshake's request and acknowledge, the core's readiness and reset, and the interrupt level, each through srch_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bus_addr", "bus_write", "bus_wdata", "bus_rdata"]
+reason = "address, write data and read data are held for the whole four-phase handshake that qualifies them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and clock gates take scan_en after synthesis; chains are stitched after placement"
+
+[[mutants.keep]]
+module = "fakeram7_2048x39"
+reason = "project model of an SRAM macro, which stands for a hard cell; the wrapper and all logic around it are mutated"
+
+[[mutants.keep]]
+module = "fakeram7_128x64"
+reason = "project model of an SRAM macro, which stands for a hard cell; the wrapper and all logic around it are mutated"
+
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "project model of an SRAM macro, which stands for a hard cell; the wrapper and all logic around it are mutated"

@@ -214,7 +214,7 @@ module srch_slice_tb;
   initial begin
     string folder;
     if (!$value$plusargs("cases=%s", folder)) begin
-      folder = "tests/cases/slice/lanes16";
+      folder = $sformatf("tests/cases/slice/lanes%0d", srch_pkg::LANES);
     end
     $readmemh({folder, "/passes.hex"}, passes);
     $readmemh({folder, "/samples.hex"}, samples);

@@ -13,6 +13,7 @@ module srch_tb;
   localparam int FIRST_RESET_CYCLES = 24;
   localparam int SETTLE_CYCLES = 32;
   localparam int RESET_READ_CYCLES = 64;
+  localparam int IRQ_SETTLE_CYCLES = 8;
   localparam realtime HCLK_HALF = 1.0;
 
   // inputs change just after each edge, since in Verilator a bench assignment at the edge reaches flops on that same edge
@@ -42,6 +43,8 @@ module srch_tb;
   localparam logic [7:0] KIND_AT_LEAST = 8'h04;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] IRQ_STATUS_ADDRESS = 12'h00c;
+  localparam logic [11:0] IRQ_ENABLE_ADDRESS = 12'h010;
   localparam logic [11:0] SLICE_HYP_ADDRESS = 12'h080;
   localparam logic [11:0] SLICE_BUSY_ADDRESS = 12'h084;
   localparam logic [11:0] CYCLE_COUNT_ADDRESS = 12'h0b0;
@@ -182,6 +185,10 @@ module srch_tb;
   logic ahb_reset_acted;
   logic ahb_data_active;
   logic ahb_error_first;
+
+  // interrupt enables as last written, and the hclk cycles for which they have been all zero
+  logic [4:0] irq_enable;
+  int irq_quiet_cycles;
 
   real clk_period;
   realtime clk_high;
@@ -457,6 +464,15 @@ module srch_tb;
         ahb_data_active = hsel && htrans[1];
       end
     end
+
+    // irq is the OR of enabled status bits, so with none enabled it stays low
+    if (irq_enable != 5'd0) begin
+      irq_quiet_cycles = 0;
+    end else if (irq_quiet_cycles < IRQ_SETTLE_CYCLES) begin
+      irq_quiet_cycles++;
+    end else if (ahb_reset_acted && hresetn && irq !== 1'b0) begin
+      fail("irq high with every interrupt disabled");
+    end
   end
 
   // bus master
@@ -491,6 +507,16 @@ module srch_tb;
       if (data_phase.check && ((bus_rdata ^ data_phase.expected) & data_phase.mask) != 32'h0) begin
         fail($sformatf("read of 0x%03x returned %08x, expected %08x under mask %08x", data_phase.address, bus_rdata,
                        data_phase.expected, data_phase.mask));
+      end
+
+      // the level leaves clk in the same cycle as the acknowledge of the read, through the same
+      // synchroniser, so it is high by the time the read completes
+      if (!bus_error && !data_phase.write && data_phase.address == IRQ_STATUS_ADDRESS && (bus_rdata[4:0] & irq_enable) != 5'd0
+          && irq !== 1'b1) begin
+        fail($sformatf("irq low while IRQ_STATUS reads %02x with %02x enabled", bus_rdata[4:0], irq_enable));
+      end
+      if (!bus_error && data_phase.write && data_phase.address == IRQ_ENABLE_ADDRESS) begin
+        irq_enable = data_phase.wdata[4:0];
       end
       read_data = bus_rdata;
       read_error = bus_error;
@@ -570,6 +596,7 @@ module srch_tb;
     @(posedge clk);
     #(clk_period / 4.0);
     rst_n = 1'b0;
+    irq_enable = 5'd0;
     start = clk_cycles;
 
     // a long reset also shows that the slave answers ERROR meanwhile
@@ -807,6 +834,8 @@ module srch_tb;
     ahb_reset_acted = 1'b0;
     ahb_data_active = 1'b0;
     ahb_error_first = 1'b0;
+    irq_enable = 5'd0;
+    irq_quiet_cycles = 0;
 
     rst_n = 1'b0;
     hresetn = 1'b0;
