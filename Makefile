@@ -10,8 +10,8 @@ KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM
 export KIT THREADS
 
-.PHONY: all synth floorplan place views early check check-place bench ci
-all: place
+.PHONY: all synth floorplan place cts route final gds views handoff early check check-place bench ci signoff
+all: handoff
 
 # sources
 COMMON_RTL := rtl/common/srch_pkg.sv $(filter-out rtl/common/srch_pkg.sv,$(wildcard rtl/common/*.sv))
@@ -50,13 +50,25 @@ build/srch_slice/%: export MACRO_LIBS_SLOW = $(KIT_LIB)/fakeram_256x64.lib
 build/srch_slice/%: export MACRO_LIBS_FAST = $(KIT_LIB)/fakeram_256x64.lib
 build/srch_slice/%: export MACRO_LIBS_TYPICAL = $(KIT_LIB)/fakeram_256x64.lib
 build/srch_slice/%: export TEST_PORTS = scan_en
+build/srch_slice/%: export TOP_LAYER = M6
+build/srch_slice/%: BLOCK_GDS =
+
+# the slice's views for the top: its outline and pins from the power grid on; its timing with ideal clocks from its
+# placement, which the top's placement and CI use, and with its tree and extracted wires once it is routed
 SLICE_LEF := build/srch_slice/views/srch_slice.lef
-SLICE_LIBS := build/srch_slice/views/srch_slice_slow.lib build/srch_slice/views/srch_slice_fast.lib \
-  build/srch_slice/views/srch_slice_typical.lib
+SLICE_IDEAL_LIBS := $(foreach corner,slow fast typical,build/srch_slice/views/ideal/srch_slice_$(corner).lib)
+SLICE_LIBS := $(foreach corner,slow fast typical,build/srch_slice/views/srch_slice_$(corner).lib)
+TOP_MEMORY_LIBS := $(KIT_LIB)/fakeram7_2048x39.lib $(KIT_LIB)/fakeram7_128x64.lib
 build/srch_top/%: export MACRO_LEFS = $(KIT)/lef/fakeram7_2048x39.lef $(KIT)/lef/fakeram7_128x64.lef $(SLICE_LEF)
-build/srch_top/%: export MACRO_LIBS_SLOW = $(KIT_LIB)/fakeram7_2048x39.lib $(KIT_LIB)/fakeram7_128x64.lib $(word 1,$(SLICE_LIBS))
-build/srch_top/%: export MACRO_LIBS_FAST = $(KIT_LIB)/fakeram7_2048x39.lib $(KIT_LIB)/fakeram7_128x64.lib $(word 2,$(SLICE_LIBS))
+build/srch_top/%: export MACRO_LIBS_SLOW = $(TOP_MEMORY_LIBS) $(word 1,$(SLICE_LIBS))
+build/srch_top/%: export MACRO_LIBS_FAST = $(TOP_MEMORY_LIBS) $(word 2,$(SLICE_LIBS))
+build/srch_top/%: export MACRO_LIBS_TYPICAL = $(TOP_MEMORY_LIBS) $(word 3,$(SLICE_LIBS))
+build/srch_top/3_%: export MACRO_LIBS_SLOW = $(TOP_MEMORY_LIBS) $(word 1,$(SLICE_IDEAL_LIBS))
+build/srch_top/3_%: export MACRO_LIBS_FAST = $(TOP_MEMORY_LIBS) $(word 2,$(SLICE_IDEAL_LIBS))
+build/srch_top/3_%: export MACRO_LIBS_TYPICAL = $(TOP_MEMORY_LIBS) $(word 3,$(SLICE_IDEAL_LIBS))
 build/srch_top/%: export TEST_PORTS = scan_en test_mode
+build/srch_top/%: export TOP_LAYER = M7
+build/srch_top/%: BLOCK_GDS = build/srch_slice/6_final.gds
 
 # synthesis maps to LVT and SLVT alone: offered RVT too, ABC took it for most cells
 export SYNTH_LIBS := $(call lib_files,SS,LVT SLVT) $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -92,7 +104,8 @@ TIMING_SETTINGS = $(OPENROAD_SETTINGS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(M
 openroad = DESIGN=$* OUT=$@ openroad -no_init -no_splash -exit
 timed = SDC=constraints/$*_func.sdc REPORTS=$(@D)/reports
 build/srch_top/2_1_scan.sum: $(SLICE_LEF)
-build/srch_top/3_1_global_place.sum: $(SLICE_LIBS)
+build/srch_top/3_1_global_place.sum: $(SLICE_IDEAL_LIBS)
+build/srch_top/4_cts.sum: $(SLICE_LIBS)
 
 # scan flops
 build/%/2_1_scan.sum: SETTINGS = $(OPENROAD_SETTINGS)
@@ -136,37 +149,111 @@ build/%/3_2_detail_place.sum: build/%/3_1_global_place.odb flow/detail_place.tcl
 build/%/3_2_detail_place.odb: build/%/3_2_detail_place.sum
 	IN=build/$*/3_1_global_place.odb $(timed) $(openroad) flow/detail_place.tcl $(log)
 
-# views of the slice for the top: its outline and pins from the power grid on, its timing from the latest database
-# that CI builds
-SLICE_DATABASE := build/srch_slice/3_1_global_place.odb
+# clock tree, then timing repair against the port budgets that the tree sets
+build/%/4_cts.sum: SETTINGS = $(TIMING_SETTINGS)
+build/%/4_cts.sum: build/%/3_2_detail_place.odb flow/cts.tcl flow/timing.tcl flow/load.tcl constraints/%_func.sdc FORCE
+	$(update_sum)
 
-build/srch_slice/views/srch_slice.lef.sum: SETTINGS = $(OPENROAD_SETTINGS)
+build/%/4_cts.odb: build/%/4_cts.sum
+	IN=build/$*/3_2_detail_place.odb $(timed) $(openroad) flow/cts.tcl $(log)
+
+# routing up to the level's top layer
+ROUTE_SETTINGS = $(TIMING_SETTINGS) $(TOP_LAYER)
+
+build/%/5_1_global_route.sum: SETTINGS = $(ROUTE_SETTINGS)
+build/%/5_1_global_route.sum: build/%/4_cts.odb flow/global_route.tcl flow/timing.tcl flow/load.tcl constraints/%_func.sdc FORCE
+	$(update_sum)
+
+build/%/5_1_global_route.odb: build/%/5_1_global_route.sum
+	IN=build/$*/4_cts.odb $(timed) $(openroad) flow/global_route.tcl $(log)
+
+build/%/5_2_route.sum: SETTINGS = $(ROUTE_SETTINGS)
+build/%/5_2_route.sum: build/%/5_1_global_route.odb flow/detail_route.tcl flow/load.tcl FORCE
+	$(update_sum)
+
+build/%/5_2_route.odb: build/%/5_2_route.sum
+	IN=build/$*/5_1_global_route.odb REPORTS=$(@D)/reports $(openroad) flow/detail_route.tcl $(log)
+
+# fill, then the netlist, parasitics and constraints beside the database
+build/%/6_final.sum: SETTINGS = $(TIMING_SETTINGS)
+build/%/6_final.sum: build/%/5_2_route.odb flow/final.tcl flow/timing.tcl flow/load.tcl constraints/%_func.sdc FORCE
+	$(update_sum)
+
+build/%/6_final.odb: build/%/6_final.sum
+	IN=build/$*/5_2_route.odb $(timed) $(openroad) flow/final.tcl $(log)
+
+# layout: the kit's cells, and at the top the slice's own GDS
+GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(MACRO_LEFS)
+GDS_CELLS := $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+build/srch_top/6_final.gds.sum: build/srch_slice/6_final.gds
+
+build/%/6_final.gds.sum: SETTINGS = $(GDS_LEFS) $(GDS_CELLS) $(shell klayout -v)
+build/%/6_final.gds.sum: build/%/6_final.odb flow/gds.py FORCE
+	$(update_sum)
+
+build/%/6_final.gds: build/%/6_final.gds.sum
+	klayout -zz -rd kit=$(KIT) -rd design=$* -rd source=build/$*/6_final.def -rd lefs="$(GDS_LEFS)" \
+	  -rd cells="$(GDS_CELLS)" -rd blocks="$(BLOCK_GDS)" -rd out=$@ -r flow/gds.py > $(@D)/logs/6_final_gds.log 2>&1 \
+	  || { tail -40 $(@D)/logs/6_final_gds.log; exit 1; }
+
+# views: an abstract, and a timing model a corner, each in a session of its own, since with several corners loaded
+# the fast view takes the slow clock-to-output
+build/%.lef.sum: SETTINGS = $(OPENROAD_SETTINGS)
 build/srch_slice/views/srch_slice.lef.sum: build/srch_slice/2_3_pdn.odb flow/abstract_lef.tcl flow/load.tcl FORCE
+	$(update_sum)
+
+build/srch_top/views/srch_top.lef.sum: build/srch_top/6_final.odb flow/abstract_lef.tcl flow/load.tcl FORCE
 	$(update_sum)
 
 build/srch_slice/views/srch_slice.lef: build/srch_slice/views/srch_slice.lef.sum
 	DESIGN=srch_slice IN=build/srch_slice/2_3_pdn.odb OUT=$@ openroad -no_init -no_splash -exit flow/abstract_lef.tcl $(log)
 
-build/srch_slice/views/srch_slice_%.lib.sum: SETTINGS = $(TIMING_SETTINGS)
-build/srch_slice/views/srch_slice_%.lib.sum: $(SLICE_DATABASE) flow/timing_model.tcl flow/timing.tcl flow/load.tcl constraints/srch_slice_func.sdc \
+build/srch_top/views/srch_top.lef: build/srch_top/views/srch_top.lef.sum
+	DESIGN=srch_top IN=build/srch_top/6_final.odb OUT=$@ openroad -no_init -no_splash -exit flow/abstract_lef.tcl $(log)
+
+IDEAL_SOURCE := build/srch_slice/3_1_global_place.odb
+$(SLICE_IDEAL_LIBS:=.sum): SETTINGS = $(TIMING_SETTINGS)
+$(SLICE_IDEAL_LIBS:=.sum): $(IDEAL_SOURCE) flow/timing_model.tcl flow/timing.tcl flow/load.tcl constraints/srch_slice_func.sdc \
   $(LIBS_SLOW) $(LIBS_FAST) $(LIBS_TYPICAL) FORCE
 	$(update_sum)
 
-# one session a corner, since with several loaded the fast view takes the slow clock-to-output
-build/srch_slice/views/srch_slice_%.lib: build/srch_slice/views/srch_slice_%.lib.sum
-	DESIGN=srch_slice CORNER=$* SDC=constraints/srch_slice_func.sdc REPORTS=$(@D) IN=$(SLICE_DATABASE) OUT=$@ \
+$(SLICE_IDEAL_LIBS): build/srch_slice/views/ideal/srch_slice_%.lib: build/srch_slice/views/ideal/srch_slice_%.lib.sum
+	DESIGN=srch_slice CORNER=$* SDC=constraints/srch_slice_func.sdc IN=$(IDEAL_SOURCE) OUT=$@ \
 	openroad -no_init -no_splash -exit flow/timing_model.tcl $(log)
+
+TOP_LIBS := $(foreach corner,slow fast typical,build/srch_top/views/srch_top_$(corner).lib)
+$(SLICE_LIBS:=.sum) $(TOP_LIBS:=.sum): SETTINGS = $(TIMING_SETTINGS)
+$(SLICE_LIBS:=.sum): build/srch_slice/6_final.odb constraints/srch_slice_func.sdc
+$(TOP_LIBS:=.sum): build/srch_top/6_final.odb constraints/srch_top_func.sdc
+$(SLICE_LIBS:=.sum) $(TOP_LIBS:=.sum): flow/timing_model.tcl flow/timing.tcl flow/load.tcl $(LIBS_SLOW) $(LIBS_FAST) \
+  $(LIBS_TYPICAL) FORCE
+	$(update_sum)
+
+routed_model = DESIGN=$(1) CORNER=$* SDC=constraints/$(1)_func.sdc IN=build/$(1)/6_final.odb SPEF=build/$(1)/6_final.spef \
+  OUT=$@ openroad -no_init -no_splash -exit flow/timing_model.tcl $(log)
+
+$(SLICE_LIBS): build/srch_slice/views/srch_slice_%.lib: build/srch_slice/views/srch_slice_%.lib.sum
+	$(call routed_model,srch_slice)
+
+$(TOP_LIBS): build/srch_top/views/srch_top_%.lib: build/srch_top/views/srch_top_%.lib.sum
+	$(call routed_model,srch_top)
 
 # stage groups
 synth: build/srch_slice/1_synth.v build/srch_top/1_synth.v
 floorplan: build/srch_slice/2_3_pdn.odb build/srch_top/2_3_pdn.odb
 place: build/srch_slice/3_2_detail_place.odb build/srch_top/3_2_detail_place.odb
-views: $(SLICE_LEF) $(SLICE_LIBS)
+cts: build/srch_slice/4_cts.odb build/srch_top/4_cts.odb
+route: build/srch_slice/5_2_route.odb build/srch_top/5_2_route.odb
+final: build/srch_slice/6_final.odb build/srch_top/6_final.odb
+gds: build/srch_slice/6_final.gds build/srch_top/6_final.gds
+views: $(SLICE_LEF) $(SLICE_IDEAL_LIBS)
+handoff: gds $(SLICE_LEF) build/srch_top/views/srch_top.lef $(SLICE_LIBS) $(TOP_LIBS)
 
 # checks; each level on its own, so that make -k reports both
 signoff_early = signoff run -j $(THREADS) signoff/$(1).toml --early $(2)
 check_floorplan = openroad -python -exit scripts/check_floorplan.py $(1) $(2) --floorplan build/$(1)/2_2_floorplan.odb $(3)
-.PHONY: bench-slice bench-top early-slice early-top check-slice check-top check-place-slice check-place-top
+.PHONY: bench-slice bench-top early-slice early-top check-slice check-top check-place-slice check-place-top signoff-slice
 
 bench: bench-slice bench-top
 bench-slice:
@@ -177,8 +264,8 @@ bench-top:
 early: early-slice early-top
 early-slice: build/srch_slice/3_1_global_place.odb
 	$(call signoff_early,srch_slice,$<)
-early-top: build/srch_top/1_synth.v $(SLICE_LEF) $(SLICE_LIBS)
-	$(call signoff_early,srch_top,$<)
+early-top: build/srch_top/1_synth.v $(SLICE_LEF) $(SLICE_IDEAL_LIBS)
+	$(call signoff_early,srch_top,$< -D slice_views=build/srch_slice/views/ideal)
 
 check: check-slice check-top
 check-slice: build/srch_slice/3_1_global_place.odb
@@ -193,3 +280,9 @@ check-place-top: build/srch_top/3_2_detail_place.odb
 	$(call check_floorplan,srch_top,$<,--placed --legal --signal-layer M7 --upf upf/srch_top.upf)
 
 ci: bench early check
+
+# the whole sign-off, the slice first, since the top's run reads the slice's verdict
+signoff-slice: gds $(SLICE_LIBS)
+	signoff run -j $(THREADS) signoff/srch_slice.toml
+signoff: signoff-slice handoff
+	signoff run -j $(THREADS) signoff/srch_top.toml

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and received only the requirements and the plan. Each finding below came with a failing case, and the plan was changed for each. A second reading of the plan against the requirements added the cases S1 to S6. The last column names the testbench run (``+test=NAME`` of the top-level bench) or the flow step that covers the case.
+The plan was reviewed before design work by reviewers who had no part in it and received only the requirements and the plan. Each finding below came with a failing case, and the plan was changed for each. A second reading of the plan against the requirements added the cases S1 to S6. The last column names the testbench run (``+test=NAME`` of the top-level bench) or the flow step (``make`` target) that covers the case, or says that the check has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Bank words holding four lanes at one Walsh index need 1,024 reads per symbol from a single-port bank.
      - serious
      - A staging buffer collects four Walsh chips of one lane into each word.
-     - ``workload`` (hypothesis interval), slice bench
+     - ``workload`` (every PEAK word against the model, and the hypothesis interval)
    * - R5
      - A path at 47.75 chips is reported by two jobs and gets two fingers.
      - serious
@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The kit's SRAM models OR each write into the old word, so data past the first ring wrap is wrong and X stays X after power-up.
      - serious
      - The project's own model of each macro overwrites, starts unknown and reads unknown when disabled. Wrappers load read data only after a read.
-     - ``workload`` (runs past the first ring wrap); four-state power-cycle simulation not yet built
+     - ``workload`` (runs past the first ring wrap). The four-state power-cycle simulation is not yet run.
    * - R7
      - A core reset alone loses the long-code phase.
      - serious
@@ -56,12 +56,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Slice scan chains get clocks and an open clamp only on some shift cycles.
      - serious
      - Slice clock gates take ``scan_en`` on their test-enable pin, ``test_mode`` holds the clamps open, and scan signals are not registered between ports and slices.
-     - scan shift simulation through every chain, not yet built
+     - scan shift simulation through every chain, not yet run
    * - R10
      - Finger state is unknown after power-up.
      - minor
      - A 128-bit active register cleared by reset.
-     - four-state reset simulation, not yet built
+     - four-state reset simulation, not yet run
    * - R11
      - Registered valid and ready at both ends drop words.
      - minor
@@ -81,17 +81,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Three 42 um memories do not fit in one column of a 113 um slice.
      - minor
      - A row along the slice's far edge.
-     - slice floorplan check
+     - ``make check-slice`` (slice floorplan check)
    * - R15
      - The top's code generators were underestimated.
      - minor
-     - Estimate raised to 1,200 cells.
-     - first synthesis
+     - Estimate raised to 1,200 cells. The first synthesis gave 4,049, and the plan's size of the top now rests on the synthesis.
+     - ``make synth`` (first synthesis, plan, Size)
    * - R16
      - The threshold rule was cited from the wrong section.
      - minor
      - Cited as section 4.3.2.
-     - plan, Thresholds
+     - no run, since the fix is a citation (plan, Thresholds)
    * - S1
      - A finger whose user sends Walsh 32 sees early and late sums near zero over a block and drifts on noise.
      - serious

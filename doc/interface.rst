@@ -1,7 +1,7 @@
 Interface
 =========
 
-Baotou-SRCH has two levels. ``srch_top`` runs on the always-on rail VDD and is the block that chip integration instantiates. ``srch_slice`` runs on the switched rail VDDS and is placed four times inside it as ``u_slice0`` to ``u_slice3``. This document gives what is seen at the ports and registers of both levels. The algorithms behind the results are in the plan, under Function.
+Baotou-SRCH has two levels. ``srch_top`` runs on the always-on rail VDD and is the block that chip integration instantiates. ``srch_slice`` runs on the switched rail VDDS and is placed four times inside it as ``u_slice0`` to ``u_slice3``. The ports, registers, report words and table entries of both levels are given here. The algorithms behind the results are in the plan, under Function.
 
 All core logic runs on ``clk``. The AHB-Lite slave runs on ``hclk``. Every register resets synchronously, except the two flops of the ``rst_n`` synchroniser.
 
@@ -71,16 +71,26 @@ Top-level ports
      - 1
      - west
      - AHB reset, released synchronously to ``hclk`` by the fabric
-   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+   * - ``hsel``, ``hwrite``, ``hready``
      - in
-     - 
+     - 1 each
      - west
      - AHB-Lite slave inputs
-   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
-     - out
-     - 
+   * - ``haddr``, ``htrans``, ``hsize``, ``hwdata``
+     - in
+     - 12, 2, 3, 32
      - west
-     - AHB-Lite slave outputs
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``
+     - out
+     - 1 each
+     - west
+     - AHB-Lite slave outputs, ``hresp`` high for ERROR
+   * - ``hrdata``
+     - out
+     - 32
+     - west
+     - AHB-Lite read data
    * - ``pm_sleep_req``
      - in
      - 1
@@ -95,24 +105,24 @@ Top-level ports
      - out
      - 1
      - west
-     - register on ``clk``
+     - register on ``clk``, high while the slices are off
    * - ``irq``
      - out
      - 1
      - west
-     - level interrupt, register on ``hclk``
+     - level interrupt, from a two-flop synchroniser on ``hclk``
    * - ``scan_en``, ``test_mode``
      - in
-     - 1
+     - 1 each
      - west
      - scan shift enable and test mode
-   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+   * - ``scan_in``, ``scan_out``
      - in, out
-     - 11
+     - 11 each
      - west
      - chains 0 and 1 on ``clk`` in the top, chain 2 on ``hclk``, chains 3 + 2s and 4 + 2s in slice s
 
-``scan_out`` is tied low in the RTL and the chains are stitched after placement. ``test_mode`` holds the isolation clamps open and selects the scan shift mode.
+``scan_out`` is tied low in the RTL and the chains are stitched after placement. ``test_mode`` holds the isolation clamps open and selects the scan shift mode. The slave ignores burst and protection information, so ``hburst`` and ``hprot`` are not ports.
 
 Sample link
 ~~~~~~~~~~~
@@ -159,12 +169,12 @@ A word is transferred in each cycle in which ``smp_valid`` and ``smp_ready`` are
      - 1
      - Q
 
-Samples are 4-bit two's complement. The word with ``smp_sync`` high carries system chip 0, and each later word the next chip. The front end may send words at any rate up to one per cycle. The real rate is one word every 915 cycles.
+Samples are 4-bit two's complement. The word with ``smp_sync`` high carries system chip 0, and each later word the next chip. The front end may send words at any rate up to one per cycle. The real rate is one word every 915 cycles. A write queue holds four words for each carrier, counted from acceptance to the ring-buffer write, so at most four words are accepted ahead of the writes.
 
 Report link
 ~~~~~~~~~~~
 
-``rpt_valid`` stays high with ``rpt_data`` unchanged until ``rpt_ready`` is high. ``rpt_valid`` is low while the core is in reset. Bits 63 to 60 give the type.
+``rpt_valid`` stays high with ``rpt_data`` unchanged until ``rpt_ready`` is high, except that a core reset withdraws it. Bits 63 to 60 give the type.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +237,7 @@ Report link
    * - 23:0
      - 
      - 
-     - early plus late energy
+     - early plus late energy, saturated
      - 
    * - 15:0
      - 
@@ -235,19 +245,23 @@ Report link
      - 
      - 
 
-Unused bits are zero. The pass block is bits 12 to 8 of the system chip count of the pass's first chip. The tracked block is bits 12 to 8 of the system chip count of the first chip of the replayed block. PEAK words leave in the order in which the peak merge takes them from the slices. ASSIGN and LOST words of one search end leave in the order of assignment. A LOST word for a replaced finger comes before the ASSIGN word of the finger that replaces it.
+Unused bits are zero. The pass block is bits 12 to 8 of the system chip count of the pass's first chip. The tracked block is bits 12 to 8 of the system chip count of the first chip of the replayed block. A PEAK word's delay is 2 d_j + offset, counted from delay 0, and its energy and Walsh index are the job's profile entry. POSITION and LOST words carry the position after the visit's move. An ASSIGN word's finger energy is bits 27 to 12 of the candidate's energy.
 
-The sources share the link in round-robin order: peak merge, then tracker. A source that is not served waits, so report back-pressure stalls the merge, then the slices' peak queues, then the dispatcher, and also the tracker. No report is dropped.
+PEAK words leave in the order in which the peak merge takes them from the slices. ASSIGN and LOST words of one search end leave in the order of assignment, and a LOST word for a replaced finger comes before the ASSIGN word of the finger that replaces it. The tracker's words of one group leave in finger index order. The merge's own ASSIGN and LOST words go before it takes the next peak word.
+
+The merge and the tracker share the link in round-robin order, the merge first after reset, and they alternate while both have words. The report output holds two words, so that the sources see a registered ready. A source that is not served waits, so report back-pressure stalls the merge, then the slices' peak queues, then the dispatcher, and also the tracker. No report is dropped except by a core reset.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
 
-The slave takes 32-bit transfers only (``hsize`` = 2). Any other size gets a two-cycle ERROR response. So does an access that the slave takes while it sees the core domain in reset, and one that a core reset cuts into. An access in the first cycles after the core leaves reset waits with ``hreadyout`` low and completes with OKAY. ``hburst`` and ``hprot`` are not ports, since bursts and protection are ignored. Every register lives in the ``clk`` domain. A transfer is carried across by a four-phase handshake and takes about eight ``hclk`` cycles, during which ``hreadyout`` is low. Addresses that no register uses read zero and ignore writes, with an OKAY response. A write to USER_CMD or FINGER_CMD completes only when the command has finished, so a read right after it sees the result. Of the command bits, bit 0 is served first, then bit 1, then bit 2.
+A transfer starts in a cycle with ``hsel``, ``hready`` and ``htrans[1]`` high (NONSEQ or SEQ). ``haddr[1:0]`` is ignored. The slave takes 32-bit transfers only (``hsize`` = 2). Any other size gets a two-cycle ERROR response. Every register lives in the ``clk`` domain. A transfer is carried across by a four-phase handshake and takes about eight ``hclk`` cycles, during which ``hreadyout`` is low. Write data is taken in the first data-phase cycle. A read returns the register's value in the ``clk`` cycle in which the core performs the access. Addresses that no register uses read zero and ignore writes, with an OKAY response.
+
+An access that the slave takes while it sees the core domain in reset gets the two-cycle ERROR response and changes nothing. One that a core reset cuts into also gets ERROR, and it may or may not have been performed before the reset. An access in the first cycles after the core leaves reset waits with ``hreadyout`` low and completes with OKAY. A write to USER_CMD or FINGER_CMD completes only when the command has finished, so a read right after it sees the result. A FINGER_CMD write waits for the tracker group in progress, which can include a replay that waits for a pass on its carrier to end, so it can hold ``hreadyout`` low for up to about 2,000 ``clk`` cycles.
 
 Registers
 ---------
 
-Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was written. Reset values are zero unless stated.
+Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was written, with bits outside their fields reading zero. WO registers read zero. Reset values are zero unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -267,15 +281,15 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x008
      - STATUS
      - RO
-     - bit 0 time valid, bit 1 slices on, bit 2 ``pm_sleep_ack``, bits 7:4 slice busy, bits 9:8 request queue of carrier 0 and 1 not empty, bit 10 dispatcher idle
+     - bit 0 time valid, bit 1 slices on (from slice reset release until isolation turns on), bit 2 ``pm_sleep_ack``, bit 3 zero, bit 4 + s slice s busy (its ``st_busy``), bit 8 + c request queue of carrier c not empty, bit 10 dispatcher idle (no search queued, starting or with passes left to choose, and no pass being prepared)
    * - 0x00C
      - IRQ_STATUS
      - W1C
-     - bit 0 search done, bit 1 ECC single error, bit 2 ECC double error, bit 3 request queue overflow, bit 4 finger lost by the tracker
+     - bit 0 search done, bit 1 ECC single error, bit 2 ECC double error, bit 3 request queue overflow, bit 4 finger released by the tracker after three misses
    * - 0x010
      - IRQ_ENABLE
      - RW
-     - same bits; ``irq`` is the OR of enabled status bits
+     - bits 4:0, the same bits. ``irq`` is the OR of the enabled status bits.
    * - 0x014
      - LC_NEXT_LO
      - RW
@@ -283,19 +297,19 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x018
      - LC_NEXT_HI
      - RW
-     - bits 9:0 are state bits 41:32; a write arms the load
+     - bits 9:0 are state bits 41:32, and a write arms the load
    * - 0x01C
      - SRCH_REQ
      - WO
-     - bits 6:0 user, bit 8 carrier; queues a search
+     - a write of the user (bits 6:0) and carrier (bit 8) queues a search
    * - 0x020 to 0x02C
      - THR0 to THR3
      - RW
-     - search thresholds, 28 bits, chosen by the user entry
+     - search thresholds, bits 27:0, chosen by the user entry
    * - 0x030
      - TRK_LOCK
      - RW
-     - tracker lock threshold, 24 bits
+     - tracker lock threshold, bits 23:0
    * - 0x034
      - USER_IDX
      - RW
@@ -327,7 +341,7 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x050
      - FINGER_CMD
      - WO
-     - bit 0 writes the finger and sets it active, bit 1 reads it, bit 2 releases it without a LOST word
+     - bit 0 writes {FINGER_HI, FINGER_LO} to entry FINGER_IDX and sets it active, bit 1 reads it into FINGER_LO and FINGER_HI, bit 2 releases it without a report
    * - 0x054 to 0x060
      - ACTIVE0 to ACTIVE3
      - RO
@@ -335,19 +349,19 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x064
      - ECC_SINGLE
      - RO
-     - corrected words
+     - words corrected, both carriers
    * - 0x068
      - ECC_DOUBLE
      - RO
-     - uncorrectable words
+     - uncorrectable words, both carriers
    * - 0x06C
      - ECC_INJECT
      - RW
-     - bits 5:0 first bit, bits 13:8 second bit, bit 16 second bit enable, bit 17 carrier, bit 31 arm; the next word written to that carrier's ring buffer has the bits inverted, and bit 31 clears
+     - bits 5:0 first bit, bits 13:8 second bit, bit 16 second bit enable, bit 17 carrier, bit 31 arm. The next sample word accepted is stored in that carrier's ring buffer with the bits of the 39-bit word inverted, and bit 31 clears
    * - 0x070
      - CHIP_COUNT
      - RO
-     - system chip count of the last chip written; not cleared by COUNTER_CLEAR
+     - system chip count of the last sample word accepted, which COUNTER_CLEAR leaves alone
    * - 0x080 + 8s
      - SLICE_HYP(s)
      - RO
@@ -359,15 +373,15 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x0A0
      - PASS_COUNT
      - RO
-     - passes started
+     - passes launched
    * - 0x0A4
      - BUBBLE_COUNT
      - RO
-     - broadcast cycles with ``bc_valid`` low inside a pass
+     - cycles inside a pass in which the ring buffer gives the pass no chip
    * - 0x0A8
      - SEARCH_COUNT
      - RO
-     - searches finished
+     - searches done
    * - 0x0AC
      - SKIP_COUNT
      - RO
@@ -379,9 +393,9 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x0B4
      - COUNTER_CLEAR
      - WO
-     - bit 0 clears every counter of this table from 0x064 on
+     - bit 0 clears ECC_SINGLE, ECC_DOUBLE and every counter from 0x080 to 0x0B0
 
-Counters are 32 bits and wrap. A transform occupies the 256/``LANES`` cycles in which it takes in its 64 points. A slice's job-busy counter counts the cycles of each job from the first cycle of its first transform to the last cycle of its last transform, stalls included, once for cycles in which two jobs overlap. The transform's fixed latency after its last point is not counted, because back to back it overlaps the next job's first transform.
+Of the command bits of USER_CMD and FINGER_CMD only the lowest one set is served, so a write with bits 0 and 1 set only writes. A command write with no command bit set completes at once and does nothing. Counters are 32 bits and wrap. A transform occupies the 256/``LANES`` cycles in which it takes in its 64 points. A slice's job-busy counter counts the cycles of each job from the first cycle of its first transform to the last cycle of its last transform, stalls included, once for cycles in which two jobs overlap. The transform's fixed latency after its last point is not counted, because back to back it overlaps the next job's first transform.
 
 User entry
 ~~~~~~~~~~
@@ -400,7 +414,7 @@ User entry
      - delay of the window's first offset, in chips
    * - 57:52
      - jobs
-     - window length in jobs, minus one; a job covers ``LANES``/4 chips
+     - window length in jobs, minus one, each job covering ``LANES``/4 chips
    * - 59:58
      - nsym
      - symbols accumulated, minus one
@@ -409,7 +423,7 @@ User entry
      - threshold register, 0 to 3
    * - 63:62
      - 
-     - zero
+     - written as zero and unused
 
 Finger entry
 ~~~~~~~~~~~~
@@ -434,13 +448,15 @@ Finger entry
      - path delay in eighth chips
    * - 24:23
      - misses
-     - consecutive visits below the lock threshold
+     - consecutive visits below the lock threshold, 3 after a release by the tracker
    * - 40:25
      - energy
-     - peak energy at assignment, shifted right by 12 and saturated
+     - bits 27 to 12 of the peak energy at assignment
    * - 63:41
      - 
-     - zero
+     - written as zero and unused
+
+The tables are SRAMs and keep their contents through both resets. A read of an entry never written returns whatever the SRAM holds, which is unknown after power-up.
 
 Requests that meet
 ------------------
@@ -452,32 +468,82 @@ Requests that meet
      - Requests
      - Outcome
    * - ring buffer of one carrier
-     - sample write, pass broadcast, tracker replay
-     - A queued write goes ahead whenever its buffer is idle. While a reader holds the buffer, writes wait until the queue holds three words, or until the oldest has waited 4,096 cycles, and then one word takes one cycle from the reader and leaves a bubble. Broadcast and tracker replay never share a buffer: a pass and a replay each hold the buffer until they end. When a tracker block is waiting on a carrier, the dispatcher starts no new pass on it until the replay has run.
+     - sample write, pass read, tracker replay read
+     - One access a cycle. A queued write goes first when no reader holds the buffer, when three words are queued, or when the word at the head has waited 4,096 cycles, and then the reader loses that cycle as a bubble. A write never overwrites a chip that a chosen or running pass, or a replay, has still to read, and waits instead.
+   * - ring buffer of one carrier
+     - pass and tracker replay
+     - A replay is granted only while no pass reads the buffer, and a pass is launched only while no replay holds or requests it, so a waiting replay goes before a waiting pass. A pass and a replay on different buffers run together.
+   * - ring buffers
+     - passes of both carriers
+     - One pass at a time. Passes alternate between the carriers whenever both have one to run.
+   * - carrier with a pending tracker block
+     - dispatcher and tracker
+     - The dispatcher neither chooses nor launches a pass on that carrier until the block's last group has ended. A pass of that carrier already chosen waits for its launch, and no other pass is prepared meanwhile. A pass already running finishes, and the block's replay waits for it.
+   * - tracker blocks of one carrier
+     - a waiting block and the carrier's next block
+     - When the next block is ready before the waiting one has started, the waiting one is skipped and SKIP_COUNT counts it. When both carriers have a block waiting, the carrier not served last goes first.
    * - user table
-     - AHB command, dispatcher fetch, tracker fetch, merge
-     - One access a cycle, AHB first, then dispatcher, then tracker. A search reads its entry once when it starts, so an entry written during a search applies from the next search of that user. A tracker visit reads whichever entry is stored at its fetch.
+     - AHB command, dispatcher fetch, tracker fetch
+     - One access a cycle, AHB first, then dispatcher, then tracker. A search reads its entry once when it starts, so an entry written during a search applies from the next search of that user. A tracker visit reads whichever mask is stored at its fetch.
    * - finger table
-     - AHB command, tracker update, merge assignment
-     - The tracker and merge exchange the table between tracker groups, so a visit and an assignment never interleave on one finger. An AHB write or release applies between tracker groups.
+     - AHB command, merge scan and assignment, tracker group
+     - Served in turn between tracker groups: a pending AHB command first, then one candidate's scan and assignment, then a group. The merge and the groups alternate while both wait, so a visit and an assignment never interleave on one finger. A finger written by AHB during a block is visited in that block if its carrier matches and the tracker has not yet passed its index.
+   * - merge slots
+     - searches of one carrier
+     - Two slots for each carrier. A search starts only when one is free. Searches that end together are assigned in slot order, carrier 0's two slots before carrier 1's.
+   * - peak queues
+     - four slices
+     - The merge takes one word at a time, round robin from the slice after the one last taken.
    * - report link
      - merge and tracker
      - round robin, as above
-   * - sleep request during a search
-     - power controller and dispatcher
-     - Passes already started run to the end and their peaks are reported. Searches not yet started stay queued and start after wake.
    * - search queue
      - SRCH_REQ write when four searches of that carrier are queued
-     - the request is dropped and IRQ_STATUS bit 3 set
+     - The request is dropped and IRQ_STATUS bit 3 set.
+   * - sleep request during a search
+     - power controller and dispatcher
+     - No search starts and no pass is chosen. A pass already chosen is launched, passes run to their end and their peaks are reported. A search with passes left keeps its merge slot and continues after wake, and searches still queued start after wake. SRCH_REQ writes are still queued.
+   * - tracker enable
+     - CTRL bit 1 cleared during a block
+     - The group in progress finishes, the rest of the block and any waiting blocks are dropped, and no skip is counted.
+   * - search enable
+     - CTRL bit 0 cleared during a search
+     - Searches that have started run to their end. Queued searches wait.
+   * - IRQ_STATUS
+     - W1C write and a new event of the same bit in one cycle
+     - The bit stays set.
+   * - counters
+     - COUNTER_CLEAR and an event in one cycle
+     - The counter reads zero afterwards, and the event is not counted.
+   * - long-code load
+     - LC_NEXT_HI write and a mark in one cycle
+     - If a load was armed, the mark loads LC_NEXT as it stands after the write and disarms, so the write's arming is used up. Otherwise the write arms the load for the next mark.
+   * - ECC_INJECT
+     - write and an injection in one cycle
+     - The written value stands.
+   * - AHB access
+     - core reset
+     - ERROR, as above.
 
 Resets
 ------
 
-``smp_ready`` and ``rpt_valid`` fall as soon as ``rst_n`` falls. ``rst_n`` resets the core domain alone: sample input, ring-buffer bookkeeping, system time, dispatcher, merge, tracker, report output and every register of the map. The active-finger register clears, so no finger is tracked. The power controller resets to the slices-off state (isolation on, slice clocks stopped, slice resets asserted, ``pm_sleep_ack`` high). Searching and tracking resume at the first armed mark after reset. While the core is in reset, ``smp_ready`` and ``rpt_valid`` are low and AHB accesses get ERROR.
+The two resets are independent, and each may be applied alone at any time. No port accepts a transfer while the logic behind it is in reset. ``smp_ready`` and ``rpt_valid`` are gated by the synchronised core reset, whose flops assert asynchronously, so both fall as soon as ``rst_n`` falls. While the core is in reset, AHB accesses get ERROR, and the top sends no job to a slice that is in reset or off.
 
-``hresetn`` resets the AHB slave alone. A transfer in the first cycle after ``hresetn`` rises is accepted. If a register access was crossing to ``clk`` when ``hresetn`` asserted, the core domain completes it and then waits for the request to fall before it takes another, so no access is performed twice.
+``rst_n`` resets the core domain alone:
 
-Each slice has its own synchronous reset from the power controller.
+* The sample input, its write queues, the chip count and system time. Words queued and not yet written are lost, time becomes invalid and the long-code load is disarmed. The ring buffers keep their contents, but none of it is used until new chips are written after time is valid again.
+* Every register of the map, so searching and tracking are disabled and the thresholds, TRK_LOCK, LC_NEXT, interrupt enables and counters are zero.
+* The dispatcher with its search queues, the merge with its slots, queues and candidates, the tracker with its waiting blocks, and the report output. A report word on the link that has not been taken is withdrawn.
+* The active-finger register, so no finger is tracked. The user and finger tables keep their contents.
+* The power controller, which goes to the slices-off state (isolation on, slice clocks stopped, slice resets asserted, ``pm_sleep_ack`` high) and wakes the slices again as soon as it sees ``pm_sleep_req`` low and ``pm_vdds_ok`` high.
+* The interrupt level, so ``irq`` falls a few ``hclk`` cycles later.
+
+After ``rst_n`` rises, the core leaves reset two ``clk`` edges later and ``smp_ready`` rises at the next edge. Software then writes CTRL, the thresholds, TRK_LOCK and the fingers, and arms LC_NEXT. Searching and tracking resume at the first armed mark.
+
+``hresetn`` resets the AHB slave alone: ``hreadyout`` goes high, ``hresp`` to OKAY, ``hrdata`` to zero and ``irq`` low until its synchroniser has refilled. The core domain and every register of the map keep their state. A transfer in the first cycle after ``hresetn`` rises is accepted, and it waits until the core side has dropped the acknowledge of any earlier access. An access whose request had reached the core before ``hresetn`` asserted is performed there once, a table command included, and one whose request had not is not performed. No access is performed twice.
+
+Each slice has its own synchronous reset from the power controller, asserted in the sleep sequence and held while the slices are off. The slice clocks run for 18 cycles with reset asserted during wake, so every slice register is reset before isolation turns off. A slice reset clears the slice's job queue and gives it four peak credits, and resets the top's job credits for that slice to two.
 
 Slice ports
 -----------
@@ -502,7 +568,7 @@ Every functional slice input is registered inside the slice, and every output co
    * - ``bc_valid``
      - in
      - 1
-     - broadcast chip valid; low is a bubble, in which the slice holds
+     - broadcast chip valid, low for a bubble in which the slice holds
    * - ``bc_first``
      - in
      - 1
@@ -514,7 +580,7 @@ Every functional slice input is registered inside the slice, and every output co
    * - ``bc_state``
      - in
      - 89
-     - ``code_state_t``: pass id, short-PN chip count and I and Q states, long-code state, valid with ``bc_first``
+     - ``code_state_t``, valid with ``bc_first``
    * - ``job_valid``
      - in
      - 1
@@ -551,33 +617,91 @@ Every functional slice input is registered inside the slice, and every output co
      - in
      - 1
      - scan shift enable
-   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+   * - ``scan_in``, ``scan_out``
      - in, out
-     - 2
-     - scan chains; ``scan_out`` tied low in the RTL
+     - 2 each
+     - scan chains, ``scan_out`` tied low in the RTL
 
 The job link runs on credit. The slice holds two jobs. After reset the top holds two job credits, and it spends one for each job word sent. The slice returns a credit when a job has sent its last peak word. The peak link runs on credit too. The top holds a four-word queue for each slice, and the slice starts with four peak credits after reset. The top returns a credit when the merge takes a word from the queue.
 
-A job starts at the first ``bc_first`` whose pass id equals the job's. The job word must reach the slice at least 128 cycles before that chip, because the slice slews the job's masks in that time, and after the ``bc_first`` of the pass four passes before its own, because the pass id has two bits. The dispatcher sends the jobs of the next pass during the current one, so back-to-back passes lose no cycle to it. Fields of ``job_t``:
+A job starts at the first ``bc_first`` whose pass id equals the job's. The job word must reach the slice at least 128 cycles before that chip, because the slice slews the job's masks in that time, and after the ``bc_first`` of the pass four passes before its own, because the pass id has two bits. ``bc_state`` must hold the pass's states from the cycle of ``bc_first`` until the slice has registered them. The dispatcher sends the jobs of the next pass during the current one, so back-to-back passes lose no cycle to it.
 
-.. list-table::
+.. list-table:: ``code_state_t``
    :header-rows: 1
 
-   * - Field
+   * - Bits
+     - Field
      - Description
-   * - mask
-     - the user's long-code mask
-   * - delay
-     - delay d of lane offset 0, in chips
-   * - skip
-     - chips of the pass before the job's first chip
-   * - pass_id
-     - pass that carries the job
-   * - nsym
-     - symbols accumulated, minus one
-   * - threshold
-     - energy threshold, 28 bits used
-   * - tag
-     - bits 12:8 pass block, bit 7 carrier, bit 6 search slot, bits 5:0 job index in the search; returned with every peak
+   * - 88:87
+     - pass_id
+     - pass that the chip starts
+   * - 86:72
+     - pn_count
+     - short-PN chip count of the first chip
+   * - 71:57
+     - pnq_state
+     - Q short-PN state of the first chip
+   * - 56:42
+     - pni_state
+     - I short-PN state of the first chip
+   * - 41:0
+     - lc_state
+     - long-code state of the first chip
 
-Fields of ``peak_t``: energy (28 bits), Walsh index of the last symbol, antenna, offset in half chips from the job's delay, ``empty`` (the job has no peak and this word only ends it), ``last`` (the job's last word) and the tag. A job's peaks leave antenna 0 first, then antenna 1, each in increasing offset.
+.. list-table:: ``job_t``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 110:98
+     - tag
+     - bits 12:8 pass block, bit 7 carrier, bit 6 search slot within the carrier, bits 5:0 job index in the search. The slice returns it with every peak.
+   * - 97:66
+     - threshold
+     - energy threshold in bits 27:0, bits 31:28 ignored
+   * - 65:64
+     - nsym
+     - symbols accumulated, minus one
+   * - 63:62
+     - pass_id
+     - pass that carries the job
+   * - 61:53
+     - skip
+     - chips of the pass before the job's first chip
+   * - 52:42
+     - delay
+     - delay d of lane offset 0, in chips
+   * - 41:0
+     - mask
+     - the user's long-code mask
+
+.. list-table:: ``peak_t``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 52:40
+     - tag
+     - the job's tag
+   * - 39
+     - last
+     - the job's last word
+   * - 38
+     - empty
+     - the job has no peak and this word only ends it
+   * - 37:35
+     - offset
+     - offset in half chips from the job's delay, 0 to ``LANES``/2 - 1
+   * - 34
+     - antenna
+     - 
+   * - 33:28
+     - walsh
+     - Walsh index of the last symbol
+   * - 27:0
+     - energy
+     - profile energy
+
+A job's peaks leave antenna 0 first, then antenna 1, each in increasing offset. An empty word is zero apart from the tag, ``empty`` and ``last``.

@@ -3,7 +3,7 @@ Plan
 
 Baotou-SRCH is the reverse-link searcher of a cdma2000 base-station modem. It buffers the received chips of two 1x carriers on two antennas, searches each user's delay window for paths, assigns the strongest paths to fingers and keeps the fingers on their paths. It is built in ASAP7 for a 1.125 GHz core clock (889 ps), with an always-on top, ``srch_top``, and four copies of a hardened searcher slice, ``srch_slice``, on a rail that the chip switches off at light traffic.
 
-This document is the specification. Ports, registers and report words are tabled in the interface document. ``LANES`` is the slice's lane count. The RTL supports 8 and 16, and this build uses 8, set from the first synthesis (see Size).
+The plan is the specification of the block. What is seen at the ports and registers, with every field and report word, is given in the interface document, and what chip integration needs is given in the integration document. ``LANES`` is the slice's lane count. The RTL supports 8 and 16, and this build uses 8, set from the first synthesis (see Size).
 
 Function
 --------
@@ -37,7 +37,7 @@ The short-PN count is the chip count modulo 32,768. At count 0 the I and Q regis
 
 At every mark (``smp_sync``) the chip count is set to 0 and the short-PN registers to their start states. The long-code register runs freely. Software writes the long-code state for the next mark into LC_NEXT_LO and then LC_NEXT_HI. The second write arms the load, the next mark loads it once and disarms it, and time becomes valid. A core reset disarms the load and clears time valid. Unarmed marks leave the long code running. Searching and tracking use only chips written since time became valid.
 
-At every 256-chip block boundary of the chip count, the top writes the three register states (72 bits) into an eight-entry block table, at entry (count / 256) modulo 8. An entry therefore covers the block that the ring buffer holds at the same position.
+At every 256-chip block boundary of the chip count, the top writes the three register states (72 bits) and bits 14 to 11 of the count into an eight-entry block table, at entry (count / 256) modulo 8. An entry therefore covers the block that the ring buffer holds at the same position.
 
 Code phase by mask
 ~~~~~~~~~~~~~~~~~~
@@ -46,7 +46,7 @@ A user's long code is the parity of the user's 42-bit mask ANDed with the long-c
 
    m' = (m >> 1) XOR (m[0] ? S : 0)
 
-with S = 0x20547378277 for the long code, 0x51D0 for I and 0x4E3C for Q. The inverse step, one chip earlier, is m' = ((m XOR (m[n-1] ? S : 0)) << 1) | m[n-1] over n bits.
+with S = 0x20547378277 for the long code, 0x51D0 for I and 0x4E3C for Q. The inverse step, one chip earlier, is m' = ((m XOR (m[n-1] ? S : 0)) << 1) | m[n-1] over n bits. The slewer takes 32 steps a cycle with a precomputed matrix and single steps for the rest, so a delay of up to 2,047 chips is slewed within 96 cycles.
 
 The short PN's inserted zero does not follow a mask. Let c be the short-PN count of received chip n. When c is at least d, the PN masks are slewed by d. When c is less than d, the system registers have held once at the count wrap between chip n - d and chip n, so the masks are slewed by d - 1. The output is forced to zero where the delayed count, (c - d) modulo 32,768, is 32,767. Along a stream a despreader therefore moves its PN masks one step earlier when c passes from 32,767 to 0, and one step later when c reaches d. The long code has no inserted zero and is slewed by d throughout.
 
@@ -79,59 +79,67 @@ Each carrier's 32 bits are written with seven check bits into that carrier's rin
      - 0
      - uncorrectable, data used as read, double error counted
 
-The buffer has one port. Writes wait in a four-word queue for each carrier, and ``smp_ready`` falls when either queue is full. A write goes ahead whenever its buffer is idle. While a pass or a replay reads the buffer, writes wait until the queue holds three words or the oldest has waited 4,096 cycles, and then one word takes one cycle, which the reader sees as a bubble. At the real sample rate three words take about 2,700 cycles to arrive, longer than a pass, so alternating passes see no bubble, while a carrier that streams back to back still writes within a bounded time. W is the number of chips written into a buffer, counted from time valid.
+The buffer has one port. Writes wait in a four-word queue for each carrier, and ``smp_ready`` falls when either queue is full. A queue counts a word from its acceptance on the link to its write. A write goes ahead whenever its buffer is idle. While a pass or a replay reads the buffer, writes wait until the queue holds three words or the word at the head of the queue has waited 4,096 cycles, and then one word takes one cycle, which the reader sees as a bubble. At the real sample rate the third word arrives 1,830 cycles after the first, later than the end of the longest pass (1,031 cycles), so alternating passes see no bubble, while a carrier that streams back to back writes one word in every 915 cycles at the cost of one bubble. W is the number of chips written into a buffer, counted from time valid.
 
 Searches, jobs and passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A search is queued by writing a user and carrier to SRCH_REQ. Each carrier has a four-entry queue. The dispatcher takes the head search of a carrier when CTRL bit 0 is set, the slices are on and the merge has a free slot for that carrier, and reads the user's entry once. The window is split into (jobs + 1) jobs. Job j covers the ``LANES``/2 half-chip offsets from delay d_j = start + j * ``LANES``/4 chips. Each job accumulates N = nsym + 1 symbols.
+A search is queued by writing a user and carrier to SRCH_REQ. Each carrier has a four-entry queue. The dispatcher takes the head search of a carrier when CTRL bit 0 is set, the slices are on, the merge has a free slot for that carrier, the carrier's previous search has had all its passes chosen and no pass of that carrier is being prepared. When both carriers qualify, the carrier not taken last goes first. The dispatcher reads the user's entry once and latches the threshold that the entry selects, so later writes to the entry or to THR0 to THR3 apply from the next search. CTRL bit 0 gates only the start of new searches, and a search that has started runs to its end. The window is split into (jobs + 1) jobs. Job j covers the ``LANES``/2 half-chip offsets from delay d_j = start + j * ``LANES``/4 chips. Each job accumulates N = nsym + 1 symbols.
 
 A pass takes the next J jobs of one search, at most four, and gives job i of the pass to slice i. It streams the carrier's chips from P to P + L - 1, where
 
    L = 256 N + J * ``LANES``/4 - 1
 
-and P is the largest count with P = d_0 modulo 256, P + L at most W, and P at least W minus the chips written since time valid. The dispatcher waits until such a P exists. It chooses the next pass up to 256 chips before the current one ends, with W at that moment, and launches it at least 128 cycles after its last job word, so that the slices have slewed their masks. A sample write never overtakes the oldest chip that a chosen or running pass, or a replay, has still to read: the write queue fills and ``smp_ready`` falls instead. This matters only when samples arrive far faster than the real rate. Job i of the pass skips i * ``LANES``/4 chips, so that every job starts on its own symbol boundary. Passes alternate between the carriers whenever both have work, and a carrier's searches run in queue order. Before the broadcast starts, the top steps the block-table entry of P forward to P, several steps a cycle.
+and P is the largest count with P = d_0 modulo 256, P + L at most W, and P at least W minus the chips written since time valid. The dispatcher waits until such a P exists. It chooses the next pass up to 256 chips before the current one ends, with W at that moment, and no sooner than 16 cycles after the current pass was launched, because the pass states for the slices stand in one register until every slice has taken them with the first chip. A carrier that has a tracker block pending is not chosen. The jobs of the chosen pass are sent one a cycle, and the launch waits until 128 cycles after the last job word, so that the slices have slewed their masks. A sample write never overtakes the oldest chip that a chosen or running pass, or a replay, has still to read. The write queue fills and ``smp_ready`` falls instead. This matters only when samples arrive far faster than the real rate. Job i of the pass skips i * ``LANES``/4 chips, so that every job starts on its own symbol boundary. Passes alternate between the carriers whenever both have work, and a carrier's searches run in queue order. Before the broadcast starts, the top steps the block-table entry of P forward to P, eight steps a cycle. A block never spans the short-PN hold, so plain steps are exact. The pass block, bits 12 to 8 of P, comes from the same entry.
 
 Broadcast
 ~~~~~~~~~
 
-A pass reads one chip a cycle. The read data passes the wrapper's register, the SECDED correction register and two broadcast stages in the top, and reaches every slice's input register six cycles after the read, the same for all four. A bubble in the reads appears as ``bc_valid`` low at the slices. The first chip carries ``bc_first`` and the code states of chip P with the pass id.
+A pass reads one chip a cycle. The read data passes the wrapper's register, the SECDED correction register and two broadcast stages in the top, and reaches every slice's input register six cycles after the read, the same for all four (see Budgets). A bubble in the reads appears as ``bc_valid`` low at the slices. The first chip carries ``bc_first``, and ``bc_state`` holds the code states of chip P with the pass id from before the launch until after every slice has taken them.
 
 Slice
 ~~~~~
 
-The slice takes its oldest queued job at the first ``bc_first`` with the job's pass id, counts off ``skip`` valid chips and then despreads 256 N chips. Lane k, for k below ``LANES``/2, serves antenna 0 and offset k, and lane k + ``LANES``/2 serves antenna 1 and offset k. For code chip t (t = 0 at the job's first chip, received chip n), lane (a, k) takes the sample of antenna a at half chip k modulo 2 of received chip n + k/2 rounded down. With the codes of chip n slewed by d (the job's delay), the despread value is
+The slice holds two jobs in a queue. It takes its oldest queued job at the first ``bc_first`` with the job's pass id, counts off ``skip`` valid chips and then despreads 256 N chips. While the job waits, the slice slews its masks to the job's delay. Lane k, for k below ``LANES``/2, serves antenna 0 and offset k, and lane k + ``LANES``/2 serves antenna 1 and offset k. For code chip t (t = 0 at the job's first chip, received chip n), lane (a, k) takes the sample of antenna a at half chip k modulo 2 of received chip n + k/2 rounded down. With the codes of chip n slewed by d (the job's delay), the despread value is
 
    y_I = x_I a_I + x_Q a_Q,  y_Q = x_Q a_I - x_I a_Q
 
-Walsh chip w of symbol s is the sum of y over code chips 256 s + 4 w to 256 s + 4 w + 3, for I and Q, each 8-bit. The transform is the 64-point Hadamard transform of each lane's 64 Walsh chips,
+Walsh chip w of symbol s is the sum of y over code chips 256 s + 4 w to 256 s + 4 w + 3, for I and Q, each 8-bit. A staging register collects four Walsh chips of each lane, and the slice then writes one word per lane into the Walsh bank of the symbol, one word a cycle. The word at address 16 * lane + q holds Walsh chips 4q to 4q + 3 of that lane, chip 4q + p in bits 16p + 15 to 16p with Q in the upper byte. The two banks alternate by symbol. The transform starts reading a symbol in the cycle after its last write and reads ``LANES``/4 points a cycle, so one lane takes 256/``LANES`` cycles. At 16 lanes the writes and reads leave no spare cycle.
+
+The transform is the 64-point Hadamard transform of each lane's 64 Walsh chips,
 
    Y[k] = sum over n of (-1)^popcount(k AND n) X[n]
 
 on I and Q alike, built as in "Comparison of Initial Cell Search Algorithms for W-CDMA Systems", section 5.1: the first stage pairs points n and n + 32, each later stage halves the distance, the upper output is the sum and the lower the difference. No result is rounded. Energy is E[k] = Y_I[k]^2 + Y_Q[k]^2, and the best of 64 is the largest E with the lowest k on ties.
 
-A lane's profile entry is the sum of its best energies over the N symbols, and its Walsh index is that of the last symbol. After the last symbol the slice scans the job's entries. Offset k of antenna a is a peak when its energy exceeds the threshold, exceeds the energy at offset k - 1 (if any) and is at least the energy at offset k + 1 (if any), both of the same antenna. Peaks leave antenna 0 first, each antenna in increasing offset, the last word marked ``last``. A job without a peak sends one word with ``empty`` and ``last``.
+A lane's profile entry is the sum of its best energies over the N symbols, and its Walsh index is that of the last symbol. Entry ``LANES`` * slot + lane holds {walsh[33:28], energy[27:0]}, where slot is the job's queue entry. The first symbol writes the entry and every later symbol adds to it. After the last symbol the slice scans the job's entries. Offset k of antenna a is a peak when its energy exceeds the threshold, exceeds the energy at offset k - 1 (if any) and is at least the energy at offset k + 1 (if any), both of the same antenna. Peaks leave antenna 0 first, each antenna in increasing offset, the last word marked ``last``. A job without a peak sends one word with ``empty`` and ``last``, which is zero apart from the tag and those two bits. The scan reads the profile only when a peak credit is free and the accumulation leaves the port idle, so peaks wait in the profile and the slice buffers one outgoing word. The slice returns the job's credit when the last word has left.
 
-Each slice finishes one hypothesis (one lane's symbol) every 256/``LANES`` cycles while its job's chips stream without bubbles. ``st_hyp`` pulses for every hypothesis. ``st_busy`` is high from a job's first transform start to its last transform end.
+Each slice finishes one hypothesis (one lane's symbol) every 256/``LANES`` cycles while its job's chips stream without bubbles. ``st_hyp`` pulses for every hypothesis. ``st_busy`` is high from a job's first transform read to its last.
 
 Peak merge
 ~~~~~~~~~~
 
-A search owns one of two merge slots of its carrier from its start until its last job's last peak word. The merge takes peak words from the slices' queues in slice order and reports each peak as a PEAK word. A peak's delay in half chips is 2 d_j + offset. For each search the merge keeps the four strongest peaks, ordered by energy, then lower delay, then antenna 0 first.
+A search owns one of two merge slots of its carrier from its start until its candidates have been assigned. The merge takes peak words from the slices' queues one at a time, round robin from the slice after the one last taken, and reports each peak as a PEAK word. A peak's delay in half chips is 2 d_j + offset. For each search the merge keeps the four strongest peaks, ordered by energy, then lower delay, then antenna 0 first.
 
-When the search's last job ends, the merge takes its candidates strongest first. A candidate is dropped when a candidate already given a finger at this search end, of the same antenna, lies within one chip (at most two half chips), or when an active finger of the same user, carrier and antenna lies within one chip (eight eighth chips) of it. Otherwise it goes to the lowest free finger at position 4 x delay (eighth chips), with energy (candidate energy >> 12, saturated to 16 bits) and misses 0, and an ASSIGN word. With no free finger, it replaces the active finger of lowest energy (lowest index on ties) when its own finger energy is larger: a LOST word for the old finger, then the ASSIGN word. The search then counts as done.
+When the search's last job has sent its last word, the merge takes its candidates strongest first. Searches that end together are served lowest slot first. A candidate is dropped when a candidate already given a finger at this search end, of the same antenna, lies within one chip (at most two half chips), or when an active finger of the same user, carrier and antenna lies within one chip (at most eight eighth chips) of it. Each candidate gets its own scan of the finger table, so a finger assigned for an earlier candidate counts. Otherwise the candidate goes to the lowest free finger at position 4 x delay (eighth chips), with energy (bits 27 to 12 of the candidate energy) and misses 0, and an ASSIGN word. With no free finger, it replaces the active finger of lowest energy (lowest index on ties) when its own finger energy is larger: a LOST word for the old finger, then the ASSIGN word. A replacement raises no finger-lost interrupt. When the last candidate has been taken, the search counts as done.
 
 Tracker
 ~~~~~~~
 
-Once per 256-chip block of each carrier, the tracker visits every active finger of that carrier in index order, in groups of four, one group for each replay of the block. Block B is ready when W reaches 256 B + 262. The tracker keeps one waiting block for each carrier. When the next block of a carrier becomes ready before the waiting one has started, the waiting one is skipped and counted. From the start of a block's first replay to the end of its last, the dispatcher starts no pass on that carrier. A finger at position D has integer delay D_i = D >> 3 and fraction f = D modulo 8. It processes the 256 code chips from t_0, the smallest multiple of 4 with t_0 + D_i at least 256 B + 1, with its user's mask slewed by D_i as in a search. The early and late samples of code chip t lie at eighth-chip positions 8 (t + D_i) + f - 4 and + 4. A sample at position p is interpolated between half chips m = p >> 2 and m + 1 as x[m] (4 - r) + x[m + 1] r, with r = p modulo 4. The despread values of four consecutive code chips (a Walsh chip) are summed coherently, squared and added over the 64 Walsh chips into E (early) and L (late), 24 bits each.
+A finger's state is one entry of the finger table (interface document, Finger entry) and one bit of a 128-bit active register, which a core reset clears. The entry holds the user index, carrier, antenna, position in eighth chips (0 to 16,383), miss count and the energy given at assignment. Early and late energies are not kept from one visit to the next.
 
-The finger moves one eighth chip earlier when E - L exceeds (E + L) >> 3, and one later when L - E does, never below 0. When E + L is below TRK_LOCK the miss count rises, otherwise it clears, and a finger with three misses is released with a LOST word. The move rule applies on a miss too, and the position is held within 0 to 16,383. E + L saturates at 24 bits. Every visit that keeps the finger sends a POSITION word, and a release a LOST word, both with the position after the move.
+Once per 256-chip block of each carrier, the tracker visits every active finger of that carrier in index order, in groups of four (``TRACK_SETS``), one group for each replay of the block. For each finger of a group it reads the entry, fetches the user's mask from the user table and slews it into one of four despreader sets. It then replays the block's 262 chips from the ring buffer, with the code states of the block's table entry, and finally writes every entry of the group back and sends one report for each. Block B is ready when W reaches 256 B + 262. The tracker keeps one waiting block for each carrier. When the next block of a carrier becomes ready before the waiting one has started, the waiting one is skipped and counted. From the start of a block's first group until its last group's visits end, the carrier's block is pending, and the dispatcher neither chooses nor launches a pass on that carrier. When CTRL bit 1 falls during a block, the group in progress finishes and the rest of the block is dropped without a skip count.
+
+A finger at position D has integer delay D_i = D >> 3 and fraction f = D modulo 8. It processes the 256 code chips from t_0, the smallest multiple of 4 with t_0 + D_i at least 256 B + 1, with its user's mask slewed by D_i as in a search. The early and late samples of code chip t lie at eighth-chip positions 8 (t + D_i) + f - 4 and + 4. A sample at position p is interpolated between half chips m = p >> 2 and m + 1 as x[m] (4 - r) + x[m + 1] r, with r = p modulo 4. The despread values of four consecutive code chips (a Walsh chip) are summed coherently, squared and added over the 64 Walsh chips into E (early) and L (late), 24 bits each.
+
+The finger moves one eighth chip earlier when E - L exceeds (E + L) >> 3, and one later when L - E does, never below 0. When E + L is below TRK_LOCK the miss count rises, otherwise it clears, and a finger with three misses is released with a LOST word and a finger-lost interrupt. The move rule applies on a miss too, and the position is held within 0 to 16,383. E + L saturates at 24 bits. Every visit that keeps the finger sends a POSITION word, and a release a LOST word, both with the position after the move. The entry is always written back, so a released finger reads misses = 3.
+
+The finger table is shared by the tracker, the merge and AHB commands, and the tracker's sequencer serves them between groups: a pending AHB command first, then the merge's scan and assignment of one candidate, then the next group. When the merge and a group both wait, they take turns. An AHB finger command reaches the tracker as a one-cycle request and waits there for the group in progress to end. An AHB release (FINGER_CMD bit 2) clears the active bit and sends no report.
 
 Power sequence
 ~~~~~~~~~~~~~~
 
-The power controller resets to the slices-off state: isolation on, slice clocks stopped, slice resets asserted and ``pm_sleep_ack`` high. Wake starts whenever the synchronised ``pm_sleep_req`` is low and ``pm_vdds_ok`` high, as levels. The slice clocks run for 16 cycles with reset held, isolation turns off, reset releases and ``pm_sleep_ack`` falls. Sleep starts when ``pm_sleep_req`` is high: the dispatcher starts no pass, the slices finish their jobs and the merge takes their peaks, then isolation turns on, the slice clocks stop and the slice resets assert, in that order, and ``pm_sleep_ack`` rises. A request that changes during a sequence is answered when the sequence ends. The tracker, the sample input and the registers run throughout.
+The power controller resets to the slices-off state: isolation on, slice clocks stopped, slice resets asserted and ``pm_sleep_ack`` high. Wake starts whenever the synchronised ``pm_sleep_req`` is low and ``pm_vdds_ok`` high, as levels. The slice clocks run for 16 cycles with reset held, isolation turns off, reset releases and ``pm_sleep_ack`` falls. Sleep starts when ``pm_sleep_req`` is high. The dispatcher then starts no search and chooses no pass, a pass already chosen is still launched, the slices finish their jobs and the merge takes their peaks. Then isolation turns on, the slice clocks stop and the slice resets assert, in that order, and ``pm_sleep_ack`` rises with the slice resets. A search with passes left keeps its merge slot and goes on after wake. A request that changes during a sequence is answered when the sequence ends. The tracker, the sample input and the registers run throughout. The cycle counts are given in the integration document.
 
 Thresholds
 ~~~~~~~~~~
@@ -153,3 +161,436 @@ The threshold follows the false-alarm rule of "Comparison of Initial Cell Search
      - 11.51
    * - 1e-6
      - 13.82
+
+Size
+----
+
+The lane count was set from trial syntheses of the slice. At 16 lanes the slice came to 31,010 cells and at 8 lanes to 20,978, against the estimate of 25,000, so ``LANES`` is 8, the nearer of the two. The hypothesis interval is then 32 cycles. The tables below are from the first synthesis at 8 lanes, after the job port gained its input register. Each SRAM macro counts as one cell.
+
+.. list-table:: Slice, first synthesis, 8 lanes
+   :header-rows: 1
+
+   * - Unit
+     - Estimate (16 lanes)
+     - Cells
+     - Cell area (um^2)
+   * - code generator and mask slewer
+     - 1,500
+     - 2,123
+     - 284.9
+   * - despreader
+     - 3,000
+     - 2,242
+     - 275.6
+   * - Walsh bank control, with both banks
+     - 2,500
+     - 2,939
+     - 461.6
+   * - transform
+     - 10,000
+     - 6,580
+     - 918.7
+   * - energy and best-of-64
+     - 4,000
+     - 4,042
+     - 502.6
+   * - profile and peak scan, with the profile
+     - 2,500
+     - 1,963
+     - 272.8
+   * - job control
+     - 1,000
+     - 829
+     - 125.7
+   * - port registers
+     - 
+     - 480
+     - 80.0
+   * - total
+     - 24,500
+     - 21,198
+     - 2,921.9
+
+The units' estimates add up to 24,500 of the 25,000 planned for the slice. The three memories add 3 x 688.0 um^2, so the slice's synthesized area is 4,985.8 um^2. Scan insertion swaps every flop for its larger scan twin, which brings the slice to 5,348 um^2 of cells and macros in the first floorplan.
+
+The code generator is above its estimate mainly through the slewer's 32-step matrix (952 cells) and the code output, which forms the PN parities of both slews for the inserted zero (716 cells). The transform stays below its estimate at 8 lanes, but only its adders halve with the lanes, because each stage's delay line holds the same number of points at any lane count.
+
+The top is far above its plan. The statement of work puts it at about 17,000 cells, and the first synthesis gives 41,604, including its four memories and the four slice instances. The planned size of the top is therefore corrected to about 41,600 cells, and the block to about 4 x 21,200 + 41,600 = 126,400 cells before placement, against the 117,000 of the statement of work. The top's cell ceiling in its sign-off limits (34,000, twice the old estimate) is exceeded, so the size check of the top fails until the design or the limit changes.
+
+.. list-table:: Top, first synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Cells
+     - Cell area (um^2)
+     - Main reason for the difference
+   * - AHB slave, registers, counters and crossing
+     - 3,000
+     - 5,936
+     - 750.1
+     - fifteen 32-bit counters with their incrementers, and the 64-bit staging registers of both tables
+   * - sample input and ring buffers
+     - 1,800
+     - 3,992
+     - 505.8
+     - two four-word write queues of 57 bits, check-bit coding and correction, read tags
+   * - code generators, block table and pass states
+     - 1,200
+     - 4,049
+     - 531.6
+     - the block table (8 x 76 flops) and the stepper that moves 72 state bits eight steps a cycle
+   * - broadcast and slice links
+     - 1,000
+     - 1,045
+     - 163.2
+     - 
+   * - dispatcher, with the user table
+     - 2,000
+     - 2,618
+     - 353.6
+     - one search context and one pass candidate for each carrier
+   * - peak merge
+     - 2,000
+     - 6,808
+     - 1,022.3
+     - four-word peak queues for four slices (848 flops), four candidates for each of four slots (592 flops) with sorted insertion, and the finger-scan comparators
+   * - tracker, with the finger table
+     - 4,600
+     - 16,200
+     - 2,061.2
+     - four despreader sets of 2,625 cells, each with its own code output, interpolators and squares, plus the slewer, the state stepper and the 128-bit active register
+   * - report output
+     - 600
+     - 594
+     - 82.8
+     - 
+   * - power controller, clamps, clock gates and synchronisers
+     - 800
+     - 348
+     - 15.8
+     - 
+   * - top-level cells, with the slice instances
+     - 
+     - 14
+     - 0.9
+     - 
+   * - total
+     - 17,000
+     - 41,604
+     - 5,487.3
+     - 
+
+The cell areas leave out the four memories (2 x 3,387.0 and 2 x 361.2 um^2) and the kit cells that the RTL instantiates (the clamps and the slice clock gates). After scan insertion the top's cells take 6,191 um^2 in the first floorplan.
+
+Floorplan
+---------
+
+The outline is a strip running north to south, between the front end on the north edge and the finger demodulators on the south edge. From north to south it holds a port band, slice 0, a channel, slice 1, the top stretch, slice 2, a channel, slice 3 and a second port band. Slices 0 and 1 are placed as drawn (R0) and slices 2 and 3 mirrored about the x axis (MX), so that every slice's pins are on the edge facing the top stretch. The slices use M1 to M6. The top routes its long buses north and south on M7 over the slices and places their pipeline registers in the channels and port bands. M8 and M9 carry power only. The sizes below are derived in the floorplan scripts from the synthesized netlists, so they follow the design when it changes.
+
+.. list-table:: Floorplan constants
+   :header-rows: 1
+
+   * - Symbol
+     - Value
+     - Meaning
+   * - W
+     - 90.72 um
+     - strip width, chosen for an outline of about eight to one
+   * - m_x, m_y
+     - 0.54 um, 0.27 um
+     - core margins, which keep the outer rails' vias
+   * - b
+     - 5.4 um
+     - port band
+   * - c
+     - 9.18 um
+     - channel between slices, at most 12 um
+   * - r
+     - 0.27 um
+     - row height, to which heights are rounded up
+   * - u_s, u_t
+     - 53%, 40%
+     - starting utilisation of the slice, and of the top's cells in the space its memories leave
+   * - k
+     - 1.08 um
+     - keep-out around each memory
+
+The slice is as wide as the top's core less the snap of its pins to the top's tracks, w_s = W - 2 m_x - 0.054 = 89.586 um. Its core height is
+
+   h = ceil(A_s / (u_s (w_s - 2 m_x)) / r) r = 114.21 um
+
+for A_s = 5,348 um^2 of cells and macros after scan insertion (first floorplan), so the slice is 89.59 by 114.75 um (h + 2 m_y). Its three memories (16.72 by 42 um, pins on one long edge) stand upright in a row along the north edge, away from the pins: bank 0 mirrored (MY) and bank 1 as drawn, their pin edges facing across a 9.99 um channel, and the profile mirrored and back to back with bank 1. The row uses 60.15 um of the width and 42 um of the depth, with the transform in front of the banks and the despreaders near the pins. The pins are on the south edge in four groups from west to east, as the top's units sit: clock, reset, scan and status (0 to 12 um), job (12 to 30 um), broadcast (30 to 64 um) and peaks (64 um to the corner).
+
+The top stretch holds the top's memories with their keep-outs (A_m = 8,488 um^2) and its cells at u_t (A_c = 6,191 um^2 after scan insertion, first floorplan), counting the port bands and channels as part of its space:
+
+   s = ceil(((A_c / u_t + A_m) / (W - 2 m_x) - 2 b - 2 c + 2 m_y) / r) r = 238.95 um
+
+   H = 2 b + 4 (h + 2 m_y) + 2 c + s = 10.8 + 459.0 + 18.36 + 238.95 = 727.11 um
+
+The strip is therefore 90.72 by 727.11 um, 8.01 to 1.
+
+.. list-table:: Rows from south to north, first floorplan
+   :header-rows: 1
+
+   * - Row
+     - From (um)
+     - To (um)
+   * - port band
+     - 0
+     - 5.4
+   * - slice 3 (MX)
+     - 5.4
+     - 120.15
+   * - channel
+     - 120.15
+     - 129.33
+   * - slice 2 (MX)
+     - 129.33
+     - 244.08
+   * - top stretch
+     - 244.08
+     - 483.03
+   * - slice 1 (R0)
+     - 483.03
+     - 597.78
+   * - channel
+     - 597.78
+     - 606.96
+   * - slice 0 (R0)
+     - 606.96
+     - 721.71
+   * - port band
+     - 721.71
+     - 727.11
+
+In the top stretch the two ring buffers (20.33 by 166.6 um) stand back to back in the middle, centred on the stretch, the western one as drawn and the eastern one mirrored (MY), so that their pins face the logic on each side. The western column (24.5 um wide) holds the AHB slave, the power controller, the user table and the dispatcher, next to the west-edge pins. The eastern column holds the tracker, the finger table, the peak merge and the report output. The user table stands against the west edge and the finger table against the east edge, both at the middle of the stretch with their pins towards their column. Samples enter on the north edge and reports leave on the south edge, and every other port is on the west edge beside the stretch.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Reaches
+   * - ``clk``
+     - ``clk``
+     - 0.889 ns
+     - the top, and each slice through its own clock gate in the top
+   * - ``hclk``
+     - ``hclk``
+     - 2.0 ns
+     - the AHB-Lite slave, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Name
+     - State
+   * - functional
+     - ``func``
+     - ``test_mode`` and ``scan_en`` low, isolation off
+   * - slices off
+     - ``sleep``
+     - isolation on, slice clock enables low, slices unpowered
+   * - scan shift
+     - ``shift``
+     - ``test_mode`` and ``scan_en`` high, both rails on, both clocks at 100 MHz from the tester
+
+The slice level has the modes ``func`` and ``shift``. Setup uncertainty is 25 ps on ``clk`` and 50 ps on ``hclk`` and on both shift clocks, and hold uncertainty is 8 ps. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation, and the SRAMs' typical-only views take 10%.
+
+Each slice clock passes one kit clock gate (``ICGx2``) in the top, enabled by the power controller. Synthesis adds clock gates for register groups of at least four flops at both levels. Every clock gate takes ``scan_en`` on its test-enable pin, so that all chains get clocks in shift whatever the top's own chains hold.
+
+ASAP7's scan flops have no asynchronous reset, so all logic resets synchronously. The core reset ``rst_n`` is asserted asynchronously and leaves a synchroniser on ``clk``, whose two flops are the only reset flops and stay out of the chains. The AHB reset ``hresetn`` is released synchronously to ``hclk`` by the fabric, so it is the ``hclk`` domain's synchronous reset and is timed like any AHB input. Each slice has its own synchronous reset from the power controller. The clock domains meet only at the AHB handshake, whose request, acknowledge, core-ready, core-reset and interrupt signals pass two-flop synchronisers while address and data are held for the whole handshake.
+
+Scan chains stay within one domain. The top has two chains on ``clk`` and one on ``hclk``, and each slice has two. Every flop but the reset synchroniser's becomes its scan twin after synthesis, and the chains are stitched after placement (not yet done). ``test_mode`` holds the isolation clamps open, because ``iso_en`` itself shifts.
+
+Budgets
+-------
+
+Logic depth
+~~~~~~~~~~~
+
+At SS an 889 ps cycle holds about 12 to 16 gate levels between flops. An SRAM's clock-to-output is 218 ps, and 240 ps with the 10% derate for a typical-only view, so a read lands in a register with at most a SECDED decode after it. The transform runs one butterfly stage per cycle, and each square takes two cycles, in carry-save form and then summed. Synthesis maps to LVT and SLVT cells only, because when RVT was offered as well, ABC chose it for most cells. SLVT must stay at most 35% of the cells at each level. The first synthesis has 19.1% SLVT in the slice and 17.6% in the top.
+
+Ports
+~~~~~
+
+Every functional slice port is registered inside the slice, and the top registers every functional signal that it sends to or takes from a slice. A slice port therefore has 533 ps (60% of the cycle) outside the slice for the top's register, its buffers and the channel wire, and the slice keeps the rest for the wire to its own register. In shift the slice's ports have 6 ns of the 10 ns period outside. The job word and the pass states come from single registers in the dispatcher and the timebase, which hold them across many cycles, but they are timed as ordinary single-cycle paths to all four slices. The top's ports have the budgets of the statement of work, listed in the integration document.
+
+Broadcast latency
+~~~~~~~~~~~~~~~~~
+
+Each slice's code phase assumes that the chip it despreads arrived a fixed number of cycles after its read, so the broadcast has one register chain, equal for all four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock edge after the read request
+     - Register
+     - Place
+   * - 1
+     - SRAM address, with the read data driven after the edge
+     - ring buffer macro
+   * - 2
+     - wrapper read-data register
+     - beside the ring buffer
+   * - 3
+     - SECDED correction register
+     - top stretch
+   * - 4
+     - first broadcast stage, shared by all slices
+     - top stretch
+   * - 5
+     - second broadcast stage, one for each slice
+     - beside the slice's pin edge, in the stretch or a channel
+   * - 6
+     - slice input register
+     - slice
+
+The second stage exists because the wire to slices 0 and 3 crosses slices 1 and 2 on M7, where no buffer can stand.
+
+Pass timing
+~~~~~~~~~~~
+
+A job keeps its slice busy for 256 N cycles, 32 cycles for each of its ``LANES`` N hypotheses. A pass streams L = 256 N + J ``LANES``/4 - 1 chips, so lane fill and the skips of later jobs add J ``LANES``/4 - 1 cycles (7 at J = 4). The 128 cycles that a launch waits after the last job word, the stepping of the pass states (at most 39 cycles for 255 steps) and the sending of four job words are hidden when the next pass is chosen 256 chips before the current one ends. They show at the first pass of a burst and after any gap. A carrier whose tracker block is pending gets no pass, and a search waits for a merge slot of its carrier, which frees only when an earlier search's candidates have been assigned. While the tracker works through a block, each candidate's finger-table scan waits for the group in progress. Write bubbles cost one cycle in every 915 when one carrier streams alone at the real rate.
+
+The sustained workload (``+test=workload``) queues twelve searches over both carriers with 128 active fingers and one tracker block ready on each carrier, and holds the samples while the searches run. It gives 32.00 job-busy cycles per hypothesis (FIGURE ``hypothesis_cycles``, held to 256/``LANES``) and 45.12 to 46.05 elapsed cycles per hypothesis per slice (FIGURE ``sustained_hypothesis_cycles``, recorded) as the case's mix of symbol counts changes. Of a 46.05 run, the 25,053 cycles of the counter window and 544 hypotheses per slice divide as follows, by the state of the ring buffer and the dispatcher in each cycle.
+
+.. list-table:: Workload run, 8 lanes
+   :header-rows: 1
+
+   * - Where the cycles go
+     - Cycles
+     - Per hypothesis per slice
+   * - job-busy, broadcast of the jobs' own chips
+     - 17,408
+     - 32.00
+   * - lane fill and skips, 7 chips for each of 34 passes
+     - 238
+     - 0.44
+   * - a pass ready but its carrier's tracker block pending, the other carrier without work
+     - 3,337
+     - 6.13
+   * - a search waiting for a merge slot while the finger table serves the tracker
+     - 2,024
+     - 3.72
+   * - the 128-cycle wait after the last job word and the pass preparation, not hidden behind a running pass
+     - 914
+     - 1.68
+   * - after the last chip (last transforms, peak scans, assignments and the bench's counter reads)
+     - 1,126
+     - 2.07
+   * - other
+     - 6
+     - 0.01
+   * - total
+     - 25,053
+     - 46.05
+
+The workload runs its searches during the tracker's visit of 128 fingers, which is the worst case. At the real rate a tracker block arrives every 234,240 cycles and its groups take a small share of that time, so the tracker's two rows shrink in proportion.
+
+Ring-buffer ports
+~~~~~~~~~~~~~~~~~
+
+At the real sample rate each buffer takes one write in every 915 cycles, two writes for the pair. A 256-chip block lasts 234,240 cycles. The table gives the worst case for one buffer, with all 128 fingers on its carrier. The group time is the workload run's, about 575 cycles, which includes the replay, four mask slews and the merge scans between groups.
+
+.. list-table:: One buffer, one block at the real rate, 128 fingers on its carrier
+   :header-rows: 1
+
+   * - Use
+     - Cycles
+     - Share
+   * - sample writes
+     - 256
+     - 0.11%
+   * - tracker replays, 32 groups of 262 chips
+     - 8,384
+     - 3.6%
+   * - tracker block pending, replays included, 32 groups of about 575 cycles
+     - 18,400
+     - 7.9%
+   * - left for the broadcast
+     - 215,600
+     - 92.0%
+
+With the fingers spread over both carriers each buffer's tracker share halves. A block is always served well before the next one is ready, so no block is skipped at the real rate.
+
+Slice memories
+~~~~~~~~~~~~~~
+
+At 8 lanes a Walsh bank takes 8 writes in every 16 cycles and the transform reads a word every 2 cycles from the other bank. At 16 lanes both are one a cycle. The profile takes one read and one write for each hypothesis after a job's first symbol (two accesses in 32 cycles), and the peak scan fills the free cycles.
+
+Power
+-----
+
+The UPF (written by the project) has the domains ``PD_TOP`` on VDD and ``PD_SLICE`` on VDDS, one element for each slice instance. Both rails have the same voltage, so there are no level shifters. Every slice output passes a clamp to 0 in the top, built from a kit AND gate behind the wrapper ``srch_clamp`` (59 for each slice), enabled by ``iso_en`` from an always-on register and held open by ``test_mode``. Valid signals clamp to their idle value, so the top never takes a word from a slice that is off. Every slice output is a reset register, so nothing unknown passes a clamp after wake. The sequence is given under Function, Power sequence.
+
+Peak load is all slices searching with every lane busy, while the tracker runs 128 fingers and samples stream in. For IR analysis the SRAMs are taken at the statement of work's figures, which are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power at peak
+     - Instances
+     - Rail
+     - Total
+   * - ``fakeram_256x64``
+     - 2.0 mW
+     - 3 in each slice
+     - VDDS
+     - 24.0 mW
+   * - ``fakeram7_2048x39``
+     - 4.0 mW
+     - 2
+     - VDD
+     - 8.0 mW
+   * - ``fakeram7_128x64``
+     - 1.2 mW
+     - 2
+     - VDD
+     - 2.4 mW
+
+The static drop limit of 3% at 1.25 times peak power is 2.4% at peak. Since the drops of the two levels add, it is shared as 0.5% inside the slice and 1.9% in the top. The top's 1.9% binds both rails there: VDDS from the bumps to the slice's pins and VDD from the bumps to the top's cells. The slice's grid has M5 and M6 straps at 2.7 um pitch, twice the kit's density, to keep its own drop within 0.5%. The top's grid has rails on M1 and M2 and straps on M5 and M6 where it has cells, and M7 (8.1 um pitch), M8 and M9 (8.4 um pitch) carry VDD, VDDS and VSS over the whole strip, so VDD reaches the channels and port bands and VDDS crosses the stretch beside it. Static IR has not been analysed yet.
+
+Bumps stand on a 50 um array centred on the strip. Each bump is modelled by the M9 straps of its net that cross its 20 um pad. The array has floor((W - 20) / 50) + 1 = 2 columns and floor((H - 20) / 50) + 1 = 15 rows, at x = 20.36 and 70.36 um and y = 13.555 + 50 j um. A row over a slice carries VDDS and VSS, and a row over the stretch VDD and VSS, in a checkerboard, so the first floorplan has 10 VDDS, 5 VDD and 15 VSS bumps. The few VDD bumps over the stretch are the weak point of the grid, since VDDS shares M8 and M9 with VDD there. The bump sites are tabled in the integration document.
+
+Verification
+------------
+
+A reference model computes every report word, register value and counter that a case checks, from the case's samples and register program, and the top-level testbench replays the case and checks the block's reports and reads against it. The cases are generated by the model into the repository. Their samples are rectangular chips centred on each path's delay, with noise, and their thresholds come from the measured sample variance at P_FA = 1e-6 unless a case sets another rate.
+
+The testbench changes inputs 0.1 ns after a ``clk`` edge and 0.2 ns after an ``hclk`` edge, and ``hclk`` first rises at 1.3 ns. Both resets are low at time 0. ``hresetn`` is released on the eighth ``hclk`` edge and ``rst_n`` a quarter period after the 24th ``clk`` edge, and each case's program starts 32 cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - twelve searches on both carriers during a tracker block of 128 fingers, past the first ring wrap, and the throughput figures
+   * - ``reset_core``
+     - a core reset alone in mid-traffic, an access cut by it, and searching from the next armed mark
+   * - ``reset_ahb``
+     - an AHB reset alone while samples stream and a search runs, a transfer in its first cycle, refused sizes and unused addresses
+   * - ``sleep``
+     - sleep during a pass, wake, and a core reset while the slices are off
+   * - ``one_carrier``
+     - searches on one carrier while samples stream, write bubbles, the long write wait and a full search queue
+   * - ``backpressure``
+     - report back-pressure during a four-slice peak burst, and write bubbles
+   * - ``secded``
+     - single and double errors on both carriers
+   * - ``pn_wrap``
+     - a search and a tracked finger across a short-PN period boundary
+   * - ``job_boundary``
+     - a path between two jobs, both antennas, masking by a finger, a stronger later candidate, and replacement
+   * - ``tracker``
+     - tracking, the move rule and a release after three misses
+
+The four-state power-cycle simulation of the netlist, the four-state reset check and the scan shift simulation through every chain have not been run yet.

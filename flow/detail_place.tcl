@@ -20,6 +20,12 @@ foreach port $::env(TEST_PORTS) {
 
 # new buffers onto the grid
 global_connect
+detailed_placement
+
+# setup at the slow corner; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+global_connect
 
 detailed_placement
 optimize_mirroring

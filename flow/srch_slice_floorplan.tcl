@@ -2,9 +2,9 @@ source flow/load.tcl
 read_db $::env(IN)
 set block [ord::get_db_block]
 
-# the slice fills the width of the top's core, the 85.05 um strip less its margins and the snap of its pins to the
+# the slice fills the width of the top's core, the 90.72 um strip less its margins and the snap of its pins to the
 # top's tracks; its core height gives 53% starting utilisation of cells and macros
-set width 83.916
+set width 89.586
 set row 0.27
 set margin_x 0.54
 set margin_y 0.27

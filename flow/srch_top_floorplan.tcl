@@ -5,27 +5,34 @@ set block [ord::get_db_block]
 # the strip, north to south: port band, slice 0, channel, slice 1, top stretch, slice 2, channel, slice 3, port band
 set slices [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {find_macro $name}]
 set slice_height [height_of [lindex $slices 0]]
-set width 85.05
+# the width is chosen so that the strip comes out about eight times as long as it is wide, with the slices at 53%
+# and the top's cells at 40% of the core that its memories and their keep-outs leave free
+set width 90.72
 set margin_x 0.54
 set margin_y 0.27
 set row 0.27
 set band 5.4
 set channel 9.18
+set halo 1.08
 
-# the stretch is as long as it takes for the top's own cells and memories to fill 53% of the core outside the
-# slices, as the slices start at 53% too
-set area 0
+# the stretch, with the port bands and channels, holds the top's memories with their keep-outs and its cells at 40%,
+# which leaves room for the buffers of timing repair and the clock tree
+set cell_area 0
+set memory_area 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "srch_slice"} {
-    set area [expr {$area + [width_of $inst] * [height_of $inst]}]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [width_of $inst] * [height_of $inst]}]
+  } elseif {[$master getName] ne "srch_slice"} {
+    set memory_area [expr {$memory_area + ([width_of $inst] + 2 * $halo) * ([height_of $inst] + 2 * $halo)}]
   }
 }
 set core_width [expr {$width - 2 * $margin_x}]
-set outside [expr {$area / 0.53 / $core_width - 2 * $band - 2 * $channel + 2 * $margin_y}]
+set outside [expr {($cell_area / 0.40 + $memory_area) / $core_width - 2 * $band - 2 * $channel + 2 * $margin_y}]
 set stretch [expr {ceil($outside / $row) * $row}]
 set height [expr {2 * $band + 4 * $slice_height + 2 * $channel + $stretch}]
-puts [format "top outline %.2f x %.2f um (%.1f to 1), stretch %.2f um for %.0f um2 of cells and memories" \
-  $width $height [expr {$height / $width}] $stretch $area]
+puts [format "top outline %.2f x %.2f um (%.2f to 1), stretch %.2f um for %.0f um2 of cells and %.0f um2 of memories" \
+  $width $height [expr {$height / $width}] $stretch $cell_area $memory_area]
 
 # the core stands back from the edge so that the outer rails keep their vias
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" \
@@ -61,7 +68,6 @@ place_macro -macro_name [$user getName] -location "$margin_x $table_south" -orie
 place_macro -macro_name [$finger getName] -location "[expr {$width - $margin_x - [width_of $finger]}] $table_south" -orientation R0
 
 # keep-outs: rows stop 1.08 um short of each macro, and taps stand at most 25 um apart
-set halo 1.08
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
 
 # samples enter on the north edge and reports leave on the south edge; the rest uses the west edge beside the stretch

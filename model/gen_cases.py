@@ -94,6 +94,7 @@ POLL = 0x0D
 FIGURES = 0x0E
 AHB_ERROR = 0x0F
 RESET_AND_WRITE = 0x10
+RESET_CUT = 0x11
 END = 0xFF
 
 # expectation kinds
@@ -175,13 +176,6 @@ class Case:
 
     def read(self, address, value, mask=0xFFFFFFFF):
         self.command(AHB_READ, address, mask, value & mask, AHB_CYCLES)
-
-    def read_between(self, address, low, high):
-        """Checks a count that the rules bound but the timing sets, over the aligned range that holds both bounds."""
-        width = (low ^ high).bit_length()
-        mask = 0xFFFFFFFF & ~((1 << width) - 1)
-        assert low == 0 or low & mask, (address, low, high)
-        self.read(address, low & mask, mask)
 
     def poll(self, address, value, mask=0xFFFFFFFF, cycles=0):
         self.command(POLL, address, mask, value & mask, cycles + AHB_CYCLES)
@@ -568,9 +562,9 @@ def case_job_boundary():
         case.add_user(index, user)
     case.send(chips)
 
-    # with every finger free, a path across two jobs gives two peaks half a chip apart and
-    # the second is dropped; the next candidate lies within one chip of the dropped peak and
-    # is judged only against the accepted one
+    # with every finger free, a path across two jobs gives two peaks half a chip apart and the
+    # second is dropped, while the next candidate, within one chip of the dropped peak, is
+    # judged against the accepted one alone
     reports = case.search_and_merge(order_user, 0)
     first = 2 * case.users[order_user].start
     delays = [candidate.delay - first for candidate in case.candidates[order_user]]
@@ -648,12 +642,15 @@ def case_workload():
     block = (fill - model.BLOCK_READY) // model.BLOCK_CHIPS + 1
     written = model.block_ready(block) + 2
     assert model.block_ready(block - 1) <= fill < written < model.block_ready(block + 1)
-    pattern = [15, 7, 3, 15, 7, 15]
+    # window length in jobs and symbols, both minus one, with carrier 1's symbol counts offset
+    # so that they change from one pass to the next
+    pattern = [(15, 1), (7, 2), (3, 0), (15, 2), (7, 1), (15, 0)]
     transmitters = []
     for carrier in range(2):
-        for number, jobs in enumerate(pattern):
+        for number, (jobs, nsym) in enumerate(pattern):
             index = len(pattern) * carrier + number
-            user = window_user(case, 0, 1024 - model.job_chips() * (jobs + 1), jobs, (written, written))
+            nsym = (nsym + carrier) % 3
+            user = window_user(case, 0, 1024 - model.job_chips() * (jobs + 1), jobs, (written, written), nsym)
             case.add_user(index, replace(user, thr_sel=number % 2), write=False)
             paths = window_paths(case, user, 1 + int(rng.integers(2)))
             transmitters.append(Transmitter(user.mask, carrier, paths, seed=1000 + index))
@@ -860,13 +857,15 @@ def case_backpressure():
     case.merge(0, 0, candidates)
     case.wait_searches()
 
-    # reports taken one cycle in four, and samples sent back to back while a pass holds the buffer
+    # reports taken one cycle in four, and samples sent back to back while a pass holds the
+    # buffer, so that each word after the second takes a broadcast cycle
     case.command(BACKPRESSURE, 1, 0, 3)
     candidates = case.search(1, 1)
     case.poll(STATUS, STATUS_SLICE0_BUSY, STATUS_SLICE0_BUSY, cycles=300)
     case.send(burst)
     case.merge(1, 1, candidates)
     case.wait_searches()
+    case.read(BUBBLE_COUNT, burst - WRITE_QUEUE_HOLD)
     case.command(BACKPRESSURE, 0)
     case.search_and_merge(2, 0)
     print(f"  peak words per search: {Counter((word >> 53) & 0x7F for (mask, word) in case.exact if word >> 60 == 1)}")
@@ -891,7 +890,7 @@ def case_one_carrier():
         case.add_user(index, user, write=False)
         transmitters.append(Transmitter(user.mask, 0, window_paths(case, user, 1), seed=70 + index))
     final_user, long_user = users, users + 1
-    final = model.User(random_mask(rng), 200, 0, 2, 1)
+    final = model.User(random_mask(rng), 4, 0, 3, 1)
     case.add_user(final_user, final, write=False)
     transmitters.append(Transmitter(final.mask, 0, both_antennas(8 * (final.start + model.job_chips() // 2) + 2, 1.0, rng), seed=79))
     streamed = fill + stream
@@ -904,7 +903,7 @@ def case_one_carrier():
     assert model.block_ready(blocks[-1] + 1) > written + 1
 
     begin(case, lc0, SEARCH_ENABLE | TRACKER_ENABLE)
-    case.set_threshold(1, threshold(3, sample_variance(segment)))
+    case.set_threshold(1, threshold(final.nsym + 1, sample_variance(segment)))
     for index, user in case.users.items():
         case.add_user(index, user)
     case.send(fill)
@@ -925,7 +924,7 @@ def case_one_carrier():
             case.expect(model.track_visit(tracked, index, block, segment.carriers[0], lc0, case.users[finger.user].mask, 0))
 
     # searches on carrier 0 alone while samples stream, so that a pass may start at any count of
-    # written chips in the stream; the first four wait with searching off, so that a fifth
+    # written chips in the stream, and the first four wait with searching off while a fifth
     # request finds the queue full and is dropped
     case.stream(stream, gap)
     case.write(CTRL, TRACKER_ENABLE)
@@ -954,15 +953,17 @@ def case_one_carrier():
     case.read(SKIP_COUNT, 0)
     case.check_slices(busy=False)
 
-    # a burst inside one pass: a word written while the pass holds the buffer takes one
-    # bubble, and at most two words wait for the pass to end
+    # a burst inside one pass of four symbols: a word written while the pass holds the buffer
+    # takes one bubble, and the last two words wait for the pass to end
     case.clear_counters()
+    burst_gap = 10
+    assert model.pass_length(final.nsym + 1, 1) - model.BLOCK_CHIPS > 2 * burst * (burst_gap + 1)
     candidates = case.search(final_user, 0)
     assert model.merge_search(list(case.fingers), final_user, 0, candidates) == []
     case.poll(STATUS, STATUS_SLICE0_BUSY, STATUS_SLICE0_BUSY, cycles=5000)
-    case.send(burst, 10)
+    case.send(burst, burst_gap)
     case.wait_searches()
-    case.read_between(BUBBLE_COUNT, burst - WRITE_QUEUE_HOLD, burst)
+    case.read(BUBBLE_COUNT, burst - WRITE_QUEUE_HOLD)
     case.read(PASS_COUNT, 1)
     case.check_slices(busy=False)
 
@@ -975,7 +976,7 @@ def case_one_carrier():
     case.poll(STATUS, STATUS_SLICE0_BUSY, STATUS_SLICE0_BUSY, cycles=5000)
     case.send(1)
     case.wait_searches()
-    case.read_between(BUBBLE_COUNT, 1, 1)
+    case.read(BUBBLE_COUNT, 1)
     case.read(PASS_COUNT, len(plan))
     case.read(SKIP_COUNT, 0)
     case.read(CHIP_COUNT, written)
@@ -1094,6 +1095,10 @@ def case_reset_core():
     case.add_user(after_user, make_user(rng, 40, 7), write=False)
     first = case.segment(lc0, fill + tail, [Transmitter(before.mask, 0, window_paths(case, before, 2), seed=91)], 1.0)
     second = case.segment(lc0_after, head + after, [Transmitter(case.users[after_user].mask, 0, window_paths(case, case.users[after_user], 2), seed=92)], 1.0)
+
+    # a core reset that falls one hclk cycle into a register read ends the read with ERROR
+    case.command(RESET_CUT, ID, 1, 80, cycles=120)
+    case.read(ID, ID_VALUE)
 
     begin(case, lc0, SEARCH_ENABLE)
     for index, user in case.users.items():

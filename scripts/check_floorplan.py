@@ -71,9 +71,11 @@ placed_utilisation = (cell_area + macro_area) / area(core)
 print(f"      outline {um(die.dx()):.2f} x {um(die.dy()):.2f} um, core {area(core):.0f} um2, "
       f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilisation {100 * placed_utilisation:.1f}%")
 if args.level == "srch_top":
-    check("strip width", 84.0 <= um(die.dx()) <= 86.0, f"{um(die.dx()):.2f} um against about 85")
+    check("strip width", 90.0 <= um(die.dx()) <= 91.5, f"{um(die.dx()):.2f} um against about 90.7")
+    aspect = um(die.dy()) / um(die.dx())
+    check("strip aspect", 7.5 <= aspect <= 8.5, f"{aspect:.2f} to 1 against about 8")
 else:
-    check("slice width", 83.0 <= um(die.dx()) <= 84.51, f"{um(die.dx()):.2f} um against the top's core of 83.97")
+    check("slice width", 89.0 <= um(die.dx()) <= 89.64, f"{um(die.dx()):.2f} um against the top's core of 89.64")
 
 if args.level == "srch_slice":
     start_db, start_block = load(args.floorplan)
@@ -150,7 +152,7 @@ else:
             gap = um(box_of(slices[north_slice]).yMin() - box_of(slices[south_slice]).yMax())
             check(f"channel {north_slice}-{south_slice}", 0 < gap <= 12.0, f"{gap:.2f} um against at most 12")
         stretch = um(box_of(slices[1]).yMin() - box_of(slices[2]).yMax())
-        print(f"      top stretch {stretch:.1f} um, strip {um(die.dy()) / um(die.dx()):.1f} times as long as wide")
+        print(f"      top stretch {stretch:.1f} um")
     ring0, ring1 = macro("u_ring0"), macro("u_ring1")
     if ring0 and ring1 and all(slices):
         check("ring orientation", [ring0.getOrient(), ring1.getOrient()] == ["R0", "MY"],

@@ -1,6 +1,10 @@
 include = "signoff/srch_top.limits.toml"
 design = "designs/srch_top.json"
 
+# the slice's timing views; CI's early run takes those of the placed slice, with ideal clocks
+[vars]
+slice_views = "build/srch_slice/views"
+
 [files]
 synth = "build/srch_top/1_synth.v"
 odb = "build/srch_top/6_final.odb"
@@ -43,7 +47,7 @@ output_ns = [0.0, 4.0]
 name = "srch_slice"
 lef = "build/srch_slice/views/srch_slice.lef"
 gds = "build/srch_slice/6_final.gds"
-lib = { slow = "build/srch_slice/views/srch_slice_slow.lib", typical = "build/srch_slice/views/srch_slice_typical.lib", fast = "build/srch_slice/views/srch_slice_fast.lib" }
+lib = { slow = "$slice_views/srch_slice_slow.lib", typical = "$slice_views/srch_slice_typical.lib", fast = "$slice_views/srch_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_2048x39"

@@ -36,6 +36,7 @@ module srch_tb;
   localparam logic [7:0] OP_FIGURES = 8'h0e;
   localparam logic [7:0] OP_ERROR = 8'h0f;
   localparam logic [7:0] OP_RESET_WRITE = 8'h10;
+  localparam logic [7:0] OP_RESET_CUT = 8'h11;
   localparam logic [7:0] OP_END = 8'hff;
 
   localparam logic [7:0] KIND_EXACT = 8'h01;
@@ -599,6 +600,9 @@ module srch_tb;
     irq_enable = 5'd0;
     start = clk_cycles;
 
+    // a transfer that the reset cuts into ends first
+    ahb_drain();
+
     // a long reset also shows that the slave answers ERROR meanwhile
     if (length >= RESET_READ_CYCLES) begin
       wait_until_cycle(start + length / 2);
@@ -778,6 +782,11 @@ module srch_tb;
         end
         OP_RESET_WRITE: begin
           core_reset(int'(c), 1'b1, a[11:0], b);
+        end
+        OP_RESET_CUT: begin
+          ahb_issue(make_transfer(1'b0, a[11:0], 32'h0, RESPONSE_ERROR));
+          repeat (int'(b)) @(posedge hclk);
+          core_reset(int'(c), 1'b0, 12'h0, 32'h0);
         end
         OP_END: begin
           ahb_drain();

@@ -26,25 +26,30 @@ module srch_slice (
   logic [31:0] chip_data;
   code_state_t chip_state;
   logic pk_ready_in;
+  logic job_valid_in;
+  job_t job_data_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chip_valid <= 1'b0;
       chip_first <= 1'b0;
       pk_ready_in <= 1'b0;
+      job_valid_in <= 1'b0;
     end else begin
       chip_valid <= bc_valid;
       chip_first <= bc_first;
       pk_ready_in <= pk_ready;
+      job_valid_in <= job_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     chip_data <= bc_data;
     chip_state <= bc_state;
+    job_data_in <= job_data;
   end
 
-  // chip sequencing and code, the job queue entries being the job port's input registers
+  // chip sequencing and code
   logic slew_start;
   logic [41:0] slew_mask;
   logic [10:0] slew_delay;
@@ -63,8 +68,8 @@ module srch_slice (
   srch_job_ctrl u_job (
     .clk(clk),
     .rst_n(rst_n),
-    .job_valid(job_valid),
-    .job_data(job_data),
+    .job_valid(job_valid_in),
+    .job_data(job_data_in),
     .chip_valid(chip_valid),
     .chip_first(chip_first),
     .chip_pass(chip_state.pass_id),

@@ -389,7 +389,8 @@ module srch_merge (
     near_accepted = 1'b0;
     for (int i = 0; i < CANDIDATES - 1; i++) begin
       if (accepted_valid[i] && accepted_antenna[i] == current.antenna) begin
-        if (current.delay - accepted_delay[i] <= DELAY_BITS'(2) || accepted_delay[i] - current.delay <= DELAY_BITS'(2)) begin
+        // one bit wider, so that the two ends of a full window are not taken as neighbours
+        if ({1'b0, current.delay} - {1'b0, accepted_delay[i]} <= (DELAY_BITS + 1)'(2) || {1'b0, accepted_delay[i]} - {1'b0, current.delay} <= (DELAY_BITS + 1)'(2)) begin
           near_accepted = 1'b1;
         end
       end

@@ -1,0 +1,87 @@
+source flow/load.tcl
+read_db $::env(IN)
+source flow/timing.tcl
+set block [ord::get_db_block]
+
+# the tree builder puts SRAMs on a tree of their own with the hardened slices, clocked well apart from the
+# registers that their data comes from and goes to; they leave the tree here and join its register leaves after it
+set memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "srch_slice"} {
+    set pin [$inst findITerm clk]
+    lappend memories [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+repair_clock_inverters
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable \
+  -repair_clock_nets
+
+# a net of the register tree is one whose driver leads back to the memory's own clock net through buffers alone
+proc on_register_tree {net root} {
+  while {$net ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# each memory takes the clock of the nearest leaf buffer that drives registers of its own tree
+foreach memory $memories {
+  lassign $memory inst root
+  set pin [[$inst findITerm clk] getBBox]
+  set x [$pin xCenter]
+  set y [$pin yCenter]
+  set nearest ""
+  set best 0
+  foreach candidate [$block getInsts] {
+    if {![string match clkbuf* [$candidate getName]]} continue
+    set net [[$candidate findITerm Y] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {!$registers || ![on_register_tree $net $root]} continue
+    set distance [expr {abs([[$candidate getBBox] xCenter] - $x) + abs([[$candidate getBBox] yCenter] - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no register leaf for [$inst getName]"
+  }
+  [$inst findITerm clk] connect $nearest
+  puts [format "%s clocked from %s, %.1f um away" [$inst getName] [$nearest getName] [ord::dbu_to_microns $best]]
+}
+
+global_connect
+detailed_placement
+
+# port budgets follow the tree, so the constraints are read again with it
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_timing 4_1_tree
+
+# setup and hold at both corners; the hold margin covers the few picoseconds that flat timing reads worse inside a
+# block than the block alone
+repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -verbose
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_timing 4_cts
+write_db $::env(OUT)

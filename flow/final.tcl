@@ -1,0 +1,23 @@
+source flow/load.tcl
+read_db $::env(IN)
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# fill the rows and join the fill to the grid
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# extraction drops the router's patches, so the database and the DEF are written first
+set out [file rootname $::env(OUT)]
+write_db $::env(OUT)
+write_def $out.def
+write_verilog $out.v
+
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $out.spef
+foreach corner $corners {
+  read_spef -corner $corner $out.spef
+}
+write_sdc -no_timestamp $out.sdc
+report_timing 6_final

@@ -1,0 +1,31 @@
+source flow/load.tcl
+read_db $::env(IN)
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# signals from M2 and clocks from M4, both up to the level's top layer, with a quarter of each layer kept back as in
+# the kit's own flow
+set top_layer $::env(TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set reports $::env(REPORTS)
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# repair with the wires of the global route; cells that move are routed again
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_timing 5_1_global_route
+write_db $::env(OUT)
