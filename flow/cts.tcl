@@ -15,15 +15,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the builder's dummy loads are clock inverters that it fails to find in the kit's views, so it balances without them
 repair_clock_inverters
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets -dont_use_dummy_load
 
 # a net of the register tree is one whose driver leads back to the memory's own clock net through buffers alone
 proc on_register_tree {net root} {
   while {$net ne $root} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -38,8 +39,8 @@ proc on_register_tree {net root} {
 foreach memory $memories {
   lassign $memory inst root
   set pin [[$inst findITerm clk] getBBox]
-  set x [$pin xCenter]
-  set y [$pin yCenter]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set nearest ""
   set best 0
   foreach candidate [$block getInsts] {
@@ -52,7 +53,8 @@ foreach memory $memories {
       }
     }
     if {!$registers || ![on_register_tree $net $root]} continue
-    set distance [expr {abs([[$candidate getBBox] xCenter] - $x) + abs([[$candidate getBBox] yCenter] - $y)}]
+    set box [$candidate getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest $net
       set best $distance

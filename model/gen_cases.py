@@ -1174,7 +1174,8 @@ def case_reset_ahb():
     case.read(THR + 4, 0xABCDE)
     case.read(0x0FC, 0)
 
-    # every bit of the RW registers that no search or replay uses, and zeros above the fields
+    # every bit of the RW registers that no search or replay uses, zeros above their fields, and
+    # zeros from the WO registers
     fields = {
         IRQ_ENABLE: 0x1F,
         LC_NEXT_LO: 0xFFFFFFFF,
@@ -1193,6 +1194,8 @@ def case_reset_ahb():
         case.write(address, 0x7FFFFFFF if address == ECC_INJECT else 0xFFFFFFFF)
     for address, value in fields.items():
         case.read(address, value)
+    for address in (SRCH_REQ, USER_CMD, FINGER_CMD, COUNTER_CLEAR):
+        case.read(address, 0)
     case.write(IRQ_ENABLE, enable)
     case.write(TRK_LOCK, lock)
     case.write(ECC_INJECT, 0)

@@ -355,7 +355,7 @@ module srch_dispatch
     always_ff @(posedge clk) begin
       first_delay[c] <= 11'(context_start[c]) + 11'(context_next[c]) * 11'(JOB_CHIPS);
       candidate_jobs[c] <= (remaining >= 7'd4) ? 3'd4 : 3'(remaining);
-      candidate_length[c] <= {1'b0, context_nsym[c] + 2'd1, 8'd0} + 11'((remaining >= 7'd4) ? 3'd4 : 3'(remaining)) * 11'(JOB_CHIPS) - 11'd1;
+      candidate_length[c] <= {3'(context_nsym[c]) + 3'd1, 8'd0} + 11'((remaining >= 7'd4) ? 3'd4 : 3'(remaining)) * 11'(JOB_CHIPS) - 11'd1;
       candidate_start[c] <= write_next[c] - candidate_length[c] - 11'(slack);
     end
 

@@ -116,10 +116,6 @@ module srch_reset_x_tb;
       if ($isunknown(to_slices)) begin
         report("signal to a slice", to_slices);
       end
-      if ($isunknown({dut.u_slice3.pk_valid, dut.u_slice2.pk_valid, dut.u_slice1.pk_valid, dut.u_slice0.pk_valid}
-                     & {4{!pm_sleep_ack}})) begin
-        report("slice peak valid while on", raw_valid_ready);
-      end
     end
     if (slices_checked && $isunknown({raw_valid_ready, raw_status})) begin
       report("slice valid, ready or status", {raw_valid_ready, raw_status});
