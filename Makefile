@@ -50,6 +50,7 @@ build/srch_slice/%: export MACRO_LIBS_SLOW = $(KIT_LIB)/fakeram_256x64.lib
 build/srch_slice/%: export MACRO_LIBS_FAST = $(KIT_LIB)/fakeram_256x64.lib
 build/srch_slice/%: export MACRO_LIBS_TYPICAL = $(KIT_LIB)/fakeram_256x64.lib
 build/srch_slice/%: export TEST_PORTS = scan_en
+build/srch_slice/%: export SCAN_CHAINS = clk clk
 build/srch_slice/%: export TOP_LAYER = M6
 build/srch_slice/%: BLOCK_GDS =
 
@@ -67,6 +68,7 @@ build/srch_top/3_%: export MACRO_LIBS_SLOW = $(TOP_MEMORY_LIBS) $(word 1,$(SLICE
 build/srch_top/3_%: export MACRO_LIBS_FAST = $(TOP_MEMORY_LIBS) $(word 2,$(SLICE_IDEAL_LIBS))
 build/srch_top/3_%: export MACRO_LIBS_TYPICAL = $(TOP_MEMORY_LIBS) $(word 3,$(SLICE_IDEAL_LIBS))
 build/srch_top/%: export TEST_PORTS = scan_en test_mode
+build/srch_top/%: export SCAN_CHAINS = clk clk hclk
 build/srch_top/%: export TOP_LAYER = M7
 build/srch_top/%: BLOCK_GDS = build/srch_slice/6_final.gds
 
@@ -149,13 +151,21 @@ build/%/3_2_detail_place.sum: build/%/3_1_global_place.odb flow/detail_place.tcl
 build/%/3_2_detail_place.odb: build/%/3_2_detail_place.sum
 	IN=build/$*/3_1_global_place.odb $(timed) $(openroad) flow/detail_place.tcl $(log)
 
+# scan chains, stitched by location once the cells are placed; chain k shifts on the k-th clock of SCAN_CHAINS
+build/%/3_3_scan.sum: SETTINGS = $(OPENROAD_SETTINGS) $(SCAN_CHAINS)
+build/%/3_3_scan.sum: build/%/3_2_detail_place.odb flow/scan_stitch.tcl flow/load.tcl FORCE
+	$(update_sum)
+
+build/%/3_3_scan.odb: build/%/3_3_scan.sum
+	IN=build/$*/3_2_detail_place.odb $(openroad) flow/scan_stitch.tcl $(log)
+
 # clock tree, then timing repair against the port budgets that the tree sets
 build/%/4_cts.sum: SETTINGS = $(TIMING_SETTINGS)
-build/%/4_cts.sum: build/%/3_2_detail_place.odb flow/cts.tcl flow/timing.tcl flow/load.tcl constraints/%_func.sdc FORCE
+build/%/4_cts.sum: build/%/3_3_scan.odb flow/cts.tcl flow/timing.tcl flow/load.tcl constraints/%_func.sdc FORCE
 	$(update_sum)
 
 build/%/4_cts.odb: build/%/4_cts.sum
-	IN=build/$*/3_2_detail_place.odb $(timed) $(openroad) flow/cts.tcl $(log)
+	IN=build/$*/3_3_scan.odb $(timed) $(openroad) flow/cts.tcl $(log)
 
 # routing up to the level's top layer
 ROUTE_SETTINGS = $(TIMING_SETTINGS) $(TOP_LAYER)
@@ -242,7 +252,7 @@ $(TOP_LIBS): build/srch_top/views/srch_top_%.lib: build/srch_top/views/srch_top_
 # stage groups
 synth: build/srch_slice/1_synth.v build/srch_top/1_synth.v
 floorplan: build/srch_slice/2_3_pdn.odb build/srch_top/2_3_pdn.odb
-place: build/srch_slice/3_2_detail_place.odb build/srch_top/3_2_detail_place.odb
+place: build/srch_slice/3_3_scan.odb build/srch_top/3_3_scan.odb
 cts: build/srch_slice/4_cts.odb build/srch_top/4_cts.odb
 route: build/srch_slice/5_2_route.odb build/srch_top/5_2_route.odb
 final: build/srch_slice/6_final.odb build/srch_top/6_final.odb
@@ -274,9 +284,9 @@ check-top: build/srch_top/2_3_pdn.odb
 	$(call check_floorplan,srch_top,$<,--signal-layer M7 --upf upf/srch_top.upf)
 
 check-place: check-place-slice check-place-top
-check-place-slice: build/srch_slice/3_2_detail_place.odb
+check-place-slice: build/srch_slice/3_3_scan.odb
 	$(call check_floorplan,srch_slice,$<,--placed --legal --signal-layer M6)
-check-place-top: build/srch_top/3_2_detail_place.odb
+check-place-top: build/srch_top/3_3_scan.odb
 	$(call check_floorplan,srch_top,$<,--placed --legal --signal-layer M7 --upf upf/srch_top.upf)
 
 ci: bench early check

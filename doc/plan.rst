@@ -215,7 +215,7 @@ The units' estimates add up to 24,500 of the 25,000 planned for the slice. The t
 
 The code generator is above its estimate mainly through the slewer's 32-step matrix (952 cells) and the code output, which forms the PN parities of both slews for the inserted zero (716 cells). The transform stays below its estimate at 8 lanes, but only its adders halve with the lanes, because each stage's delay line holds the same number of points at any lane count.
 
-The top is far above its plan. The statement of work puts it at about 17,000 cells, and the first synthesis gives 41,604, including its four memories and the four slice instances. The planned size of the top is therefore corrected to about 41,600 cells, and the block to about 4 x 21,200 + 41,600 = 126,400 cells before placement, against the 117,000 of the statement of work. The top's cell ceiling in its sign-off limits (34,000, twice the old estimate) is exceeded, so the size check of the top fails until the design or the limit changes.
+The top is far above its plan. The statement of work puts it at about 17,000 cells, and the first synthesis gives 41,604, including its four memories and the four slice instances. The planned size of the top is therefore corrected to about 41,600 cells, and the block to about 4 x 21,200 + 41,600 = 126,400 cells before placement, against the 117,000 of the statement of work. The top's sign-off limits give 34,000 cells (twice the old estimate) as its planned size, and the size check, which allows 1.5 times that, passes on the first synthesis with 41,635 cells, the slices' cells not counted.
 
 .. list-table:: Top, first synthesis
    :header-rows: 1

@@ -76,9 +76,17 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_timing 4_1_tree
 
-# setup and hold at both corners; the hold margin covers the few picoseconds that flat timing reads worse inside a
-# block than the block alone
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -verbose
+# setup at the slow corner, then hold at the fast one with the test inputs free, so that the chains' shift paths
+# are repaired too; the hold margin covers the few picoseconds that flat timing reads worse inside a block than the
+# block alone
+repair_timing -setup -repair_tns 100 -verbose
+foreach port $::env(TEST_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin 10 -verbose
+foreach port $::env(TEST_PORTS) {
+  set_case_analysis 0 [get_ports $port]
+}
 global_connect
 detailed_placement
 check_placement -verbose

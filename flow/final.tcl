@@ -3,8 +3,9 @@ read_db $::env(IN)
 set ::clock_tree_built 1
 source flow/timing.tcl
 
-# fill the rows and join the fill to the grid
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill the rows, each gap with its neighbours' threshold flavour, and join the fill to the grid
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

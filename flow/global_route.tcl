@@ -19,7 +19,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -verbose
+foreach port $::env(TEST_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin 10 -verbose
+foreach port $::env(TEST_PORTS) {
+  set_case_analysis 0 [get_ports $port]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt

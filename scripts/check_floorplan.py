@@ -161,6 +161,14 @@ else:
         within = all(box_of(slices[2]).yMax() < box_of(ring).yMin() and box_of(ring).yMax() < box_of(slices[1]).yMin()
                      for ring in (ring0, ring1))
         check("rings in the stretch", within, "both ring buffers between slices 1 and 2")
+    if args.placed:
+        band = block.findRegion("report_band")
+        registers = [inst for inst in cells if inst.getName().startswith("u_report/") and "_reg" in inst.getName()]
+        boxes = list(band.getBoundaries()) if band else []
+        outside = [inst.getName() for inst in registers
+                   if not any(box.xMin() <= box_of(inst).xMin() and box_of(inst).yMax() <= box.yMax() for box in boxes)]
+        check("report band", boxes and registers and not outside,
+              f"{len(registers)} report registers, {len(outside)} outside the south port band {outside[:3]}")
     user, finger = macro("u_user_ram"), macro("u_finger_ram")
     if user and finger and ring0:
         west = box_of(user).xMax() <= box_of(ring0).xMin()

@@ -77,7 +77,7 @@ module srch_reset_x_tb;
   );
 
   // the slice links on both sides of the clamps, named by the slice's own ports
-  wire [3:0] raw_valid_ready = {dut.u_slice3.job_ready, dut.u_slice3.pk_valid, dut.u_slice2.job_ready,
+  wire [7:0] raw_valid_ready = {dut.u_slice3.job_ready, dut.u_slice3.pk_valid, dut.u_slice2.job_ready,
                                 dut.u_slice2.pk_valid, dut.u_slice1.job_ready, dut.u_slice1.pk_valid,
                                 dut.u_slice0.job_ready, dut.u_slice0.pk_valid};
   wire [7:0] raw_status = {dut.u_slice3.st_busy, dut.u_slice3.st_hyp, dut.u_slice2.st_busy, dut.u_slice2.st_hyp,
@@ -96,6 +96,11 @@ module srch_reset_x_tb;
   logic slices_checked;
   logic woken;
 
+  // a reduction keeps any unknown bit, where Icarus's $isunknown misjudges a concatenation
+  function automatic logic unknown(input logic [127:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
   task automatic report(input string what, input logic [127:0] value);
     if (failures < 20) begin
       $display("srch_reset_x_tb: unknown %s (%h) at cycle %0d", what, value, cycles);
@@ -107,23 +112,23 @@ module srch_reset_x_tb;
   always @(negedge clk) begin
     cycles++;
     if (core_checked) begin
-      if ($isunknown({smp_ready, rpt_valid, pm_sleep_ack, scan_out})) begin
+      if (unknown({smp_ready, rpt_valid, pm_sleep_ack, scan_out})) begin
         report("clk domain control output", {smp_ready, rpt_valid, pm_sleep_ack, scan_out});
       end
-      if ($isunknown(rpt_data)) begin
+      if (unknown(rpt_data)) begin
         report("rpt_data", rpt_data);
       end
-      if ($isunknown(to_slices)) begin
+      if (unknown(to_slices)) begin
         report("signal to a slice", to_slices);
       end
     end
-    if (slices_checked && $isunknown({raw_valid_ready, raw_status})) begin
+    if (slices_checked && unknown({raw_valid_ready, raw_status})) begin
       report("slice valid, ready or status", {raw_valid_ready, raw_status});
     end
   end
 
   always @(negedge hclk) begin
-    if (bus_checked && $isunknown({hreadyout, hresp, hrdata, irq})) begin
+    if (bus_checked && unknown({hreadyout, hresp, hrdata, irq})) begin
       report("hclk domain output", {hreadyout, hresp, hrdata, irq});
     end
   end
@@ -165,13 +170,13 @@ module srch_reset_x_tb;
     repeat (6) @(posedge hclk);
     #0.2;
     hresetn = 1'b1;
-    wait (cycles == 3);
+    wait (cycles >= 3);
     core_checked = 1'b1;
-    wait (cycles == RESET_CYCLES);
+    wait (cycles >= RESET_CYCLES);
     rst_n = 1'b1;
 
     // the slices come out of reset off, and wake with their reset held while their clocks run
-    wait (cycles == RESET_CYCLES + WAKE_CYCLES || pm_sleep_ack === 1'b0);
+    wait (cycles >= RESET_CYCLES + WAKE_CYCLES || pm_sleep_ack === 1'b0);
     if (pm_sleep_ack !== 1'b0) begin
       $fatal(1, "XCHECK FAIL pm_sleep_ack is %b %0d cycles after reset", pm_sleep_ack, WAKE_CYCLES);
     end
@@ -185,7 +190,7 @@ module srch_reset_x_tb;
     ahb_read(12'h008, data);
     $display("srch_reset_x_tb: STATUS %h after wake", data);
 
-    wait (cycles == RUN_CYCLES);
+    wait (cycles >= RUN_CYCLES);
     if (failures > 0) begin
       $fatal(1, "XCHECK FAIL %0d unknown values", failures);
     end
