@@ -17,7 +17,7 @@ import numpy as np
 sys.path.insert(0, str(FilePath(__file__).resolve().parent))
 
 import srch_model as model  # noqa: E402
-from srch_signal import Path, Transmitter, received, sample_words  # noqa: E402
+from srch_signal import FIRST_SYMBOL, Path, Transmitter, received, sample_words, walsh_symbols  # noqa: E402
 
 ROOT = FilePath(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -477,9 +477,10 @@ def case_tracker():
     blocks = [block for block in range(8) if model.block_ready(block) <= chips]
 
     # every block visited in order, with the lock threshold between the two fingers' totals, so
-    # that the noise finger is lost at its third visit
+    # that the noise finger is lost at its third visit, while the path finger starts three
+    # eighths late and has to move onto its path
     fingers = [None] * model.FINGERS
-    fingers[path_finger] = full_finger(path_user, 0, 0, path_delay + 1)
+    fingers[path_finger] = full_finger(path_user, 0, 0, path_delay + 3)
     fingers[noise_finger] = full_finger(noise_user, 0, 0, 8 * 96 + 2)
     begin_fingers = [(index, fingers[index]) for index in (path_finger, noise_finger)]
     totals = {path_finger: [], noise_finger: []}
@@ -490,6 +491,16 @@ def case_tracker():
                 totals[index].append(sum(model.track_energies(finger, block, segment.carriers[0], lc0, case.users[finger.user].mask)))
     lock = int(math.sqrt(min(totals[path_finger]) * max(totals[noise_finger])))
     assert min(totals[path_finger]) > 1.15 * lock and lock > 1.15 * max(totals[noise_finger]), totals
+
+    # the path user sends a non-zero Walsh index in every symbol that a visit covers, so early and
+    # late sums over a whole block cancel, and a tracker that squared those would lose the finger
+    symbols = walsh_symbols(transmitter)[-1 - FIRST_SYMBOL:blocks[-1] + 1 - FIRST_SYMBOL]
+    cancelled = list(fingers)
+    for block in blocks:
+        if cancelled[path_finger] is not None:
+            model.track_visit(cancelled, path_finger, block, segment.carriers[0], lc0, case.users[path_user].mask, lock, model.BLOCK_CHIPS)
+    print("  path user symbols", symbols.tolist())
+    assert symbols.all() and cancelled[path_finger] is None, symbols
 
     positions = []
     for block in blocks:
@@ -541,6 +552,10 @@ def case_job_boundary():
     order_user = 5
     case.add_user(order_user, make_user(rng, 700, 3), write=False)
     order_start = 8 * case.users[order_user].start
+    ends_user = 6
+    ends_mask = random_mask(np.random.default_rng(case.seed + 1))
+    case.add_user(ends_user, model.User(ends_mask, 0, 63, 1), write=False)
+    ends_delay = 4 * (2 * model.job_chips() * 64 - 1)
 
     transmitters = [
         Transmitter(case.users[boundary_user].mask, 0, [Path(382, 1.0, 0, rng.random() * 6.28)], seed=11),
@@ -552,6 +567,12 @@ def case_job_boundary():
             0,
             [Path(order_start + 16, 1.6, 0, 0.5), Path(order_start + 28, 1.0, 0, 1.5), Path(order_start + 32, 0.5, 0, 1.5 + math.pi)],
             seed=15,
+        ),
+        Transmitter(
+            case.users[ends_user].mask,
+            1,
+            [Path(delay, 1.2, antenna, 0.7 * antenna + delay / 300) for delay in (0, ends_delay) for antenna in (0, 1)],
+            seed=16,
         ),
     ]
     chips = 1400
@@ -570,7 +591,12 @@ def case_job_boundary():
     delays = [candidate.delay - first for candidate in case.candidates[order_user]]
     assert sorted(delays[:2]) == [3, 4] and delays[2] == 6, delays
     assert len(reports) == 2, reports
-    case.check_fingers(range(len(reports)))
+
+    # paths at both ends of a full window of 64 jobs, 255 half chips apart, get a finger each
+    reports = case.search_and_merge(ends_user, 1)
+    ends = sorted(((word >> 51) & 1, (word >> 37) & 0x3FFF) for word in reports)
+    assert ends == [(0, 0), (0, ends_delay), (1, 0), (1, ends_delay)], ends
+    case.check_fingers(range(6))
 
     antenna_finger = 60
     free = (40, 90)
@@ -590,17 +616,20 @@ def case_job_boundary():
     reports = case.search_and_merge(antenna_user, 1)
     assert len(reports) == 1 and (reports[0] >> 51) & 1 == 1 and (reports[0] >> 30) & 0x7F == free[1], reports
 
-    # the later, stronger batch takes the only free finger
+    # the later, stronger batch takes the only free finger from the weak path of the first
     released = 7
     case.release_finger(released)
     reports = case.search_and_merge(batch_user, 0)
+    second_batch = 2 * model.search_plan(case.users[batch_user], chips)[1].jobs[0]
+    assert any(candidate.delay < second_batch for candidate in case.candidates[batch_user]), case.candidates[batch_user]
     assert len(reports) == 1 and (reports[0] >> 30) & 0x7F == released and abs((reports[0] >> 37 & 0x3FFF) - 8 * 313) <= 4, reports
 
-    # the weakest finger is replaced when none is free
-    weak = 100
-    case.load_fingers([(weak, model.Finger(case.fingers[weak].user, case.fingers[weak].carrier, case.fingers[weak].antenna, case.fingers[weak].position, 0, 3))])
+    # the weakest finger is replaced when none is free, not a weak one of lower index, and the
+    # lower index of two equally weak fingers
+    weak, weaker, tied = 30, 100, 110
+    case.load_fingers([(index, replace(case.fingers[index], energy=energy)) for index, energy in ((weak, 4), (weaker, 3), (tied, 3))])
     reports = case.search_and_merge(replace_user, 1)
-    assert [word >> 60 for word in reports] == [model.RPT_LOST, model.RPT_ASSIGN] and all((word >> 30) & 0x7F == weak for word in reports), reports
+    assert [word >> 60 for word in reports] == [model.RPT_LOST, model.RPT_ASSIGN] and all((word >> 30) & 0x7F == weaker for word in reports), reports
 
     case.check_active()
     case.wait_reports(case.reports_expected(), 5000)
@@ -724,16 +753,18 @@ def case_pn_wrap():
     case = Case("pn_wrap", 404)
     rng = case.rng
     lc0 = random_mask(rng)
-    fill, rest = 32900, 200
-    finger_user, search_user = 0, 1
+    fill, rest, late = 32900, 200, 300
+    finger_user, search_user, late_user = 0, 1, 2
     finger_delay = 8 * 100 + 2
     case.add_user(finger_user, make_user(rng, 94, 3), write=False)
     case.add_user(search_user, make_user(rng, 150, 7), write=False)
+    case.add_user(late_user, make_user(rng, 300, 1), write=False)
     transmitters = [
         Transmitter(case.users[finger_user].mask, 0, both_antennas(finger_delay, 1.2, rng), seed=21),
         Transmitter(case.users[search_user].mask, 1, both_antennas(8 * 160 + 4, 1.0, rng) + both_antennas(8 * 155, 0.8, rng), seed=22),
+        Transmitter(case.users[late_user].mask, 1, both_antennas(8 * 301, 1.0, rng), seed=23),
     ]
-    segment = case.segment(lc0, fill + rest, transmitters, 1.0)
+    segment = case.segment(lc0, fill + rest + late, transmitters, 1.0)
 
     begin(case, lc0, SEARCH_ENABLE | TRACKER_ENABLE)
     for index, user in case.users.items():
@@ -741,7 +772,7 @@ def case_pn_wrap():
     case.send(fill)
 
     # the finger is loaded once the tracker has finished block 127, so that its first visit is
-    # block 128, whose replay crosses the short-PN wrap
+    # block 128, whose replay starts at short-PN count 0 and crosses the wrap
     wrap_block = model.PN_PERIOD // model.BLOCK_CHIPS
     assert model.block_ready(wrap_block - 1) <= fill < model.block_ready(wrap_block) <= fill + rest < model.block_ready(wrap_block + 1)
     finger = full_finger(finger_user, 0, 0, finger_delay)
@@ -768,6 +799,31 @@ def case_pn_wrap():
     case.wait_searches()
     case.read(CHIP_COUNT, fill + rest - 1)
     case.wait(2000)
+    case.check_slices()
+    case.check_idle()
+    case.check_active()
+    case.check_fingers([index for index, finger in enumerate(case.fingers) if finger is not None])
+
+    # block 129 becomes ready, and every active finger is visited once before the next search
+    case.send(late)
+    tracked = list(case.fingers)
+    for index, finger in enumerate(tracked):
+        if finger is not None:
+            case.expect(model.track_visit(tracked, index, wrap_block + 1, segment.carriers[finger.carrier], lc0, case.users[finger.user].mask, 0))
+    case.wait_reports(case.reports_expected(), 20000)
+    case.fingers = tracked
+
+    # a job of delay 300 whose pass starts at short-PN count 44, so that its first code chip has
+    # the delayed count 32,512 and its masks are slewed by d - 1 for the pass's first 256 chips
+    plan = model.search_plan(case.users[late_user], fill + rest + late)
+    first_count = plan[0].start % model.PN_PERIOD
+    assert len(plan) == 1 and first_count == 44 and (first_count - plan[0].jobs[0]) % model.PN_PERIOD == 32512, plan
+    case.search(late_user, 1)
+    assert case.peaks[late_user], "no peak from the job of delay 300"
+    case.merge(late_user, 1, case.candidates[late_user])
+    case.wait_searches()
+    case.read(CHIP_COUNT, fill + rest + late - 1)
+    case.wait_reports(case.reports_expected(), 5000)
     case.check_slices()
     case.check_idle()
     case.check_active()
@@ -1012,9 +1068,17 @@ def case_sleep():
     assert plan_early[0].start == plan_late[0].start == first_start and plan_early[1].start is None
     assert model.block_ready(2) <= fill + more < model.block_ready(3)
 
-    # the first power-up after reset, then sleep, and no wake until both levels allow it
+    # the first power-up: the request is low from the start and pm_vdds_ok, held low from time 0
+    # at the head of the program, rises late
+    case.command(VDDS_OK, c=0)
+    case.wait(300)
+    case.command(WAIT_ACK, b=1, c=1)
+    case.read(STATUS, STATUS_SLEEP_ACK, STATUS_SLICES_ON | STATUS_SLEEP_ACK)
+    case.command(VDDS_OK, c=1)
     case.command(WAIT_ACK, b=2000, c=0, cycles=40)
     case.read(STATUS, STATUS_SLICES_ON, STATUS_SLICES_ON | STATUS_SLEEP_ACK)
+
+    # sleep, and no wake until both levels allow it
     case.command(SLEEP_REQ, c=1)
     case.command(WAIT_ACK, b=2000, c=1, cycles=100)
     case.read(STATUS, STATUS_SLEEP_ACK, STATUS_SLICES_ON | STATUS_SLEEP_ACK)
@@ -1025,6 +1089,20 @@ def case_sleep():
     case.command(VDDS_OK, c=1)
     case.command(WAIT_ACK, b=2000, c=0, cycles=40)
     case.read(STATUS, STATUS_SLICES_ON, STATUS_SLICES_ON | STATUS_SLEEP_ACK)
+
+    # the request falls as pm_vdds_ok rises, and then a cycle before it, so that the request is
+    # seen low before pm_vdds_ok has passed its synchroniser
+    for early_cycles in (0, 1):
+        case.command(SLEEP_REQ, c=1)
+        case.command(WAIT_ACK, b=2000, c=1, cycles=100)
+        case.command(VDDS_OK, c=0)
+        case.wait(50)
+        case.command(SLEEP_REQ, c=0)
+        if early_cycles:
+            case.wait(early_cycles)
+        case.command(VDDS_OK, c=1)
+        case.command(WAIT_ACK, b=2000, c=0, cycles=40)
+        case.read(STATUS, STATUS_SLICES_ON, STATUS_SLICES_ON | STATUS_SLEEP_ACK)
 
     begin(case, lc0, SEARCH_ENABLE | TRACKER_ENABLE)
     for index, user in case.users.items():
@@ -1064,12 +1142,18 @@ def case_sleep():
     case.check_active()
     case.check_fingers([0, 1])
 
-    # a core reset while the slices are off keeps them off until both levels allow, and
-    # clears the counters and the active fingers
+    # a core reset alone while the slices are off, first with the rail still up and then with it
+    # down, keeps them off until both levels allow, and clears the counters and the active fingers
     case.command(SLEEP_REQ, c=1)
     case.command(WAIT_ACK, b=5000, c=1, cycles=100)
+    case.command(CORE_RESET, c=80, cycles=120)
+    case.command(WAIT_ACK, b=1, c=1)
+    case.wait(300)
+    case.command(WAIT_ACK, b=1, c=1)
+    case.read(STATUS, STATUS_SLEEP_ACK | STATUS_IDLE, STATUS_SLICES_ON | STATUS_SLEEP_ACK | STATUS_ACTIVITY)
     case.command(VDDS_OK, c=0)
     case.command(CORE_RESET, c=80, cycles=120)
+    case.command(WAIT_ACK, b=1, c=1)
     case.restart_counts()
     case.fingers = [None] * model.FINGERS
     case.read(STATUS, STATUS_SLEEP_ACK, STATUS_SLICES_ON | STATUS_SLEEP_ACK)
@@ -1095,6 +1179,19 @@ def case_reset_core():
     case.add_user(after_user, make_user(rng, 40, 7), write=False)
     first = case.segment(lc0, fill + tail, [Transmitter(before.mask, 0, window_paths(case, before, 2), seed=91)], 1.0)
     second = case.segment(lc0_after, head + after, [Transmitter(case.users[after_user].mask, 0, window_paths(case, case.users[after_user], 2), seed=92)], 1.0)
+
+    # four more marks a few hundred chips apart: after a core reset, with only the low word
+    # written, loading the new state, and unarmed, where the long code runs on from that load
+    lc0_late = random_mask(rng)
+    stale, half, loaded, running = 300, 300, 400, 800
+    running_user = 2
+    case.add_user(running_user, make_user(rng, 40, 7), write=False)
+    case.segment(0, stale, [], 1.0)
+    case.segment(0, half, [], 1.0)
+    case.segment(lc0_late, loaded, [], 1.0)
+    lc0_running = model.lc_state(lc0_late, loaded)
+    paths = window_paths(case, case.users[running_user], 2)
+    last = case.segment(lc0_running, running, [Transmitter(case.users[running_user].mask, 1, paths, seed=93)], 1.0)
 
     # a core reset that falls one hclk cycle into a register read ends the read with ERROR
     case.command(RESET_CUT, ID, 1, 80, cycles=120)
@@ -1128,6 +1225,40 @@ def case_reset_core():
     case.send(after)
     case.search_and_merge(after_user, 0)
     case.read(CHIP_COUNT, head + after - 1)
+    case.wait_reports(case.reports_expected(), 5000)
+    case.check_slices()
+    case.check_idle()
+
+    # a state armed before a core reset is not loaded by the mark after it
+    case.arm(lc0_late)
+    case.command(CORE_RESET, c=80, cycles=120)
+    case.restart_counts()
+    case.fingers = [None] * model.FINGERS
+    case.check_active()
+    case.read(LC_NEXT_HI, 0)
+    case.send(stale)
+    case.read(CHIP_COUNT, stale - 1)
+    case.read(STATUS, 0, STATUS_TIME_VALID)
+
+    # nor is a state of which only the low word has been written
+    case.write(LC_NEXT_LO, lc0_late & 0xFFFFFFFF)
+    case.send(half)
+    case.read(CHIP_COUNT, half - 1)
+    case.read(STATUS, 0, STATUS_TIME_VALID)
+
+    # the high word arms the load, and the next mark makes time valid
+    case.write(LC_NEXT_HI, lc0_late >> 32)
+    case.send(loaded)
+    case.read(STATUS, STATUS_TIME_VALID, STATUS_TIME_VALID)
+
+    # an unarmed mark restarts the count and the short PN but leaves the long code running, so a
+    # search of the chips after it matches only a long code that ran on from the load
+    case.set_threshold(0, threshold(2, sample_variance(last)))
+    case.write(CTRL, SEARCH_ENABLE)
+    case.send(running)
+    case.read(CHIP_COUNT, running - 1)
+    case.read(STATUS, STATUS_TIME_VALID, STATUS_TIME_VALID)
+    assert case.search_and_merge(running_user, 1)
     case.wait_reports(case.reports_expected(), 5000)
     case.check_slices()
     case.check_idle()

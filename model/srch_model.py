@@ -622,8 +622,10 @@ def block_ready(block):
     return BLOCK_CHIPS * block + BLOCK_READY
 
 
-def track_energies(finger, block, samples, lc0, mask):
-    """Early and late energies of a finger over one block; samples are carrier words from chip 0."""
+def track_energies(finger, block, samples, lc0, mask, coherent=4):
+    """Early and late energies of a finger over one block; samples are carrier words from chip 0.
+
+    coherent is the number of chips summed before squaring, four for the finger's own Walsh chips."""
     whole = finger.position >> 3
     fraction = finger.position & 7
     first = -((whole - BLOCK_CHIPS * block - 1) // 4) * 4
@@ -640,16 +642,16 @@ def track_energies(finger, block, samples, lc0, mask):
         x_i = half_i[half] * (4 - weight) + half_i[half + 1] * weight
         x_q = half_q[half] * (4 - weight) + half_q[half + 1] * weight
         y_i, y_q = despread(x_i, x_q, code_i, code_q)
-        sum_i = y_i.reshape(64, 4).sum(axis=1)
-        sum_q = y_q.reshape(64, 4).sum(axis=1)
+        sum_i = y_i.reshape(-1, coherent).sum(axis=1)
+        sum_q = y_q.reshape(-1, coherent).sum(axis=1)
         energies.append(int((sum_i * sum_i + sum_q * sum_q).sum()))
     return energies[0], energies[1]
 
 
-def track_visit(fingers, index, block, samples, lc0, mask, lock):
+def track_visit(fingers, index, block, samples, lc0, mask, lock, coherent=4):
     """One tracker visit of an active finger; updates fingers and returns the report word."""
     finger = fingers[index]
-    early, late = track_energies(finger, block, samples, lc0, mask)
+    early, late = track_energies(finger, block, samples, lc0, mask, coherent)
     total = early + late
     position = finger.position
     if early - late > total >> 3:

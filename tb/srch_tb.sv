@@ -135,6 +135,7 @@ module srch_tb;
   // test case
   string test_name;
   int pc;
+  int program_start;
   logic failed;
   logic [95:0] program_memory [0:PROGRAM_WORDS-1];
   logic [67:0] sample_memory [0:SAMPLE_WORDS-1];
@@ -353,6 +354,23 @@ module srch_tb;
     end
   endtask
 
+  // power manager levels given at the head of the program hold from time 0, before either reset ends
+  task automatic apply_head();
+    logic [7:0] opcode;
+    program_start = 0;
+    while (program_start < command_count) begin
+      opcode = program_memory[program_start][95:88];
+      if (opcode == OP_SLEEP_REQ) begin
+        pm_sleep_req = program_memory[program_start][0];
+      end else if (opcode == OP_VDDS_OK) begin
+        pm_vdds_ok = program_memory[program_start][0];
+      end else begin
+        break;
+      end
+      program_start++;
+    end
+  endtask
+
   // clk side checks and drivers
   always begin
     @(posedge clk);
@@ -526,7 +544,7 @@ module srch_tb;
   endtask
 
   // the next address phase overlaps the data phase of the transfer before it
-  task automatic ahb_issue(input transfer_t transfer);
+  task automatic ahb_start(input transfer_t transfer);
     if (!ahb_aligned) begin
       @(posedge hclk);
       #(HCLK_DRIVE);
@@ -570,7 +588,7 @@ module srch_tb;
   endfunction
 
   task automatic ahb_read(input logic [11:0] address);
-    ahb_issue(make_transfer(1'b0, address, 32'h0, RESPONSE_OKAY));
+    ahb_start(make_transfer(1'b0, address, 32'h0, RESPONSE_OKAY));
     ahb_drain();
   endtask
 
@@ -607,7 +625,7 @@ module srch_tb;
     if (length >= RESET_READ_CYCLES) begin
       wait_until_cycle(start + length / 2);
       ahb_aligned = 1'b0;
-      ahb_issue(make_transfer(1'b0, ID_ADDRESS, 32'h0, RESPONSE_ERROR));
+      ahb_start(make_transfer(1'b0, ID_ADDRESS, 32'h0, RESPONSE_ERROR));
       ahb_drain();
     end
     wait_until_cycle(start + length);
@@ -621,7 +639,7 @@ module srch_tb;
       @(posedge hclk);
       #(HCLK_DRIVE);
       ahb_aligned = 1'b1;
-      ahb_issue(make_transfer(1'b1, address, wdata, RESPONSE_ANY));
+      ahb_start(make_transfer(1'b1, address, wdata, RESPONSE_ANY));
       ahb_drain();
       response = read_error ? "ERROR" : "OKAY";
       $display("srch_tb: write of 0x%03x in the first cycle after core reset got %s", address, response);
@@ -686,7 +704,7 @@ module srch_tb;
     logic [31:0] c;
     transfer_t transfer;
     int start;
-    for (pc = 0; pc < command_count; pc++) begin
+    for (pc = program_start; pc < command_count; pc++) begin
       opcode = program_memory[pc][95:88];
       a = program_memory[pc][87:64];
       b = program_memory[pc][63:32];
@@ -701,14 +719,14 @@ module srch_tb;
 
       case (opcode)
         OP_WRITE: begin
-          ahb_issue(make_transfer(1'b1, a[11:0], c, RESPONSE_OKAY));
+          ahb_start(make_transfer(1'b1, a[11:0], c, RESPONSE_OKAY));
         end
         OP_READ: begin
           transfer = make_transfer(1'b0, a[11:0], 32'h0, RESPONSE_OKAY);
           transfer.check = 1'b1;
           transfer.expected = c;
           transfer.mask = b;
-          ahb_issue(transfer);
+          ahb_start(transfer);
         end
         OP_SEND: begin
           stream_samples(int'(a), int'(b));
@@ -778,13 +796,13 @@ module srch_tb;
         OP_ERROR: begin
           transfer = make_transfer(c[0], a[11:0], b, RESPONSE_ERROR);
           transfer.size = c[6:4];
-          ahb_issue(transfer);
+          ahb_start(transfer);
         end
         OP_RESET_WRITE: begin
           core_reset(int'(c), 1'b1, a[11:0], b);
         end
         OP_RESET_CUT: begin
-          ahb_issue(make_transfer(1'b0, a[11:0], 32'h0, RESPONSE_ERROR));
+          ahb_start(make_transfer(1'b0, a[11:0], 32'h0, RESPONSE_ERROR));
           repeat (int'(b)) @(posedge hclk);
           core_reset(int'(c), 1'b0, 12'h0, 32'h0);
         end
@@ -808,6 +826,7 @@ module srch_tb;
   initial begin
     failed = 1'b0;
     pc = 0;
+    program_start = 0;
     test_name = "";
     clk_cycles = 0;
     reset_edges = 0;
@@ -868,6 +887,7 @@ module srch_tb;
       fail("no +test=NAME given");
     end
     load_case();
+    apply_head();
     $display("srch_tb: test %s, %0d commands, %0d sample words, %0d report expectations", test_name, command_count, sample_count,
              expect_count);
 
