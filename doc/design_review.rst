@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and received only the requirements and the plan. Each finding below came with a failing case, and the plan was changed for each. A second reading of the plan against the requirements added the cases S1 to S6. The last column names the testbench run (``+test=NAME`` of the top-level bench) or the flow step (``make`` target) that covers the case, or says that the check has not run yet.
+The plan was reviewed before design work by reviewers who had no part in it and received only the requirements and the plan. Each finding below came with a failing case, and the plan was changed for each. A second reading of the plan against the requirements added the cases S1 to S6, and I1 is a fault that a reading of the RTL found after the first integration. The last column names the testbench run (``+test=NAME`` of the top-level bench) or the flow step (``make`` target) that covers the case, or says that the check has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -121,4 +121,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A weak path of an early batch takes the only free finger from a stronger path of a later batch.
      - serious
      - Candidates are held to the search's end and assigned strongest first, and a stronger path replaces the weakest finger when none is free.
+     - ``job_boundary``
+   * - I1
+     - Candidates at the two ends of a full 64-job window (half chips 0 and 255) counted as neighbours, because the merge compared window delays in eight bits. Found by reading the RTL after the first integration.
+     - serious
+     - The distance is formed one bit wider.
      - ``job_boundary``

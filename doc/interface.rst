@@ -169,7 +169,7 @@ A word is transferred in each cycle in which ``smp_valid`` and ``smp_ready`` are
      - 1
      - Q
 
-Samples are 4-bit two's complement. The word with ``smp_sync`` high carries system chip 0, and each later word the next chip. The front end may send words at any rate up to one per cycle. The real rate is one word every 915 cycles. A write queue holds four words for each carrier, counted from acceptance to the ring-buffer write, so at most four words are accepted ahead of the writes.
+Samples are 4-bit two's complement. The word with ``smp_sync`` high carries system chip 0, and each later word the next chip. The front end raises ``smp_sync`` once every 98,304 words, where the count wraps anyway. A mark elsewhere restarts the chip count, while the count of chips written since time valid runs on, so a search whose chips span such a mark uses a broken code phase. The front end may send words at any rate up to one per cycle. The real rate is one word every 915 cycles. A write queue holds four words for each carrier, counted from acceptance to the ring-buffer write, so at most four words are accepted ahead of the writes.
 
 Report link
 ~~~~~~~~~~~
