@@ -263,7 +263,7 @@ handoff: gds $(SLICE_LEF) build/srch_top/views/srch_top.lef $(SLICE_LIBS) $(TOP_
 # checks; each level on its own, so that make -k reports both
 signoff_early = signoff run -j $(THREADS) signoff/$(1).toml --early $(2)
 check_floorplan = openroad -python -exit scripts/check_floorplan.py $(1) $(2) --floorplan build/$(1)/2_2_floorplan.odb $(3)
-.PHONY: bench-slice bench-top early-slice early-top check-slice check-top check-place-slice check-place-top signoff-slice
+.PHONY: bench-slice bench-top early-slice early-top check-slice check-top check-place-slice check-place-top signoff-slice signoff-top
 
 bench: bench-slice bench-top
 bench-slice:
@@ -292,7 +292,12 @@ check-place-top: build/srch_top/3_3_scan.odb
 ci: bench early check
 
 # the whole sign-off, the slice first, since the top's run reads the slice's verdict
-signoff-slice: gds $(SLICE_LIBS)
+signoff-slice: build/srch_slice/6_final.gds $(SLICE_LIBS)
 	signoff run -j $(THREADS) signoff/srch_slice.toml
-signoff: signoff-slice handoff
+signoff-top: signoff-slice handoff
 	signoff run -j $(THREADS) signoff/srch_top.toml
+
+# with make -k, the project's own checks run whatever the verdicts
+signoff: signoff-top scan-sim xcheck power-cycle own-checks flat-timing
+
+include flow/checks.mk

@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The kit's SRAM models OR each write into the old word, so data past the first ring wrap is wrong and X stays X after power-up.
      - serious
      - The project's own model of each macro overwrites, starts unknown and reads unknown when disabled. Wrappers load read data only after a read.
-     - ``workload`` (runs past the first ring wrap). The four-state power-cycle simulation is not yet run.
+     - ``workload`` (runs past the first ring wrap), and ``make power-cycle``, which fails at present (see the open items)
    * - R7
      - A core reset alone loses the long-code phase.
      - serious
@@ -56,12 +56,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Slice scan chains get clocks and an open clamp only on some shift cycles.
      - serious
      - Slice clock gates take ``scan_en`` on their test-enable pin, ``test_mode`` holds the clamps open, and scan signals are not registered between ports and slices.
-     - scan shift simulation through every chain, not yet run
+     - ``make scan-sim``, a flush through all eleven chains of the top with its four slices, passed on the placed netlists
    * - R10
      - Finger state is unknown after power-up.
      - minor
      - A 128-bit active register cleared by reset.
-     - four-state reset simulation, not yet run
+     - ``make xcheck``, on the RTL and the synthesized netlists, passed
    * - R11
      - Registered valid and ready at both ends drop words.
      - minor

@@ -639,4 +639,4 @@ A case is three files in ``tests/cases/NAME/``, read with ``$readmemh``. ``sampl
 
 ``expect.hex`` holds one report expectation a line: a kind, a mask and a value that a report matches under the mask, a count and, for a range, a field and its bounds. Kind 01 wants exactly that many matching reports, 02 allows any number, 03 wants at least that many with the field of the last one within its bounds, and 04 at least that many. Every report must match an expectation.
 
-The four-state power-cycle simulation of the netlist, the four-state reset check and the scan shift simulation through every chain are make targets of their own (``power-cycle``, ``xcheck``, ``scan-sim``), with their results in the run records.
+The four-state power-cycle simulation of the netlist, the four-state reset check and the scan shift simulation through every chain are make targets of their own (``power-cycle``, ``xcheck``, ``scan-sim``), all in Icarus with the kit's cell models. The power-cycle bench stops the slice clocks, holds their resets, and sets every slice flop, latch, clock gate and memory word unknown in every cycle while ``pm_sleep_ack`` is high, then requires that every top register that has become known stays known, that every output stays known, and that the search after wake gives the expected peaks. ``own-checks`` measures the SLVT share, the clock trees' skew (at most 10% of the period) and insertion delay (at most half the period), and the bump assignment, and ``flat-timing`` times the top with the four slice copies' netlists and parasitics in one session.

@@ -2,7 +2,6 @@ source flow/load.tcl
 read_db $::env(IN)
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -220,10 +219,13 @@ proc output_net {inst pin} {
   return [$iterm getNet]
 }
 
+# a port's buffer starts a micron inside the core from its pin, and legalisation finds it a site
 proc inside_core {location} {
   set core [[ord::get_db_block] getCoreArea]
+  set margin [ord::microns_to_dbu 1.0]
   lassign $location x y
-  return [list [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}] [expr {min(max($y, [$core yMin]), [$core yMax] - 2000)}]]
+  return [list [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
+    [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]]
 }
 
 # stitching: a buffer from each scan_in pin, SI from the element ahead, a lockup latch on the earlier flop's clock
@@ -244,11 +246,9 @@ foreach k [lsort -integer [array names order]] {
     foreach flop $unit {
       lassign [centre $flop] x y
       set wire [expr {$wire + abs($x - $x0) + abs($y - $y0)}]
-      lassign [list $x $y] x0 y0
       if {$previous ne "" && $branch($previous) ne $branch($flop)} {
-        lassign [centre $previous] x1 y1
-        lassign [centre $flop] x2 y2
-        set latch [new_cell DLLx1_ASAP7_75t_R scan_lockup${k}_$latches [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]]
+        set middle [list [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]]
+        set latch [new_cell DLLx1_ASAP7_75t_R scan_lockup${k}_$latches $middle]
         [$latch findITerm D] connect $previous_net
         [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
         set previous_net [output_net $latch Q]
@@ -258,6 +258,7 @@ foreach k [lsort -integer [array names order]] {
       [$flop findITerm SI] connect $previous_net
       set previous_net [output_net $flop QN]
       set previous $flop
+      lassign [list $x $y] x0 y0
       lappend flops "  [$flop getName]"
     }
   }

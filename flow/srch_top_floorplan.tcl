@@ -67,18 +67,6 @@ set table_south [expr {$stretch_south + ($stretch - [height_of $user]) / 2}]
 place_macro -macro_name [$user getName] -location "$margin_x $table_south" -orientation MY
 place_macro -macro_name [$finger getName] -location "[expr {$width - $margin_x - [width_of $finger]}] $table_south" -orientation R0
 
-# the report link's output registers and their stall logic stand in the south port band, where rpt_ready enters,
-# since its budget leaves no time to cross the stretch
-set report [odb::dbRegion_create $block report_band]
-$report setRegionType EXCLUSIVE
-odb::dbBox_create $report [ord::microns_to_dbu $margin_x] [ord::microns_to_dbu $margin_y] \
-  [ord::microns_to_dbu [expr {$width - $margin_x}]] [ord::microns_to_dbu [expr {$band - $halo}]]
-foreach inst [$block getInsts] {
-  if {[string match u_report/* [$inst getName]]} {
-    $report addInst $inst
-  }
-}
-
 # keep-outs: rows stop 1.08 um short of each macro, and taps stand at most 25 um apart
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
 

@@ -16,8 +16,9 @@ read_slang {*}$slang_args {*}$::env(SOURCES)
 setattr -unset init
 hierarchy -check -top $design
 
-# generic synthesis, hierarchy kept
-synth -top $design -noabc
+# generic synthesis, hierarchy kept; state registers keep the RTL's encoding, so that every register of the netlist
+# pairs with one of the RTL
+synth -top $design -noabc -nofsm
 opt -purge
 
 # clock gates from register enables; the test enable is tied low here and joined to scan_en by the scan stage

@@ -49,7 +49,7 @@ def level_of(layer_name):
 die = block.getDieArea()
 core = block.getCoreArea()
 macros = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().isBlock()}
-cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
 
 
 def box_of(inst):
@@ -161,14 +161,6 @@ else:
         within = all(box_of(slices[2]).yMax() < box_of(ring).yMin() and box_of(ring).yMax() < box_of(slices[1]).yMin()
                      for ring in (ring0, ring1))
         check("rings in the stretch", within, "both ring buffers between slices 1 and 2")
-    if args.placed:
-        band = block.findRegion("report_band")
-        registers = [inst for inst in cells if inst.getName().startswith("u_report/") and "_reg" in inst.getName()]
-        boxes = list(band.getBoundaries()) if band else []
-        outside = [inst.getName() for inst in registers
-                   if not any(box.xMin() <= box_of(inst).xMin() and box_of(inst).yMax() <= box.yMax() for box in boxes)]
-        check("report band", boxes and registers and not outside,
-              f"{len(registers)} report registers, {len(outside)} outside the south port band {outside[:3]}")
     user, finger = macro("u_user_ram"), macro("u_finger_ram")
     if user and finger and ring0:
         west = box_of(user).xMax() <= box_of(ring0).xMin()
@@ -282,22 +274,39 @@ if not stitched:
     print("      chains are not stitched yet")
 else:
     chains = {"srch_slice": 2, "srch_top": 3}[args.level]
+
+    def reached(net):
+        # scan inputs and ports that a net reaches through buffers and lockup latches
+        flops, ports, pending, seen = [], [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current is None or current.getId() in seen:
+                continue
+            seen.add(current.getId())
+            ports += [bterm.getName() for bterm in current.getBTerms()]
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst, pin, master = iterm.getInst(), iterm.getMTerm().getName(), iterm.getInst().getMaster().getName()
+                if pin == "SI":
+                    flops.append(inst)
+                elif re.match(r"(BUF|HB)", master) or (master.startswith("DLL") and pin == "D"):
+                    pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+        return flops, ports
+
     visited = set()
     lengths = []
     for index in range(chains):
         net = block.findBTerm(f"scan_in[{index}]").getNet()
         length = 0
-        while net is not None:
-            following = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
-            if len(following) != 1:
+        while True:
+            flops, ports = reached(net)
+            if len(flops) != 1 or flops[0].getName() in visited:
+                ends = not flops and f"scan_out[{index}]" in ports
                 break
-            flop = following[0].getInst()
-            if flop.getName() in visited:
-                break
-            visited.add(flop.getName())
+            visited.add(flops[0].getName())
             length += 1
-            net = flop.findITerm("QN").getNet()
-        ends = net is not None and any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms())
+            net = flops[0].findITerm("QN").getNet()
         lengths.append((length, ends))
     complete = all(ends for length, ends in lengths) and len(visited) == len(scan_flops)
     check("chains", complete, f"{chains} chains of {[length for length, ends in lengths]} flops, "

@@ -38,6 +38,12 @@ output_ns = [0.0, 6.0]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
+# the chains pass a lockup latch wherever they change clock branch, so that a later branch cannot shift twice
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches that the scan stitching places between clock branches of one chain"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -81,6 +81,12 @@ scheme = "qualified"
 from = ["bus_addr", "bus_write", "bus_wdata", "bus_rdata"]
 reason = "address, write data and read data are held for the whole four-phase handshake that qualifies them"
 
+# the chains pass a lockup latch wherever they change clock branch, so that a later branch cannot shift twice
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches that the scan stitching places between clock branches of one chain"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -68,7 +68,11 @@ module srch_track_set (
 
   // finger fraction, Walsh phase and antenna
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (!rst_n) begin
+      fraction <= '0;
+      delay_phase <= '0;
+      finger_antenna <= 1'b0;
+    end else if (load) begin
       fraction <= position[2:0];
       delay_phase <= position[4:3];
       finger_antenna <= antenna;

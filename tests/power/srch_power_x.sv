@@ -8,7 +8,7 @@ module srch_power_x #(
   timeprecision 1ps;
 
   localparam realtime SETTLE = 0.2;
-  localparam int REPORTED = 100000;
+  localparam int REPORTED = 40;
 
   wire [3:0] slice_clock = {srch_tb.dut.u_slice3.clk, srch_tb.dut.u_slice2.clk, srch_tb.dut.u_slice1.clk,
                             srch_tb.dut.u_slice0.clk};

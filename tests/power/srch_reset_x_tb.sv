@@ -76,7 +76,7 @@ module srch_reset_x_tb;
     .scan_out(scan_out)
   );
 
-  // the slice links on both sides of the clamps, named by the slice's own ports
+  // the slice links at the slices' own ports, before the clamps
   wire [7:0] raw_valid_ready = {dut.u_slice3.job_ready, dut.u_slice3.pk_valid, dut.u_slice2.job_ready,
                                 dut.u_slice2.pk_valid, dut.u_slice1.job_ready, dut.u_slice1.pk_valid,
                                 dut.u_slice0.job_ready, dut.u_slice0.pk_valid};

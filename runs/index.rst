@@ -1,0 +1,90 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner for setup and the fast corner for hold, in ps, with 5% OCV and the clocks as the stage has them (ideal before the tree). Area is cells and macros over the core. The records beside this table give the causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 16 lanes
+     - slice
+     - detailed placement
+     - -15.76
+     - -101
+     - -17.39
+     - 
+     - 
+     - 6,831
+     - r01_first_synthesis
+   * - 8 lanes, first
+     - slice
+     - detailed placement
+     - -54.85
+     - -1,011
+     - -16.82
+     - 
+     - 
+     - 5,347
+     - r02_slice_placement
+   * - job port registered
+     - slice
+     - detailed placement
+     - -0.89
+     - -1.74
+     - -17.69
+     - 
+     - 
+     - 5,393
+     - r02_slice_placement
+   * - first
+     - top
+     - detailed placement
+     - -2,369.40
+     - -1,738,793
+     - -2,405.80
+     - 
+     - 
+     - 54,901
+     - r03_top_placement
+   * - ideal-clock slice views
+     - top
+     - detailed placement
+     - -0.07
+     - -0.07
+     - -10.31
+     - 
+     - 
+     - 55,049
+     - r03_top_placement
+   * - first pass
+     - slice
+     - GDS, sign-off run
+     - +11.66
+     - 0
+     - +4.11
+     - 0
+     - 0
+     - 5,625
+     - r05_slice_first_pass
+   * - first pass
+     - top
+     - global route (failed)
+     - -18.51
+     - -18.51
+     - +9.85
+     - 133,958
+     - 
+     - 55,471
+     - r06_top_global_route
+
+The scan, four-state and measurement scripts of the project are recorded in r07_own_checks.

@@ -1,0 +1,106 @@
+import argparse
+import pathlib
+import re
+
+parser = argparse.ArgumentParser()
+parser.add_argument("top", type=pathlib.Path, help="netlist of srch_top")
+parser.add_argument("slice", type=pathlib.Path, help="netlist of srch_slice")
+parser.add_argument("out", type=pathlib.Path, help="Verilog module to write")
+parser.add_argument("--dut", default="srch_tb.dut", help="path of srch_top in the bench")
+args = parser.parse_args()
+
+IDENTIFIER = r"(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
+MODULE = re.compile(rf"^module {IDENTIFIER}\s*\(")
+INSTANCE = re.compile(rf"^\s*{IDENTIFIER}\s+{IDENTIFIER}\s*\(")
+FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
+STATE = re.compile(r"^(DFF|SDF|DLL|DHL|ICG)\w*_ASAP7_75t_\w+$")
+MEMORY = {"fakeram_256x64": 256, "fakeram7_128x64": 128, "fakeram7_2048x39": 2048}
+
+
+def read_modules(path):
+    modules = {}
+    current = None
+    for line in path.read_text().splitlines():
+        found = MODULE.match(line)
+        if found:
+            current = modules.setdefault(found.group(1), [])
+            continue
+        found = INSTANCE.match(line)
+        if found and current is not None and found.group(1) not in ("module", "assign", "input", "output", "wire"):
+            current.append((found.group(1), found.group(2)))
+    return modules
+
+
+def component(name):
+    return name + " " if name.startswith("\\") else name
+
+
+def leaves(modules, module, path, stop):
+    for cell, name in modules[module]:
+        here = f"{path}.{component(name)}"
+        if cell in modules and cell not in stop:
+            yield from leaves(modules, cell, here, stop)
+        else:
+            yield cell, here
+
+
+modules = read_modules(args.top)
+modules.update(read_modules(args.slice))
+
+top_flops = [path for cell, path in leaves(modules, "srch_top", args.dut, {"srch_slice"}) if FLOP.match(cell)]
+slices = [path for cell, path in leaves(modules, "srch_top", args.dut, {"srch_slice"}) if cell == "srch_slice"]
+slice_state = list(leaves(modules, "srch_slice", "", set()))
+cells = [path for cell, path in slice_state if STATE.match(cell)]
+memories = [(path, MEMORY[cell]) for cell, path in slice_state if cell in MEMORY]
+if not top_flops or len(slices) != 4 or not cells or len(memories) != 3:
+    raise SystemExit(f"found {len(top_flops)} top flops, {len(slices)} slices, {len(cells)} slice cells and {len(memories)} "
+                     "slice memories")
+
+lines = ["module srch_power_state;", ""]
+lines.append(f"  localparam int TOP_REGISTERS = {len(top_flops)};")
+lines.append(f"  localparam int SLICE_CELLS = {len(cells)};")
+lines.append(f"  localparam int SLICE_WORDS = {sum(words for _, words in memories)};")
+lines.append("")
+lines.append(f"  wire [{len(top_flops) - 1}:0] top_state = {{")
+lines.append(",\n".join(f"    {path}.QN" for path in reversed(top_flops)))
+lines.append("  };")
+lines.append("")
+lines.append("  srch_power_x #(")
+lines.append(f"    .REGISTERS({len(top_flops)})")
+lines.append("  ) u_check (")
+lines.append("    .top_state(top_state)")
+lines.append("  );")
+lines.append("")
+
+lines.append("  function automatic string register_name(input int index);")
+lines.append("    case (index)")
+for index, path in enumerate(top_flops):
+    name = path.removeprefix(args.dut + ".").replace(" ", "").replace("\\", "")
+    lines.append(f'      {index}: return "{name}";')
+lines.append('      default: return "none";')
+lines.append("    endcase")
+lines.append("  endfunction")
+lines.append("")
+
+# a change of a cell's timing notifier sets its state unknown, as a timing violation would
+lines.append("  task automatic inject(input int slice);")
+lines.append("    case (slice)")
+for index, root in enumerate(sorted(slices)):
+    lines.append(f"      {index}: begin")
+    for path in cells:
+        lines.append(f"        {root}{path}.notifier = {root}{path}.notifier === 1'b1 ? 1'b0 : 1'b1;")
+    for path, words in memories:
+        lines.append(f"        for (int word = 0; word < {words}; word++) begin")
+        lines.append(f"          {root}{path}.mem[word] = 'x;")
+        lines.append("        end")
+    lines.append("      end")
+lines.append("      default: begin")
+lines.append("      end")
+lines.append("    endcase")
+lines.append("  endtask")
+lines.append("")
+lines.append("endmodule")
+args.out.parent.mkdir(parents=True, exist_ok=True)
+args.out.write_text("\n".join(lines) + "\n")
+print(f"{len(top_flops)} top registers; {len(cells)} cells and {sum(w for _, w in memories)} memory words in each of "
+      f"{len(slices)} slices")
