@@ -46,3 +46,5 @@ The first whole ``signoff run`` of the slice failed structure and constrained be
    SIGNOFF FAIL srch_slice (not signed off): 26 passed; failed: rtl, record
 
 The equivalence of the final netlist with the synthesized one passed, so the difference lies between the RTL and synthesis, in the profile unit's scan sequencer. It has not been diagnosed yet. The record check failed only because runs/signoff.csv did not exist before a run with ``--record``.
+
+The run with ``--record`` wrote runs/signoff.csv. Its main figures: setup slack +12.7 ps (func, SS), hold slack +4.1 ps (FF), clock skew 57 ps and latency 262 ps by sign-off's measure, power 26.3 mW with the workload's activity (15.5 mW in the memories, 3.4 mW in the clock), and static IR drop 0.16% (1.1 mV) against the slice's share of 0.5%.

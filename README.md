@@ -26,7 +26,7 @@ The design is not signed off. The slice has been taken to GDS and through a whol
 | Channels between slices | at most 12 um | 9.18 um | floorplan check |
 | Outline | about 8 to 1 | 90.72 x 727.38 um, 8.02 to 1 | floorplan check |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed within them; top not routed | `runs/r05_slice_first_pass.rst` |
-| Static IR drop at 1.25 x peak (3%, shared 0.5% slice, 1.9% top) | 0.5% in the slice | slice passed `signoff`'s ir check; top not measured | `runs/r05_slice_first_pass.rst` |
+| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice at peak | slice 0.16% at 26.3 mW with the peak workload's activity; top not measured | `runs/r05_slice_first_pass.rst` |
 | Four-state power-cycle simulation | nothing unknown past the clamps | fails, cause partly found | `runs/r07_own_checks.rst` |
 | Scan shift through every chain | all chains | passes, eleven chains at the top | `runs/r07_own_checks.rst` |
 | Mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 18 of 20, slice passes | `runs/r04_mutants.rst` |
