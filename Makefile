@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 .SECONDARY:
 
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM

@@ -60,7 +60,6 @@ module srch_profile (
       symbol_write <= 1'b0;
       symbol_read <= 1'b0;
       lane <= '0;
-      st_hyp <= 1'b0;
     end else begin
       if (read_start) begin
         symbol_write <= !symbol_write;
@@ -71,7 +70,6 @@ module srch_profile (
       if (head_done) begin
         symbol_read <= !symbol_read;
       end
-      st_hyp <= result_valid;
     end
   end
 
@@ -89,6 +87,7 @@ module srch_profile (
 
   assign accumulate_read = result_valid && !head.first;
   assign accumulate_write = add_valid[2];
+  assign st_hyp = add_valid[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
