@@ -4,10 +4,17 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 
 # signals from M2 and clocks from M4, both up to the level's top layer, with a quarter of each layer kept back as in
-# the kit's own flow
+# the kit's own flow; the top layer keeps all its tracks, since at the top it carries every wire that crosses a slice
 set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set above [[[ord::get_db_tech] findLayer $top_layer] getUpperLayer]
+set above [[$above getUpperLayer] getName]
+set_routing_layers -signal M2-$above -clock M4-$above
 set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment $top_layer 0
+
+# the router counts the highest routing layer as blocked wherever a macro obstructs the layer below it, which left
+# the top no track across a slice; the layer above stays in its range with no capacity, so nothing is routed there
+set_global_routing_layer_adjustment $above 1.0
 set reports $::env(REPORTS)
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
