@@ -35,7 +35,9 @@ proc on_register_tree {net root} {
   return 1
 }
 
-# each memory takes the clock of the nearest leaf buffer that drives registers of its own tree
+# each memory gets a buffer of its own beside the nearest leaf buffer that drives registers of its tree, fed from the
+# same net, so that it is clocked with those registers without loading their leaf
+set memory_count 0
 foreach memory $memories {
   lassign $memory inst root
   set pin [[$inst findITerm clk] getBBox]
@@ -56,15 +58,24 @@ foreach memory $memories {
     set box [$candidate getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$nearest eq "" || $distance < $best} {
-      set nearest $net
+      set nearest $candidate
       set best $distance
     }
   }
   if {$nearest eq ""} {
     error "no register leaf for [$inst getName]"
   }
-  [$inst findITerm clk] connect $nearest
-  puts [format "%s clocked from %s, %.1f um away" [$inst getName] [$nearest getName] [ord::dbu_to_microns $best]]
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$memory_count]
+  set net [odb::dbNet_create $block clknet_memory_$memory_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  incr memory_count
+  puts [format "%s clocked beside %s, %.1f um away" [$inst getName] [$nearest getName] [ord::dbu_to_microns $best]]
 }
 
 global_connect

@@ -4,6 +4,10 @@ source flow/timing.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# skew and insertion are the tree's own arrivals at the slow corner; the constraints' on-chip variation derates
+# belong to the timing checks, where they already apply, and would add 10% of the insertion to the spread here
+unset_timing_derate
+
 # a placed database before the tree has no insertion to judge; its figures are printed and not held to the limits
 set tree_built [expr {![string match {[23]_*} [file tail $::env(IN)]]}]
 set skew_share 0.10
