@@ -267,9 +267,9 @@ check_floorplan = openroad -python -exit scripts/check_floorplan.py $(1) $(2) --
 
 bench: bench-slice bench-top
 bench-slice:
-	signoff run -j $(THREADS) signoff/srch_slice.toml --only lock,design,bench,mutants
+	signoff run -j $(THREADS) signoff/srch_slice.toml --only lock,design,bench,coverage,mutants
 bench-top:
-	signoff run -j $(THREADS) signoff/srch_top.toml --only lock,design,bench,mutants
+	signoff run -j $(THREADS) signoff/srch_top.toml --only lock,design,bench,coverage,mutants
 
 early: early-slice early-top
 early-slice: build/srch_slice/3_1_global_place.odb

@@ -95,7 +95,7 @@ clock-tree-srch_top: export MACRO_LIBS_SLOW = $(KIT_LIB)/fakeram7_2048x39.lib $(
   $(word 1,$(SLICE_LIBS))
 clock-tree-%:
 	@mkdir -p $(CHECKS)/$*
-	CORNER=slow SDC=constraints/$*_func.sdc IN=$(call latest,$*) openroad -no_init -no_splash -exit scripts/clock_tree.tcl \
+	CORNER=slow SDC=constraints/$*_func.sdc IN=$(call latest,$*) $(if $(findstring 6_final,$(call latest,$*)),SPEF=build/$*/6_final.spef) openroad -no_init -no_splash -exit scripts/clock_tree.tcl \
 	  | tee $(CHECKS)/$*/clock_tree.log
 	grep -q -e '^PASS' -e '^REPORT ONLY' $(CHECKS)/$*/clock_tree.log
 

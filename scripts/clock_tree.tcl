@@ -2,7 +2,9 @@ source flow/load.tcl
 read_db $::env(IN)
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {![info exists ::env(SPEF)]} {
+  estimate_parasitics -placement
+}
 
 # skew and insertion are the tree's own arrivals at the slow corner; the constraints' on-chip variation derates
 # belong to the timing checks, where they already apply, and would add 10% of the insertion to the spread here
