@@ -86,8 +86,9 @@ own-checks: vt-share clock-tree bumps
 vt-share:
 	$(foreach level,$(LEVELS),openroad -python -exit scripts/vt_share.py $(level) $(call latest,$(level)) &&) true
 
-# skew and insertion at the slow corner, held to their limits once the tree is built
-clock-tree: $(addprefix clock-tree-,$(LEVELS))
+# skew and insertion at the slow corner, held to their limits once the tree is built; the top's own pins see each
+# slice early by the slice's own insertion, so its tree is judged flat, with the slices, in flat-timing
+clock-tree: clock-tree-srch_slice
 clock-tree-srch_slice: export MACRO_LEFS = $(KIT)/lef/fakeram_256x64.lef
 clock-tree-srch_slice: export MACRO_LIBS_SLOW = $(KIT_LIB)/fakeram_256x64.lib
 clock-tree-srch_top: export MACRO_LEFS = $(KIT)/lef/fakeram7_2048x39.lef $(KIT)/lef/fakeram7_128x64.lef $(SLICE_LEF)

@@ -86,5 +86,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 
      - 55,471
      - r06_top_global_route
+   * - second pass
+     - slice
+     - GDS, sign-off run
+     - +12.74
+     - 0
+     - +4.21
+     - 0
+     - 0
+     - 5,636
+     - r08_slice_second_pass
+   * - M8 in range at no capacity
+     - top
+     - global route
+     - -26.66
+     - -1,462
+     - +9.96
+     - 0
+     - 
+     - 55,723
+     - r10_top_first_route
 
-The scan, four-state and measurement scripts of the project are recorded in r07_own_checks.
+The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

@@ -50,7 +50,7 @@ The clock tree stage hung each SRAM clock pin on the nearest register leaf, and 
      - +8.42
      - +4.21
 
-Global routing used 15% of the resources with no overflow, and detailed routing and the antenna check ended with no violation. The whole ``signoff run`` with ``--record`` passed every check but one: ``rtl`` failed only because its pending row was still listed. The row is removed, and the run is repeated for a clean verdict. Figures from that run: 20,219 logic cells (21,193 after synthesis), power 26.3 mW in the sustained workload, static IR drop 0.15% (1.03 mV) against the slice's 0.5%, DRC and router violations 0, mutants 86.7% and 95% of the control set, line and branch coverage 100%.
+Global routing used 15% of the resources with no overflow, and detailed routing and the antenna check ended with no violation. The whole ``signoff run`` with ``--record`` passed every check but one: ``rtl`` failed only because its pending row was still listed. With the row removed, the repeated whole run ended ``SIGNOFF PASS srch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults``, its figures within 2% of the record. Figures from that run: 20,219 logic cells (21,193 after synthesis), power 26.3 mW in the sustained workload, static IR drop 0.15% (1.03 mV) against the slice's 0.5%, DRC and router violations 0, mutants 86.7% and 95% of the control set, line and branch coverage 100%.
 
 .. image:: srch_slice_route.png
    :width: 320

@@ -15,6 +15,8 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
 
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -42,6 +44,35 @@ foreach check $checks {
     incr failures
   } else {
     puts [format "PASS  flat %s at %s: worst slack %.1f ps" $figure $corner $slack]
+  }
+}
+
+# the whole tree, slice registers included, as the tree's own arrivals without the derates; at the top alone the
+# slices' clock pins stand early by their own insertion, so skew is judged here; insertion is printed, since the
+# top's registers are balanced against the slices' trees
+if {$corner eq "slow"} {
+  unset_timing_derate
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -digits 1
+    set text [sta::redirect_string_end]
+    if {![regexp {rise -> rise.*?\n\s*(\S+)\s+(\S+) latency\n\s*(\S+) skew} $text -> earliest latest skew]} {
+      puts "FAIL  $name: no latency report"
+      incr failures
+      continue
+    }
+    set limit [expr {0.10 * [get_property $clock period]}]
+    puts [format "FIGURE flat_clock_skew_ps_%s %.1f" $name $skew]
+    puts [format "FIGURE flat_clock_insertion_ps_%s %.1f" $name $latest]
+    if {$skew > $limit} {
+      puts [format "FAIL  flat %s: skew %.1f ps, above %.1f ps (10%% of the period); insertion %.1f to %.1f ps" \
+        $name $skew $limit $earliest $latest]
+      incr failures
+    } else {
+      puts [format "PASS  flat %s: skew %.1f ps, at most %.1f ps; insertion %.1f to %.1f ps" \
+        $name $skew $limit $earliest $latest]
+    }
   }
 }
 

@@ -1,6 +1,9 @@
 include = "signoff/srch_top.limits.toml"
 design = "designs/srch_top.json"
 
+# the top is read flat with its four slices, about 120,000 cells
+patience = 3
+
 # the slice's timing views; CI's early run takes those of the placed slice, with ideal clocks
 [vars]
 slice_views = "build/srch_slice/views"
