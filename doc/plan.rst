@@ -556,7 +556,7 @@ Peak load is all slices searching with every lane busy, while the tracker runs 1
      - VDD
      - 2.4 mW
 
-The static drop limit of 3% at 1.25 times peak power is 2.4% at peak. Since the drops of the two levels add, it is shared as 0.5% inside the slice and 1.9% in the top. The top's 1.9% binds both rails there: VDDS from the bumps to the slice's pins and VDD from the bumps to the top's cells. The slice's grid has M5 and M6 straps at 2.7 um pitch, twice the kit's density, to keep its own drop within 0.5%. The top's grid has rails on M1 and M2 and straps on M5 and M6 where it has cells, and M7 (8.1 um pitch), M8 and M9 (8.4 um pitch) carry VDD, VDDS and VSS over the whole strip, so VDD reaches the channels and port bands and VDDS crosses the stretch beside it. Static IR has not been analysed yet.
+The static drop limit of 3% at 1.25 times peak power is 2.4% at peak. Since the drops of the two levels add, it is shared as 0.5% inside the slice and 1.9% in the top. The top's 1.9% binds both rails there: VDDS from the bumps to the slice's pins and VDD from the bumps to the top's cells. The slice's grid has M5 and M6 straps at 2.7 um pitch, twice the kit's density, to keep its own drop within 0.5%. The top's grid has rails on M1 and M2 and straps on M5 and M6 where it has cells, and M7 (16.2 um pitch, since M7 also carries every top wire that crosses a slice), M8 and M9 (8.4 um pitch) carry VDD, VDDS and VSS over the whole strip, so VDD reaches the channels and port bands and VDDS crosses the stretch beside it. Static IR has not been analysed yet.
 
 Bumps stand on a 50 um array centred on the strip. Each bump is modelled by the M9 straps of its net that cross its 20 um pad. The array has floor((W - 20) / 50) + 1 = 2 columns and floor((H - 20) / 50) + 1 = 15 rows, at x = 20.36 and 70.36 um and y = 13.555 + 50 j um. A row over a slice carries VDDS and VSS, and a row over the stretch VDD and VSS, in a checkerboard, so the first floorplan has 10 VDDS, 5 VDD and 15 VSS bumps. The few VDD bumps over the stretch are the weak point of the grid, since VDDS shares M8 and M9 with VDD there. The bump sites are tabled in the integration document.
 
@@ -639,4 +639,4 @@ A case is three files in ``tests/cases/NAME/``, read with ``$readmemh``. ``sampl
 
 ``expect.hex`` holds one report expectation a line: a kind, a mask and a value that a report matches under the mask, a count and, for a range, a field and its bounds. Kind 01 wants exactly that many matching reports, 02 allows any number, 03 wants at least that many with the field of the last one within its bounds, and 04 at least that many. Every report must match an expectation.
 
-The four-state power-cycle simulation of the netlist, the four-state reset check and the scan shift simulation through every chain are make targets of their own (``power-cycle``, ``xcheck``, ``scan-sim``), all in Icarus with the kit's cell models. The power-cycle bench stops the slice clocks, holds their resets, and sets every slice flop, latch, clock gate and memory word unknown in every cycle while ``pm_sleep_ack`` is high, then requires that every top register that has become known stays known, that every output stays known, and that the search after wake gives the expected peaks. ``own-checks`` measures the SLVT share, the clock trees' skew (at most 10% of the period) and insertion delay (at most half the period), and the bump assignment, and ``flat-timing`` times the top with the four slice copies' netlists and parasitics in one session.
+The four-state power-cycle simulation of the netlist, the four-state reset check and the scan shift simulation through every chain are make targets of their own (``power-cycle``, ``xcheck``, ``scan-sim``), all in Icarus with the kit's cell models. The power-cycle bench stops the slice clocks, holds their resets, and sets every slice flop, latch, clock gate and memory word unknown in every cycle while ``pm_sleep_ack`` is high, then requires that every top register that has become known stays known, that every output stays known, and that the search after wake gives the expected peaks. ``own-checks`` measures the SLVT share, the slice's clock tree (skew at most 10% of the period, insertion at most half of it, both from the tree's own arrivals without the timing derates) and the bump assignment. ``flat-timing`` times the top with the four slice copies' netlists and parasitics in one session, and judges the clock skew there across the whole hierarchy, since at the top alone each slice's clock pin stands early by the slice's own insertion. The top's registers are balanced against the slices' trees, so its insertion is reported without a limit.
