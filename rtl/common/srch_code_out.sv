@@ -1,4 +1,6 @@
-module srch_code_out (
+module srch_code_out #(
+  parameter bit RESET_MASKS = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic load,
@@ -94,8 +96,13 @@ module srch_code_out (
     end
   end
 
+  // the tracker resets the masks, since a set that never receives a finger still forms a code from them
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (RESET_MASKS && !rst_n) begin
+      lc_mask <= '0;
+      pni_mask <= '0;
+      pnq_mask <= '0;
+    end else if (load) begin
       lc_mask <= lc_mask_in;
       pni_mask <= pni_mask_in;
       pnq_mask <= pnq_mask_in;

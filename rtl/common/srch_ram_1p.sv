@@ -57,7 +57,9 @@ module srch_ram_1p #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_issued) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else if (read_issued) begin
       rdata <= macro_rdata;
     end
   end

@@ -48,18 +48,29 @@ module srch_fht_delay #(
     assign value_q = (WIDTH+1)'(signed'(in_q[point]));
 
     always_ff @(posedge clk) begin
-      for (int step = 0; step < DELAY - 1; step++) begin
-        line_i[step] <= line_i[step+1];
-        line_q[step] <= line_q[step+1];
+      if (!rst_n) begin
+        line_i <= '0;
+        line_q <= '0;
+      end else begin
+        for (int step = 0; step < DELAY - 1; step++) begin
+          line_i[step] <= line_i[step+1];
+          line_q[step] <= line_q[step+1];
+        end
+        if (second) begin
+          line_i[DELAY-1] <= line_i[0] - value_i;
+          line_q[DELAY-1] <= line_q[0] - value_q;
+        end else begin
+          line_i[DELAY-1] <= value_i;
+          line_q[DELAY-1] <= value_q;
+        end
       end
+    end
+
+    always_ff @(posedge clk) begin
       if (second) begin
-        line_i[DELAY-1] <= line_i[0] - value_i;
-        line_q[DELAY-1] <= line_q[0] - value_q;
         out_i[point] <= line_i[0] + value_i;
         out_q[point] <= line_q[0] + value_q;
       end else begin
-        line_i[DELAY-1] <= value_i;
-        line_q[DELAY-1] <= value_q;
         out_i[point] <= line_i[0];
         out_q[point] <= line_q[0];
       end

@@ -294,8 +294,15 @@ module srch_merge (
     end
   end
 
+  // reset, since the rotation moves the unused entries of a slot through the ones in use
   always_ff @(posedge clk) begin
-    if (rotate) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int k = 0; k < CANDIDATES; k++) begin
+          candidate[s][k] <= '0;
+        end
+      end
+    end else if (rotate) begin
       for (int k = 0; k < CANDIDATES - 1; k++) begin
         candidate[rotate_slot][k] <= candidate[rotate_slot][k + 1];
       end

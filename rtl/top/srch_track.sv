@@ -127,6 +127,8 @@ module srch_track (
   logic [6:0] scan_address;
   logic [6:0] scan_index_read;
   logic scan_active_read;
+  logic scan_valid_read;
+  logic scan_valid;
 
   logic [23:0] early_energy;
   logic [23:0] late_energy;
@@ -407,8 +409,9 @@ module srch_track (
         ram_write = fcmd_op == 2'd0;
         ram_address = fcmd_index;
       end
+      // inactive entries are not read, since they may never have been written; the merge takes no data from them
       SCAN_STREAM: begin
-        ram_req = 1'b1;
+        ram_req = active[scan_address];
         ram_address = scan_address;
       end
       SCAN_HOLD: begin
@@ -460,18 +463,22 @@ module srch_track (
     if (!rst_n) begin
       scan_index_read <= '0;
       scan_active_read <= 1'b0;
+      scan_valid_read <= 1'b0;
       fscan_index <= '0;
       fscan_active <= 1'b0;
+      scan_valid <= 1'b0;
     end else begin
       scan_index_read <= scan_address;
       scan_active_read <= active[scan_address];
+      scan_valid_read <= state == SCAN_STREAM;
       fscan_index <= scan_index_read;
       fscan_active <= scan_active_read;
+      scan_valid <= scan_valid_read;
     end
   end
 
   assign fscan_grant = state == SCAN_STREAM || state == SCAN_HOLD;
-  assign fscan_valid = fscan_grant && ram_rvalid;
+  assign fscan_valid = fscan_grant && scan_valid;
   assign fscan_entry = ram_rdata;
   assign fassign_done = state == SCAN_HOLD && fassign_valid;
 
@@ -533,7 +540,10 @@ module srch_track (
 
   // replay window: the current chip and half chip 1 of the one before
   always_ff @(posedge clk) begin
-    if (replay_valid) begin
+    if (!rst_n) begin
+      previous_half <= '0;
+      current_chip <= '0;
+    end else if (replay_valid) begin
       previous_half <= {current_chip[31:24], current_chip[15:8]};
       current_chip <= replay_data;
     end

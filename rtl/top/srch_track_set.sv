@@ -80,7 +80,9 @@ module srch_track_set (
   end
 
   // code of the chip at the accumulators, masks slewed by the finger's integer delay
-  srch_code_out u_code (
+  srch_code_out #(
+    .RESET_MASKS(1'b1)
+  ) u_code (
     .clk(clk),
     .rst_n(rst_n),
     .load(load),
