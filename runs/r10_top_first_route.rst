@@ -43,4 +43,6 @@ The clock tree delays the whole register tree by a chain of ten delay buffers (a
 
 The report link's ``rpt_ready`` enters at the south edge and reaches the output registers of ``u_report``, which the placer put in the stretch, 290 um north, across slices 2 and 3: -52 ps after the tree. A region that held ``u_report`` in the south port band was tried on a copy of the floorplan. Global placement did not keep the module's cells in the band (their mean height came out at 65 um), and timing repair at detailed placement stood at -97 ps on the merge, so the trial was stopped and is not in the flow.
 
-The first detailed route of the top ended its first pass with 15,091 violations, most of them end-of-line keep-outs and spacing on M2 and M3, at 86% utilisation.
+The first detailed route of the top ended its first pass with 15,091 violations, most of them end-of-line keep-outs on M2 and spacing on M3, at 86% utilisation (cells and macros over the core), after 52 minutes on eight threads. The second pass stood at 4,792 violations at 90% of the die after another 58 minutes, when the run was stopped because the RTL changed (the power-cycle resets); the top's route has to be repeated on the new RTL.
+
+On this build the scan shift simulation passed through all eleven chains at the top (3,943, 3,943 and 89 flops, and 2,192 and 2,191 in each slice copy) and through both chains of the slice, and the four-state reset check passed on the RTL and on both synthesized netlists.
