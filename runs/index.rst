@@ -106,5 +106,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 
      - 55,723
      - r10_top_first_route
+   * - frozen RTL
+     - slice
+     - GDS, sign-off run
+     - +3.87
+     - 0
+     - +3.98
+     - 0
+     - 0
+     - 5,745
+     - r11_slice_frozen_rtl
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.
