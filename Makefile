@@ -167,6 +167,16 @@ build/%/4_cts.sum: build/%/3_3_scan.odb flow/cts.tcl flow/timing.tcl flow/load.t
 build/%/4_cts.odb: build/%/4_cts.sum
 	IN=build/$*/3_3_scan.odb $(timed) $(openroad) flow/cts.tcl $(log)
 
+# the top's tree stage adds the balancing of its port registers to the common one
+build/srch_top/4_cts.sum: SETTINGS = $(TIMING_SETTINGS)
+build/srch_top/4_cts.sum: build/srch_top/3_3_scan.odb flow/srch_top_cts.tcl flow/port_clocks.tcl flow/timing.tcl \
+  flow/load.tcl constraints/srch_top_func.sdc FORCE
+	$(update_sum)
+
+build/srch_top/4_cts.odb: build/srch_top/4_cts.sum
+	IN=build/srch_top/3_3_scan.odb SDC=constraints/srch_top_func.sdc REPORTS=$(@D)/reports DESIGN=srch_top OUT=$@ \
+	openroad -no_init -no_splash -exit flow/srch_top_cts.tcl $(log)
+
 # routing up to the level's top layer
 ROUTE_SETTINGS = $(TIMING_SETTINGS) $(TOP_LAYER)
 
@@ -176,6 +186,11 @@ build/%/5_1_global_route.sum: build/%/4_cts.odb flow/global_route.tcl flow/timin
 
 build/%/5_1_global_route.odb: build/%/5_1_global_route.sum
 	IN=build/$*/4_cts.odb $(timed) $(openroad) flow/global_route.tcl $(log)
+
+# the top's detailed route is the longest stage of the flow (two hours and more on eight threads), so it runs on
+# twelve, pinned like every other stage's count; private, since a target's variables otherwise pass to the stages
+# that it depends on
+build/srch_top/5_2_route.sum build/srch_top/5_2_route.odb: private THREADS = 12
 
 build/%/5_2_route.sum: SETTINGS = $(ROUTE_SETTINGS)
 build/%/5_2_route.sum: build/%/5_1_global_route.odb flow/detail_route.tcl flow/load.tcl FORCE

@@ -1,0 +1,287 @@
+# Registers on port paths are held near their clock's mean arrival. The port budgets of the specification count from
+# that mean, and sign-off holds these registers within 5% of the period or 30 ps of it at every corner, while the
+# tree builder leaves them anywhere in its spread. Each leaf's port registers that stand more than the tolerance off
+# the mean get a branch of their own: a net of the tree above them, a chain of delay buffers and a leaf buffer. The
+# branch is rebuilt until the registers' mean arrival at the slow corner is within the tolerance, or the rounds end.
+#
+# Sourced by cts.tcl once the tree is built, with the constraints read (sdc.tcl's procedures loaded) and clocks not
+# yet propagated by them. Expects port_clock_ports: {clock {input ports} {output ports}} for each clock.
+
+namespace eval port_clocks {
+  variable tolerance 12e-12
+  # leaf buffers from the fastest to the slowest, the trim within one delay stage
+  variable leaf_masters {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  variable delay_master BUFx2_ASAP7_75t_L
+  # first guesses for the slow corner, corrected by measurement in each round
+  variable leaf_delay 45e-12
+  variable stage_delay 16e-12
+  variable rounds 10
+  variable count 0
+}
+
+# the register clock pins (sta pins) that a port's path starts or ends at
+proc port_clocks::registers {inputs outputs} {
+  set found {}
+  set pins {}
+  if {[llength $inputs]} {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] { lappend pins $pin }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] { lappend pins $pin }
+  }
+  foreach pin $pins {
+    if {[sta::Pin_is_top_level_port $pin]} continue
+    set inst [$pin instance]
+    set cell [[$inst cell] name]
+    if {[string match ICG* $cell]} continue
+    set clock_pin [sta::find_pin "[get_full_name $inst]/CLK"]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} continue
+    dict set found [get_full_name $clock_pin] $clock_pin
+  }
+  return [dict values $found]
+}
+
+# the slow corner's arrival (midway between early and late, as sdc.tcl measures) of a rising clock at a pin
+proc port_clocks::arrival {pin clock} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock slow]} {
+    return ""
+  }
+  return [dict get $times $clock slow]
+}
+
+proc port_clocks::db_iterm {pin} {
+  return [sta::sta_to_db_pin $pin]
+}
+
+proc port_clocks::sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# the tree's nets from a leaf up to the root buffer's output, each with the arrival at its driver's output; the walk
+# stops at a clock gate, since a gated register must stay behind its gate
+proc port_clocks::ancestors {net clock} {
+  set chain {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} break
+    set time [arrival [sta_pin $driver] $clock]
+    if {$time eq ""} break
+    lappend chain [list $net $time]
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} break
+  }
+  return $chain
+}
+
+# a branch: source net, then delay stages, then the leaf buffer that drives the registers
+proc port_clocks::build {group} {
+  variable count
+  variable leaf_masters
+  variable delay_master
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach iterm [dict get $group iterms] {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set n [llength [dict get $group iterms]]
+  set x [expr {$x / $n}]
+  set y [expr {$y / $n}]
+  set net [dict get $group source]
+  # the delay stages stand beside the source's driver, so that the tree above carries one more pin and no wire, and
+  # each stage adds its own delay alone; the leaf buffer stands among the registers
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] source_x source_y
+  set created {}
+  set masters [lrepeat [dict get $group stages] $delay_master]
+  lappend masters [lindex $leaf_masters [dict get $group trim]]
+  set index 0
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master clkbuf_port_$count]
+    set out [odb::dbNet_create $block clknet_port_$count]
+    incr count
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    if {$index < [dict get $group stages]} {
+      $inst setLocation $source_x $source_y
+    } else {
+      $inst setLocation $x $y
+    }
+    $inst setPlacementStatus PLACED
+    lappend created $inst $out
+    set net $out
+    incr index
+  }
+  foreach iterm [dict get $group iterms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set group created $created
+  return $group
+}
+
+proc port_clocks::unbuild {group} {
+  set created [dict get $group created]
+  foreach iterm [dict get $group iterms] {
+    $iterm disconnect
+  }
+  foreach {inst net} $created {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  dict set group created {}
+  return $group
+}
+
+proc port_clocks::mean_arrival {group clock} {
+  # arrivals are found again after the netlist changed
+  sta::worst_slack_cmd max
+  set sum 0
+  foreach iterm [dict get $group probes] {
+    set sum [expr {$sum + [arrival [sta_pin $iterm] $clock]}]
+  }
+  return [expr {$sum / [llength [dict get $group probes]]}]
+}
+
+# the source and stage count that best meet the target from a chain of ancestors
+proc port_clocks::choose {chain target} {
+  variable leaf_delay
+  variable stage_delay
+  set best ""
+  foreach entry $chain {
+    lassign $entry net time
+    set stages [expr {max(1, round(($target - $time - $leaf_delay) / $stage_delay))}]
+    set error [expr {abs($time + $leaf_delay + $stages * $stage_delay - $target)}]
+    # prefer the nearest source among those that meet the target, since a far one costs wire
+    if {$best eq "" || $error < [lindex $best 2] - 3e-12} {
+      set best [list $net $stages $error]
+    }
+  }
+  return $best
+}
+
+proc port_clocks::balance {ports} {
+  variable tolerance
+  variable rounds
+  variable stage_delay
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set failures 0
+  foreach {clock inputs outputs} $ports {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set target [dict get $means slow]
+    set registers [registers $inputs $outputs]
+
+    # port registers off the mean, grouped by leaf net and side; a late register behind a clock gate cannot leave
+    # it, so the gate itself moves to an earlier net, with its whole branch
+    set groups {}
+    set hooks {}
+    foreach pin $registers {
+      set time [arrival $pin $clock]
+      if {$time eq "" || abs($time - $target) <= $tolerance} continue
+      set iterm [db_iterm $pin]
+      set side [expr {$time > $target ? "late" : "early"}]
+      set chain [ancestors [$iterm getNet] $clock]
+      set gate [[[lindex $chain end 0] getFirstOutput] getInst]
+      if {$side eq "late" && [string match ICG* [[$gate getMaster] getName]]} {
+        set key "[$gate getName] gate"
+        dict set hooks $key [list [$gate findITerm CLK]]
+      } else {
+        set key "[[$iterm getNet] getName] $side"
+        dict lappend hooks $key $iterm
+      }
+      dict lappend groups $key $iterm
+    }
+    puts [format "%s: mean arrival %.1f ps at the slow corner; %d port registers, %d groups off by more than %.0f ps" \
+      $clock [expr {$target * 1e12}] [llength $registers] [dict size $groups] [expr {$tolerance * 1e12}]]
+
+    set built {}
+    dict for {key probes} $groups {
+      set iterms [dict get $hooks $key]
+      set chain [ancestors [[lindex $iterms 0] getNet] $clock]
+      if {![llength $chain]} {
+        puts "  $key: no tree net above these registers"
+        incr failures
+        continue
+      }
+      # the hooked pin's own target: a gate's clock pin stands earlier than its registers by its branch
+      set here [arrival [sta_pin [lindex $iterms 0]] $clock]
+      set mean [mean_arrival [dict create probes $probes] $clock]
+      lassign [choose $chain [expr {$target - ($mean - $here)}]] source stages
+      set group [dict create key $key iterms $iterms probes $probes chain $chain source $source stages $stages trim 0 created {}]
+      lappend built [build $group]
+    }
+
+    # measure, then correct each branch's stage count, moving to an earlier source where none are left to remove
+    for {set round 1} {$round <= $rounds} {incr round} {
+      estimate_parasitics -placement
+      set next {}
+      set open 0
+      foreach group $built {
+        set error [expr {$target - [mean_arrival $group $clock]}]
+        if {abs($error) <= $tolerance} {
+          lappend next $group
+          continue
+        }
+        incr open
+        puts [format "    round %d %s: %.1f ps through %d stages from %s" $round [dict get $group key] \
+          [expr {($target - $error) * 1e12}] [dict get $group stages] [[dict get $group source] getName]]
+        # whole stages for a large error, the leaf buffer's strength for a small one
+        set stages [dict get $group stages]
+        set trim [dict get $group trim]
+        if {abs($error) > $stage_delay} {
+          incr stages [expr {round($error / $stage_delay)}]
+        } elseif {$error > 0} {
+          if {[incr trim] > 2} {
+            set trim 0
+            incr stages
+          }
+        } elseif {[incr trim -1] < 0} {
+          set trim 2
+          incr stages -1
+        }
+        set source [dict get $group source]
+        if {$stages < 1} {
+          # an earlier source: the next net up the chain, if there is one
+          set chain [dict get $group chain]
+          set index [lsearch -index 0 $chain $source]
+          if {$index + 1 < [llength $chain]} {
+            lassign [lindex $chain $index] - here
+            lassign [lindex $chain [expr {$index + 1}]] source there
+            set stages [expr {max(1, $stages + round(($here - $there) / $stage_delay))}]
+          } else {
+            set stages 1
+          }
+        }
+        set group [unbuild $group]
+        dict set group source $source
+        dict set group stages $stages
+        dict set group trim $trim
+        lappend next [build $group]
+      }
+      set built $next
+      if {!$open} break
+    }
+
+    estimate_parasitics -placement
+    foreach group $built {
+      set time [mean_arrival $group $clock]
+      set status [expr {abs($time - $target) <= $tolerance ? "" : "  OFF"}]
+      if {$status ne ""} {
+        incr failures
+      }
+      puts [format "  %s: %d registers at %.1f ps from %s through %d stages%s" [dict get $group key] \
+        [llength [dict get $group probes]] [expr {$time * 1e12}] [[dict get $group source] getName] \
+        [dict get $group stages] $status]
+    }
+  }
+  return $failures
+}

@@ -1,0 +1,124 @@
+# The top's clock tree stage: the common one (cts.tcl), with the registers on port paths moved to their clock's mean
+# arrival once the tree is built. It stands apart from cts.tcl so that the slice, which meets its port registers'
+# limits with the stock tree, keeps the stage that its sign-off ran on.
+source flow/load.tcl
+read_db $::env(IN)
+source flow/timing.tcl
+set block [ord::get_db_block]
+
+# the tree builder puts SRAMs on a tree of their own with the hardened slices, clocked well apart from the
+# registers that their data comes from and goes to; they leave the tree here and join its register leaves after it
+set memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "srch_slice"} {
+    set pin [$inst findITerm clk]
+    lappend memories [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# the builder's dummy loads are clock inverters that it fails to find in the kit's views, so it balances without them
+repair_clock_inverters
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable \
+  -repair_clock_nets -dont_use_dummy_load
+
+# a net of the register tree is one whose driver leads back to the memory's own clock net through buffers alone
+proc on_register_tree {net root} {
+  while {$net ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# each memory gets a buffer of its own beside the nearest leaf buffer that drives registers of its tree, fed from the
+# same net, so that it is clocked with those registers without loading their leaf
+set memory_count 0
+foreach memory $memories {
+  lassign $memory inst root
+  set pin [[$inst findITerm clk] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach candidate [$block getInsts] {
+    if {![string match clkbuf* [$candidate getName]]} continue
+    set net [[$candidate findITerm Y] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {!$registers || ![on_register_tree $net $root]} continue
+    set box [$candidate getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $candidate
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no register leaf for [$inst getName]"
+  }
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$memory_count]
+  set net [odb::dbNet_create $block clknet_memory_$memory_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  incr memory_count
+  puts [format "%s clocked beside %s, %.1f um away" [$inst getName] [$nearest getName] [ord::dbu_to_microns $best]]
+}
+
+global_connect
+detailed_placement
+
+# registers on port paths to the mean arrival of their clock, on branches of their own
+source flow/port_clocks.tcl
+set port_clock_ports [list \
+  clk [get_ports {smp_valid smp_sync smp_data[*] rpt_ready scan_in[0] scan_in[1]}] \
+    [get_ports {smp_ready rpt_valid rpt_data[*] scan_out[0] scan_out[1]}] \
+  hclk [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[2]}] \
+    [get_ports {hreadyout hrdata[*] hresp irq scan_out[2]}]]
+if {[port_clocks::balance $port_clock_ports]} {
+  error "port registers left off their clock's mean arrival"
+}
+global_connect
+detailed_placement
+
+# port budgets follow the tree, so the constraints are read again with it
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_timing 4_1_tree
+
+# setup at the slow corner, then hold at the fast one with the test inputs free, so that the chains' shift paths
+# are repaired too; the hold margin covers the few picoseconds that flat timing reads worse inside a block than the
+# block alone
+repair_timing -setup -repair_tns 100 -verbose
+foreach port $::env(TEST_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin 10 -verbose
+foreach port $::env(TEST_PORTS) {
+  set_case_analysis 0 [get_ports $port]
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_timing 4_cts
+write_db $::env(OUT)
