@@ -40,7 +40,8 @@
       "+test=secded",
       "+test=pn_wrap",
       "+test=job_boundary",
-      "+test=tracker"
+      "+test=tracker",
+      "+test=finger_turns"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1360,6 +1360,63 @@ def case_reset_ahb():
     case.finish()
 
 
+def case_finger_turns():
+    case = Case("finger_turns", 1111)
+    rng = case.rng
+    lc0 = random_mask(rng)
+    block = 3
+    written = model.block_ready(block) - 1
+    finger_user, search_user = 0, 1
+    finger_delay = 8 * 110 + 3
+    case.add_user(finger_user, make_user(rng, 100, 3), write=False)
+    search = window_user(case, 0, 400, 7, (written, written))
+    case.add_user(search_user, search, write=False)
+    transmitters = [
+        Transmitter(case.users[finger_user].mask, 0, both_antennas(finger_delay, 1.0, rng), seed=111),
+        Transmitter(search.mask, 1, [Path(8 * (search.start + 2 * job) + 4, 1.0 + 0.1 * job, 0, job) for job in (0, 2, 4, 6)], seed=112),
+    ]
+    segment = case.segment(lc0, written + 1, transmitters, 1.0)
+
+    # the blocks of the fill find no finger, and a gap between words lets each empty block end
+    # before the next is ready
+    begin(case, lc0, SEARCH_ENABLE | TRACKER_ENABLE)
+    for index, user in case.users.items():
+        case.add_user(index, user)
+    case.send(written, 1)
+    case.load_fingers([(antenna, full_finger(finger_user, 0, antenna, finger_delay)) for antenna in (0, 1)])
+
+    # a search on carrier 1 whose four candidates each take a finger
+    candidates = case.search(search_user, 1)
+    assigned = case.merge(search_user, 1, candidates)
+    assert [word >> 60 for word in assigned] == [model.RPT_ASSIGN] * model.CANDIDATES, assigned
+    new = [(word >> 30) & 0x7F for word in assigned]
+
+    # the last chip of block 3 is sent once the first assignment has been reported, so that the
+    # block becomes ready on both carriers while the table is scanned for the second candidate.
+    # Finger reads then keep an AHB command pending at the end of each later scan, and after the
+    # command the waiting block goes before the next candidate, since the merge was served last.
+    case.write(FINGER_IDX, 0)
+    case.wait_reports(len(case.peaks[search_user]) + 1, 10000)
+    case.send(1)
+    for _ in range(40):
+        case.write(FINGER_CMD, FINGER_READ)
+
+    # carrier 0's block runs between the second and third candidates, since carrier 1 was served
+    # last in block 2, and carrier 1's between the third and fourth, so the fourth finger is not
+    # visited in block 3
+    tracked = list(case.fingers)
+    for index in (0, 1, *new[:3]):
+        finger = tracked[index]
+        case.expect(model.track_visit(tracked, index, block, segment.carriers[finger.carrier], lc0, case.users[finger.user].mask, 0))
+    case.wait_reports(case.reports_expected(), 10000)
+    case.fingers = tracked
+    case.read(SKIP_COUNT, 0)
+    case.check_active()
+    case.check_fingers([0, 1, *new])
+    case.check_idle()
+    case.finish()
+
+
 CASE_LIST = [
     case_workload,
     case_reset_core,
@@ -1371,6 +1428,7 @@ CASE_LIST = [
     case_pn_wrap,
     case_job_boundary,
     case_tracker,
+    case_finger_turns,
 ]
 
 
