@@ -1,3 +1,4 @@
+import os
 import sys
 
 import pya
@@ -5,8 +6,9 @@ import pya
 technology = pya.Technology()
 technology.load(f"{kit}/KLayout/asap7.lyt")
 options = technology.load_layout_options
-# the technology names its LEF relative to the DEF's folder, so every LEF is given with its full path
-options.lefdef_config.lef_files = lefs.split()
+# the reader looks for a relative LEF path in the DEF's folder, and places a block whose LEF it misses by an empty
+# outline, which puts a flipped block one height off; so every LEF is given with its full path
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -38,5 +40,8 @@ if empty:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
-result.write(out)
+# no time stamps, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(out, save)
 print(f"wrote {out}")
