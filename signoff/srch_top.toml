@@ -76,13 +76,24 @@ reason = "the power manager's requests are asynchronous outside pins"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bus_req", "bus_ack", "core_ready", "core_rst_n", "irq_level"]
-reason = "the AHB handshake's request and acknowledge, the core's readiness and reset, and the interrupt level, each through srch_sync"
+from = ["u_ahb.bus_req_reg", "u_regs.bus_ack_reg", "u_regs.core_ready_reg", "u_regs.irq_level_reg"]
+reason = "the AHB handshake's request and acknowledge, the core's readiness and the interrupt level, each through srch_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.rst_n_out_reg"]
+reason = "the core reset, released on clk, is taken into the fabric domain through the AHB slave's own srch_reset_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["bus_addr", "bus_write", "bus_wdata", "bus_rdata"]
+from = ["u_ahb.bus_addr[*]_reg", "u_ahb.bus_write_reg", "u_ahb.bus_wdata[*]_reg", "u_regs.bus_rdata[*]_reg"]
 reason = "address, write data and read data are held for the whole four-phase handshake that qualifies them"
+
+# word registers only, and no bursts
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every register is a 32-bit word, so the byte offset is not decoded (other sizes get ERROR); a transfer is taken on htrans[1], since the slave ignores bursts and SEQUENTIAL is served as NONSEQUENTIAL"
 
 # the chains pass a lockup latch wherever they change clock branch, so that a later branch cannot shift twice
 [[allow]]
