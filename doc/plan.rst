@@ -405,9 +405,11 @@ The slice level has the modes ``func`` and ``shift``. Setup uncertainty is 25 ps
 
 Each slice clock passes one kit clock gate (``ICGx2``) in the top, enabled by the power controller. Synthesis adds clock gates for register groups of at least four flops at both levels. Every clock gate takes ``scan_en`` on its test-enable pin, so that all chains get clocks in shift whatever the top's own chains hold.
 
+The top's registers are clocked together with the slices' own trees, about 650 ps after the clock pin. The port budgets count from the mean arrival of each clock's registers, and the registers that start or end a port path must stand within 5% of the period or 30 ps of it; after the tree builder, the top's tree stage moves each group of port registers that stands more than 12 ps off the mean onto a branch of its own (``flow/port_clocks.tcl``).
+
 ASAP7's scan flops have no asynchronous reset, so all logic resets synchronously. The core reset ``rst_n`` is asserted asynchronously and leaves a synchroniser on ``clk``, whose two flops are the only reset flops and stay out of the chains. The AHB reset ``hresetn`` is released synchronously to ``hclk`` by the fabric, so it is the ``hclk`` domain's synchronous reset and is timed like any AHB input. Each slice has its own synchronous reset from the power controller. The clock domains meet only at the AHB handshake, whose request, acknowledge, core-ready, core-reset and interrupt signals pass two-flop synchronisers while address and data are held for the whole handshake.
 
-Scan chains stay within one domain. The top has two chains on ``clk`` and one on ``hclk``, and each slice has two. Every flop but the reset synchroniser's becomes its scan twin after synthesis, and the chains are stitched after placement (not yet done). ``test_mode`` holds the isolation clamps open, because ``iso_en`` itself shifts.
+Scan chains stay within one domain. The top has two chains on ``clk`` and one on ``hclk``, and each slice has two. Every flop but the reset synchroniser's becomes its scan twin after synthesis, and the chains are stitched by location after placement. ``test_mode`` holds the isolation clamps open, because ``iso_en`` itself shifts.
 
 Budgets
 -------
@@ -594,6 +596,8 @@ Besides the cases' own checks, the bench holds every run to the link rules: ``rp
      - a path between two jobs, the second antenna beside a finger, a stronger candidate in a later batch, replacement of the weakest finger, and paths at both ends of a 64-job window
    * - ``tracker``
      - a finger on a path sending Walsh indices other than 0 over seven blocks, the move rule, and a release after three misses
+   * - ``finger_turns``
+     - the finger table's order of service: with AHB commands pending at the end of each candidate's scan, a block that became ready during the merge's assignments goes before the next candidate, so that each carrier's block visits exactly the fingers assigned by then
 
 A case is three files in ``tests/cases/NAME/``, read with ``$readmemh``. ``samples.hex`` holds one sample word a line (bit 64 ``smp_sync``, bits 63 to 0 ``smp_data``). ``program.hex`` holds one command a line, 96 bits as an 8-bit opcode and fields a (24 bits), b and c (32 bits each).
 

@@ -116,5 +116,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 5,745
      - r11_slice_frozen_rtl
+   * - frozen RTL, port registers balanced
+     - top
+     - GDS, sign-off run
+     - -49.74
+     - -387
+     - -19.59
+     - 0
+     - 0
+     - 56,665
+     - r12_top_frozen_rtl
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.
