@@ -107,9 +107,9 @@ The first whole ``signoff run`` of the top with ``--record`` (``-j 10``, 34 minu
    * - rtl (failed, row added after the run started)
      - ``u_ring.pass_left[0]`` differs: synthesis replaced the dispatcher's ``pass_length[0]``, which has no reset and always loads 1 since every pass length is odd, by a constant, and the check starts the RTL register at any value
    * - levels (failed)
-     - the slice's GDS had been written again (the writer's fix) after its own run; the slice's whole run was repeated on it
+     - the slice's GDS had been written again (the writer's fix) after its own run; the slice's whole run was repeated on it (``SIGNOFF PASS``, 27 passed), and levels then passed
 
-Power at the top is 36.5 mW with the SRAMs at the statement of work's estimates (23.0 mW of it), the slices not counted. Sign-off's clock figures are 651 ps of latency and 267 ps of skew.
+Power at the top is 36.5 mW with the SRAMs at the statement of work's estimates (23.0 mW of it), the slices not counted. Sign-off takes a hardened block's power from its own run, and the slice's run on record had judged its earlier GDS, so none was taken; after the slice's repeated run, ``--only levels,power,ir`` passed all three: 144.0 mW with the four slices (130.6 mW in macros), VDDS 1.571% (11 mV, in slice 1), VSS 1.711% (12 mV, in slice 3) and VDD 1.147%, against 1.9%. Sign-off's clock figures are 651 ps of latency and 267 ps of skew.
 
 Flat timing (``make flat-timing``, each slice copy as its own netlist and parasitics) failed: setup -103.1 ps at SS (slice 0's ``scan_out`` to ``scan_out[3]``; TNS -11,314 ps), hold -19.6 ps at SS and -9.7 ps at FF (the report stage), and a ``clk`` skew of 202.8 ps against the project's 88.9 ps, with insertion from 553.5 to 756.3 ps; ``hclk`` passes (23.0 ps). On the worst path slice 0's first clock buffer takes 162 ps: slice 0's clock gate was placed in the stretch beside the others, 128 um from its slice, and drives the slice's clock pin over that wire. The top alone, with the slice's timing view, reads the same path 53 ps better (-49.74 ps in the flow); that difference has not been traced yet.
 

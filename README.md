@@ -27,7 +27,7 @@ The design is not signed off. RTL freeze is declared at commit `3e6be05` (below)
 | Channels between slices | at most 12 um | 9.18 um | floorplan check |
 | Outline | about 8 to 1 | 90.72 x 727.38 um, 8.01 to 1 | floorplan check |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | both routed within them, no violation left | `runs/r12_top_frozen_rtl.rst` |
-| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | slice 0.17% (1.19 mV) at 26.9 mW; top VDD 1.147% and VSS 1.199% (the slices' VDDS draw is not given to the top's analysis yet) | `runs/r11_slice_frozen_rtl.rst`, `runs/r12_top_frozen_rtl.rst` |
+| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | slice 0.17% (1.19 mV) at 26.9 mW; top VDDS 1.571%, VSS 1.711% and VDD 1.147% at 144 mW with the slices' own power (`--only levels,power,ir` after the slice's repeated run; the whole run, before it, gave the slices no power) | `runs/r11_slice_frozen_rtl.rst`, `runs/r12_top_frozen_rtl.rst` |
 | Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | fails on the final netlists: the slices' `scan_out` is unknown after reset; passes on the synthesized netlists, and on the final ones with `scan_out` forced low (diagnostic) | `runs/r12_top_frozen_rtl.rst` |
 | Scan shift through every chain | all chains | passes, eleven chains at the top | `runs/r12_top_frozen_rtl.rst` |
 | Mutants | 85% of 30 and 70% of 20 | slice 86.7% and 95%; top 27 of 30 and 19 of 20, the four survivors shown unreachable from the ports | `runs/r12_top_frozen_rtl.rst` |
