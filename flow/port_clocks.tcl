@@ -1,11 +1,8 @@
-# Registers on port paths are held near their clock's mean arrival. The port budgets of the specification count from
-# that mean, and sign-off holds these registers within 5% of the period or 30 ps of it at every corner, while the
-# tree builder leaves them anywhere in its spread. Each leaf's port registers that stand more than the tolerance off
-# the mean get a branch of their own: a net of the tree above them, a chain of delay buffers and a leaf buffer. The
-# branch is rebuilt until the registers' mean arrival at the slow corner is within the tolerance, or the rounds end.
-#
-# Sourced by cts.tcl once the tree is built, with the constraints read (sdc.tcl's procedures loaded) and clocks not
-# yet propagated by them. Expects port_clock_ports: {clock {input ports} {output ports}} for each clock.
+# Sign-off holds the registers on port paths within 5% of the period or 30 ps of their clock's mean arrival, and the
+# port budgets count from that mean, but the tree builder leaves them anywhere in its spread. A group of them off the
+# mean gets a branch of its own from a net higher in the tree, rebuilt from measured arrivals until it meets the
+# mean; a late register behind a clock gate moves the gate. The top's tree stage calls balance with the constraints
+# read and the tree built.
 
 namespace eval port_clocks {
   variable tolerance 12e-12
