@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-The design is not signed off. RTL freeze is declared at commit `3e6be05` (below). The slice is signed off at its own level on the frozen RTL: its whole `signoff run` ends `SIGNOFF PASS` (27 checks passed, seven not applicable, `runs/r11_slice_frozen_rtl.rst`). The top has been built on the frozen RTL through detailed routing, GDS and its hand-off views by `make`, and its first whole `signoff run` is recorded (`runs/r12_top_frozen_rtl.rst`): `SIGNOFF FAIL` with 23 checks passed; rtl, clocks and levels failed (the first two have rows added after the run started, the third because the slice's GDS was written again after its own run, which has since been repeated); gatesim, slack and electrical are open. Figures come from the runs named in the last column, on the frozen RTL unless the row says otherwise, and the table was last brought up to date in the commit that changes it.
+The design is not signed off. RTL freeze is declared at commit `3e6be05` (below). The slice is signed off at its own level on the frozen RTL: its whole `signoff run` ends `SIGNOFF PASS` (27 checks passed, seven not applicable, `runs/r11_slice_frozen_rtl.rst`). The top has been built on the frozen RTL through detailed routing, GDS and its hand-off views by `make`, and its first whole `signoff run` is recorded (`runs/r12_top_frozen_rtl.rst`): `SIGNOFF FAIL` with 23 checks passed; rtl, clocks and levels failed (the first two have rows added after the run started, the third because the slice's GDS was written again after its own run, which has since been repeated); gatesim, slack and electrical are open. Figures come from the runs named in the last column, on the frozen RTL unless the row says otherwise, and the table was last brought up to date in the commit that changes it. The top's layout figures come from the flow as of commit `6b299da`; the next commit changes only a comment in the tree stage's script, which makes `make` rerun the top from that stage.
 
 ![srch_top routed: slice 0 at the north end, slices 1 and 2 either side of the top stretch, slice 3 at the south end; M7 carries the top's wires over the slices](runs/srch_top_route.png)
 
