@@ -17,7 +17,7 @@ The design is not signed off. RTL freeze is declared at commit `3e6be05` (below)
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 889 ps | slice +1.64 ps in sign-off; top -40.7 ps in sign-off (-49.74 ps in the flow), flat -103.1 ps | `runs/r11_slice_frozen_rtl.rst`, `runs/r12_top_frozen_rtl.rst` |
-| Hold, FF | 0 ps | slice +3.98 ps in sign-off; top -19.6 ps in sign-off and flat | same |
+| Hold, FF | 0 ps | slice +3.98 ps in sign-off; top -9.7 ps in sign-off and flat (-19.6 ps at SS) | same |
 | Hypothesis interval, scaled to 16 lanes | at most 16 cycles | 16.00 (32.00 at 8 lanes) | bench `workload` |
 | Sustained interval, scaled to 16 lanes | recorded | 23.82 (47.63 at 8 lanes) | bench `workload` |
 | Slice size | about 25,000 cells | 20,841 logic cells in sign-off, 22,066 after synthesis, at 8 lanes (31,010 at 16) | `runs/r11_slice_frozen_rtl.rst` |
@@ -37,7 +37,7 @@ The design is not signed off. RTL freeze is declared at commit `3e6be05` (below)
 
 Closed: the specification and reference model, the full RTL of both levels, the self-checking top-level bench (eleven runs) with mutants and coverage passing at both levels and running in CI, constraints by mode, both levels to GDS by `make`, the slice's sign-off, the top's first whole sign-off run, scan stitching and the scan shift simulation, the balancing of the top's port registers, and RTL freeze.
 
-Open, each with its figure in `signoff/pending`: the top's timing (setup on the scan, report and isolation paths that cross slices, hold in the report stage), slew on long wires and two clock pins, and an ECO round for them; gate-level simulation from all ones, where a slice assertion fires before the slice's reset; the four-state power-cycle simulation of the final netlists (`scan_out`); and flat timing across the hierarchy, where the clock skew is 202.8 ps and slice 0's clock gate stands in the stretch, 128 um from its slice, so that the slice's first clock buffer takes 162 ps on the worst path. The two RTL changes that these call for (the assertion, and scan outputs held low outside test mode) are for the next pass.
+Open, each with its figure in `signoff/pending`: the top's timing (setup on the scan, report and isolation paths that cross slices, hold in the report stage), slew on long wires and two clock pins, and an ECO round for them; gate-level simulation from all ones, where a slice assertion fires before the slice's reset; the rtl check, where synthesis made a register without reset into a constant (the dispatcher's `pass_length[0]`); the four-state power-cycle simulation of the final netlists (`scan_out`); and flat timing across the hierarchy, where the clock skew is 202.8 ps and slice 0's clock gate stands in the stretch, 128 um from its slice, so that the slice's first clock buffer takes 162 ps on the worst path. The RTL changes that these call for (the assertion, scan outputs held low outside test mode, and a reset for `pass_length`) are for the next pass.
 
 RTL freeze
 ----------
