@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 2.0
+
+# outline at RTL freeze: the slice at 53% starting utilisation (10,498 um2), with 1% for rounding to the site grid
+[[goal]]
+figure = "die_area_um2"
+max = 10600.0

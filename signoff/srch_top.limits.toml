@@ -77,3 +77,9 @@ max = 16.0
 [[goal]]
 figure = "sustained_hypothesis_interval_16_lanes"
 value = "bench_sustained_hypothesis_cycles * bench_lanes / 16"
+
+# outline at RTL freeze: four slices at 53%, two channels of at most 12 um and the top stretch, a strip of about
+# 8 to 1 (67,139 um2), with 2% for port bands and pipeline registers placed at the strip's ends
+[[goal]]
+figure = "die_area_um2"
+max = 68500.0
