@@ -299,6 +299,20 @@ module srch_profile (
     .rvalid()
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'd4);
+`ifndef SYNTHESIS
+  // the slice's reset comes from a register of the power controller, which holds any value until the core reset
+  // has reached it, so the credit count means nothing until the slice's first reset
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits <= 3'd4);
+`endif
 
 endmodule

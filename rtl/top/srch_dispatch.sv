@@ -460,8 +460,17 @@ module srch_dispatch
     if (choose) begin
       pass_delay <= first_delay[choice];
       pass_start <= candidate_start[choice];
-      pass_length <= candidate_length[choice];
       pass_tag <= context_next[choice][5:0];
+    end
+  end
+
+  // every pass length is odd, so its lowest bit is 1 from the first pass on; the reset gives the register a known
+  // value before it, so that synthesis keeps the register rather than a constant that the RTL reaches only later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_length <= '0;
+    end else if (choose) begin
+      pass_length <= candidate_length[choice];
     end
   end
 

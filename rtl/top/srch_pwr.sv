@@ -6,6 +6,7 @@ module srch_pwr (
   input  logic vdds_ok,
   input  logic drained,
 
+  // the isolation request; each slice's clamps take it through a register of their own, one cycle later
   output logic iso_en,
   output logic clock_enable,
   output logic slice_rst_n,
@@ -22,6 +23,7 @@ module srch_pwr (
     RELEASE,
     ON,
     DRAIN,
+    ISOLATE,
     STOP,
     HOLD
   } state_t;
@@ -49,11 +51,14 @@ module srch_pwr (
           end
         end
 
-        // slice clocks run with reset held, then isolation opens
+        // slice clocks run with reset held, then isolation opens; the request leaves a cycle ahead, so that the
+        // clamps open on the same cycle as before their registers, one cycle ahead of the slices' reset release
         WAKE: begin
           wake_count <= wake_count + 5'd1;
-          if (wake_count == 5'(WAKE_CYCLES)) begin
+          if (wake_count == 5'(WAKE_CYCLES - 1)) begin
             iso_en <= 1'b0;
+          end
+          if (wake_count == 5'(WAKE_CYCLES)) begin
             state <= RELEASE;
           end
         end
@@ -77,8 +82,13 @@ module srch_pwr (
           if (drained) begin
             iso_en <= 1'b1;
             slices_on <= 1'b0;
-            state <= STOP;
+            state <= ISOLATE;
           end
+        end
+
+        // the clamps close through their registers on this cycle, and the slice clocks stop on the next
+        ISOLATE: begin
+          state <= STOP;
         end
 
         STOP: begin

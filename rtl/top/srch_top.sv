@@ -193,8 +193,9 @@ module srch_top
     .bubble(bubble)
   );
 
-  // power controller
-  logic iso_en;
+  // power controller; its isolation request leads the clamps by one cycle, since each slice's clamps take it
+  // through a register of their own
+  logic iso_request;
   logic slice_clock_enable;
   logic slice_rst_n;
   logic dispatch_enable;
@@ -207,7 +208,7 @@ module srch_top
     .sleep_req(sleep_req),
     .vdds_ok(vdds_ok),
     .drained(drained),
-    .iso_en(iso_en),
+    .iso_en(iso_request),
     .clock_enable(slice_clock_enable),
     .slice_rst_n(slice_rst_n),
     .sleep_ack(pm_sleep_ack),
@@ -230,9 +231,12 @@ module srch_top
   // the reset synchroniser asserts at once, so both links close as soon as rst_n falls
   logic sample_ready;
   logic report_valid;
+  logic [63:0] report_data;
+  logic report_ready;
+  logic report_out_valid;
 
   assign smp_ready = sample_ready && core_rst_n;
-  assign rpt_valid = report_valid && core_rst_n;
+  assign rpt_valid = report_out_valid && core_rst_n;
 
   srch_sample u_sample (
     .clk(clk),
@@ -456,13 +460,21 @@ module srch_top
   logic [3:0] merge_pk_ready;
   logic [3:0] link_quiet;
 
-  // iso_en shifts in scan, so test_mode holds the clamps open
-  logic clamp_open;
-
-  assign clamp_open = !iso_en || test_mode;
+  // each slice's isolation enable is a register of its own beside that slice's clamps, fed by the power
+  // controller's request
+  logic [3:0] clamp_open;
+  logic [10:0] scan_chain_out;
   assign drained = (&link_quiet) && !dispatch_busy;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
+    srch_iso u_iso (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .request(iso_request),
+      .test_mode(test_mode),
+      .open(clamp_open[s])
+    );
+
     srch_icg u_icg (
       .clk(clk),
       .enable(slice_clock_enable),
@@ -474,7 +486,7 @@ module srch_top
       .WIDTH($bits(peak_t) + 6)
     ) u_clamp (
       .d({raw_scan_out[s], raw_st_hyp[s], raw_st_busy[s], raw_pk_data[s], raw_pk_valid[s], raw_job_ready[s]}),
-      .open(clamp_open),
+      .open(clamp_open[s]),
       .q({slice_scan_out[s], slice_st_hyp[s], slice_st_busy[s], slice_pk_data[s], slice_pk_valid[s], job_ready[s]})
     );
 
@@ -504,10 +516,20 @@ module srch_top
       .quiet(link_quiet[s])
     );
 
-    assign scan_out[3 + 2 * s +: 2] = slice_scan_out[s];
+    assign scan_chain_out[3 + 2 * s +: 2] = slice_scan_out[s];
   end
 
-  assign scan_out[2:0] = 3'd0;
+  // the top's own chains end here once scan is inserted; every scan output is held low outside test mode by a kit
+  // gate at its port, so that no unknown from a chain leaves the block in functional or sleep mode
+  assign scan_chain_out[2:0] = 3'd0;
+
+  srch_clamp #(
+    .WIDTH(11)
+  ) u_scan_gate (
+    .d(scan_chain_out),
+    .open(test_mode),
+    .q(scan_out)
+  );
 
   srch_slice u_slice0 (
     .clk(slice_clk[0]),
@@ -690,8 +712,19 @@ module srch_top
     .track_data(track_data),
     .track_ready(track_ready),
     .rpt_valid(report_valid),
-    .rpt_data(rpt_data),
-    .rpt_ready(rpt_ready)
+    .rpt_data(report_data),
+    .rpt_ready(report_ready)
+  );
+
+  srch_report_out u_report_out (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .in_valid(report_valid),
+    .in_data(report_data),
+    .in_ready(report_ready),
+    .out_valid(report_out_valid),
+    .out_data(rpt_data),
+    .out_ready(rpt_ready)
   );
 
 endmodule
