@@ -263,11 +263,27 @@ foreach k [lsort -integer [array names order]] {
     }
   }
 
-  # scan_out was tied low in the RTL, directly or through a port buffer; the tie goes once nothing else uses it
+  # scan_out was tied low in the RTL: directly or through a port buffer (the slice), or through the kit gate that
+  # holds it low outside test mode, perhaps with a port buffer after it (the top); the chain's end takes the tie's
+  # place, and the tie goes once nothing else uses it
   set port_net [[$block findBTerm "scan_out\[$k\]"] getNet]
   set driver [driver_of $port_net]
+  set gate ""
   if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set buffer [$driver getInst]
+    set inner [driver_of [[$buffer findITerm A] getNet]]
+    if {[string match AND2* [[[$inner getInst] getMaster] getName]]} {
+      set gate [$inner getInst]
+    }
+  } elseif {[string match AND2* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+  }
+  if {$gate ne ""} {
+    set buffer $gate
+    set tie_net [[$gate findITerm A] getNet]
+    [$gate findITerm A] disconnect
+    set driver [driver_of $tie_net]
+  } elseif {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set tie_net [[$buffer findITerm A] getNet]
     [$buffer findITerm A] disconnect
     set driver [driver_of $tie_net]

@@ -84,8 +84,38 @@ foreach memory $memories {
 global_connect
 detailed_placement
 
-# registers on port paths to the mean arrival of their clock, on branches of their own
+# the slices' registers and every group of the top's registers to within 20 ps of a common arrival, a slice counted
+# by its clock pin's arrival and its own insertion from its view, midway between its earliest and latest register;
+# a slice's clock gate stands at its clock pin, so the gate is what moves. The registers at the strip's ends (the
+# port bands, slice 0 and slice 3) are a long wire from the clock pin and cannot come earlier than about 30 ps after
+# the tree's mean, so the common arrival is that much later and the rest are delayed to it
 source flow/port_clocks.tcl
+set slice_insertion ""
+foreach lib $::env(MACRO_LIBS_SLOW) {
+  if {[string match *srch_slice_slow.lib $lib]} {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early] &&
+        [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> late]} {
+      set slice_insertion [expr {($early + $late) / 2 * 1e-12}]
+    }
+  }
+}
+if {$slice_insertion eq ""} {
+  error "no clock tree path in the slice's slow view"
+}
+puts [format "slice insertion %.1f to %.1f ps at the slow corner" $early $late]
+set blocks {}
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  lappend blocks [sta::find_pin $slice/clk] $slice_insertion
+}
+set off_mean [port_clocks::balance_tree clk 20e-12 30e-12 $blocks]
+puts "$off_mean groups of the core clock's tree left more than 20 ps off its mean"
+global_connect
+detailed_placement
+
+# registers on port paths to the mean arrival of their clock, on branches of their own
 set port_clock_ports [list \
   clk [get_ports {smp_valid smp_sync smp_data[*] rpt_ready scan_in[0] scan_in[1]}] \
     [get_ports {smp_ready rpt_valid rpt_data[*] scan_out[0] scan_out[1]}] \
@@ -93,6 +123,39 @@ set port_clock_ports [list \
     [get_ports {hreadyout hrdata[*] hresp irq scan_out[2]}]]
 if {[port_clocks::balance $port_clock_ports]} {
   error "port registers left off their clock's mean arrival"
+}
+global_connect
+detailed_placement
+
+# sign-off holds every register's clock pin to 60 ps of slew at the typical corner; leaf drivers over that at the
+# slow corner grow a size, a few rounds
+set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set grown 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+    if {$size < 0 || $size + 1 == [llength $clock_buffers]} continue
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      foreach property {slew_max_rise slew_max_fall} {
+        set worst [expr {max($worst, [get_property $pin $property])}]
+      }
+    }
+    if {$worst > 60} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+      incr grown
+    }
+  }
+  puts "clock slew round $round: $grown leaf drivers grown"
+  if {!$grown} break
 }
 global_connect
 detailed_placement
@@ -106,11 +169,11 @@ report_timing 4_1_tree
 # setup at the slow corner, then hold at the fast one with the test inputs free, so that the chains' shift paths
 # are repaired too; the hold margin covers the few picoseconds that flat timing reads worse inside a block than the
 # block alone
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 foreach port $::env(TEST_PORTS) {
   unset_case_analysis [get_ports $port]
 }
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -skip_buffer_removal -verbose
 foreach port $::env(TEST_PORTS) {
   set_case_analysis 0 [get_ports $port]
 }

@@ -77,4 +77,153 @@ set west [get_ports {clk rst_n hclk hresetn h* pm_* irq scan_en test_mode scan_i
 set_io_pin_constraint -pin_names $west -region left:$stretch_south-$stretch_north
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# cells placed by hand, fixed: each on the free sites of the rows nearest a target, the nearest spot first
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [ord::microns_to_dbu $halo]
+    lappend keep_outs [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+
+proc free_at {row_y x width} {
+  global occupied keep_outs
+  set top [expr {$row_y + [ord::microns_to_dbu 0.27]}]
+  foreach box $keep_outs {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $row_y < $y1 && $top > $y0} {
+      return 0
+    }
+  }
+  if {![dict exists $occupied $row_y]} {
+    return 1
+  }
+  foreach span [dict get $occupied $row_y] {
+    lassign $span x0 x1
+    if {$x < $x1 && $x + $width > $x0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc place_fixed {inst x y} {
+  global occupied
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set best_cost 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dy [expr {abs([$box yMin] - $y)}]
+    if {$best ne "" && $dy >= $best_cost} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set first [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step < 400} {incr step} {
+      foreach candidate [list [expr {$first + $step * $site}] [expr {$first - $step * $site}]] {
+        if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+          continue
+        }
+        if {[free_at [$box yMin] $candidate $width]} {
+          set cost [expr {$dy + abs($candidate - $x)}]
+          if {$best eq "" || $cost < $best_cost} {
+            set best [list $candidate [$box yMin] [$row getOrient]]
+            set best_cost $cost
+          }
+          break
+        }
+      }
+      if {$best ne "" && $step * $site + $dy >= $best_cost} {
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site for [$inst getName]"
+  }
+  lassign $best bx by orient
+  $inst setOrient $orient
+  $inst setLocation $bx $by
+  $inst setPlacementStatus FIRM
+  dict lappend occupied $by [list $bx [expr {$bx + $width}]]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  return [list $x $y]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+# each slice's clock gate beside that slice's clock pin, so that the gated clock enters the slice at once, and the
+# slice's isolation-enable register beside it, amid the clamps that it drives
+foreach slice $slices index {0 1 2 3} {
+  lassign [pin_centre [$slice findITerm clk]] x y
+  place_fixed [find_inst "g_slice\\\[$index\\\].u_icg/u_cell"] $x $y
+  place_fixed [find_inst "g_slice\\\[$index\\\].u_iso/iso_en_reg"] $x $y
+}
+
+# every slice output meets its clamp at the pin: a buffer ahead of the clamp would stand on VDD with its input
+# floating while the slice is off, so the net between is kept from repair
+foreach slice $slices {
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    set clamp [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] || ![string match *u_clamp/* [$clamp getName]]} {
+      error "[$slice getName]/[[$iterm getMTerm] getName] reaches more than its clamp"
+    }
+    place_fixed $clamp {*}[pin_centre $iterm]
+    $net setDoNotTouch 1
+  }
+}
+
+# the sample link's input registers and its ready in the north port band, and the report link's output stage in
+# the south one, each under its pin, so that no port path crosses a slice
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_sample/data\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
+    place_fixed $inst {*}[port_centre "smp_data\[$bit\]"]
+  } elseif {[regexp {^u_report_out/(out|skid)_data\\\[([0-9]+)\\\]_reg$} $name -> kind bit]} {
+    place_fixed $inst {*}[port_centre "rpt_data\[$bit\]"]
+  }
+}
+foreach {name port} {u_sample/chip_valid_reg smp_valid u_sample/smp_ready_reg smp_ready u_sample/chip_sync_reg smp_sync
+  u_report_out/out_valid_reg rpt_valid u_report_out/skid_valid_reg rpt_ready} {
+  place_fixed [find_inst $name] {*}[port_centre $port]
+}
+
 write_db $::env(OUT)

@@ -276,7 +276,7 @@ else:
     chains = {"srch_slice": 2, "srch_top": 3}[args.level]
 
     def reached(net):
-        # scan inputs and ports that a net reaches through buffers and lockup latches
+        # scan inputs and ports that a net reaches through buffers, lockup latches and the scan outputs' port gates
         flops, ports, pending, seen = [], [], [net], set()
         while pending:
             current = pending.pop()
@@ -290,7 +290,8 @@ else:
                 inst, pin, master = iterm.getInst(), iterm.getMTerm().getName(), iterm.getInst().getMaster().getName()
                 if pin == "SI":
                     flops.append(inst)
-                elif re.match(r"(BUF|HB)", master) or (master.startswith("DLL") and pin == "D"):
+                elif (re.match(r"(BUF|HB)", master) or (master.startswith("DLL") and pin == "D")
+                      or (master.startswith("AND2") and "u_scan_gate" in inst.getName() and pin == "A")):
                     pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
         return flops, ports
 

@@ -1,0 +1,48 @@
+# The top's global route: the common stage (global_route.tcl) without buffer removal in timing repair, which would
+# take out the strip buffers (flow/strip_buffers.tcl). It stands apart so that the slice keeps the stage that its
+# sign-off ran on.
+source flow/load.tcl
+read_db $::env(IN)
+set ::clock_tree_built 1
+source flow/timing.tcl
+
+# signals from M2 and clocks from M4, both up to the level's top layer, with a quarter of each layer kept back as in
+# the kit's own flow; the top layer keeps all its tracks, since at the top it carries every wire that crosses a slice
+set top_layer $::env(TOP_LAYER)
+set above [[[ord::get_db_tech] findLayer $top_layer] getUpperLayer]
+set above [[$above getUpperLayer] getName]
+set_routing_layers -signal M2-$above -clock M4-$above
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment $top_layer 0
+
+# the router counts the highest routing layer as blocked wherever a macro obstructs the layer below it, which left
+# the top no track across a slice; the layer above stays in its range with no capacity, so nothing is routed there
+set_global_routing_layer_adjustment $above 1.0
+set reports $::env(REPORTS)
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# repair with the wires of the global route; cells that move are routed again
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+foreach port $::env(TEST_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin 10 -skip_buffer_removal -verbose
+foreach port $::env(TEST_PORTS) {
+  set_case_analysis 0 [get_ports $port]
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_timing 5_1_global_route
+write_db $::env(OUT)
