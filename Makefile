@@ -151,6 +151,16 @@ build/%/3_2_detail_place.sum: build/%/3_1_global_place.odb flow/detail_place.tcl
 build/%/3_2_detail_place.odb: build/%/3_2_detail_place.sum
 	IN=build/$*/3_1_global_place.odb $(timed) $(openroad) flow/detail_place.tcl $(log)
 
+# the top's detailed placement adds buffers for the wires that cross a slice to the common stage
+build/srch_top/3_2_detail_place.sum: SETTINGS = $(PLACE_SETTINGS)
+build/srch_top/3_2_detail_place.sum: build/srch_top/3_1_global_place.odb flow/srch_top_detail_place.tcl \
+  flow/strip_buffers.tcl flow/timing.tcl flow/load.tcl constraints/srch_top_func.sdc FORCE
+	$(update_sum)
+
+build/srch_top/3_2_detail_place.odb: build/srch_top/3_2_detail_place.sum
+	IN=build/srch_top/3_1_global_place.odb SDC=constraints/srch_top_func.sdc REPORTS=$(@D)/reports DESIGN=srch_top OUT=$@ \
+	openroad -no_init -no_splash -exit flow/srch_top_detail_place.tcl $(log)
+
 # scan chains, stitched by location once the cells are placed; chain k shifts on the k-th clock of SCAN_CHAINS
 build/%/3_3_scan.sum: SETTINGS = $(OPENROAD_SETTINGS) $(SCAN_CHAINS)
 build/%/3_3_scan.sum: build/%/3_2_detail_place.odb flow/scan_stitch.tcl flow/load.tcl FORCE
@@ -186,6 +196,15 @@ build/%/5_1_global_route.sum: build/%/4_cts.odb flow/global_route.tcl flow/timin
 
 build/%/5_1_global_route.odb: build/%/5_1_global_route.sum
 	IN=build/$*/4_cts.odb $(timed) $(openroad) flow/global_route.tcl $(log)
+
+build/srch_top/5_1_global_route.sum: SETTINGS = $(ROUTE_SETTINGS)
+build/srch_top/5_1_global_route.sum: build/srch_top/4_cts.odb flow/srch_top_global_route.tcl flow/timing.tcl flow/load.tcl \
+  constraints/srch_top_func.sdc FORCE
+	$(update_sum)
+
+build/srch_top/5_1_global_route.odb: build/srch_top/5_1_global_route.sum
+	IN=build/srch_top/4_cts.odb SDC=constraints/srch_top_func.sdc REPORTS=$(@D)/reports DESIGN=srch_top OUT=$@ \
+	openroad -no_init -no_splash -exit flow/srch_top_global_route.tcl $(log)
 
 # the top's detailed route is the longest stage of the flow (two hours and more on eight threads), so it runs on
 # twelve, pinned like every other stage's count; private, since a target's variables otherwise pass to the stages
@@ -264,6 +283,8 @@ $(SLICE_LIBS): build/srch_slice/views/srch_slice_%.lib: build/srch_slice/views/s
 $(TOP_LIBS): build/srch_top/views/srch_top_%.lib: build/srch_top/views/srch_top_%.lib.sum
 	$(call routed_model,srch_top)
 
+include flow/handoff.mk
+
 # stage groups
 synth: build/srch_slice/1_synth.v build/srch_top/1_synth.v
 floorplan: build/srch_slice/2_3_pdn.odb build/srch_top/2_3_pdn.odb
@@ -273,7 +294,7 @@ route: build/srch_slice/5_2_route.odb build/srch_top/5_2_route.odb
 final: build/srch_slice/6_final.odb build/srch_top/6_final.odb
 gds: build/srch_slice/6_final.gds build/srch_top/6_final.gds
 views: $(SLICE_LEF) $(SLICE_IDEAL_LIBS)
-handoff: gds $(SLICE_LEF) build/srch_top/views/srch_top.lef $(SLICE_LIBS) $(TOP_LIBS)
+handoff: gds $(SLICE_LEF) build/srch_top/views/srch_top.lef $(SLICE_LIBS) $(TOP_LIBS) handoff-views handoff-check pin-order
 
 # checks; each level on its own, so that make -k reports both
 signoff_early = signoff run -j $(THREADS) signoff/$(1).toml --early $(2)
@@ -307,12 +328,15 @@ check-place-top: build/srch_top/3_3_scan.odb
 ci: bench early check
 
 # the whole sign-off, the slice first, since the top's run reads the slice's verdict
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars
+SIGNOFF_ARGS ?=
 signoff-slice: build/srch_slice/6_final.gds $(SLICE_LIBS)
-	signoff run -j $(THREADS) signoff/srch_slice.toml
+	signoff run -j $(THREADS) signoff/srch_slice.toml $(SIGNOFF_ARGS)
 signoff-top: signoff-slice handoff
-	signoff run -j $(THREADS) signoff/srch_top.toml
+	signoff run -j $(THREADS) signoff/srch_top.toml $(SIGNOFF_ARGS)
 
 # with make -k, the project's own checks run whatever the verdicts
-signoff: signoff-top scan-sim xcheck power-cycle own-checks flat-timing
+signoff: signoff-top scan-sim xcheck power-cycle own-checks flat-timing upf-check
+	$(MAKE) ir-sum
 
 include flow/checks.mk

@@ -28,9 +28,22 @@ add_pst_state sleep -pst srch_pst -state {ON OFF GROUND}
 set_level_shifter no_shift -domain PD_SLICE -applies_to both -no_shift
 
 # isolation
-# every slice output is clamped to 0 in the top by the srch_clamp instances of the RTL, on VDD; clamp_open falls
-# when iso_en rises, and test_mode holds it high
-set_isolation slice_clamp -domain PD_SLICE -applies_to outputs -clamp_value 0 \
+# every slice output is clamped to 0 in the top, on VDD, by the AND gates of g_slice[s].u_clamp; each slice's clamps
+# close while its own isolation register g_slice[s].u_iso/iso_en_reg is set, and test_mode holds them open in shift,
+# where both rails are on
+set_isolation slice0_clamp -domain PD_SLICE -elements {u_slice0} -applies_to outputs -clamp_value 0 \
   -isolation_power_net VDD -isolation_ground_net VSS \
-  -isolation_signal clamp_open -isolation_sense low -location parent
-use_interface_cell slice_clamp_cell -strategy slice_clamp -domain PD_SLICE -lib_cells {AND2x2_ASAP7_75t_R}
+  -isolation_signal {g_slice[0].u_iso/iso_en} -isolation_sense high -location parent
+set_isolation slice1_clamp -domain PD_SLICE -elements {u_slice1} -applies_to outputs -clamp_value 0 \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -isolation_signal {g_slice[1].u_iso/iso_en} -isolation_sense high -location parent
+set_isolation slice2_clamp -domain PD_SLICE -elements {u_slice2} -applies_to outputs -clamp_value 0 \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -isolation_signal {g_slice[2].u_iso/iso_en} -isolation_sense high -location parent
+set_isolation slice3_clamp -domain PD_SLICE -elements {u_slice3} -applies_to outputs -clamp_value 0 \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -isolation_signal {g_slice[3].u_iso/iso_en} -isolation_sense high -location parent
+use_interface_cell slice0_clamp_cell -strategy slice0_clamp -domain PD_SLICE -lib_cells {AND2x2_ASAP7_75t_R}
+use_interface_cell slice1_clamp_cell -strategy slice1_clamp -domain PD_SLICE -lib_cells {AND2x2_ASAP7_75t_R}
+use_interface_cell slice2_clamp_cell -strategy slice2_clamp -domain PD_SLICE -lib_cells {AND2x2_ASAP7_75t_R}
+use_interface_cell slice3_clamp_cell -strategy slice3_clamp -domain PD_SLICE -lib_cells {AND2x2_ASAP7_75t_R}
