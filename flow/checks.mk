@@ -62,10 +62,12 @@ xcheck-netlist: build/srch_slice/1_synth.v build/srch_top/1_synth.v $(CELL_MODEL
 	vvp -n $(CHECKS)/xcheck/netlist.vvp | tee $(CHECKS)/xcheck/netlist.log
 	grep -q '^XCHECK PASS' $(CHECKS)/xcheck/netlist.log
 
-# the sleep case on the netlists, every slice flop, latch and memory word made unknown while the slices are off
+# the power cases on the netlists, every slice flop, latch and memory word made unknown while the slices are off;
+# POWER_FAULT=BIT holds that clamp bit of slice 0 open (bit 1 is pk_valid), a bad input on which every case must fail
 POWER_TOP_NETLIST ?= build/srch_top/1_synth.v
 POWER_SLICE_NETLIST ?= build/srch_slice/1_synth.v
-POWER_CASE ?= sleep
+POWER_CASES ?= sleep power_cycle power_load
+POWER_FAULT ?=
 
 power-cycle: $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) $(CELL_MODELS)/models.txt
 	@mkdir -p $(CHECKS)/power
@@ -73,9 +75,13 @@ power-cycle: $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) $(CELL_MODELS)/models.t
 	$(ICARUS) -o $(CHECKS)/power/power.vvp -s srch_tb -s srch_power_state tb/srch_tb.sv tests/power/srch_power_x.sv \
 	  $(CHECKS)/power/srch_power_state.sv $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) rtl/models/*.v \
 	  $(CELL_MODELS)/*.v 2> $(CHECKS)/power/compile.log
-	vvp -n $(CHECKS)/power/power.vvp +test=$(POWER_CASE) | grep -v '^WARNING' | tee $(CHECKS)/power/$(POWER_CASE).log
-	grep -q '^BENCH PASS' $(CHECKS)/power/$(POWER_CASE).log
-	grep -q '^POWER PASS' $(CHECKS)/power/$(POWER_CASE).log
+	status=0; \
+	for name in $(POWER_CASES); do \
+	  vvp -n $(CHECKS)/power/power.vvp +test=$$name $(if $(POWER_FAULT),+clamp_fault=$(POWER_FAULT)) \
+	    | grep -v '^WARNING' | tee $(CHECKS)/power/$$name.log; \
+	  grep -q '^BENCH PASS' $(CHECKS)/power/$$name.log && grep -q '^POWER PASS' $(CHECKS)/power/$$name.log || status=1; \
+	done; \
+	exit $$status
 
 # the latest database of each level
 STAGES := 3_2_detail_place 3_3_scan 4_cts 5_1_global_route 5_2_route 6_final

@@ -62,6 +62,7 @@ STATUS_TIME_VALID = 1 << 0
 STATUS_SLICES_ON = 1 << 1
 STATUS_SLEEP_ACK = 1 << 2
 STATUS_SLICE0_BUSY = 1 << 4
+STATUS_SLICES_BUSY = 0xF << 4
 STATUS_QUEUE0 = 1 << 8
 STATUS_QUEUE1 = 1 << 9
 STATUS_IDLE = 1 << 10
@@ -1168,6 +1169,203 @@ def case_sleep():
     case.finish()
 
 
+def case_power_cycle():
+    case = Case("power_cycle", 1212)
+    rng = case.rng
+    lc0, lc0_after = random_mask(rng), random_mask(rng)
+    first_user, between_user, after_user = 0, 1, 2
+    between_start, more, after_fill = 100, 160, 400
+    fill = model.pass_length(1, model.SLICES) + between_start + model.job_chips()
+    case.add_user(first_user, make_user(rng, 40, 7, nsym=0), write=False)
+    case.add_user(between_user, make_user(rng, between_start, 7, nsym=0), write=False)
+    case.add_user(after_user, make_user(rng, 60, 3, nsym=0), write=False)
+    transmitters = [
+        Transmitter(case.users[first_user].mask, 0, window_paths(case, case.users[first_user], 2), seed=121),
+        Transmitter(case.users[between_user].mask, 1, both_antennas(8 * (between_start + 3) + 2, 1.0, rng) + both_antennas(8 * (between_start + 11) + 5, 1.0, rng), seed=122),
+    ]
+    segment = case.segment(lc0, fill + more, transmitters, 1.0)
+    after_paths = window_paths(case, case.users[after_user], 2)
+    after = case.segment(lc0_after, after_fill, [Transmitter(case.users[after_user].mask, 0, after_paths, seed=123)], 1.0)
+
+    # the first search can run on the fill alone; the second search's first pass too, and its
+    # second pass only once more chips are written
+    first_plan = model.search_plan(case.users[first_user], fill)
+    assert first_plan == model.search_plan(case.users[first_user], fill + more) and len(first_plan) == 2
+    plan_early = model.search_plan(case.users[between_user], fill)
+    plan_late = model.search_plan(case.users[between_user], fill + more)
+    assert plan_early[0] == plan_late[0] and plan_early[1].start is None and plan_late[1].start is not None
+
+    # first power-up: pm_vdds_ok, low from time 0, rises once the top is set up, the ring filled
+    # and a search queued, all while the slices are off
+    case.command(VDDS_OK, c=0)
+    case.wait(100)
+    case.command(WAIT_ACK, b=1, c=1)
+    case.arm(lc0)
+    case.set_threshold(0, threshold(1, sample_variance(segment)))
+    case.write(CTRL, SEARCH_ENABLE)
+    for index, user in case.users.items():
+        case.add_user(index, user)
+    case.send(fill)
+    candidates = case.search(first_user, 0, written=(fill, fill))
+    case.wait(200)
+    case.read(STATUS, STATUS_TIME_VALID | STATUS_SLEEP_ACK | STATUS_QUEUE0, STATUS_TIME_VALID | STATUS_SLICES_ON | STATUS_SLEEP_ACK | STATUS_ACTIVITY)
+    case.read(SEARCH_COUNT, 0)
+    case.command(VDDS_OK, c=1)
+    case.command(WAIT_ACK, b=2000, c=0, cycles=40)
+    case.merge(first_user, 0, candidates)
+    case.wait_searches()
+    case.wait_reports(case.reports_expected(), 5000)
+
+    # sleep between two passes of a search, while its second pass waits for chips; the chips
+    # arrive while the slices are off, and the pass runs after wake
+    before = case.reports_expected()
+    candidates = case.search(between_user, 1, written=(fill + more, fill + more))
+    first_peaks = [word for word in case.peaks[between_user] if (word >> 39) & 0xFFF < 2 * plan_late[1].jobs[0]]
+    case.wait_reports(before + len(first_peaks), 5000)
+    case.poll(STATUS, 0, STATUS_SLICES_BUSY)
+    case.read(STATUS, STATUS_SLICES_ON, STATUS_SLICES_ON | STATUS_SLEEP_ACK | STATUS_IDLE)
+    case.command(SLEEP_REQ, c=1)
+    case.command(WAIT_ACK, b=200, c=1, cycles=20)
+    case.command(VDDS_OK, c=0)
+    case.send(more)
+    case.wait(100)
+    case.read(STATUS, STATUS_SLEEP_ACK, STATUS_SLICES_ON | STATUS_SLEEP_ACK | STATUS_ACTIVITY)
+    case.read(SEARCH_COUNT, 1)
+    case.command(VDDS_OK, c=1)
+    case.command(SLEEP_REQ, c=0)
+    case.command(WAIT_ACK, b=2000, c=0, cycles=40)
+    case.merge(between_user, 1, candidates)
+    case.wait_searches()
+    case.wait_reports(case.reports_expected(), 5000)
+    case.check_slices()
+
+    # a core reset while the slices are off with VDDS down; the user table keeps its entries,
+    # and after wake a search of a new time base finds the peaks of the model
+    case.command(SLEEP_REQ, c=1)
+    case.command(WAIT_ACK, b=2000, c=1, cycles=20)
+    case.command(VDDS_OK, c=0)
+    case.wait(50)
+    case.command(CORE_RESET, c=80, cycles=120)
+    case.restart_counts()
+    case.fingers = [None] * model.FINGERS
+    case.command(WAIT_ACK, b=1, c=1)
+    case.read(STATUS, STATUS_SLEEP_ACK | STATUS_IDLE, STATUS_TIME_VALID | STATUS_SLICES_ON | STATUS_SLEEP_ACK | STATUS_ACTIVITY)
+    case.command(SLEEP_REQ, c=0)
+    case.wait(100)
+    case.command(WAIT_ACK, b=1, c=1)
+    case.command(VDDS_OK, c=1)
+    case.command(WAIT_ACK, b=2000, c=0, cycles=40)
+    case.read(CTRL, 0)
+    case.arm(lc0_after)
+    case.set_threshold(0, threshold(1, sample_variance(after)))
+    case.write(CTRL, SEARCH_ENABLE)
+    case.send(after_fill)
+    case.read(STATUS, STATUS_TIME_VALID | STATUS_SLICES_ON, STATUS_TIME_VALID | STATUS_SLICES_ON | STATUS_SLEEP_ACK)
+    case.search_and_merge(after_user, 0)
+    case.wait_reports(case.reports_expected(), 5000)
+    case.check_slices()
+    case.check_idle()
+    case.check_active()
+    case.finish()
+
+
+def case_power_load():
+    case = Case("power_load", 1313)
+    rng = case.rng
+    lc0 = random_mask(rng)
+    block = 1
+    fill = model.block_ready(block) - 2
+    stream, gap = 200, 12
+    written = (fill, fill + stream)
+    assert fill + stream < model.block_ready(block + 1)
+
+    # searches of one symbol on carrier 0, three passes and two, whose starts do not depend on
+    # the chips streamed meanwhile; the fingers, all on carrier 1, belong to four other users
+    long_user, queued_user = 0, 1
+    case.add_user(long_user, window_user(case, 0, 250, 11, written, nsym=0), write=False)
+    case.add_user(queued_user, window_user(case, 0, 250, 7, written, nsym=0), write=False)
+    finger_users = range(4, 8)
+    for index in finger_users:
+        case.add_user(index, make_user(rng, int(rng.integers(0, 600)), 3), write=False)
+    transmitters = {}
+    for index, user in case.users.items():
+        carrier = int(index in finger_users)
+        transmitters[index] = Transmitter(user.mask, carrier, window_paths(case, user, 2 - carrier), seed=130 + index)
+    segment = case.segment(lc0, fill + stream, list(transmitters.values()), 1.0)
+    assert len(model.search_plan(case.users[long_user], fill)) == 3
+
+    # a few fingers on a path, the rest near one
+    fingers = []
+    for index in range(model.FINGERS):
+        user_index = finger_users[index % len(finger_users)]
+        user = case.users[user_index]
+        paths = transmitters[user_index].paths
+        if index < len(paths) * len(finger_users):
+            path = paths[index // len(finger_users)]
+            fingers.append((index, full_finger(user_index, 1, path.antenna, path.delay)))
+        else:
+            position = 8 * (user.start + int(rng.integers(-8, model.job_chips() * (user.jobs + 1) + 8)))
+            fingers.append((index, full_finger(user_index, 1, int(rng.integers(2)), max(position, 0))))
+
+    # first power-up with pm_vdds_ok late: while the slices are off, the top is set up, the
+    # ring filled up to two chips before the fingers' block, the fingers loaded and a search
+    # queued
+    case.command(VDDS_OK, c=0)
+    case.wait(100)
+    case.command(WAIT_ACK, b=1, c=1)
+    case.arm(lc0)
+    case.set_threshold(0, threshold(1, sample_variance(segment)))
+    case.write(TRK_LOCK, 0)
+    case.write(CTRL, SEARCH_ENABLE | TRACKER_ENABLE)
+    for index, user in case.users.items():
+        case.add_user(index, user)
+    case.send(fill)
+    case.load_fingers(fingers)
+    case.search(long_user, 0, written=written)
+    case.read(STATUS, STATUS_SLEEP_ACK | STATUS_QUEUE0, STATUS_SLICES_ON | STATUS_SLEEP_ACK | STATUS_QUEUE0)
+    case.command(VDDS_OK, c=1)
+    case.command(WAIT_ACK, b=2000, c=0, cycles=40)
+
+    # the block's 32 replays outlast the case, so every position word of the model is allowed, and
+    # at least the first eight groups, which outlast the sleep, must arrive
+    tracked = list(case.fingers)
+    for index, finger in fingers:
+        case.expect(model.track_visit(tracked, index, block, segment.carriers[1], lc0, case.users[finger.user].mask, 0), kind=ALLOWED)
+    visited = 8 * model.TRACK_SETS
+    case.expect(model.RPT_POSITION << 60 | CARRIER, TYPE | CARRIER, AT_LEAST, visited)
+    print(f"  block {block}: {model.track_replays(tracked, 1)} replays")
+
+    # sleep at peak load: all four slices on a pass, samples streaming, and the tracker on the
+    # block of its 128 fingers, which the stream makes ready; a search queued while the slices
+    # are off starts after wake
+    case.poll(STATUS, STATUS_SLICE0_BUSY, STATUS_SLICE0_BUSY, cycles=300)
+    case.stream(stream, gap)
+    case.wait(100)
+    case.command(SLEEP_REQ, c=1)
+    case.read(STATUS, STATUS_SLICES_ON | STATUS_SLICE0_BUSY, STATUS_SLICES_ON | STATUS_SLEEP_ACK | STATUS_SLICE0_BUSY)
+    case.command(WAIT_ACK, b=5000, c=1, cycles=600)
+    case.command(VDDS_OK, c=0)
+    case.search(queued_user, 0, written=written)
+    case.wait(300)
+    case.read(STATUS, STATUS_SLEEP_ACK | STATUS_QUEUE0, STATUS_SLICES_ON | STATUS_SLEEP_ACK | STATUS_QUEUE0 | STATUS_SLICES_BUSY)
+    case.command(VDDS_OK, c=1)
+    case.command(SLEEP_REQ, c=0)
+    case.command(WAIT_ACK, b=2000, c=0, cycles=40)
+    for index in (long_user, queued_user):
+        assert case.merge(index, 0, case.candidates[index]) == []
+    case.wait_searches()
+    case.poll(CHIP_COUNT, fill + stream - 1, cycles=stream * (gap + 1))
+    case.stream_finished()
+    case.wait_reports(case.reports_expected() + visited, 10000)
+    case.read(SKIP_COUNT, 0)
+    case.check_slices(busy=False)
+    case.check_idle()
+    case.fingers = tracked
+    case.check_active()
+    case.check_fingers(range(model.TRACK_SETS))
+    case.finish()
+
+
 def case_reset_core():
     case = Case("reset_core", 909)
     rng = case.rng
@@ -1422,6 +1620,8 @@ CASE_LIST = [
     case_reset_core,
     case_reset_ahb,
     case_sleep,
+    case_power_cycle,
+    case_power_load,
     case_one_carrier,
     case_backpressure,
     case_secded,

@@ -14,6 +14,7 @@ MODULE = re.compile(rf"^module {IDENTIFIER}\s*\(")
 INSTANCE = re.compile(rf"^\s*{IDENTIFIER}\s+{IDENTIFIER}\s*\(")
 FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
 STATE = re.compile(r"^(DFF|SDF|DLL|DHL|ICG)\w*_ASAP7_75t_\w+$")
+CLAMP = re.compile(r"g_slice\[(\d)\]\.u_clamp[./]g_bit\[(\d+)\]\.u_and$")
 MEMORY = {"fakeram_256x64": 256, "fakeram7_128x64": 128, "fakeram7_2048x39": 2048}
 
 
@@ -56,19 +57,36 @@ if not top_flops or len(slices) != 4 or not cells or len(memories) != 3:
     raise SystemExit(f"found {len(top_flops)} top flops, {len(slices)} slices, {len(cells)} slice cells and {len(memories)} "
                      "slice memories")
 
+# the clamp gates of each slice by bit, pin A taking the slice's output and pin B the enable
+clamps = [{} for _ in slices]
+for cell, path in leaves(modules, "srch_top", args.dut, {"srch_slice"}):
+    found = CLAMP.search(path.replace(" ", "").replace("\\", ""))
+    if found and cell.startswith("AND2"):
+        clamps[int(found.group(1))][int(found.group(2))] = path
+clamp_bits = len(clamps[0])
+if not clamp_bits or any(sorted(bits) != list(range(clamp_bits)) for bits in clamps):
+    raise SystemExit(f"found clamp gates {[len(bits) for bits in clamps]} for the four slices")
+
 lines = ["module srch_power_state;", ""]
 lines.append(f"  localparam int TOP_REGISTERS = {len(top_flops)};")
 lines.append(f"  localparam int SLICE_CELLS = {len(cells)};")
 lines.append(f"  localparam int SLICE_WORDS = {sum(words for _, words in memories)};")
+lines.append(f"  localparam int CLAMP_BITS = {clamp_bits};")
 lines.append("")
 lines.append(f"  wire [{len(top_flops) - 1}:0] top_state = {{")
 lines.append(",\n".join(f"    {path}.QN" for path in reversed(top_flops)))
 lines.append("  };")
 lines.append("")
+lines.append(f"  wire [{4 * clamp_bits - 1}:0] clamp_out = {{")
+lines.append(",\n".join(f"    {bits[bit]}.Y" for bits in reversed(clamps) for bit in reversed(range(clamp_bits))))
+lines.append("  };")
+lines.append("")
 lines.append("  srch_power_x #(")
-lines.append(f"    .REGISTERS({len(top_flops)})")
+lines.append(f"    .REGISTERS({len(top_flops)}),")
+lines.append(f"    .CLAMP_BITS({clamp_bits})")
 lines.append("  ) u_check (")
-lines.append("    .top_state(top_state)")
+lines.append("    .top_state(top_state),")
+lines.append("    .clamp_out(clamp_out)")
 lines.append("  );")
 lines.append("")
 
@@ -99,8 +117,18 @@ lines.append("      end")
 lines.append("    endcase")
 lines.append("  endtask")
 lines.append("")
+# the bad input: one clamp of slice 0 passes the slice's output whatever its enable
+lines.append("  task automatic hold_open(input int bit_index);")
+lines.append("    case (bit_index)")
+for bit in range(clamp_bits):
+    lines.append(f"      {bit}: force {clamps[0][bit]}.Y = {clamps[0][bit]}.A;")
+lines.append("      default: begin")
+lines.append("      end")
+lines.append("    endcase")
+lines.append("  endtask")
+lines.append("")
 lines.append("endmodule")
 args.out.parent.mkdir(parents=True, exist_ok=True)
 args.out.write_text("\n".join(lines) + "\n")
-print(f"{len(top_flops)} top registers; {len(cells)} cells and {sum(w for _, w in memories)} memory words in each of "
-      f"{len(slices)} slices")
+print(f"{len(top_flops)} top registers; {len(cells)} cells, {sum(w for _, w in memories)} memory words and {clamp_bits} "
+      f"clamps for each of {len(slices)} slices")

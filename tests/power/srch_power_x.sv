@@ -1,7 +1,9 @@
 module srch_power_x #(
-  parameter int REGISTERS = 1
+  parameter int REGISTERS = 1,
+  parameter int CLAMP_BITS = 1
 ) (
-  input logic [REGISTERS-1:0] top_state
+  input logic [REGISTERS-1:0] top_state,
+  input logic [4*CLAMP_BITS-1:0] clamp_out
 );
 
   timeunit 1ns;
@@ -20,12 +22,21 @@ module srch_power_x #(
   bit [REGISTERS-1:0] known;
   bit [REGISTERS-1:0] reported;
   logic [3:0] was_off;
+  logic [3:0] clamp_shown;
   logic watching;
   int released;
-  int off_periods;
+  int off_periods [4];
+  int fewest_periods;
   int off_cycles;
   int injections;
-  int failures;
+  int clamp_checks;
+  int shown;
+  int register_failures;
+  int output_failures;
+  int clamp_failures;
+  int fault_bit;
+  logic fault;
+  string cause;
 
   function automatic logic unknown(input logic [REGISTERS-1:0] value);
     return (^value) === 1'bx;
@@ -35,12 +46,26 @@ module srch_power_x #(
     known = '0;
     reported = '0;
     was_off = '0;
+    clamp_shown = '0;
     watching = 1'b0;
     released = 0;
-    off_periods = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      off_periods[slice] = 0;
+    end
     off_cycles = 0;
     injections = 0;
-    failures = 0;
+    clamp_checks = 0;
+    shown = 0;
+    register_failures = 0;
+    output_failures = 0;
+    clamp_failures = 0;
+
+    // +clamp_fault=BIT holds that clamp bit of slice 0 open, a bad input on which the run must fail
+    fault = $value$plusargs("clamp_fault=%d", fault_bit);
+    if (fault) begin
+      $display("srch_power_x: clamp bit %0d of slice 0 held open", fault_bit);
+      srch_power_state.hold_open(fault_bit);
+    end
   end
 
   // judged in the high phase of clk, where a running slice clock is high and a stopped one low
@@ -54,20 +79,38 @@ module srch_power_x #(
       if (unknown(top_state & known & ~reported)) begin
         for (int index = 0; index < REGISTERS; index++) begin
           if (known[index] && !reported[index] && top_state[index] !== 1'b0 && top_state[index] !== 1'b1) begin
-            if (failures < REPORTED) begin
+            if (shown < REPORTED) begin
               $display("srch_power_x: %s unknown at %0.3f ns", srch_power_state.register_name(index), $realtime);
+              shown++;
             end
             reported[index] = 1'b1;
-            failures++;
+            register_failures++;
           end
         end
       end
       known |= ~(top_state ^ top_state);
       if ((^outputs) === 1'bx) begin
-        if (failures < REPORTED) begin
+        if (shown < REPORTED) begin
           $display("srch_power_x: unknown output %h at %0.3f ns", outputs, $realtime);
+          shown++;
         end
-        failures++;
+        output_failures++;
+      end
+    end
+
+    // a slice made unknown on the last edge must show only zeros past its clamps; shown once an off period
+    for (int slice = 0; slice < 4; slice++) begin
+      if (was_off[slice]) begin
+        clamp_checks++;
+        if (clamp_out[slice * CLAMP_BITS +: CLAMP_BITS] !== '0) begin
+          if (shown < REPORTED && !clamp_shown[slice]) begin
+            $display("srch_power_x: clamps of slice %0d pass %b while it is off at %0.3f ns", slice,
+                     clamp_out[slice * CLAMP_BITS +: CLAMP_BITS], $realtime);
+            shown++;
+          end
+          clamp_shown[slice] = 1'b1;
+          clamp_failures++;
+        end
       end
     end
 
@@ -77,21 +120,36 @@ module srch_power_x #(
       if (srch_tb.pm_sleep_ack === 1'b1 && slice_clock[slice] === 1'b0 && slice_reset_n[slice] === 1'b0) begin
         srch_power_state.inject(slice);
         injections++;
-        off_periods += was_off[slice] ? 0 : 1;
+        off_periods[slice] += was_off[slice] ? 0 : 1;
         off_cycles += slice == 0 ? 1 : 0;
         was_off[slice] = 1'b1;
       end else begin
         was_off[slice] = 1'b0;
+        clamp_shown[slice] = 1'b0;
       end
     end
   end
 
   final begin
-    if (failures > 0 || off_periods == 0) begin
-      $display("POWER FAIL %0d unknown values in the top, %0d slice off periods", failures, off_periods);
+    fewest_periods = off_periods[0];
+    for (int slice = 1; slice < 4; slice++) begin
+      fewest_periods = off_periods[slice] < fewest_periods ? off_periods[slice] : fewest_periods;
+    end
+    cause = "";
+    if (fault) begin
+      cause = {cause, $sformatf(", clamp bit %0d of slice 0 held open", fault_bit)};
+    end
+    if (srch_tb.failed) begin
+      cause = {cause, ", bench failed"};
+    end
+    if (register_failures + output_failures + clamp_failures > 0 || fewest_periods == 0 || cause != "") begin
+      $display("POWER FAIL %0d top registers and %0d outputs unknown, %0d clamp checks failed, slice off periods %0d %0d %0d %0d%s",
+               register_failures, output_failures, clamp_failures, off_periods[0], off_periods[1], off_periods[2],
+               off_periods[3], cause);
     end else begin
-      $display("POWER PASS %0d slice off periods over %0d cycles, %0d injections, %0d top registers known and kept",
-               off_periods, off_cycles, injections, $countones(known));
+      $display("POWER PASS slice off periods %0d %0d %0d %0d over %0d cycles, %0d injections, %0d clamp checks, %0d top registers known and kept",
+               off_periods[0], off_periods[1], off_periods[2], off_periods[3], off_cycles, injections, clamp_checks,
+               $countones(known));
     end
   end
 
