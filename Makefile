@@ -183,6 +183,9 @@ build/srch_top/4_cts.sum: build/srch_top/3_3_scan.odb flow/srch_top_cts.tcl flow
   flow/load.tcl constraints/srch_top_func.sdc FORCE
 	$(update_sum)
 
+# the port branches are rebuilt from measured arrivals, so the stage runs at a count of its own
+build/srch_top/4_cts.sum build/srch_top/4_cts.odb: private THREADS = 4
+
 build/srch_top/4_cts.odb: build/srch_top/4_cts.sum
 	IN=build/srch_top/3_3_scan.odb SDC=constraints/srch_top_func.sdc REPORTS=$(@D)/reports DESIGN=srch_top OUT=$@ \
 	openroad -no_init -no_splash -exit flow/srch_top_cts.tcl $(log)

@@ -1,6 +1,5 @@
 # Sign-off holds the registers on port paths within 5% of the period or 30 ps of their clock's mean arrival, and the
-# port budgets count from that mean, but the tree builder leaves them anywhere in its spread, and spreads the rest
-# of the tree and the slices' registers much wider than the registers' own timing allows. A group of them off the
+# port budgets count from that mean, but the tree builder leaves them anywhere in its spread. A group of them off the
 # mean gets a branch of its own from a net higher in the tree, rebuilt from measured arrivals until it meets the
 # mean; a late register behind a clock gate moves the gate. The top's tree stage calls balance with the constraints
 # read and the tree built.
@@ -96,7 +95,17 @@ proc port_clocks::build {group} {
   set driver [[$net getFirstOutput] getInst]
   lassign [$driver getLocation] source_x source_y
   set created {}
-  set masters [lrepeat [dict get $group stages] $delay_master]
+  # a branch that reaches far (a port band from the stretch) spreads its stages along the way as repeaters, no more
+  # than a slice's height apart, and legalisation moves those that fall on a slice to the nearest open row
+  set stages [dict get $group stages]
+  set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+  set reach [ord::microns_to_dbu 110]
+  set spread [expr {$distance > $reach}]
+  if {$spread} {
+    set stages [expr {max($stages, int(ceil(double($distance) / $reach)))}]
+    dict set group stages $stages
+  }
+  set masters [lrepeat $stages [expr {$spread ? "BUFx6f_ASAP7_75t_L" : $delay_master}]]
   lappend masters [lindex $leaf_masters [dict get $group trim]]
   set index 0
   foreach master_name $masters {
@@ -107,7 +116,10 @@ proc port_clocks::build {group} {
     $out setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $out
-    if {$index < [dict get $group stages]} {
+    if {$index < $stages && $spread} {
+      set share [expr {double($index) / $stages}]
+      $inst setLocation [expr {round($source_x + ($x - $source_x) * $share)}] [expr {round($source_y + ($y - $source_y) * $share)}]
+    } elseif {$index < $stages} {
       $inst setLocation $source_x $source_y
     } else {
       $inst setLocation $x $y
@@ -145,8 +157,7 @@ proc port_clocks::mean_arrival {group clock} {
   foreach iterm [dict get $group probes] {
     set sum [expr {$sum + [arrival [sta_pin $iterm] $clock]}]
   }
-  set offset [expr {[dict exists $group offset] ? [dict get $group offset] : 0}]
-  return [expr {$sum / [llength [dict get $group probes]] + $offset}]
+  return [expr {$sum / [llength [dict get $group probes]]}]
 }
 
 # the source and stage count that best meet the target from a chain of ancestors
@@ -156,7 +167,7 @@ proc port_clocks::choose {chain target} {
   set best ""
   foreach entry $chain {
     lassign $entry net time
-    set stages [expr {max(0, round(($target - $time - $leaf_delay) / $stage_delay))}]
+    set stages [expr {max(1, round(($target - $time - $leaf_delay) / $stage_delay))}]
     set error [expr {abs($time + $leaf_delay + $stages * $stage_delay - $target)}]
     # prefer the nearest source among those that meet the target, since a far one costs wire
     if {$best eq "" || $error < [lindex $best 2] - 3e-12} {
@@ -168,57 +179,21 @@ proc port_clocks::choose {chain target} {
 
 proc port_clocks::balance {ports} {
   variable tolerance
+  variable rounds
+  variable stage_delay
+  set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set failures 0
   foreach {clock inputs outputs} $ports {
     lassign [::clock_arrival::measure $clock] name pins means
-    incr failures [balance_groups $clock [dict get $means slow] [registers $inputs $outputs] {} $tolerance]
-  }
-  return $failures
-}
+    set target [dict get $means slow]
+    set registers [registers $inputs $outputs]
 
-# every register of a clock to within a wider tolerance of its mean raised by lift, and each hardened block's
-# registers with it: a block's clock gate is hooked as a gate, and the block's own insertion (offset) counts into its
-# arrival
-proc port_clocks::balance_tree {clock tolerance lift blocks} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  lassign [::clock_arrival::measure $clock] name pins means
-  set registers {}
-  dict for {name -} $pins {
-    lappend registers $name
-  }
-  return [balance_groups $clock [expr {[dict get $means slow] + $lift}] $registers $blocks $tolerance]
-}
-
-proc port_clocks::balance_groups {clock target registers blocks tolerance} {
-  variable rounds
-  variable stage_delay
-  set block [ord::get_db_block]
-  set failures 0
-
-    # registers off the mean, grouped by leaf net and side; a late register behind a clock gate cannot leave
+    # port registers off the mean, grouped by leaf net and side; a late register behind a clock gate cannot leave
     # it, so the gate itself moves to an earlier net, with its whole branch
     set groups {}
     set hooks {}
-    set offsets {}
-    foreach {pin offset} $blocks {
-      set iterm [db_iterm $pin]
-      set time [expr {[arrival $pin $clock] + $offset}]
-      if {abs($time - $target) <= $tolerance} continue
-      set gate [[[$iterm getNet] getFirstOutput] getInst]
-      while {[string match BUF* [[$gate getMaster] getName]]} {
-        set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
-      }
-      if {![string match ICG* [[$gate getMaster] getName]]} {
-        error "[[$iterm getInst] getName] is clocked by [[$gate getMaster] getName], not by a clock gate"
-      }
-      set key "[[$iterm getInst] getName] block"
-      dict set hooks $key [list [$gate findITerm CLK]]
-      dict set groups $key [list $iterm]
-      dict set offsets $key $offset
-    }
     foreach pin $registers {
       set time [arrival $pin $clock]
       if {$time eq "" || abs($time - $target) <= $tolerance} continue
@@ -235,12 +210,10 @@ proc port_clocks::balance_groups {clock target registers blocks tolerance} {
       }
       dict lappend groups $key $iterm
     }
-    puts [format "%s: mean arrival %.1f ps at the slow corner; %d registers, %d groups off by more than %.0f ps" \
+    puts [format "%s: mean arrival %.1f ps at the slow corner; %d port registers, %d groups off by more than %.0f ps" \
       $clock [expr {$target * 1e12}] [llength $registers] [dict size $groups] [expr {$tolerance * 1e12}]]
 
-    # every group is planned from one timing of the tree, then built, since each timing after a change of the
-    # netlist costs a full update
-    set planned {}
+    set built {}
     dict for {key probes} $groups {
       set iterms [dict get $hooks $key]
       set chain [ancestors [[lindex $iterms 0] getNet] $clock]
@@ -251,28 +224,19 @@ proc port_clocks::balance_groups {clock target registers blocks tolerance} {
       }
       # the hooked pin's own target: a gate's clock pin stands earlier than its registers by its branch
       set here [arrival [sta_pin [lindex $iterms 0]] $clock]
-      set offset [expr {[dict exists $offsets $key] ? [dict get $offsets $key] : 0}]
-      set mean [mean_arrival [dict create probes $probes offset $offset] $clock]
+      set mean [mean_arrival [dict create probes $probes] $clock]
       lassign [choose $chain [expr {$target - ($mean - $here)}]] source stages
-      lappend planned [dict create key $key iterms $iterms probes $probes offset $offset chain $chain source $source \
-        stages $stages trim 0 created {}]
-    }
-    set built {}
-    foreach group $planned {
+      set group [dict create key $key iterms $iterms probes $probes chain $chain source $source stages $stages trim 0 created {}]
       lappend built [build $group]
     }
 
-    # measure every branch, then correct each one's stage count, moving to an earlier source where none are left
-    # to remove
+    # measure, then correct each branch's stage count, moving to an earlier source where none are left to remove
     for {set round 1} {$round <= $rounds} {incr round} {
       estimate_parasitics -placement
-      set errors {}
-      foreach group $built {
-        lappend errors [expr {$target - [mean_arrival $group $clock]}]
-      }
       set next {}
       set open 0
-      foreach group $built error $errors {
+      foreach group $built {
+        set error [expr {$target - [mean_arrival $group $clock]}]
         if {abs($error) <= $tolerance} {
           lappend next $group
           continue
@@ -295,16 +259,16 @@ proc port_clocks::balance_groups {clock target registers blocks tolerance} {
           incr stages -1
         }
         set source [dict get $group source]
-        if {$stages < 0} {
+        if {$stages < 1} {
           # an earlier source: the next net up the chain, if there is one
           set chain [dict get $group chain]
           set index [lsearch -index 0 $chain $source]
           if {$index + 1 < [llength $chain]} {
             lassign [lindex $chain $index] - here
             lassign [lindex $chain [expr {$index + 1}]] source there
-            set stages [expr {max(0, $stages + round(($here - $there) / $stage_delay))}]
+            set stages [expr {max(1, $stages + round(($here - $there) / $stage_delay))}]
           } else {
-            set stages 0
+            set stages 1
           }
         }
         set group [unbuild $group]
@@ -328,5 +292,6 @@ proc port_clocks::balance_groups {clock target registers blocks tolerance} {
         [llength [dict get $group probes]] [expr {$time * 1e12}] [[dict get $group source] getName] \
         [dict get $group stages] $status]
     }
+  }
   return $failures
 }
