@@ -269,9 +269,13 @@ $(SLICE_IDEAL_LIBS): build/srch_slice/views/ideal/srch_slice_%.lib: build/srch_s
 	DESIGN=srch_slice CORNER=$* SDC=constraints/srch_slice_func.sdc IN=$(IDEAL_SOURCE) OUT=$@ \
 	openroad -no_init -no_splash -exit flow/timing_model.tcl $(log)
 
+# the top times the slices with their routed views, whose arcs follow the clock-pin and data-pin slews it gives (ps)
+VIEW_SLEWS := 5 10 20 40 80 160 320 640
 TOP_LIBS := $(foreach corner,slow fast typical,build/srch_top/views/srch_top_$(corner).lib)
-$(SLICE_LIBS:=.sum) $(TOP_LIBS:=.sum): SETTINGS = $(TIMING_SETTINGS)
-$(SLICE_LIBS:=.sum): build/srch_slice/6_final.odb constraints/srch_slice_func.sdc
+$(TOP_LIBS:=.sum): SETTINGS = $(TIMING_SETTINGS)
+$(SLICE_LIBS:=.sum): SETTINGS = $(TIMING_SETTINGS) $(VIEW_SLEWS)
+$(SLICE_LIBS:=.sum): build/srch_slice/6_final.odb constraints/srch_slice_func.sdc flow/timing_model_slews.tcl \
+  flow/merge_timing_model.py
 $(TOP_LIBS:=.sum): build/srch_top/6_final.odb constraints/srch_top_func.sdc
 $(SLICE_LIBS:=.sum) $(TOP_LIBS:=.sum): flow/timing_model.tcl flow/timing.tcl flow/load.tcl $(LIBS_SLOW) $(LIBS_FAST) \
   $(LIBS_TYPICAL) FORCE
@@ -281,7 +285,7 @@ routed_model = DESIGN=$(1) CORNER=$* SDC=constraints/$(1)_func.sdc IN=build/$(1)
   OUT=$@ openroad -no_init -no_splash -exit flow/timing_model.tcl $(log)
 
 $(SLICE_LIBS): build/srch_slice/views/srch_slice_%.lib: build/srch_slice/views/srch_slice_%.lib.sum
-	$(call routed_model,srch_slice)
+	SLEWS="$(VIEW_SLEWS)" $(call routed_model,srch_slice)
 
 $(TOP_LIBS): build/srch_top/views/srch_top_%.lib: build/srch_top/views/srch_top_%.lib.sum
 	$(call routed_model,srch_top)

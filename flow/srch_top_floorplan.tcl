@@ -75,7 +75,10 @@ set_io_pin_constraint -pin_names [get_ports smp_*] -region top:*
 set_io_pin_constraint -pin_names [get_ports rpt_*] -region bottom:*
 set west [get_ports {clk rst_n hclk hresetn h* pm_* irq scan_en test_mode scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $west -region left:$stretch_south-$stretch_north
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# the link pins spread over their whole edge, since the port bands under them hold a register or two a pin and
+# only a few horizontal tracks: packed at two tracks apart, the 66 report pins took 6 um of the south edge, and the
+# band overflowed global routing under them
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1.25
 
 # cells placed by hand, fixed: each on the free sites of the rows nearest a target, the nearest spot first
 set occupied [dict create]

@@ -22,7 +22,10 @@ synth -top $design -noabc -nofsm
 opt -purge
 
 # clock gates from register enables; the test enable is tied low here and joined to scan_en by the scan stage
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+# the link registers in the top's port bands take their enables at D: their enables come from the link pins, and a
+# gate's enable is checked against the gate's own clock, which the tree reaches long before the registers under it
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) \
+  * srch_sample* srch_report_out* %u %d
 
 # flops named after the register bit they hold
 splitnets
