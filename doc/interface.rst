@@ -122,7 +122,7 @@ Top-level ports
      - west
      - chains 0 and 1 on ``clk`` in the top, chain 2 on ``hclk``, chains 3 + 2s and 4 + 2s in slice s
 
-``scan_out`` is tied low in the RTL and the chains are stitched after placement. ``test_mode`` holds the isolation clamps open and selects the scan shift mode. The slave ignores burst and protection information, so ``hburst`` and ``hprot`` are not ports.
+Every ``scan_out`` bit passes a kit AND gate with ``test_mode`` at its port, so ``scan_out`` is 0 whenever ``test_mode`` is low. The chains are stitched after placement, and in the RTL the top's chains 0 to 2 are tied low before the gate. ``test_mode`` holds the isolation clamps and these gates open and selects the scan shift mode. The slave ignores burst and protection information, so ``hburst`` and ``hprot`` are not ports.
 
 Sample link
 ~~~~~~~~~~~
@@ -249,7 +249,24 @@ Unused bits are zero. The pass block is bits 12 to 8 of the system chip count of
 
 PEAK words leave in the order in which the peak merge takes them from the slices. ASSIGN and LOST words of one search end leave in the order of assignment, and a LOST word for a replaced finger comes before the ASSIGN word of the finger that replaces it. The tracker's words of one group leave in finger index order. The merge's own ASSIGN and LOST words go before it takes the next peak word.
 
-The merge and the tracker share the link in round-robin order, the merge first after reset, and they alternate while both have words. The report output holds two words, so that the sources see a registered ready. A source that is not served waits, so report back-pressure stalls the merge, then the slices' peak queues, then the dispatcher, and also the tracker. No report is dropped except by a core reset.
+The merge and the tracker share the link in round-robin order, the merge first after reset, and they alternate while both have words. A word passes two stages on its way to the pins, the report unit and the output stage under the pins, each holding two words, so the sources see a registered ready and ``rpt_ready`` acts only on the output stage. A word offered by the merge or the tracker is on ``rpt_data`` with ``rpt_valid`` two ``clk`` cycles later when the link is free, and up to four words can stand between the sources and the pins. A source that is not served waits, so report back-pressure stalls the merge, then the slices' peak queues, then the dispatcher, and also the tracker. No report is dropped except by a core reset.
+
+Power-manager handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``pm_sleep_req`` and ``pm_vdds_ok`` are taken as levels through a two-flop synchroniser on ``clk``, and ``pm_sleep_ack`` is a register on ``clk``. The handshake is four-phase. ``pm_sleep_ack`` is high while the slices are off and isolated, from the core reset on until the first wake. Counted in ``clk`` edges from the edge at which the synchroniser's first flop takes the new level (edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Seen at the ports and in STATUS
+   * - ``pm_sleep_req`` rises while the slices are on
+     - STATUS bit 1 falls at edge D and ``pm_sleep_ack`` rises at edge D + 3, where D is the edge at which the drain is seen complete, at least 3, so at edge 6 with nothing in flight
+   * - ``pm_sleep_req`` low and ``pm_vdds_ok`` high, the later of the two, while the slices are off
+     - STATUS bit 1 rises at edge 20 and ``pm_sleep_ack`` falls at edge 21, and the first job word can reach slice 0 at edge 24 at the earliest for a search whose passes were held over the sleep, or at edge 30 for a search started after wake
+
+The order of the internal events (dispatcher enable, isolation request, clamps, slice clocks and resets) is given in the plan, Function, Power sequence. ``pm_vdds_ok`` is looked at only while the slices are off. A change of ``pm_sleep_req`` during a sequence is answered when the sequence ends (see Requests that meet).
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -281,7 +298,7 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x008
      - STATUS
      - RO
-     - bit 0 time valid, bit 1 slices on (from slice reset release until isolation turns on), bit 2 ``pm_sleep_ack``, bit 3 zero, bit 4 + s slice s busy (its ``st_busy``), bit 8 + c request queue of carrier c not empty, bit 10 dispatcher idle (no search queued, starting or with passes left to choose, and no pass being prepared)
+     - bit 0 time valid, bit 1 slices on (from the slice reset release until the sleep sequence requests isolation, one cycle before the clamps close), bit 2 ``pm_sleep_ack``, bit 3 zero, bit 4 + s slice s busy (its ``st_busy``), bit 8 + c request queue of carrier c not empty, bit 10 dispatcher idle (no search queued, starting or with passes left to choose, and no pass being prepared)
    * - 0x00C
      - IRQ_STATUS
      - W1C
@@ -461,6 +478,8 @@ The tables are SRAMs and keep their contents through both resets. A read of an e
 Requests that meet
 ------------------
 
+Where two requests can meet on one resource, the outcome is as follows. Edges of the power controller are counted as under Power-manager handshake.
+
 .. list-table::
    :header-rows: 1
 
@@ -471,53 +490,80 @@ Requests that meet
      - sample write, pass read, tracker replay read
      - One access a cycle. A queued write goes first when no reader holds the buffer, when three words are queued, or when the word at the head has waited 4,096 cycles, and then the reader loses that cycle as a bubble. A write never overwrites a chip that a chosen or running pass, or a replay, has still to read, and waits instead.
    * - ring buffer of one carrier
-     - pass and tracker replay
-     - A replay is granted only while no pass reads the buffer, and a pass is launched only while no replay holds or requests it, so a waiting replay goes before a waiting pass. A pass and a replay on different buffers run together.
+     - pass launch and tracker replay
+     - A replay is granted only while no pass reads the buffer, and a pass is launched only while no replay holds or requests it, so a replay and a launch that are ready in the same cycle go replay first. A pass and a replay on different buffers run together.
    * - ring buffers
-     - passes of both carriers
-     - One pass at a time. Passes alternate between the carriers whenever both have one to run.
+     - passes of both carriers ready to be chosen
+     - One pass runs at a time. The carrier not chosen last goes first, so passes alternate while both carriers have work. The next pass is chosen during the last 256 chips of the running one and launched in the cycle of its last read at the earliest.
+   * - dispatcher
+     - searches of both carriers ready to start
+     - The carrier not started last goes first. One search is started at a time.
    * - carrier with a pending tracker block
      - dispatcher and tracker
-     - The dispatcher neither chooses nor launches a pass on that carrier until the block's last group has ended. A pass of that carrier already chosen waits for its launch, and no other pass is prepared meanwhile. A pass already running finishes, and the block's replay waits for it.
-   * - tracker blocks of one carrier
-     - a waiting block and the carrier's next block
-     - When the next block is ready before the waiting one has started, the waiting one is skipped and SKIP_COUNT counts it. When both carriers have a block waiting, the carrier not served last goes first.
+     - The dispatcher neither chooses nor launches a pass on that carrier until the block's last group has ended. A pass of that carrier chosen before the block became pending sends its job words, which the slices hold while they slew their masks, and its launch waits for the block. No other pass is prepared meanwhile. A pass already running finishes, and the block's replay waits for it. A search of that carrier may start during the block, and its passes are chosen after it.
+   * - tracker blocks
+     - a waiting block and the same carrier's next block
+     - When the next block is ready before the waiting one has started, the waiting one is skipped and SKIP_COUNT counts it. A block that becomes ready in the cycle in which the waiting one starts waits in its turn, and nothing is skipped. Skips of both carriers in one cycle are counted twice.
+   * - tracker blocks
+     - blocks of both carriers waiting
+     - The carrier not served last goes first.
    * - user table
      - AHB command, dispatcher fetch, tracker fetch
      - One access a cycle, AHB first, then dispatcher, then tracker. A search reads its entry once when it starts, so an entry written during a search applies from the next search of that user. A tracker visit reads whichever mask is stored at its fetch.
    * - finger table
      - AHB command, merge scan and assignment, tracker group
      - Served in turn between tracker groups: a pending AHB command first, then one candidate's scan and assignment, then a group. The merge and the groups alternate while both wait, so a visit and an assignment never interleave on one finger. A finger written by AHB during a block is visited in that block if its carrier matches and the tracker has not yet passed its index.
+   * - USER_LO, USER_HI, FINGER_LO, FINGER_HI
+     - a command's read result and an AHB write
+     - They cannot meet. The core takes no other access while a command is in progress, and the result is loaded before the command's transfer completes.
    * - merge slots
      - searches of one carrier
      - Two slots for each carrier. A search starts only when one is free. Searches that end together are assigned in slot order, carrier 0's two slots before carrier 1's.
    * - peak queues
-     - four slices
-     - The merge takes one word at a time, round robin from the slice after the one last taken.
+     - words from several slices in one cycle
+     - Each slice's word enters its own queue. The merge takes one word at a time, round robin from the slice after the one last taken.
    * - report link
-     - merge and tracker
-     - round robin, as above
+     - words of the merge and the tracker offered in the same cycle
+     - The source not served last goes first, the merge after reset, and the other keeps its word and goes next. Each source's words keep their order.
    * - search queue
      - SRCH_REQ write when four searches of that carrier are queued
-     - The request is dropped and IRQ_STATUS bit 3 set.
-   * - sleep request during a search
-     - power controller and dispatcher
-     - No search starts and no pass is chosen. A pass already chosen is launched, passes run to their end and their peaks are reported. A search with passes left keeps its merge slot and continues after wake, and searches still queued start after wake. SRCH_REQ writes are still queued.
+     - The request is dropped and IRQ_STATUS bit 3 set, also when the dispatcher takes the head of that queue in the same cycle.
+   * - power controller and dispatcher
+     - sleep request during a search or a pass
+     - From edge 2 no search starts and no pass is chosen. A search whose user entry is being fetched still starts and takes its merge slot. A pass already chosen sends its jobs and is launched, waiting for its carrier's tracker block if one is pending, and every pass runs to its end. ``pm_sleep_ack`` rises once the merge has taken every peak word from the slices, and the reports of those peaks may leave after it. A search with passes left keeps its merge slot and continues after wake, and searches still queued start after wake. SRCH_REQ writes are still queued. The tracker, the sample input and the registers are not affected.
+   * - power controller
+     - ``pm_sleep_req`` rises during wake
+     - The wake finishes. ``pm_sleep_ack`` falls at edge 21 and, with nothing started, rises again at edge 25.
+   * - power controller
+     - ``pm_sleep_req`` falls during the drain
+     - The sleep sequence finishes and ``pm_sleep_ack`` rises at edge D + 3. If ``pm_vdds_ok`` is high, wake starts at the next edge and ``pm_sleep_ack`` falls again at edge D + 23.
+   * - power controller
+     - ``pm_vdds_ok`` falls while the slices are on
+     - It is ignored, since it is looked at only while the slices are off.
+   * - power controller
+     - core reset during a sleep or wake sequence
+     - The controller is in the slices-off state from the first edge after ``rst_n`` falls, and wakes the slices again once the core has left reset and both levels allow it.
    * - tracker enable
      - CTRL bit 1 cleared during a block
      - The group in progress finishes, the rest of the block and any waiting blocks are dropped, and no skip is counted.
    * - search enable
      - CTRL bit 0 cleared during a search
-     - Searches that have started run to their end. Queued searches wait.
+     - The write acts from the next cycle, so a search taken in the write's own cycle still starts. Searches that have started run to their end. Queued searches wait.
    * - IRQ_STATUS
      - W1C write and a new event of the same bit in one cycle
      - The bit stays set.
+   * - ECC_SINGLE, ECC_DOUBLE
+     - errors on both carriers in one cycle
+     - Both are counted, and the IRQ_STATUS bit is set once.
    * - counters
      - COUNTER_CLEAR and an event in one cycle
      - The counter reads zero afterwards, and the event is not counted.
    * - long-code load
      - LC_NEXT_HI write and a mark in one cycle
-     - If a load was armed, the mark loads LC_NEXT as it stands after the write and disarms, so the write's arming is used up. Otherwise the write arms the load for the next mark.
+     - The write's arm reaches system time in the cycle after its access. If a load was armed, a mark that reaches system time in that same cycle loads LC_NEXT as it stands after the write and disarms, so the write's arming is used up. Otherwise the write arms the load for the next mark.
+   * - long-code load
+     - LC_NEXT_LO write while a load is armed
+     - A mark loads LC_NEXT as it stands, so software writes LC_NEXT_LO before LC_NEXT_HI.
    * - ECC_INJECT
      - write and an injection in one cycle
      - The written value stands.
@@ -536,14 +582,14 @@ The two resets are independent, and each may be applied alone at any time. No po
 * Every register of the map, so searching and tracking are disabled and the thresholds, TRK_LOCK, LC_NEXT, interrupt enables and counters are zero.
 * The dispatcher with its search queues, the merge with its slots, queues and candidates, the tracker with its waiting blocks, and the report output. A report word on the link that has not been taken is withdrawn.
 * The active-finger register, so no finger is tracked. The user and finger tables keep their contents.
-* The power controller, which goes to the slices-off state (isolation on, slice clocks stopped, slice resets asserted, ``pm_sleep_ack`` high) and wakes the slices again as soon as it sees ``pm_sleep_req`` low and ``pm_vdds_ok`` high.
+* The power controller and the four isolation registers. At the first ``clk`` edge after ``rst_n`` falls the clamps close, the slice clocks stop, the slice resets are asserted and ``pm_sleep_ack`` rises, without a drain. The controller wakes the slices again as soon as it sees ``pm_sleep_req`` low and ``pm_vdds_ok`` high, so with both held that way ``pm_sleep_ack`` falls at the 24th ``clk`` edge after ``rst_n`` rises.
 * The interrupt level, so ``irq`` falls a few ``hclk`` cycles later.
 
 After ``rst_n`` rises, the core leaves reset two ``clk`` edges later and ``smp_ready`` rises at the next edge. Software then writes CTRL, the thresholds, TRK_LOCK and the fingers, and arms LC_NEXT. Searching and tracking resume at the first armed mark.
 
 ``hresetn`` resets the AHB slave alone: ``hreadyout`` goes high, ``hresp`` to OKAY, ``hrdata`` to zero and ``irq`` low until its synchroniser has refilled. The core domain and every register of the map keep their state. A transfer in the first cycle after ``hresetn`` rises is accepted, and it waits until the core side has dropped the acknowledge of any earlier access. An access whose request had reached the core before ``hresetn`` asserted is performed there once, a table command included, and one whose request had not is not performed. No access is performed twice.
 
-Each slice has its own synchronous reset from the power controller, asserted in the sleep sequence and held while the slices are off. The slice clocks run for 18 cycles with reset asserted during wake, so every slice register is reset before isolation turns off. A slice reset clears the slice's job queue and gives it four peak credits, and resets the top's job credits for that slice to two.
+Each slice has its own synchronous reset from the power controller, asserted in the sleep sequence and held while the slices are off. During wake the slices see 18 clock edges with their resets asserted, and their clamps open one edge before the release, so every slice register is reset before its clamp opens. A slice reset clears the slice's job queue and gives it four peak credits, and resets the top's job credits for that slice to two.
 
 Slice ports
 -----------

@@ -79,6 +79,8 @@ Each carrier's 32 bits are written with seven check bits into that carrier's rin
      - 0
      - uncorrectable, data used as read, double error counted
 
+The link's 64 data registers, which load on every accepted word, stand in the north port band under their pins, and take their enable at D rather than through a clock gate. ``smp_ready`` is itself a register, high when neither write queue will be full after the cycle's acceptance and write, and it is gated at the port by the synchronised core reset. It stands with the write queues in the stretch, with the accepted-word and sync flags, since its next value depends on the queues, and fixed in the band its path from ``smp_valid`` crossed the strip twice.
+
 The buffer has one port. Writes wait in a four-word queue for each carrier, and ``smp_ready`` falls when either queue is full. A queue counts a word from its acceptance on the link to its write. A write goes ahead whenever its buffer is idle. While a pass or a replay reads the buffer, writes wait until the queue holds three words or the word at the head of the queue has waited 4,096 cycles, and then one word takes one cycle, which the reader sees as a bubble. At the real sample rate the third word arrives 1,830 cycles after the first, later than the end of the longest pass (1,031 cycles), so alternating passes see no bubble, while a carrier that streams back to back writes one word in every 915 cycles at the cost of one bubble. W is the number of chips written into a buffer, counted from time valid.
 
 Searches, jobs and passes
@@ -136,10 +138,72 @@ The finger moves one eighth chip earlier when E - L exceeds (E + L) >> 3, and on
 
 The finger table is shared by the tracker, the merge and AHB commands, and the tracker's sequencer serves them between groups: a pending AHB command first, then the merge's scan and assignment of one candidate, then the next group. When the merge and a group both wait, they take turns. An AHB finger command reaches the tracker as a one-cycle request and waits there for the group in progress to end. An AHB release (FINGER_CMD bit 2) clears the active bit and sends no report.
 
+Report output
+~~~~~~~~~~~~~
+
+The merge and the tracker each hold one report word in an output register of their own. The report unit in the top stretch takes one word a cycle from them, round robin with the merge first after reset, so that the two alternate while both offer words. It holds two words, an output register and a holding register, and its ready towards the sources depends only on its own registers. Its output feeds the report link's output stage (``srch_report_out``), which stands in the south port band under the ``rpt_`` pins and holds two more words in an output register and a skid register. The stage's ready towards the report unit is the skid register's empty flag, so the report unit sees a registered ready, and ``rpt_ready`` drives only registers in the band. ``rpt_valid`` is the output register's valid gated by the synchronised core reset. The output stage adds one cycle to the report path, so a word offered by the merge or the tracker is on the pins two cycles later when the link is free, and up to four words stand between the sources and the pins.
+
 Power sequence
 ~~~~~~~~~~~~~~
 
-The power controller resets to the slices-off state: isolation on, slice clocks stopped, slice resets asserted and ``pm_sleep_ack`` high. Wake starts whenever the synchronised ``pm_sleep_req`` is low and ``pm_vdds_ok`` high, as levels. The slice clocks run for 16 cycles with reset held, isolation turns off, reset releases and ``pm_sleep_ack`` falls. Sleep starts when ``pm_sleep_req`` is high. The dispatcher then starts no search and chooses no pass, a pass already chosen is still launched, the slices finish their jobs and the merge takes their peaks. Then isolation turns on, the slice clocks stop and the slice resets assert, in that order, and ``pm_sleep_ack`` rises with the slice resets. A search with passes left keeps its merge slot and goes on after wake. A request that changes during a sequence is answered when the sequence ends. The tracker, the sample input and the registers run throughout. The cycle counts are given in the integration document.
+The power controller resets to the slices-off state: isolation on, slice clocks stopped, slice resets asserted and ``pm_sleep_ack`` high. ``pm_sleep_req`` and ``pm_vdds_ok`` pass a two-flop synchroniser on ``clk``, and the controller acts on them as levels. Wake starts whenever it sees ``pm_sleep_req`` low and ``pm_vdds_ok`` high. Sleep starts when it sees ``pm_sleep_req`` high while the slices are on. The dispatcher then starts no search and chooses no pass, a pass already chosen is still launched, the slices finish their jobs and the merge takes their peaks. The drain ends when every slice has returned both job credits, the merge has taken every peak word and no pass is being prepared.
+
+Each slice has an isolation register of its own (``srch_iso``), which resets to 1 and takes the controller's isolation request one cycle later. Its inverse, ORed with ``test_mode``, opens that slice's clamps, so the clamps follow the request by one cycle. The tables count ``clk`` edges from the edge at which the synchroniser's first flop takes the new level (edge 0). In the sleep table, D is the edge at which the controller sees the drain complete, at least 3.
+
+.. list-table:: Sleep
+   :header-rows: 1
+
+   * - Edge
+     - State after the edge
+     - Event
+   * - 0, 1
+     - ON
+     - synchroniser takes ``pm_sleep_req`` high
+   * - 2
+     - DRAIN
+     - dispatcher enable falls, so no search starts and no pass is chosen
+   * - D
+     - ISOLATE
+     - isolation request rises, STATUS bit 1 (slices on) falls
+   * - D + 1
+     - STOP
+     - every slice's isolation register takes the request, and the clamps close
+   * - D + 2
+     - HOLD
+     - slice clock enables fall, and this is the slices' last clock edge
+   * - D + 3
+     - OFF
+     - slice resets asserted, ``pm_sleep_ack`` rises
+
+.. list-table:: Wake
+   :header-rows: 1
+
+   * - Edge
+     - State after the edge
+     - Event
+   * - 0, 1
+     - OFF
+     - synchroniser takes the later of ``pm_sleep_req`` low and ``pm_vdds_ok`` high
+   * - 2
+     - WAKE
+     - slice clock enables rise
+   * - 3
+     - WAKE
+     - first slice clock edge, with the slice resets asserted
+   * - 18
+     - WAKE
+     - isolation request falls
+   * - 19
+     - RELEASE
+     - every slice's isolation register takes the request, and the clamps open
+   * - 20
+     - ON
+     - slice resets released, STATUS bit 1 rises
+   * - 21
+     - ON
+     - ``pm_sleep_ack`` falls, dispatcher enable rises
+
+The slices therefore see 18 clock edges with their resets asserted (edges 3 to 20), and their clamps open one edge before the release. Every slice output but the scan outputs is a reset register, so nothing unknown passes a clamp, and the scan outputs stop at their port gates outside test mode. A search with passes left keeps its merge slot and goes on after wake. A request that changes during a sequence is answered when the sequence ends. A request seen high during wake takes effect at edge 21, where ``pm_sleep_ack`` falls, and with nothing to drain it rises again at edge 25. A request that falls during the drain lets the sleep sequence finish, and wake starts at the next edge if ``pm_vdds_ok`` is high. ``pm_vdds_ok`` is looked at only in the slices-off state. The tracker, the sample input and the registers run throughout.
 
 Thresholds
 ~~~~~~~~~~
@@ -283,6 +347,34 @@ The top is far above its plan. The statement of work puts it at about 17,000 cel
 
 The cell areas leave out the four memories (2 x 3,387.0 and 2 x 361.2 um^2) and the kit cells that the RTL instantiates (the clamps and the slice clock gates). After scan insertion the top's cells take 6,191 um^2 in the first floorplan.
 
+The tracker's number of despreader sets, four, follows from the ring buffer's share and not from the fingers' update rate. Each finger is updated once per 256-chip block of its carrier, which lasts 256 x 915 = 234,240 cycles at the real rate, and at most 128 fingers share that period. For one finger update a set needs the finger's and the user's entries (7 cycles), the mask slew (2 to 96 cycles, 31 on average in the workload run), the replay of the block's 262 chips (266 cycles to the last despread chip), the drain of its squares (about 10 cycles) and the visit (4 cycles). A group costs 279 cycles once, for the group start, the grant, the replay and the drain, and 11 cycles plus the slew for each of its fingers. One set would therefore update all 128 fingers in at most 128 x (279 + 11 + 96) = 49,408 cycles, 21% of a block, so the update period alone needs only one set. More sets save replays, and while the tracker works through a block of a carrier, that carrier's passes wait. With all 128 fingers on one carrier, the worst case:
+
+.. list-table:: Tracker cost for one block, 128 fingers on one carrier
+   :header-rows: 1
+
+   * - Sets
+     - Replays
+     - Ring-buffer reads (cycles, share of a block)
+     - Block pending, average slews
+     - Block pending, longest slews
+   * - 1
+     - 128
+     - 33,536 (14.3%)
+     - 41,088 (17.5%)
+     - 49,408 (21.1%)
+   * - 2
+     - 64
+     - 16,768 (7.2%)
+     - 23,232 (9.9%)
+     - 31,552 (13.5%)
+   * - 4
+     - 32
+     - 8,384 (3.6%)
+     - 14,304 (6.1%)
+     - 22,624 (9.7%)
+
+The figures leave out the merge's finger-table scans between groups and the seek past inactive entries. Fewer sets would do for tracking alone, since one set keeps every finger on its one update per block with 79% of the block to spare. The four sets hold the tracker to under 10% of a carrier's time in the worst case, against 21% with one set and 13.5% with two, at a cost of about 7,900 cells for the three extra sets (2,625 cells each in the first synthesis).
+
 Floorplan
 ---------
 
@@ -366,6 +458,8 @@ The strip is therefore 90.72 by 727.11 um, 8.01 to 1.
 
 In the top stretch the two ring buffers (20.33 by 166.6 um) stand back to back in the middle, centred on the stretch, the western one as drawn and the eastern one mirrored (MY), so that their pins face the logic on each side. The western column (24.5 um wide) holds the AHB slave, the power controller, the user table and the dispatcher, next to the west-edge pins. The eastern column holds the tracker, the finger table, the peak merge and the report output. The user table stands against the west edge and the finger table against the east edge, both at the middle of the stretch with their pins towards their column. Samples enter on the north edge and reports leave on the south edge, and every other port is on the west edge beside the stretch.
 
+Some of the top's cells are placed by the floorplan script and fixed, each on the free sites nearest its target: each slice's clock gate and isolation register beside that slice's clock pin, the sample link's data registers in the north port band under their pins, each slice output's clamp at its pin, and the report output stage's registers in the south port band under theirs. In the top's detailed placement every signal net whose pins lie in more than one of the strip's open regions (the port bands, the two channels and the top stretch) gets a buffer at each region that it passes, so that no wire crosses more than one slice without a buffer, and at the edge where a net meets a slice's pin, since design repair passes by nets with a slice's pin on them.
+
 Clocking
 --------
 
@@ -405,7 +499,11 @@ The slice level has the modes ``func`` and ``shift``. Setup uncertainty is 25 ps
 
 Each slice clock passes one kit clock gate (``ICGx2``) in the top, enabled by the power controller. Synthesis adds clock gates for register groups of at least four flops at both levels. Every clock gate takes ``scan_en`` on its test-enable pin, so that all chains get clocks in shift whatever the top's own chains hold.
 
-The top's registers are clocked together with the slices' own trees, about 650 ps after the clock pin. The port budgets count from the mean arrival of each clock's registers, and the registers that start or end a port path must stand within 5% of the period or 30 ps of it; after the tree builder, the top's tree stage moves each group of port registers that stands more than 12 ps off the mean onto a branch of its own (``flow/port_clocks.tcl``).
+The core clock enters on the west edge at the middle of the top stretch, about 370 um from either end of the strip. Its sinks are the top's registers and clock gates, the four SRAMs, and the four slice clock gates. Each slice clock gate stands beside its slice's clock pin (in the channel for slices 0 and 3, at the stretch's edge for slices 1 and 2), so that the gated clock enters the slice at once, with a fast edge, and the slice's own tree follows it. The slice's timing view gives that tree's insertion as 194 to 240 ps at SS from the clock pin, so a slice's registers stand on average 217 ps after its clock pin, and the top's tree must reach each slice's clock pin about 217 ps before the top's own registers.
+
+The tree stage (``flow/srch_top_cts.tcl``) builds the tree with the kit's tree builder from the pin, with the SRAMs taken off it and hung on register leaves afterwards. The groups of port registers are then held to 12 ps of the mean (``flow/port_clocks.tcl``), since the port budgets count from it and sign-off holds those registers within 5% of the period, and leaf drivers whose clock pins exceed 60 ps of slew at SS grow a size. A step that gave every group of registers off a common arrival, each slice counted at its clock pin plus 217 ps, a branch of its own was tried and withdrawn: on the first floorplan it narrowed the top's registers from 609 to 853 ps to 645 to 785 ps, but with the port-band registers and the slices' gates placed at the strip's ends it moved over 500 groups whose new branches loaded the tree under each other, and it did not settle (run record r13).
+
+The skew limit is the project's, 10% of the period (88.9 ps) over every register of ``clk`` at SS without the timing derates, slices included, measured by flat timing across the hierarchy. The slice's own tree takes 46 ps of it (194 to 240 ps), which leaves the top's tree a window of about 43 ps on either side of the common arrival. Insertion is not limited at the top, since it follows from the length of the strip.
 
 ASAP7's scan flops have no asynchronous reset, so all logic resets synchronously. The core reset ``rst_n`` is asserted asynchronously and leaves a synchroniser on ``clk``, whose two flops are the only reset flops and stay out of the chains. The AHB reset ``hresetn`` is released synchronously to ``hclk`` by the fabric, so it is the ``hclk`` domain's synchronous reset and is timed like any AHB input. Each slice has its own synchronous reset from the power controller. The clock domains meet only at the AHB handshake, whose request, acknowledge, core-ready, core-reset and interrupt signals pass two-flop synchronisers while address and data are held for the whole handshake.
 
@@ -530,7 +628,9 @@ At 8 lanes a Walsh bank takes 8 writes in every 16 cycles and the transform read
 Power
 -----
 
-The UPF (written by the project) has the domains ``PD_TOP`` on VDD and ``PD_SLICE`` on VDDS, one element for each slice instance. Both rails have the same voltage, so there are no level shifters. Every slice output passes a clamp to 0 in the top, built from a kit AND gate behind the wrapper ``srch_clamp`` (59 for each slice), enabled by ``iso_en`` from an always-on register and held open by ``test_mode``. Valid signals clamp to their idle value, so the top never takes a word from a slice that is off. Every slice output is a reset register, so nothing unknown passes a clamp after wake. The sequence is given under Function, Power sequence.
+The UPF (written by the project) has the domains ``PD_TOP`` on VDD and ``PD_SLICE`` on VDDS, one element for each slice instance. Both rails have the same voltage, so there are no level shifters. Every slice output passes a clamp to 0 in the top, built from a kit AND gate behind the wrapper ``srch_clamp`` (59 for each slice). Each slice's clamps are enabled by that slice's own isolation register, an always-on register beside the slice's clock pin and clamps, and ``test_mode`` holds them open, because the isolation registers shift in scan. Valid signals clamp to their idle value, so the top never takes a word from a slice that is off. Every slice output but the scan outputs is a reset register, so nothing unknown passes a clamp after wake, and the scan outputs stop at their port gates outside test mode. The sequence is given under Function, Power sequence.
+
+Every scan output passes one more kit AND gate at its port (``u_scan_gate``, a ``srch_clamp`` of 11 bits), opened by ``test_mode``, so ``scan_out`` is 0 outside test mode and nothing unknown from a chain leaves the block in the functional or sleep mode. The top's own chains (0 to 2) are tied low before that gate in the RTL and end at its input once they are stitched, and the slices' chains pass their clamps and then the gate.
 
 Peak load is all slices searching with every lane busy, while the tracker runs 128 fingers and samples stream in. For IR analysis the SRAMs are taken at the statement of work's figures, which are estimates.
 
@@ -643,4 +743,4 @@ A case is three files in ``tests/cases/NAME/``, read with ``$readmemh``. ``sampl
 
 ``expect.hex`` holds one report expectation a line: a kind, a mask and a value that a report matches under the mask, a count and, for a range, a field and its bounds. Kind 01 wants exactly that many matching reports, 02 allows any number, 03 wants at least that many with the field of the last one within its bounds, and 04 at least that many. Every report must match an expectation.
 
-The four-state power-cycle simulation of the netlist, the four-state reset check and the scan shift simulation through every chain are make targets of their own (``power-cycle``, ``xcheck``, ``scan-sim``), all in Icarus with the kit's cell models. The power-cycle bench stops the slice clocks, holds their resets, and sets every slice flop, latch, clock gate and memory word unknown in every cycle while ``pm_sleep_ack`` is high, then requires that every top register that has become known stays known, that every output stays known, and that the search after wake gives the expected peaks. ``own-checks`` measures the SLVT share, the slice's clock tree (skew at most 10% of the period, insertion at most half of it, both from the tree's own arrivals without the timing derates) and the bump assignment. ``flat-timing`` times the top with the four slice copies' netlists and parasitics in one session, and judges the clock skew there across the whole hierarchy, since at the top alone each slice's clock pin stands early by the slice's own insertion. The top's registers are balanced against the slices' trees, so its insertion is reported without a limit.
+The four-state power-cycle simulation of the netlist, the four-state reset check and the scan shift simulation through every chain are make targets of their own (``power-cycle``, ``xcheck``, ``scan-sim``), all in Icarus with the kit's cell models. The power-cycle bench stops the slice clocks, holds their resets, and sets every slice flop, latch, clock gate and memory word unknown in every cycle while ``pm_sleep_ack`` is high. It runs three cases of the bench on the netlists: ``sleep`` (six off periods, sleep during a search that goes on after wake), ``power_cycle`` (first power-up with ``pm_vdds_ok`` late, sleep between passes with chips arriving while the slices are off, a core reset with VDDS down, three off periods each followed by a search) and ``power_load`` (sleep while all four slices search, samples stream and the tracker runs 128 fingers, with a search queued while off). Each requires that every clamp output of a slice that is off reads 0 in every cycle, that every top register that has become known stays known, that every output stays known, and that every search after a wake gives the reference model's peaks. ``POWER_FAULT=BIT`` holds one clamp of slice 0 open and makes the run fail. ``own-checks`` measures the SLVT share, the slice's clock tree (skew at most 10% of the period, insertion at most half of it, both from the tree's own arrivals without the timing derates) and the bump assignment. ``flat-timing`` times the top with the four slice copies' netlists and parasitics in one session, and judges the clock skew there across the whole hierarchy, since at the top alone each slice's clock pin stands early by the slice's own insertion. The top's registers are balanced against the slices' trees, so its insertion is reported without a limit.

@@ -214,8 +214,8 @@ foreach slice $slices {
   }
 }
 
-# the sample link's input registers and its ready in the north port band, and the report link's output stage in
-# the south one, each under its pin, so that no port path crosses a slice
+# the sample link's data registers in the north port band, and the report link's output stage in the south one,
+# each under its pin
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_sample/data\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
@@ -224,8 +224,10 @@ foreach inst [$block getInsts] {
     place_fixed $inst {*}[port_centre "rpt_data\[$bit\]"]
   }
 }
-foreach {name port} {u_sample/chip_valid_reg smp_valid u_sample/smp_ready_reg smp_ready u_sample/chip_sync_reg smp_sync
-  u_report_out/out_valid_reg rpt_valid u_report_out/skid_valid_reg rpt_ready} {
+# the sample link's ready and its accepted-word and sync flags stay with the placer: the ready follows the write
+# queues in the stretch, and fixed in the band its input from smp_valid crossed the strip twice (-166 ps at
+# placement), while the two flags feed the stretch's clock gates
+foreach {name port} {u_report_out/out_valid_reg rpt_valid u_report_out/skid_valid_reg rpt_ready} {
   place_fixed [find_inst $name] {*}[port_centre $port]
 }
 
