@@ -216,12 +216,22 @@ foreach slice $slices {
 
 # the sample link's data registers in the north port band, and the report link's output stage in the south one,
 # each under its pin
+# a link register's load enable is a gate at its D, placed with it: left to the placer, the sample registers' gates
+# followed the shared accept signal into the stretch, and smp_valid crossed the strip twice (-111 ps at placement)
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_sample/data\\\[([0-9]+)\\\]_reg$} $name -> bit]} {
     place_fixed $inst {*}[port_centre "smp_data\[$bit\]"]
+    set gate [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$gate ne "NULL" && ![[[$gate getInst] getMaster] isBlock]} {
+      place_fixed [$gate getInst] {*}[port_centre "smp_data\[$bit\]"]
+    }
   } elseif {[regexp {^u_report_out/(out|skid)_data\\\[([0-9]+)\\\]_reg$} $name -> kind bit]} {
     place_fixed $inst {*}[port_centre "rpt_data\[$bit\]"]
+    set gate [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$gate ne "NULL" && ![[[$gate getInst] getMaster] isBlock]} {
+      place_fixed [$gate getInst] {*}[port_centre "rpt_data\[$bit\]"]
+    }
   }
 }
 # the sample link's ready and its accepted-word and sync flags stay with the placer: the ready follows the write
