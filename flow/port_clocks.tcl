@@ -157,7 +157,8 @@ proc port_clocks::mean_arrival {group clock} {
   foreach iterm [dict get $group probes] {
     set sum [expr {$sum + [arrival [sta_pin $iterm] $clock]}]
   }
-  return [expr {$sum / [llength [dict get $group probes]]}]
+  set offset [expr {[dict exists $group offset] ? [dict get $group offset] : 0}]
+  return [expr {$sum / [llength [dict get $group probes]] + $offset}]
 }
 
 # the source and stage count that best meet the target from a chain of ancestors
@@ -292,6 +293,103 @@ proc port_clocks::balance {ports} {
         [llength [dict get $group probes]] [expr {$time * 1e12}] [[dict get $group source] getName] \
         [dict get $group stages] $status]
     }
+  }
+  return $failures
+}
+
+# each slice's registers stand its own insertion (offset) after its clock pin, and the tree builder puts the slice's
+# clock gate on a short branch of its own; the gate moves along the tree until the slice's registers meet the mean
+# arrival of the top's registers
+proc port_clocks::balance_slices {clock slices offset} {
+  variable tolerance
+  variable rounds
+  variable stage_delay
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure $clock] name pins means
+  set target [dict get $means slow]
+  set built {}
+  foreach slice $slices {
+    set pin [[$block findInst $slice] findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    while {[string match BUF* [[$gate getMaster] getName]]} {
+      set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "$slice is clocked by [[$gate getMaster] getName], not by a clock gate"
+    }
+    set hook [$gate findITerm CLK]
+    set group [dict create key "$slice block" iterms [list $hook] probes [list $pin] offset $offset]
+    set here [arrival [sta_pin $hook] $clock]
+    set mean [mean_arrival $group $clock]
+    puts [format "%s: registers about %.1f ps, the mean %.1f ps" $slice [expr {$mean * 1e12}] [expr {$target * 1e12}]]
+    set chain [ancestors [$hook getNet] $clock]
+    lassign [choose $chain [expr {$target - ($mean - $here)}]] source stages
+    dict set group chain $chain
+    dict set group source $source
+    dict set group stages $stages
+    dict set group trim 0
+    dict set group created {}
+    lappend built [build $group]
+  }
+
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set next {}
+    set open 0
+    foreach group $built {
+      set error [expr {$target - [mean_arrival $group $clock]}]
+      if {abs($error) <= $tolerance} {
+        lappend next $group
+        continue
+      }
+      incr open
+      set stages [dict get $group stages]
+      set trim [dict get $group trim]
+      if {abs($error) > $stage_delay} {
+        incr stages [expr {round($error / $stage_delay)}]
+      } elseif {$error > 0} {
+        if {[incr trim] > 2} {
+          set trim 0
+          incr stages
+        }
+      } elseif {[incr trim -1] < 0} {
+        set trim 2
+        incr stages -1
+      }
+      set source [dict get $group source]
+      if {$stages < 1} {
+        set chain [dict get $group chain]
+        set index [lsearch -index 0 $chain $source]
+        if {$index + 1 < [llength $chain]} {
+          lassign [lindex $chain $index] - here
+          lassign [lindex $chain [expr {$index + 1}]] source there
+          set stages [expr {max(1, $stages + round(($here - $there) / $stage_delay))}]
+        } else {
+          set stages 1
+        }
+      }
+      set group [unbuild $group]
+      dict set group source $source
+      dict set group stages $stages
+      dict set group trim $trim
+      lappend next [build $group]
+    }
+    set built $next
+    if {!$open} break
+  }
+
+  estimate_parasitics -placement
+  set failures 0
+  foreach group $built {
+    set time [mean_arrival $group $clock]
+    set status [expr {abs($time - $target) <= $tolerance ? "" : "  OFF"}]
+    if {$status ne ""} {
+      incr failures
+    }
+    puts [format "  %s: registers at %.1f ps from %s through %d stages%s" [dict get $group key] [expr {$time * 1e12}] \
+      [[dict get $group source] getName] [dict get $group stages] $status]
   }
   return $failures
 }

@@ -86,6 +86,34 @@ detailed_placement
 
 source flow/port_clocks.tcl
 
+# the slices' registers to the mean of the top's: a slice's registers stand midway between the earliest and latest
+# of its view's clock tree paths after its clock pin, read at the 20 ps of slew that its gate delivers beside the pin
+set slice_insertion {}
+set pattern {_clock_tree_path;\s*cell_rise\(clock_slew\)\s*\{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}
+foreach lib $::env(MACRO_LIBS_SLOW) {
+  if {![string match *srch_slice_slow.lib $lib]} continue
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  foreach kind {min max} {
+    if {![regexp $kind$pattern $text -> slews values]} {
+      error "no $kind clock tree path in $lib"
+    }
+    set slews [split [string map {" " ""} $slews] ,]
+    set values [split [string map {" " ""} $values] ,]
+    lappend slice_insertion [lindex $values [lsearch -exact -real $slews 20.0]]
+  }
+}
+if {[llength $slice_insertion] != 2} {
+  error "no slow view of the slice among the macro views"
+}
+set offset [expr {([lindex $slice_insertion 0] + [lindex $slice_insertion 1]) / 2 * 1e-12}]
+puts [format "slice insertion %.1f to %.1f ps at 20 ps of clock slew, SS" {*}$slice_insertion]
+set off_slices [port_clocks::balance_slices clk {u_slice0 u_slice1 u_slice2 u_slice3} $offset]
+puts "$off_slices slices left more than 12 ps off the mean"
+global_connect
+detailed_placement
+
 # registers on port paths to the mean arrival of their clock, on branches of their own
 set port_clock_ports [list \
   clk [get_ports {smp_valid smp_sync smp_data[*] rpt_ready scan_in[0] scan_in[1]}] \
