@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The kit's SRAM models OR each write into the old word, so data past the first ring wrap is wrong and X stays X after power-up.
      - serious
      - The project's own model of each macro overwrites, starts unknown and reads unknown when disabled. Wrappers load read data only after a read.
-     - ``workload`` (runs past the first ring wrap), and ``make power-cycle``, which fails at present (see the open items)
+     - ``workload`` (runs past the first ring wrap), and ``make power-cycle``, which passes on the synthesized netlists and has not yet run on the final netlists of the current RTL
    * - R7
      - A core reset alone loses the long-code phase.
      - serious

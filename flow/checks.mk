@@ -62,10 +62,11 @@ xcheck-netlist: build/srch_slice/1_synth.v build/srch_top/1_synth.v $(CELL_MODEL
 	vvp -n $(CHECKS)/xcheck/netlist.vvp | tee $(CHECKS)/xcheck/netlist.log
 	grep -q '^XCHECK PASS' $(CHECKS)/xcheck/netlist.log
 
-# the power cases on the netlists, every slice flop, latch and memory word made unknown while the slices are off;
+# the power cases on the final netlists (POWER_TOP_NETLIST and POWER_SLICE_NETLIST name others, such as the
+# synthesized ones), every slice flop, latch and memory word made unknown while the slices are off;
 # POWER_FAULT=BIT holds that clamp bit of slice 0 open (bit 1 is pk_valid), a bad input on which every case must fail
-POWER_TOP_NETLIST ?= build/srch_top/1_synth.v
-POWER_SLICE_NETLIST ?= build/srch_slice/1_synth.v
+POWER_TOP_NETLIST ?= build/srch_top/6_final.v
+POWER_SLICE_NETLIST ?= build/srch_slice/6_final.v
 POWER_CASES ?= sleep power_cycle power_load
 POWER_FAULT ?=
 

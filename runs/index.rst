@@ -126,5 +126,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 56,665
      - r12_top_frozen_rtl
+   * - closure RTL, strip buffers, first rebuild
+     - top
+     - global route, stopped on congestion
+     - -139.93
+     - -1,219
+     - +8.95
+     - 912
+     - 
+     - 57,167
+     - r13_top_closure_first
+   * - pins spread, no gates on link registers, D gates placed
+     - top
+     - detailed placement
+     - -9.10
+     - -9
+     - -8.18
+     - 
+     - 
+     - 56,564
+     - r13_top_closure_first
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

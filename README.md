@@ -3,16 +3,16 @@ Baotou-SRCH
 
 Baotou-SRCH is the reverse-link searcher of a cdma2000 base-station modem, built in ASAP7 for a 1.125 GHz core clock. It buffers the chips of two 1x carriers on two receive antennas in ring buffers, searches each user's delay window with four searcher slices (long code and short PN set by mask, despreading, a 64-point fast Hadamard transform, noncoherent energy, profile and peak scan), merges the peaks into up to 128 fingers, and keeps every finger on its path with an early-late tracker. The always-on top `srch_top` runs on VDD. The slice `srch_slice` is hardened once and placed four times on the switched rail VDDS, which the chip drops at light traffic while the top keeps buffering and tracking.
 
-![srch_slice routed, memories along the north edge, pins on the south edge](runs/srch_slice_route.png)
+![srch_top routed (r12): slice 0 at the north end, slices 1 and 2 either side of the top stretch, slice 3 at the south end; M7 carries the top's wires over the slices](runs/srch_top_route.png)
 
 The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budgets), the ports and registers are in `doc/interface.rst`, chip integration notes in `doc/integration.rst`, and the review of the plan in `doc/design_review.rst`. Run records are in `runs/`.
 
 Status
 ------
 
-The design is not signed off. RTL freeze is declared at commit `3e6be05` (below). The slice is signed off at its own level on the frozen RTL: its whole `signoff run` ends `SIGNOFF PASS` (27 checks passed, seven not applicable, `runs/r11_slice_frozen_rtl.rst`). The top has been built on the frozen RTL through detailed routing, GDS and its hand-off views by `make`, and its first whole `signoff run` is recorded (`runs/r12_top_frozen_rtl.rst`): `SIGNOFF FAIL` with 23 checks passed; rtl, clocks and levels failed (the first two have rows added after the run started, the third because the slice's GDS was written again after its own run, which has since been repeated); gatesim, slack and electrical are open. Figures come from the runs named in the last column, on the frozen RTL unless the row says otherwise, and the table was last brought up to date in the commit that changes it. The top's layout figures come from the flow as of commit `6b299da`; the next commit changes only a comment in the tree stage's script, which makes `make` rerun the top from that stage.
+The design is not signed off. The slice is signed off at its own level: its whole run on its routed database of r11 (`runs/r11_slice_frozen_rtl.rst`), with the timing views of r13, ends `SIGNOFF PASS` with 28 checks passed. The last complete build of the top, to GDS with a whole sign-off run, is the first full pass on the frozen RTL (`runs/r12_top_frozen_rtl.rst`, flow as of commit `6b299da`): `SIGNOFF FAIL` with 23 checks passed. The table's figures come from that pass and from the slice's run unless a row names another run.
 
-![srch_top routed: slice 0 at the north end, slices 1 and 2 either side of the top stretch, slice 3 at the south end; M7 carries the top's wires over the slices](runs/srch_top_route.png)
+The closure round that followed (`runs/r13_top_closure_first.rst`) changed the RTL after freeze for the checks that failed (commit `195eba5`) and reworked the top's flow: cells placed by hand at the slices and in the port bands, buffers for every wire that crosses a slice or reaches one, port branches that reach the strip's ends, each slice's clock gate moved along the tree until its registers meet the top's mean, slice views indexed by clock and data slew (the slice signs off again on them), link pins spread over their edges, and no clock gates on the link registers in the port bands. The top is being rebuilt on these: its first rebuild stopped at global routing on congestion in the south port band, whose cause the second removes, and the second had passed its tree stage when this was written. No routed database of the top on the current RTL exists yet, so the top's figures in the table are r12's unless a row says otherwise.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,24 +25,24 @@ The design is not signed off. RTL freeze is declared at commit `3e6be05` (below)
 | SLVT share | at most 35% of cells | slice 15.1%, top 13.8% (final) | `make vt-share` |
 | Slice starting utilisation | 53% | 52.9% | floorplan check |
 | Channels between slices | at most 12 um | 9.18 um | floorplan check |
-| Outline | about 8 to 1 | 90.72 x 727.38 um, 8.01 to 1 | floorplan check |
+| Outline | about 8 to 1; slice at most 10,600 um2, top at most 68,500 um2 (goals at RTL freeze) | slice 89.59 x 117.18 um (10,498 um2); top 90.72 x 746.28 um (67,703 um2, 8.23 to 1) in the current floorplan | floorplan log, `runs/r13_top_closure_first.rst` |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | both routed within them, no violation left | `runs/r12_top_frozen_rtl.rst` |
 | Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | slice 0.17% (1.19 mV) at 26.9 mW; top VDDS 1.571%, VSS 1.711% and VDD 1.147% at 144 mW with the slices' own power (`--only levels,power,ir` after the slice's repeated run; the whole run, before it, gave the slices no power) | `runs/r11_slice_frozen_rtl.rst`, `runs/r12_top_frozen_rtl.rst` |
-| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | fails on the final netlists: the slices' `scan_out` is unknown after reset; passes on the synthesized netlists, and on the final ones with `scan_out` forced low (diagnostic) | `runs/r12_top_frozen_rtl.rst` |
+| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | three cases (`sleep`, `power_cycle`, `power_load`: the statement of work's scenarios) pass on the synthesized netlists of the current RTL, with every clamp output of a slice that is off checked every cycle, and fail with a clamp held open; not yet run on final netlists of the current RTL (r12's final netlists failed on `scan_out`, which the RTL now holds low) | `make power-cycle`, `runs/r13_top_closure_first.rst` |
 | Scan shift through every chain | all chains | passes, eleven chains at the top | `runs/r12_top_frozen_rtl.rst` |
-| Mutants | 85% of 30 and 70% of 20 | slice 86.7% and 95%; top 27 of 30 and 19 of 20, the four survivors shown unreachable from the ports | `runs/r12_top_frozen_rtl.rst` |
+| Mutants | 85% of 30 and 70% of 20 | slice 86.7% and 95%; top 27 of 30 and 19 of 20 on the current RTL, one survivor new (a clamp's enable stuck open, which the bench cannot see and the power-cycle simulation catches) | `runs/r13_top_closure_first.rst` |
 | Coverage, lines and branches | 90% | slice 100% and 100%; top passes | `signoff --only coverage` |
 | Port registers, ASAP7 (sign-off) | 5% of the period or 30 ps of the mean | top passes at every corner after the port branches | `runs/r12_top_frozen_rtl.rst` |
 | Clock skew (project's limit, 10% of the period) | 88.9 ps | slice 47.2 ps, insertion 227 to 274 ps; top flat 202.8 ps, insertion 553.5 to 756.3 ps | `make flat-timing`, `runs/r12_top_frozen_rtl.rst` |
 
-Closed: the specification and reference model, the full RTL of both levels, the self-checking top-level bench (eleven runs) with mutants and coverage passing at both levels and running in CI, constraints by mode, both levels to GDS by `make`, the slice's sign-off, the top's first whole sign-off run, scan stitching and the scan shift simulation, the balancing of the top's port registers, and RTL freeze.
+Closed: the specification and reference model, the full RTL of both levels, the self-checking top-level bench (eleven runs) with mutants and coverage passing at both levels and running in CI, constraints by mode, both levels to GDS by `make` (the top on the frozen RTL), the slice's sign-off, scan stitching and the scan shift simulation, the balancing of the top's port registers, the hand-off targets (`make handoff`: views for both levels, read back by OpenROAD and OpenSTA, pin order, UPF check), and the power-cycle simulation's scenarios on the synthesized netlists.
 
-Open, each with its figure in `signoff/pending`: the top's timing (setup on the scan, report and isolation paths that cross slices, hold in the report stage), slew on long wires and two clock pins, and an ECO round for them; gate-level simulation from all ones, where a slice assertion fires before the slice's reset; the rtl check, where synthesis made a register without reset into a constant (the dispatcher's `pass_length[0]`); the four-state power-cycle simulation of the final netlists (`scan_out`); and flat timing across the hierarchy, where the clock skew is 202.8 ps and slice 0's clock gate stands in the stretch, 128 um from its slice, so that the slice's first clock buffer takes 162 ps on the worst path. The RTL changes that these call for (the assertion, scan outputs held low outside test mode, and a reset for `pass_length`) are for the next pass.
+Open, each with its figure in `signoff/pending`: the top's routed database on the current RTL, and with it the top's sign-off, flat timing at both corners, the power-cycle simulation on the final netlists and `make signoff` from a clean checkout; the clock skew across the hierarchy (202.8 ps in r12 against the project's 88.9 ps), for which a designed trunk to the strip's ends is needed, since the tree builder reaches them 80 to 140 ps after its mean; and the slice's sign-off on its new views, which changed after its last run.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit `3e6be05`, which added the resets that the four-state power-cycle simulation asked for (`runs/r09_power_cycle_diagnosis.rst`). From that commit on, an RTL change needs a reason from a report, a review or a failing test, written in its commit message. Known weaknesses at freeze: another synthesis of the slice's code generator let an unexplained unknown reach slice 0's Walsh bank in the power-cycle simulation, and a register-port read of a finger-table entry that was never written returns unknown data.
+The RTL was frozen at commit `3e6be05`. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message. Commit `195eba5` made the changes that the first full pass asked for (the report output stage in the south port band, an isolation register per slice, scan outputs held low outside test mode, a reset for `pass_length`, and the slice's credit assertion waiting for its first reset), each with the report or check behind it. Known weaknesses: another synthesis of the slice's code generator let an unexplained unknown reach slice 0's Walsh bank in an earlier power-cycle simulation, a register-port read of a finger-table entry that was never written returns unknown data, and the bench does not see a slice clamp held open (the power-cycle simulation does).
 
 Building and testing
 --------------------
@@ -51,4 +51,4 @@ The tools are those of the machine image: Yosys with `read_slang`, OpenROAD and 
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow of `srch_slice` through global placement, `signoff run --early` on the placed slice and on the top's synthesized netlist, and `scripts/check_floorplan.py` on both levels.
 
-`make place` builds both levels through detailed placement, `make -k signoff` rebuilds every level to GDS, runs the whole sign-off of the slice and then of the top, and then the project's own checks (`scan-sim`, `xcheck`, `power-cycle`, `own-checks`, `flat-timing`), which `flow/checks.mk` defines. Each stage writes a checkpoint under `build/` and reruns only when the content of its inputs changes. The flow runs at eight threads (`THREADS`) and the top's detailed route at twelve, the counts at which the recorded runs were made, since the placer and routers repeat exactly only at a fixed count. `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/`.
+`make place` builds both levels through detailed placement, `make -k signoff` rebuilds every level to GDS, builds the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC under `build/handoff/`, read back by OpenROAD and OpenSTA, and the pin order of the north, south and west edges), runs the whole sign-off of the slice and then of the top (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars), and then the project's own checks (`scan-sim`, `xcheck`, `power-cycle`, `own-checks`, `flat-timing`, `upf-check`, `ir-sum`), which `flow/checks.mk` and `flow/handoff.mk` define. `make power-cycle` runs three bench cases on the netlists (`POWER_CASES`, about 45 minutes), and `POWER_FAULT=BIT` holds a clamp of slice 0 open to show that the check fails. Each stage writes a checkpoint under `build/` and reruns only when the content of its inputs changes. The flow runs at eight threads (`THREADS`), the top's tree stage at four and its detailed route at twelve, the counts at which the recorded runs were made, since the placer, the tree stage and the routers repeat exactly only at a fixed count. `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/`.
