@@ -146,5 +146,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 
      - 56,564
      - r13_top_closure_first
+   * - slices balanced on the tree
+     - top
+     - clock tree
+     - -57.24
+     - -211
+     - -91.68
+     - 
+     - 
+     - 57,280
+     - r13_top_closure_first
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

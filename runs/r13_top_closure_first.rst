@@ -111,6 +111,25 @@ The tree stage of the second rebuild showed what the slices' clock gates beside 
 
 The mean of the top's registers was 643.7 ps.
 
+After the tree stage of the second rebuild (repaired, extracted by placement estimates), setup was -57.24 ps and hold -91.68 ps at FF:
+
+::
+
+   u_reset_sync/rst_n_out_reg/QN  smp_ready (output)                    -57.24   setup, SS
+   smp_valid (input)              u_sample/pending[1][2]_reg/D          -36.13   setup, SS
+   u_reset_sync/rst_n_out_reg/QN  rpt_valid (output)                    -19.08   setup, SS
+   u_slice3/pk_data[37]           g_slice[3].u_link/pk_data[37]_reg/D   -91.68   hold, FF
+   u_report_out/out_data[6]_reg   u_report/rpt_valid_reg/SI             -82.81   hold, FF (shift path)
+
+The slices meet the mean at SS, but at FF their own insertion is shorter against the top's tree, which the balancing at SS does not see, and hold into the links still misses. The link outputs' valid and ready are gated at the ports by the synchronised core reset, whose register stands in the stretch 370 um from both link edges, and the sample link's write-queue counts take ``smp_valid`` across the strip. 32 groups of port registers stayed more than 12 ps off the mean (the worst 61 ps late, against sign-off's 44.45 ps): the slices' new branches loaded the tree under the port branches' sources.
+
+State at the end of the round
+-----------------------------
+
+The top's second rebuild was in global routing when this record was written; no routed database, GDS or sign-off run of the top on the current RTL exists, and flat timing, the power-cycle simulation on final netlists and the scan shift simulation have not been run on it. The slice's whole sign-off run on its r11 database with the new views ends ``SIGNOFF PASS`` (28 checks passed). The CI dry run from a clean clone passed on commit ``0279309``.
+
+Open, for the next round, each with its cause above: hold into the links at FF (the slices' branches balanced at SS only), the core reset's way to the link outputs' gates, the sample write queues' counts across the strip, the port groups left off the mean, and the whole-tree skew, for which a designed trunk is needed. The ECO stage on the routed database is not wired into the flow yet.
+
 Slice views
 -----------
 
