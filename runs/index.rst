@@ -156,5 +156,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 
      - 57,280
      - r13_top_closure_first
+   * - slices balanced on the tree
+     - top
+     - global route
+     - -17.78
+     - -463
+     - +9.42
+     - 0
+     - 
+     - 57,367
+     - r13_top_closure_first
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

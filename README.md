@@ -12,12 +12,12 @@ Status
 
 The design is not signed off. The slice is signed off at its own level: its whole run on its routed database of r11 (`runs/r11_slice_frozen_rtl.rst`), with the timing views of r13, ends `SIGNOFF PASS` with 28 checks passed. The last complete build of the top, to GDS with a whole sign-off run, is the first full pass on the frozen RTL (`runs/r12_top_frozen_rtl.rst`, flow as of commit `6b299da`): `SIGNOFF FAIL` with 23 checks passed. The table's figures come from that pass and from the slice's run unless a row names another run.
 
-The closure round that followed (`runs/r13_top_closure_first.rst`) changed the RTL after freeze for the checks that failed (commit `195eba5`) and reworked the top's flow: cells placed by hand at the slices and in the port bands, buffers for every wire that crosses a slice or reaches one, port branches that reach the strip's ends, each slice's clock gate moved along the tree until its registers meet the top's mean, slice views indexed by clock and data slew (the slice signs off again on them), link pins spread over their edges, and no clock gates on the link registers in the port bands. The top is being rebuilt on these: its first rebuild stopped at global routing on congestion in the south port band, whose cause the second removes, and the second had passed its tree stage (setup -57.24 ps, hold -91.68 ps at FF, both on paths whose causes r13 names) and was in global routing when this was written. No routed database of the top on the current RTL exists yet, so the top's figures in the table are r12's unless a row says otherwise.
+The closure round that followed (`runs/r13_top_closure_first.rst`) changed the RTL after freeze for the checks that failed (commit `195eba5`) and reworked the top's flow: cells placed by hand at the slices and in the port bands, buffers for every wire that crosses a slice or reaches one, port branches that reach the strip's ends, each slice's clock gate moved along the tree until its registers meet the top's mean, slice views indexed by clock and data slew (the slice signs off again on them), link pins spread over their edges, and no clock gates on the link registers in the port bands. The top is being rebuilt on these: its first rebuild stopped at global routing on congestion in the south port band, whose cause the second removes, and the second reached global routing with no overflow, setup -17.78 ps (inside the peak merge), hold +9.42 ps and no slew miss; its detailed route was running when this was written. No routed database of the top on the current RTL exists yet, so the top's figures in the table are r12's unless a row says otherwise.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 889 ps | slice +1.64 ps in sign-off; top -40.7 ps in sign-off (-49.74 ps in the flow), flat -103.1 ps (r12); top's tree stage on the current RTL -57.24 ps (r13) | `runs/r11_slice_frozen_rtl.rst`, `runs/r12_top_frozen_rtl.rst`, `runs/r13_top_closure_first.rst` |
-| Hold, FF | 0 ps | slice +3.98 ps in sign-off; top -9.7 ps in sign-off and flat (-19.6 ps at SS, r12); top's tree stage on the current RTL -91.68 ps (r13) | same |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 889 ps | slice +1.64 ps in sign-off; top -40.7 ps in sign-off (-49.74 ps in the flow), flat -103.1 ps (r12); top on the current RTL -17.78 ps at global routing (r13) | `runs/r11_slice_frozen_rtl.rst`, `runs/r12_top_frozen_rtl.rst`, `runs/r13_top_closure_first.rst` |
+| Hold, FF | 0 ps | slice +3.98 ps in sign-off; top -9.7 ps in sign-off and flat (-19.6 ps at SS, r12); top on the current RTL +9.42 ps at global routing (r13) | same |
 | Hypothesis interval, scaled to 16 lanes | at most 16 cycles | 16.00 (32.00 at 8 lanes) | bench `workload` |
 | Sustained interval, scaled to 16 lanes | recorded | 23.82 (47.63 at 8 lanes) | bench `workload` |
 | Slice size | about 25,000 cells | 20,841 logic cells in sign-off, 22,066 after synthesis, at 8 lanes (31,010 at 16) | `runs/r11_slice_frozen_rtl.rst` |
