@@ -499,11 +499,11 @@ The slice level has the modes ``func`` and ``shift``. Setup uncertainty is 25 ps
 
 Each slice clock passes one kit clock gate (``ICGx2``) in the top, enabled by the power controller. Synthesis adds clock gates for register groups of at least four flops at both levels. Every clock gate takes ``scan_en`` on its test-enable pin, so that all chains get clocks in shift whatever the top's own chains hold.
 
-The core clock enters on the west edge at the middle of the top stretch, about 370 um from either end of the strip. Its sinks are the top's registers and clock gates, the four SRAMs, and the four slice clock gates. Each slice clock gate stands beside its slice's clock pin (in the channel for slices 0 and 3, at the stretch's edge for slices 1 and 2), so that the gated clock enters the slice at once, with a fast edge, and the slice's own tree follows it. The slice's timing view gives that tree's insertion as 194 to 240 ps at SS from the clock pin, so a slice's registers stand on average 217 ps after its clock pin, and the top's tree must reach each slice's clock pin about 217 ps before the top's own registers.
+The core clock enters on the west edge at the middle of the top stretch, about 370 um from either end of the strip. Its sinks are the top's registers and clock gates, the four SRAMs, and the four slice clock gates. Each slice clock gate stands beside its slice's clock pin (in the channel for slices 0 and 3, at the stretch's edge for slices 1 and 2), so that the gated clock enters the slice at once, with a fast edge, and the slice's own tree follows it. The slice's timing view gives that tree's insertion as 200 to 246 ps at SS from the clock pin, at the 20 ps of slew that the gate delivers, so a slice's registers stand on average 223 ps after its clock pin, and the top's tree must reach each slice's clock pin about 223 ps before the top's own registers.
 
 The tree stage (``flow/srch_top_cts.tcl``) builds the tree with the kit's tree builder from the pin, with the SRAMs taken off it and hung on register leaves afterwards. The builder puts each slice's clock gate on a short branch of its own, so each gate then moves along the tree, on a branch of delay stages from a later net, until the slice's registers (its clock pin's arrival plus 223 ps, the middle of the view's clock tree paths at the 20 ps of slew that the gate delivers) meet the mean of the top's registers at SS within 12 ps. The groups of port registers are then held to 12 ps of the mean (``flow/port_clocks.tcl``), since the port budgets count from it and sign-off holds those registers within 5% of the period; a branch that reaches a port band spreads its stages along the way as repeaters. Finally leaf drivers whose clock pins exceed 60 ps of slew at SS grow a size. The balancing is made at SS alone, and the hold repair that follows covers the fast corner, where the slices' own insertion is shorter against the top's tree. A step that gave every group of registers off a common arrival, each slice counted at its clock pin plus 217 ps, a branch of its own was tried and withdrawn: on the first floorplan it narrowed the top's registers from 609 to 853 ps to 645 to 785 ps, but with the port-band registers and the slices' gates placed at the strip's ends it moved over 500 groups whose new branches loaded the tree under each other, and it did not settle (run record r13).
 
-The skew limit is the project's, 10% of the period (88.9 ps) over every register of ``clk`` at SS without the timing derates, slices included, measured by flat timing across the hierarchy. The slice's own tree takes 46 ps of it (194 to 240 ps), which leaves the top's tree a window of about 43 ps on either side of the common arrival. Insertion is not limited at the top, since it follows from the length of the strip.
+The skew limit is the project's, 10% of the period (88.9 ps) over every register of ``clk`` at SS without the timing derates, slices included, measured by flat timing across the hierarchy. The slice's own tree takes 46 ps of it (200 to 246 ps), which leaves the top's tree a window of about 43 ps on either side of the common arrival. Insertion is not limited at the top, since it follows from the length of the strip.
 
 ASAP7's scan flops have no asynchronous reset, so all logic resets synchronously. The core reset ``rst_n`` is asserted asynchronously and leaves a synchroniser on ``clk``, whose two flops are the only reset flops and stay out of the chains. The AHB reset ``hresetn`` is released synchronously to ``hclk`` by the fabric, so it is the ``hclk`` domain's synchronous reset and is timed like any AHB input. Each slice has its own synchronous reset from the power controller. The clock domains meet only at the AHB handshake, whose request, acknowledge, core-ready, core-reset and interrupt signals pass two-flop synchronisers while address and data are held for the whole handshake.
 
