@@ -12,7 +12,7 @@ Status
 
 The design is not signed off. The slice is signed off at its own level: its whole run on its routed database of r11 (`runs/r11_slice_frozen_rtl.rst`), with the timing views of r13, ends `SIGNOFF PASS` with 28 checks passed. The last complete build of the top, to GDS with a whole sign-off run, is the first full pass on the frozen RTL (`runs/r12_top_frozen_rtl.rst`, flow as of commit `6b299da`): `SIGNOFF FAIL` with 23 checks passed. The table's figures come from that pass and from the slice's run unless a row names another run.
 
-The closure round that followed (`runs/r13_top_closure_first.rst`) changed the RTL after freeze for the checks that failed (commit `195eba5`) and reworked the top's flow: cells placed by hand at the slices and in the port bands, buffers for every wire that crosses a slice or reaches one, port branches that reach the strip's ends, each slice's clock gate moved along the tree until its registers meet the top's mean, slice views indexed by clock and data slew (the slice signs off again on them), link pins spread over their edges, and no clock gates on the link registers in the port bands. The top is being rebuilt on these: its first rebuild stopped at global routing on congestion in the south port band, whose cause the second removes, and the second reached global routing with no overflow, setup -17.78 ps (inside the peak merge), hold +9.42 ps and no slew miss; its detailed route was running when this was written. No routed database of the top on the current RTL exists yet, so the top's figures in the table are r12's unless a row says otherwise.
+The closure round that followed (`runs/r13_top_closure_first.rst`) changed the RTL after freeze for the checks that failed (commit `195eba5`) and reworked the top's flow: cells placed by hand at the slices and in the port bands, buffers for every wire that crosses a slice or reaches one, port branches that reach the strip's ends, each slice's clock gate moved along the tree until its registers meet the top's mean, slice views indexed by clock and data slew (the slice signs off again on them), link pins spread over their edges, and no clock gates on the link registers in the port bands. The top is being rebuilt on these: its first rebuild stopped at global routing on congestion in the south port band, whose cause the second removes, and the second reached global routing with no overflow, setup -17.78 ps (inside the peak merge), hold +9.42 ps and no slew miss; its detailed route was running when this was written. The r13 figures come from the flow as of commit `a3b018c`. No routed database of the top on the current RTL exists yet, so the top's figures in the table are r12's unless a row says otherwise.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ The closure round that followed (`runs/r13_top_closure_first.rst`) changed the R
 
 Closed: the specification and reference model, the full RTL of both levels, the self-checking top-level bench (eleven runs) with mutants and coverage passing at both levels and running in CI, constraints by mode, both levels to GDS by `make` (the top on the frozen RTL), the slice's sign-off, scan stitching and the scan shift simulation, the balancing of the top's port registers, the hand-off targets (`make handoff`: views for both levels, read back by OpenROAD and OpenSTA, pin order, UPF check), and the power-cycle simulation's scenarios on the synthesized netlists.
 
-Open, each with its figure in `signoff/pending`: the top's routed database on the current RTL, and with it the top's sign-off, flat timing at both corners, the power-cycle simulation on the final netlists and `make signoff` from a clean checkout; the clock skew across the hierarchy (202.8 ps in r12 against the project's 88.9 ps), for which a designed trunk to the strip's ends is needed, since the tree builder reaches them 80 to 140 ps after its mean; and the slice's sign-off on its new views, which changed after its last run.
+Open, each with its figure in `signoff/pending`: the top's routed database on the current RTL, and with it the top's sign-off, flat timing at both corners, the power-cycle simulation on the final netlists and `make signoff` from a clean checkout; the clock skew across the hierarchy (202.8 ps in r12 against the project's 88.9 ps), for which a designed trunk to the strip's ends is needed, since the tree builder reaches them 80 to 140 ps after its mean.
 
 RTL freeze
 ----------
