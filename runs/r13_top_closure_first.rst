@@ -128,7 +128,7 @@ State at the end of the round
 
 With the link pins spread, the second rebuild's global route ended with no overflow on any layer (M2 35%, M3 44%, M7 26% of their capacity), against 912 in the first. After the repair with the global route's wires, setup was -17.78 ps (inside the peak merge, ``u_merge/fassign_entry[7]_reg`` to ``candidate[1][32]_reg``; TNS -462.83 ps), hold +9.42 ps with 1,038 hold buffers, which mended the links' hold at FF, and no slew, capacitance or fanout miss; the paths of the tree stage (the core reset to the link outputs, ``smp_valid`` to the write queues) were mended by the repair. Detailed routing was started on it at the end of the round; no routed database, GDS or sign-off run of the top on the current RTL exists, and flat timing, the power-cycle simulation on final netlists and the scan shift simulation have not been run on it. The slice's whole sign-off run on its r11 database with the new views ends ``SIGNOFF PASS`` (28 checks passed). The CI dry run from a clean clone passed on commit ``0279309``.
 
-Open, for the next round: the detailed route, the top's sign-off, flat timing and the power-cycle and scan simulations on the final netlists; setup inside the peak merge at global routing (-17.78 ps); the slices' branches balanced at SS only, whose hold at FF the repair mended with buffers; the port groups left off the mean (the worst 61 ps at the tree stage); and the whole-tree skew, for which a designed trunk is needed. The ECO stage on the routed database is not wired into the flow yet.
+Open, for the next round: the detailed route, the top's sign-off, flat timing and the power-cycle and scan simulations on the final netlists; setup inside the peak merge at global routing (-17.78 ps); the slices' branches balanced at SS only, whose hold at FF the repair mended with buffers; the port groups left off the mean (the worst 61 ps at the tree stage); and the whole-tree skew, for which a designed trunk is needed. The ECO stage on the routed database (``flow/eco.tcl``, with its rules in ``flow/eco.mk``, which the Makefile does not include yet) was tried on r12's routed top at four threads: its repair took setup from -49.74 to +1.88 ps and hold from -19.59 to +10.01 ps before routing (on r12's parasitics for the old nets, so optimistic), with 44 slew buffers and 282 hold buffers, but no run finished its detailed route. With the routed nets held as special wiring a pass took 24 to 34 minutes, and the best run stopped at 28 violations (mostly M2 shorts) after about 78 minutes; the version that also reroutes nets with M2 over new cells has not run to its end. Extraction in the stage's own session drops the router's 80,059 patches, so it extracts in a session of its own.
 
 Slice views
 -----------
