@@ -229,6 +229,9 @@ build/%/6_final.sum: build/%/5_2_route.odb flow/final.tcl flow/timing.tcl flow/l
 build/%/6_final.odb: build/%/6_final.sum
 	IN=build/$*/5_2_route.odb $(timed) $(openroad) flow/final.tcl $(log)
 
+# the top's final stage reads the ECO stage's database
+include flow/eco.mk
+
 # layout: the kit's cells, and at the top the slice's own GDS
 GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(MACRO_LEFS)
@@ -297,7 +300,7 @@ synth: build/srch_slice/1_synth.v build/srch_top/1_synth.v
 floorplan: build/srch_slice/2_3_pdn.odb build/srch_top/2_3_pdn.odb
 place: build/srch_slice/3_3_scan.odb build/srch_top/3_3_scan.odb
 cts: build/srch_slice/4_cts.odb build/srch_top/4_cts.odb
-route: build/srch_slice/5_2_route.odb build/srch_top/5_2_route.odb
+route: build/srch_slice/5_2_route.odb build/srch_top/5_3_eco.odb
 final: build/srch_slice/6_final.odb build/srch_top/6_final.odb
 gds: build/srch_slice/6_final.gds build/srch_top/6_final.gds
 views: $(SLICE_LEF) $(SLICE_IDEAL_LIBS)

@@ -1,13 +1,19 @@
-# timing repair on the routed database: slew and load, then setup at the slow corner and hold at the fast one on
-# extracted wires, with only the touched nets routed again. At the top it is mostly detailed routing, so it takes the
-# route stage's thread count
-build/srch_top/5_3_eco.sum build/srch_top/5_3_eco.odb: private THREADS = 12
-build/srch_top/5_3_eco.sum: $(SLICE_LIBS)
-
-build/%/5_3_eco.sum: SETTINGS = $(ROUTE_SETTINGS)
-build/%/5_3_eco.sum: build/%/5_2_route.odb flow/eco.tcl flow/timing.tcl flow/load.tcl constraints/%_func.sdc \
-  $(LIBS_SLOW) $(LIBS_FAST) FORCE
+# the top's last timing violations, mended on its routed database by threshold flavour alone (flow/eco.tcl), so
+# that no wire changes; the final stage of the top reads its result
+build/srch_top/5_3_eco.sum: SETTINGS = $(ROUTE_SETTINGS)
+build/srch_top/5_3_eco.sum: build/srch_top/5_2_route.odb flow/eco.tcl flow/timing.tcl flow/load.tcl \
+  constraints/srch_top_func.sdc $(SLICE_LIBS) $(LIBS_SLOW) $(LIBS_FAST) FORCE
 	$(update_sum)
 
-build/%/5_3_eco.odb: build/%/5_3_eco.sum
-	IN=build/$*/5_2_route.odb $(timed) $(openroad) flow/eco.tcl $(log)
+build/srch_top/5_3_eco.odb: build/srch_top/5_3_eco.sum
+	IN=build/srch_top/5_2_route.odb SDC=constraints/srch_top_func.sdc REPORTS=$(@D)/reports DESIGN=srch_top OUT=$@ \
+	openroad -no_init -no_splash -exit flow/eco.tcl $(log)
+
+build/srch_top/6_final.sum: SETTINGS = $(TIMING_SETTINGS)
+build/srch_top/6_final.sum: build/srch_top/5_3_eco.odb flow/final.tcl flow/timing.tcl flow/load.tcl \
+  constraints/srch_top_func.sdc FORCE
+	$(update_sum)
+
+build/srch_top/6_final.odb: build/srch_top/6_final.sum
+	IN=build/srch_top/5_3_eco.odb SDC=constraints/srch_top_func.sdc REPORTS=$(@D)/reports DESIGN=srch_top OUT=$@ \
+	openroad -no_init -no_splash -exit flow/final.tcl $(log)

@@ -1,3 +1,8 @@
+# the last timing violations of a routed database, mended by threshold flavour alone: the kit's R, L and SL cells of
+# one function and strength share their outline and pins, so a swap leaves every wire as it was and needs no
+# routing. Setup paths at the slow corner take faster flavours, hold paths at either corner slower ones, each swap
+# only where the other check keeps its margin. A routed repair with new buffers was tried on the top and
+# withdrawn: the router's first passes took as long as the whole route, and no run of it ended clean
 source flow/load.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
@@ -6,10 +11,9 @@ set block [ord::get_db_block]
 set out [file rootname $::env(OUT)]
 set reports $::env(REPORTS)
 file mkdir $reports
-set top_layer $::env(TOP_LAYER)
 
-# extraction drops the router's patches from the wires it reads, so the routed database is extracted in a session
-# of its own
+# extraction drops the router's patches from the wires that it reads, so the routed database is extracted in a
+# session of its own
 exec openroad -no_init -no_splash -exit << "
   source flow/load.tcl
   read_db $::env(IN)
@@ -21,319 +25,168 @@ foreach corner $corners {
 }
 report_timing 5_3_eco_before
 
-# cell and pin states, to find what the repair touched
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# flavours from slow to fast, by the kit's suffix
+set flavours {R L SL}
+set swap_margin 10.0
+set slvt_share 0.33
+set rounds 20
+
+proc flavour {master} {
+  if {[regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master - base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
 }
 
-proc cell_states {} {
-  set states {}
+proc slvt_count {} {
+  set count 0
+  set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [cell_state $inst]
-  }
-  return $states
-}
-
-proc signal_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr count
     }
   }
-  return $nets
+  return [list $count $cells]
 }
 
-proc net_pins {} {
-  set pins {}
-  foreach net [signal_nets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names [list [$inst getName] [[$iterm getMTerm] getName] {*}[cell_state $inst]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
+# the cell one step faster (+1) or slower (-1), if the kit has it with the same outline
+proc neighbour {inst step} {
+  global flavours
+  set master [$inst getMaster]
+  set parts [flavour [$master getName]]
+  if {$parts eq ""} {
+    return ""
   }
-  return $pins
-}
-
-# only new and resized cells move
-proc place_changed {cells_before} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [cell_state $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  lassign $parts base current
+  set index [expr {[lsearch $flavours $current] + $step}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  set other [[ord::get_db] findMaster $base[lindex $flavours $index]]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+    return ""
   }
-  global_connect
+  return $other
 }
 
-set cells_before [cell_states]
-set pins_before [net_pins]
-
-# slew and load on the extracted wires, with no estimate for new nets (EST-0027)
-repair_design
-
-# setup by sizing alone, since on a routed database the resizer builds buffer trees from global routes, which nets
-# with wires lack (RSZ-0074). Hold with the test inputs free, as in the stages before
-repair_timing -setup -repair_tns 100 -skip_buffering -verbose
-foreach port $::env(TEST_PORTS) {
-  unset_case_analysis [get_ports $port]
-}
-repair_timing -hold -hold_margin 10 -verbose
-foreach port $::env(TEST_PORTS) {
-  set_case_analysis 0 [get_ports $port]
-}
-place_changed $cells_before
-check_placement -verbose
-
-# a net whose pins changed or moved loses its wires
-set rerouted 0
-foreach {name pins} [net_pins] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL" && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins)} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    incr added
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-puts "$added cells added, $resized resized, $rerouted nets to route again"
-
-# the router's first passes cover the whole die however few nets are left to it, and take as long as in the first
-# route while the routed nets are its own. Held as special wiring, fixed shapes to the router, they make a pass
-# three to four times shorter. A held net's guides go, since the router stops on those of special nets (DRT-0218)
-proc hold {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
+# the worst slack of the other check at a cell's outputs, so that a swap that mends one check cannot break the
+# other
+proc output_slack {inst property} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
     }
   }
-  foreach rect [patches $wire] {
-    odb::dbSBox_create $swire {*}$rect NONE
-  }
-  $net clearGuides
-  $net setSpecial
+  return $worst
 }
 
-proc release {net} {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-}
-
-# the path iterator leaves the router's patches out; their offsets from their points are read from the wire's data
-proc patches {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set points {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-      set layer [$decoder getLayer]
-    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-    } elseif {$op == $odb::dbWireDecoder_RECT} {
-      lappend points [list $layer {*}$point]
-    }
-  }
-  set rects {}
-  if {[llength $points]} {
-    for {set i 0} {$i < [$wire length]} {incr i} {
-      if {([$wire getOpcode $i] & 0x1f) == 14} {
-        lassign [lindex $points [llength $rects]] layer x y
-        lappend rects [list $layer [expr {$x + [$wire getData $i]}] [expr {$y + [$wire getData [incr i]]}] \
-          [expr {$x + [$wire getData [incr i]]}] [expr {$y + [$wire getData [incr i]]}]]
-      }
-    }
-  }
-  return $rects
-}
-
-# a held wire on M2 over a new or resized cell can leave a pin of it no way out, so such nets are routed again too
-set tile [lindex [[$block getGCellGrid] getGridX] 1]
-set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    set box [$inst getBBox]
-    set corners [list [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] [expr {[$box xMax] + $pitch}] \
-      [expr {[$box yMax] + $pitch}]]
-    for {set i [expr {[lindex $corners 0] / $tile}]} {$i <= [lindex $corners 2] / $tile} {incr i} {
-      for {set j [expr {[lindex $corners 1] / $tile}]} {$j <= [lindex $corners 3] / $tile} {incr j} {
-        dict lappend changed $i,$j $corners
-      }
-    }
-  }
-}
-
-proc over_changed {net} {
-  global changed tile
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set level [[$via getBottomLayer] getRoutingLevel]
-      } else {
-        set level [[$shape getTechLayer] getRoutingLevel]
-      }
-      if {$level > 2} continue
-      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
-      for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
-        for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
-          if {![dict exists $changed $i,$j]} continue
-          foreach box [dict get $changed $i,$j] {
-            lassign $box a b c d
-            if {$x0 < $c && $x1 > $a && $y0 < $d && $y1 > $b} {
-              return 1
-            }
-          }
-        }
-      }
+proc on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
     }
   }
   return 0
 }
 
-set held {}
-set cleared 0
-foreach net [signal_nets] {
-  if {[$net getWire] eq "NULL"} continue
-  if {[over_changed $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  } else {
-    dict set held $net [[$net getWire] length]
-    hold $net
+# the cells along the violating paths of one check; cells of the clock network, latches and hand-placed cells stay
+proc path_cells {delay scenes} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $scenes -group_path_count 400 -endpoint_path_count 1 \
+      -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set name [get_full_name [get_property $point pin]]
+      set slash [string last / $name]
+      if {$slash < 0} continue
+      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [$inst isFixed] || [on_clock $inst]
+          || [regexp {^(DLL|DHL|ICG)} [[$inst getMaster] getName]]} continue
+      dict set cells [$inst getName] $inst
+    }
   }
+  return [dict values $cells]
 }
-puts "[dict size $held] routed nets held, $cleared over new or resized cells routed again"
 
-# the global router routes just the nets without wires, in the layers of the global route stage. It counts no
-# special wiring but power, so the held wires are obstructions meanwhile, a pitch wide so that each takes its track
-set above [[[ord::get_db_tech] findLayer $top_layer] getUpperLayer]
-set above [[$above getUpperLayer] getName]
-proc route_globally {} {
-  global block held top_layer above reports
-  set obstructions {}
-  foreach net [dict keys $held] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia]} {
-          set layer [$box getTechLayer]
-          set half [expr {[$layer getPitch] / 2}]
-          lappend obstructions [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $half}] \
-            [expr {[$box yMin] - $half}] [expr {[$box xMax] + $half}] [expr {[$box yMax] + $half}]]
-        }
+# the worst slack over the path groups (one path end each)
+proc worst {delay scenes} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $scenes] {
+    set slack [get_property $path_end slack]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# step: +1 for setup at the slow corner, -1 for hold at both
+set swapped {}
+proc mend {delay scenes step other_property} {
+  global rounds swap_margin slvt_share swapped
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set slack [worst $delay $scenes]
+    if {$slack >= 0} break
+    set count 0
+    foreach inst [path_cells $delay $scenes] {
+      set other [neighbour $inst $step]
+      if {$other eq ""} continue
+      if {$step > 0 && [string match *_SL [$other getName]]} {
+        lassign [slvt_count] slvt cells
+        if {$slvt + 1 > $slvt_share * $cells} continue
       }
+      if {[output_slack $inst $other_property] < $swap_margin} continue
+      dict set swapped [$inst getName] [[$inst getMaster] getName]
+      replace_cell [$inst getName] [$other getName]
+      incr count
     }
-  }
-  set_routing_layers -signal M2-$above -clock M4-$above
-  set_global_routing_layer_adjustment M2-$top_layer 0.25
-  set_global_routing_layer_adjustment $top_layer 0
-  set_global_routing_layer_adjustment $above 1.0
-  global_route -congestion_report_file $reports/5_3_congestion.rpt -allow_congestion -verbose
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-route_globally
-
-# a pin left without access points stops the router (DRT-1231), also on nets that the repair did not touch; such a
-# net loses its wires too, and the router runs again. The pass limit ends a route that no longer converges
-for {set pass 1} {1} {incr pass} {
-  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  set failed [catch {
-    tee -variable route_log {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 12 -verbose 1}
-  } message]
-  if {!$failed} {
-    break
-  }
-  set pins {}
-  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    lappend pins $pin
-  }
-  if {$pass == 3 || ![llength $pins]} {
-    error $message
-  }
-  foreach pin [lsort -unique $pins] {
-    set net [[$block findITerm $pin] getNet]
-    if {[dict exists $held $net]} {
-      release $net
-      dict unset held $net
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "[$net getName] routed again for $pin"
-  }
-  route_globally
-}
-dict for {net length} $held {
-  release $net
-  if {[[$net getWire] length] != $length} {
-    error "the router changed the held net [$net getName]"
+    puts "[expr {$delay eq "max" ? "setup" : "hold"}] round $round: worst [format %.2f $slack] ps, $count swaps"
+    if {$count == 0} break
   }
 }
 
-set drc [open $reports/5_3_eco_drc.rpt]
-set violations [regexp -all {violation type} [read $drc]]
-close $drc
-if {$violations} {
-  error "$violations routing violations remain"
+# a swap that sped a cell may break hold elsewhere through a shared input, so hold comes last
+set before_setup [worst max slow]
+set before_hold [worst min $corners]
+mend max slow 1 slack_min
+mend min $corners -1 slack_max
+
+# the swaps must leave every outline where it was, or the wires would no longer fit
+set changed 0
+dict for {name master} $swapped {
+  set inst [$block findInst $name]
+  set old [[ord::get_db] findMaster $master]
+  set new [$inst getMaster]
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "$name changed its outline from $master to [$new getName]"
+  }
+  if {$master ne [$new getName]} {
+    incr changed
+  }
 }
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
+lassign [slvt_count] slvt cells
+puts [format "eco: %d cells swapped; in this session setup %.2f to %.2f ps, hold %.2f to %.2f ps; SLVT %d of %d cells\
+  (%.1f%%)" $changed $before_setup [worst max slow] $before_hold [worst min $corners] $slvt $cells \
+  [expr {100.0 * $slvt / $cells}]]
 write_db $::env(OUT)
 
-# timing on the new wires, extracted once the database is written
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out.spef
-foreach corner $corners {
-  read_spef -corner $corner $out.spef
-}
-report_timing 5_3_eco
+# after swaps the session's incremental timing read paths up to a period off at the fast corner, which a new
+# session did not, so the stage's figures come from a session of its own on the written database
+exec openroad -no_init -no_splash -exit << "
+  source flow/load.tcl
+  read_db $::env(OUT)
+  set ::clock_tree_built 1
+  source flow/timing.tcl
+  foreach corner \$corners {
+    read_spef -corner \$corner ${out}_before.spef
+  }
+  report_timing 5_3_eco
+" >@ stdout 2>@ stderr
