@@ -204,8 +204,22 @@ module srch_job_ctrl (
 
   assign code_delay = entry_delay[code_slot];
 
+`ifndef SYNTHESIS
+  // the slice's reset comes from a power-controller register that holds any value until the core reset reaches it,
+  // so the checks start at the slice's first reset
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a job word only comes with a credit, and a job only starts on slewed masks
-  assert property (@(posedge clk) disable iff (!rst_n) !job_valid || !occupied[write_pointer]);
-  assert property (@(posedge clk) disable iff (!rst_n) !start_now || slew_state == SLEW_READY);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !job_valid || !occupied[write_pointer]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !start_now || slew_state == SLEW_READY);
+`endif
 
 endmodule

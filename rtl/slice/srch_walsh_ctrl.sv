@@ -232,9 +232,23 @@ module srch_walsh_ctrl (
     end
   end
 
+`ifndef SYNTHESIS
+  // the slice's reset comes from a power-controller register that holds any value until the core reset reaches it,
+  // so the checks start at the slice's first reset
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the writer and the transform never meet on one bank, and symbols never wait for the transform
-  assert property (@(posedge clk) disable iff (!rst_n) !(bank_write[0] && read_request && !read_bank));
-  assert property (@(posedge clk) disable iff (!rst_n) !(bank_write[1] && read_request && read_bank));
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_done && write_end && reading && !read_done));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(bank_write[0] && read_request && !read_bank));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(bank_write[1] && read_request && read_bank));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_done && write_end && reading && !read_done));
+`endif
 
 endmodule
