@@ -6,7 +6,7 @@ Integration
 Outline and pins
 ----------------
 
-The outline is a strip 90.72 um wide running north to south between the front end and the finger demodulators. Its length follows the synthesized sizes by the formulas of the plan, Floorplan. It is 740.07 um in the routed top of the frozen RTL, from which this section and Bumps take their figures. The signal pins are on M5 along the north and south edges and on M4 along the west edge, each 0.024 um wide along its edge. The supply pins are the bump pads on M9 (see Bumps).
+The outline is a strip 90.72 um wide running north to south between the front end and the finger demodulators. Its length follows the synthesized sizes by the formulas of the plan, Floorplan. It is 746.28 um in the routed top of r14, from which this section and Bumps take their figures. The signal pins are on M5 along the north and south edges and on M4 along the west edge, each 0.024 um wide along its edge. The supply pins are the bump pads on M9 (see Bumps).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ The power manager and the regulator must guarantee the following:
 Bumps
 -----
 
-Supply enters from a 50 um bump array centred on the strip, with as many sites as whole 20 um pads fit along each side: floor((W - 20) / 50) + 1 = 2 columns at x = 20.36 and 70.36 um, and floor((H - 20) / 50) + 1 = 15 rows at y = (H - 700) / 2 + 50 j (j = 0 to 14), which is 20.035 + 50 j um for H = 740.07 um. Sites alternate between a supply and VSS as a checkerboard, VSS where the column and row numbers add to an odd number. A supply site over a slice carries VDDS and one over the top stretch VDD. Each bump is a pin of its net on M9, made of the pieces of that net's M9 straps that cross the bump's 20 um pad. ``scripts/check_bumps.py`` holds the database to these rules (make target ``bumps``, part of ``own-checks``).
+Supply enters from a 50 um bump array centred on the strip, with as many sites as whole 20 um pads fit along each side: floor((W - 20) / 50) + 1 = 2 columns at x = 20.36 and 70.36 um, and floor((H - 20) / 50) + 1 = 15 rows at y = (H - 700) / 2 + 50 j (j = 0 to 14), which is 23.14 + 50 j um for H = 746.28 um. Sites alternate between a supply and VSS as a checkerboard, VSS where the column and row numbers add to an odd number. A supply site over a slice carries VDDS, and any other supply site VDD (the top stretch, and the channels between slices 3 and 2 and between slices 1 and 0). Each bump is a pin of its net on M9, made of the pieces of that net's M9 straps that cross the bump's 20 um pad. ``scripts/check_bumps.py`` holds the database to these rules (make target ``bumps``, part of ``own-checks``).
 
 .. list-table:: Bump map, routed top, north at the bottom of the table
    :header-rows: 1
@@ -257,77 +257,77 @@ Supply enters from a 50 um bump array centred on the strip, with as many sites a
      - West, x = 20.36 um
      - East, x = 70.36 um
    * - 0
-     - 20.035
+     - 23.14
      - slice 3
      - VDDS
      - VSS
    * - 1
-     - 70.035
+     - 73.14
      - slice 3
      - VSS
      - VDDS
    * - 2
-     - 120.035
-     - slice 3
-     - VDDS
+     - 123.14
+     - channel
+     - VDD
      - VSS
    * - 3
-     - 170.035
+     - 173.14
      - slice 2
      - VSS
      - VDDS
    * - 4
-     - 220.035
+     - 223.14
      - slice 2
      - VDDS
      - VSS
    * - 5
-     - 270.035
+     - 273.14
      - top stretch
      - VSS
      - VDD
    * - 6
-     - 320.035
+     - 323.14
      - top stretch
      - VDD
      - VSS
    * - 7
-     - 370.035
+     - 373.14
      - top stretch
      - VSS
      - VDD
    * - 8
-     - 420.035
+     - 423.14
      - top stretch
      - VDD
      - VSS
    * - 9
-     - 470.035
+     - 473.14
      - top stretch
      - VSS
      - VDD
    * - 10
-     - 520.035
+     - 523.14
      - slice 1
      - VDDS
      - VSS
    * - 11
-     - 570.035
+     - 573.14
      - slice 1
      - VSS
      - VDDS
    * - 12
-     - 620.035
-     - slice 0
-     - VDDS
+     - 623.14
+     - channel
+     - VDD
      - VSS
    * - 13
-     - 670.035
+     - 673.14
      - slice 0
      - VSS
      - VDDS
    * - 14
-     - 720.035
+     - 723.14
      - slice 0
      - VDDS
      - VSS
@@ -339,23 +339,23 @@ Supply enters from a 50 um bump array centred on the strip, with as many sites a
      - Bumps
      - Sites (column, j)
    * - VDD
-     - 5
-     - east 5, 7, 9 and west 6, 8
+     - 7
+     - west 2, 6, 8, 12 and east 5, 7, 9
    * - VDDS
-     - 10
-     - west 0, 2, 4, 10, 12, 14 and east 1, 3, 11, 13
+     - 8
+     - west 0, 4, 10, 14 and east 1, 3, 11, 13
    * - VSS
      - 15
      - every other site
 
-VDDS crosses the top stretch on M7 to M9 beside VDD, and VDD runs the length of the strip to feed the channels and port bands. Slices 0 and 3 have three VDDS bumps each and slices 1 and 2 two each.
+VDDS crosses the top stretch on M7 to M9 beside VDD, and VDD runs the length of the strip to feed the channels and port bands. Each slice has two VDDS bumps.
 
 IR drop
 -------
 
 The statement of work allows a static drop of 3% on VDD and on VDDS at 1.25 times peak-load power, which is 2.4% at peak. The drops of the two levels add, so the limit is shared between them in the levels' limits files: 0.5% inside the slice, from its pins to its cells, and 1.9% in the top, from the bumps to the top's cells and to the slices' pins. The top's share binds both rails there and the ground. Peak load is all slices searching with every lane busy, while the tracker runs 128 fingers and samples stream in. The SRAMs are taken at the statement of work's powers (2.0 mW per ``fakeram_256x64``, 1.2 mW per ``fakeram7_128x64`` and 4.0 mW per ``fakeram7_2048x39``), and each slice at the power of its own sign-off run, so every figure below is an estimate.
 
-.. list-table:: Static drop at peak, frozen RTL
+.. list-table:: Static drop at peak, final databases (r14)
    :header-rows: 1
 
    * - Level
@@ -367,17 +367,17 @@ The statement of work allows a static drop of 3% on VDD and on VDDS at 1.25 time
      - 0.5%
      - 0.625%
      - 26.9 mW each
-     - 0.17% (1.19 mV)
+     - VDDS 0.170% (1.19 mV), VSS 0.125% (0.88 mV)
    * - top
      - 1.9%
      - 2.375%
-     - 144.0 mW with the four slices
-     - VDDS 1.571% (11 mV), VSS 1.711% (12 mV), VDD 1.147% (8.03 mV)
+     - 148.0 mW with the four slices
+     - VDDS 1.793% (12.5 mV), VSS 1.669% (11.7 mV), VDD 1.146% (8.02 mV)
    * - block
      - 2.4%
      - 3.0%
      - 
-     - at most 1.88% at peak, 2.35% at 1.25 x peak
+     - VDDS 1.962%, VSS 1.794%, VDD 1.146% at peak, at most 2.45% at 1.25 x peak
 
 The drop ahead of the bumps, in the package and the chip's own grid, is not part of these shares and is chip integration's to budget.
 
@@ -391,10 +391,10 @@ In shift, ``scan_en`` and ``test_mode`` are high, both rails are on and both clo
 
    * - Chain (bit of ``scan_in`` and ``scan_out``)
      - Domain
-     - Flops, frozen RTL
+     - Flops (r14)
    * - 0, 1
      - top, ``clk``
-     - 3,944 each
+     - 4,011 and 4,012
    * - 2
      - top, ``hclk``
      - 89

@@ -166,5 +166,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 
      - 57,367
      - r13_top_closure_first
+   * - routed, extracted
+     - top
+     - detailed route
+     - -51.33
+     - -2,200
+     - -32.11
+     - 
+     - 0
+     - 57,367
+     - r14_top_routed_rebuild
+   * - flavour ECO
+     - top
+     - ECO, final
+     - -51.30
+     - -272
+     - -30.45
+     - 
+     - 0
+     - 57,367
+     - r14_top_routed_rebuild
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

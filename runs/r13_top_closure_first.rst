@@ -24,7 +24,7 @@ Each change answers a failing check or a timing report of r12 (commit ``195eba5`
    * - gatesim from all ones: the credit assertion fires before the slice's first reset
      - the assertion waits for that reset (simulation only)
 
-The bench passes all eleven runs, and the top's coverage and mutants pass (27 of 30 and 19 of 20). One survivor is new: a clamp's enable stuck open in slice 1 (mutant 15), which the bench cannot see since it never reads a slice that is off; the power-cycle simulation's clamp check fails on that fault (``POWER_FAULT``), but it is not part of the mutant run, so the survivor stands as a listed weakness of the bench.
+The bench passes all eleven runs, and the top's coverage and mutants pass (27 of 30 and 19 of 20). Mutant 15 holds one clamp gate of slice 1 open (``g_slice[1].u_clamp.g_bit[44]``, bit 2 of the peak word's tag). It is not new: it survives in every earlier mutants run of the top. The bit reaches only the merge's peak queue, which takes it when ``pk_valid`` is high, and that clamp still works, so no output of the top ever differs; the proof that would set it aside does not finish on the full design. The power-cycle simulation's clamp check sees such a fault (``POWER_FAULT``), but it is not part of the mutant run, so the survivor stands as a listed weakness of the bench.
 
 Wires across the slices
 -----------------------
