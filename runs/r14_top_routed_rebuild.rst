@@ -74,7 +74,7 @@ The session's incremental timing read the fast corner's setup up to a period off
 Sign-off of the top
 -------------------
 
-The first whole run on the final database (``signoff run signoff/srch_top.toml --record``, commit ``6c1039b``) ended ``SIGNOFF FAIL srch_top: 22 passed; failed: rtl, drc, levels; open: gatesim, slack, clocks, electrical``. The rtl check failed only because its pending row was stale, and gatesim from all ones failed on the slice's job-controller assertion at time 0. Commit ``7bce208`` makes the slice's remaining assertions wait for the slice's first reset (simulation only, with both synthesized netlists unchanged) and brings the pending list up to date. ``--only gatesim`` then passed all 22 runs. The recorded run on that commit, after the slice's own run, ends ``SIGNOFF OPEN srch_top (not signed off): 25 passed; open: drc, slack, clocks, electrical``. Equivalence, LVS, routing, crossings, the bench on the netlists, gatesim, mutants, power and IR pass. Peak power is 148.0 mW with the four slices. What is open:
+The first whole run on the final database (``signoff run signoff/srch_top.toml --record``, commit ``6c1039b``) ended ``SIGNOFF FAIL srch_top: 22 passed; failed: rtl, drc, levels; open: gatesim, slack, clocks, electrical``. The rtl check failed only because its pending row was stale, and gatesim from all ones failed on the slice's job-controller assertion at time 0. Commit ``7bce208`` makes the slice's remaining assertions wait for the slice's first reset (simulation only, with both synthesized netlists unchanged) and brings the pending list up to date. ``--only gatesim`` then passed all 22 runs. The recorded run on that commit, after the slice's own run, ends ``SIGNOFF OPEN srch_top (not signed off): 25 passed; open: drc, slack, clocks, electrical``. Equivalence, LVS, routing, crossings, the bench on the netlists, gatesim, mutants, power and IR pass. Peak power is 148.0 mW with the four slices. The slice's recorded and release runs on the same commit end ``SIGNOFF PASS`` (28 and 29 checks passed), and the top's release run ends ``SIGNOFF FAIL srch_top (not signed off): 26 passed; failed: drc, slack, clocks, electrical``, since the release bars fail every open item. What is open:
 
 .. list-table::
    :header-rows: 1
