@@ -79,7 +79,7 @@ Each carrier's 32 bits are written with seven check bits into that carrier's rin
      - 0
      - uncorrectable, data used as read, double error counted
 
-The link's 64 data registers, which load on every accepted word, stand in the north port band under their pins, and take their enable at D rather than through a clock gate. ``smp_ready`` is itself a register, high when neither write queue will be full after the cycle's acceptance and write, and it is gated at the port by the synchronised core reset. It stands with the write queues in the stretch, with the accepted-word and sync flags, since its next value depends on the queues, and fixed in the band its path from ``smp_valid`` crossed the strip twice.
+The link's 64 data registers, which load on every accepted word, stand in the north port band under their pins, and take their enable at D rather than through a clock gate. ``smp_ready`` is itself a register, high when neither write queue will be full after the cycle's acceptance and write, and it is gated at the port by the synchronised core reset. The write queues count their words from the registered accepted-word flag, not from ``smp_valid``, so ``smp_valid`` and ``smp_sync`` end in registers in the north band: the ready, the accepted-word and sync flags and the enables of the data registers, all under their pins. The ready's next value is one of two room flags that the queues compute in the stretch, for the next word with or without a word accepted in this cycle, chosen in the band by that cycle's acceptance; only the room flags cross the strip, once, from registers. The behaviour at the ports is unchanged cycle for cycle. Before this change (r14) ``smp_valid`` reached the queues' counts in the stretch through their adders, 370 um from its pin, and missed setup by 40.6 ps at SS.
 
 The buffer has one port. Writes wait in a four-word queue for each carrier, and ``smp_ready`` falls when either queue is full. A queue counts a word from its acceptance on the link to its write. A write goes ahead whenever its buffer is idle. While a pass or a replay reads the buffer, writes wait until the queue holds three words or the word at the head of the queue has waited 4,096 cycles, and then one word takes one cycle, which the reader sees as a bubble. At the real sample rate the third word arrives 1,830 cycles after the first, later than the end of the longest pass (1,031 cycles), so alternating passes see no bubble, while a carrier that streams back to back writes one word in every 915 cycles at the cost of one bubble. W is the number of chips written into a buffer, counted from time valid.
 

@@ -153,6 +153,132 @@ proc mend {delay scenes step other_property} {
   }
 }
 
+# clock branches first, by the same swaps. The tree was balanced on estimated wires, and the routed ones differ most
+# where a clock wire crosses a slice (r14: slices 0 and 3 came 70 ps after the top's mean, and the north band's sample
+# registers 80 ps). A group is one slice, seen at its clock pin plus its registers' insertion inside it, or the
+# registers of one leaf net that holds a port register. Its private cells, from its leaf driver up for as long as each
+# drives nothing else, step one flavour faster when the group stands late of the mean at the slow corner, or slower
+# when early, a step a round. Clock-pin slew at the typical corner is left to sign-off, which sees it.
+set clock_tolerance 10e-12
+proc clock_group_time {group corner} {
+  set sum 0
+  foreach pin [dict get $group probes] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk $corner]} {
+      error "no clk arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + [dict get $times clk $corner]}]
+  }
+  return [expr {$sum / [llength [dict get $group probes]] + [dict get $group offset]}]
+}
+
+proc private_cells {net} {
+  set cells {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master]} break
+    lappend cells $inst
+    set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    set net [$input getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+  }
+  return $cells
+}
+
+# the slices' insertion inside them, midway between the earliest and latest of the slow view's clock tree paths at
+# 20 ps of clock slew, as the tree stage balanced them
+set insertion {}
+set pattern {_clock_tree_path;\s*cell_rise\(clock_slew\)\s*\{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}
+foreach lib $::env(MACRO_LIBS_SLOW) {
+  if {![string match *srch_slice_slow.lib $lib]} continue
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  foreach kind {min max} {
+    if {![regexp $kind$pattern $text -> slews values]} {
+      error "no $kind clock tree path in $lib"
+    }
+    set slews [split [string map {" " ""} $slews] ,]
+    set values [split [string map {" " ""} $values] ,]
+    lappend insertion [lindex $values [lsearch -exact -real $slews 20.0]]
+  }
+}
+if {[llength $insertion] != 2} {
+  error "no slow view of the slice among the macro views"
+}
+set slice_offset [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2 * 1e-12}]
+
+set clock_groups {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "srch_slice"} continue
+  set pin [$inst findITerm clk]
+  lappend clock_groups [dict create name [$inst getName] probes [list [sta::find_pin "[$inst getName]/clk"]] \
+    offset $slice_offset cells [private_cells [$pin getNet]]]
+}
+set port_registers {}
+foreach pin [concat \
+    [get_fanout -from [get_ports {smp_valid smp_sync smp_data[*] rpt_ready}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports {smp_ready rpt_valid rpt_data[*]}] -startpoints_only -flat]] {
+  if {[sta::Pin_is_top_level_port $pin]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  dict set port_registers [[$clock getNet] getName] 1
+}
+foreach name [dict keys $port_registers] {
+  set net [$block findNet $name]
+  set probes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend probes [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+  }
+  if {![llength $probes]} continue
+  lappend clock_groups [dict create name $name probes $probes offset 0 cells [private_cells $net]]
+}
+
+set clock_swaps 0
+for {set round 1} {$round <= 2} {incr round} {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure clk] - - means
+  set target [dict get $means slow]
+  set count 0
+  foreach group $clock_groups {
+    set error [expr {[clock_group_time $group slow] - $target}]
+    if {abs($error) <= $clock_tolerance} continue
+    set step [expr {$error > 0 ? 1 : -1}]
+    set moved 0
+    foreach inst [dict get $group cells] {
+      set other [neighbour $inst $step]
+      if {$other eq ""} continue
+      dict set swapped [$inst getName] [[$inst getMaster] getName]
+      replace_cell [$inst getName] [$other getName]
+      incr moved
+    }
+    puts [format "clock round %d: %s %+.1f ps from the mean %.1f ps, %d of %d private cells a flavour %s" $round \
+      [dict get $group name] [expr {$error * 1e12}] [expr {$target * 1e12}] $moved [llength [dict get $group cells]] \
+      [expr {$step > 0 ? "faster" : "slower"}]]
+    incr count $moved
+  }
+  incr clock_swaps $count
+  if {$count == 0} break
+}
+sta::worst_slack_cmd max
+lassign [::clock_arrival::measure clk] - - means
+foreach group $clock_groups {
+  set error [expr {[clock_group_time $group slow] - [dict get $means slow]}]
+  if {abs($error) > $clock_tolerance} {
+    puts [format "clock: %s stays %+.1f ps from the mean" [dict get $group name] [expr {$error * 1e12}]]
+  }
+}
+puts "clock: $clock_swaps swaps on private clock branches"
+
 # a swap that sped a cell may break hold elsewhere through a shared input, so hold comes last
 set before_setup [worst max slow]
 set before_hold [worst min $corners]

@@ -189,7 +189,10 @@ proc port_clocks::balance {ports} {
   foreach {clock inputs outputs} $ports {
     lassign [::clock_arrival::measure $clock] name pins means
     set target [dict get $means slow]
-    set registers [registers $inputs $outputs]
+    # "-pins" names the registers' clock pins outright, and each gets a branch of its own even within the
+    # tolerance: such a register stands far from the tree's leaves, where its leaf's wire sets its clock slew
+    set forced [expr {$inputs eq "-pins"}]
+    set registers [expr {$forced ? $outputs : [registers $inputs $outputs]}]
 
     # port registers off the mean, grouped by leaf net and side; a late register behind a clock gate cannot leave
     # it, so the gate itself moves to an earlier net, with its whole branch
@@ -197,7 +200,7 @@ proc port_clocks::balance {ports} {
     set hooks {}
     foreach pin $registers {
       set time [arrival $pin $clock]
-      if {$time eq "" || abs($time - $target) <= $tolerance} continue
+      if {$time eq "" || (!$forced && abs($time - $target) <= $tolerance)} continue
       set iterm [db_iterm $pin]
       set side [expr {$time > $target ? "late" : "early"}]
       set chain [ancestors [$iterm getNet] $clock]

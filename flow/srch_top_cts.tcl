@@ -18,6 +18,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# sign-off wants a buffer between every output port and its logic; the test-mode gates of the top's own chains
+# (scan_out 0 to 2) drive their ports directly, since the flow buffered the ports while those gates held a tie, so
+# each such gate gets a buffer beside the port, placed with the legalisation below
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || ![string match AND2* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set margin [ord::microns_to_dbu 1.0]
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_port_buffer$port_buffers]
+  set inner [odb::dbNet_create $block scan_port_net$port_buffers]
+  $driver disconnect
+  $driver connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "$port_buffers scan output ports given a buffer after their test-mode gate"
+
 # the builder's dummy loads are clock inverters that it fails to find in the kit's views, so it balances without them
 repair_clock_inverters
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable \
@@ -126,6 +155,23 @@ puts "$off_ports groups of port registers left more than 12 ps off their clock's
 global_connect
 detailed_placement
 
+# each slice's isolation register stands with its clamps at the slice's pins, in a channel for slices 0 and 3; the
+# tree builder clustered it with registers across a slice, and its leaf's wire gave 170 ps of clock slew at TT (r14),
+# so it gets a branch of its own with its leaf buffer beside it, at the mean arrival
+set isolation_pins {}
+foreach inst [$block getInsts] {
+  if {[string match {g_slice*u_iso/iso_en_reg} [$inst getName]]} {
+    lappend isolation_pins [sta::find_pin "[$inst getName]/CLK"]
+  }
+}
+if {[llength $isolation_pins] != 4} {
+  error "[llength $isolation_pins] isolation registers found, not 4"
+}
+set off_isolation [port_clocks::balance [list clk -pins $isolation_pins]]
+puts "$off_isolation isolation registers left more than 12 ps off the mean"
+global_connect
+detailed_placement
+
 # sign-off holds every register's clock pin to 60 ps of slew at the typical corner; leaf drivers over that at the
 # slow corner grow a size, a few rounds
 set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
@@ -179,6 +225,48 @@ foreach port $::env(TEST_PORTS) {
 global_connect
 detailed_placement
 check_placement -verbose
+
+# a clock wire that crosses a slice runs on M7 between the top's signals, and routed it took twice the capacitance that
+# the tree was balanced with, nearly all of it coupling (r14: 40.8 fF, 35.2 fF of it coupling, on the 126 um feed of
+# slice 0's gate, which came 50 ps late at SS); such wires are routed at twice the spacing, which brings them near the
+# estimate that the tree was balanced on
+set crossing_rule [odb::dbTechNonDefaultRule_create $block clock_crossing]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set rule [odb::dbTechLayerRule_create $crossing_rule $layer]
+  $rule setWidth [$layer getWidth]
+  $rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+set slice_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "srch_slice"} {
+    set box [$inst getBBox]
+    lappend slice_spans [list [$box yMin] [$box yMax]]
+  }
+}
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+  set low ""
+  set high ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set box [[$iterm getInst] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set low [expr {$low eq "" ? $y : min($low, $y)}]
+    set high [expr {$high eq "" ? $y : max($high, $y)}]
+  }
+  if {$low eq ""} continue
+  foreach span $slice_spans {
+    lassign $span bottom top
+    if {$low < $bottom && $high > $top} {
+      $net setNonDefaultRule $crossing_rule
+      incr crossing
+      break
+    }
+  }
+}
+puts "$crossing clock nets that cross a slice routed at twice the spacing"
 
 estimate_parasitics -placement
 report_clock_skew

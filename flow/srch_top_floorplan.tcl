@@ -234,10 +234,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# the sample link's ready and its accepted-word and sync flags stay with the placer: the ready follows the write
-# queues in the stretch, and fixed in the band its input from smp_valid crossed the strip twice (-166 ps at
-# placement), while the two flags feed the stretch's clock gates
-foreach {name port} {u_report_out/out_valid_reg rpt_valid u_report_out/skid_valid_reg rpt_ready} {
+# the sample link's ready and its accepted-word and sync flags under their pins too: smp_valid and smp_sync end in
+# the band, and the write queues in the stretch count from the accepted-word flag, a register, so that only the
+# queues' room crosses the strip to the ready, once (r14: smp_valid to the queues' counts, -40.6 ps at SS)
+foreach {name port} {u_report_out/out_valid_reg rpt_valid u_report_out/skid_valid_reg rpt_ready
+  u_sample/smp_ready_reg smp_ready u_sample/chip_valid_reg smp_valid u_sample/chip_sync_reg smp_sync} {
   place_fixed [find_inst $name] {*}[port_centre $port]
 }
 

@@ -21,9 +21,12 @@ set_global_routing_layer_adjustment $above 1.0
 set reports $::env(REPORTS)
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# repair with the wires of the global route; cells that move are routed again
+# repair with the wires of the global route; cells that move are routed again. The estimate counts no coupling, and
+# the wires that cross a slice on M7 run between the top's signals: routed, their slew came out up to half as high
+# again as estimated (r14: 22 pins over 320 ps at SS, worst 496 ps, on strip and repair buffers whose input wire
+# crosses a slice), so repair aims 40% under the limits
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 40 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt

@@ -38,6 +38,38 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
 
+# at the core's east edge, where the slices' M6 straps join the top's grid, pdngen leaves M7 pieces of the layer's
+# minimum width (32 nm) with V6 and V7 cuts at their ends, which the kit's rules reject (V7.M7.EN.1, r14); the regular
+# straps already join every M6 and M8 strap, so the pieces and their cuts go
+set block [ord::get_db_block]
+set minimum [ord::microns_to_dbu 0.1]
+set removed 0
+foreach name {VDD VDDS VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set slivers {}
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7" && [$shape getDX] < $minimum} {
+        lappend slivers $shape
+      }
+    }
+    foreach sliver $slivers {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} continue
+        set via [expr {[$shape getTechVia] ne "NULL" ? [[$shape getTechVia] getName] : [[$shape getBlockVia] getName]}]
+        if {![string match {via[67]_[78]*} $via]} continue
+        if {[$shape xMax] > [$sliver xMin] && [$shape xMin] < [$sliver xMax] &&
+            [$shape yMax] > [$sliver yMin] && [$shape yMin] < [$sliver yMax]} {
+          odb::dbSBox_destroy $shape
+          incr removed
+        }
+      }
+      odb::dbSBox_destroy $sliver
+      incr removed
+    }
+  }
+}
+puts "$removed minimum-width M7 pieces and their cuts removed from the grid's edge"
+
 # bumps: a 50 um array centred on the strip; over the slices they alternate between VDDS and VSS, elsewhere between
 # VDD and VSS. Each bump's 20 um pad becomes the block's supply pins where the M9 straps of its net cross it.
 set block [ord::get_db_block]

@@ -85,9 +85,13 @@ module srch_sample (
 
   assign inject_done = chip_valid && inject_arm;
 
-  // write queues; pending counts words from acceptance to their ring write
+  // write queues; pending counts words from the registered acceptance (chip_valid) to their ring write, so that
+  // smp_valid reaches only the port band's registers: the input register, chip_valid and smp_ready. The word
+  // accepted in this cycle is still in flight and is counted by the ready register alone.
   logic [2:0] pending [2];
   logic [2:0] pending_next [2];
+  logic [1:0] room_one;
+  logic [1:0] room_two;
   logic [38:0] queue_data [2][DEPTH];
   logic [16:0] queue_count [2][DEPTH];
   logic queue_mark [2][DEPTH];
@@ -95,7 +99,10 @@ module srch_sample (
   logic [2:0] read_pointer [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_queue
-    assign pending_next[c] = pending[c] + 3'(smp_valid && smp_ready) - 3'(queue_pop[c]);
+    assign pending_next[c] = pending[c] + 3'(chip_valid) - 3'(queue_pop[c]);
+    // room for the next word, with and without a word accepted in this cycle
+    assign room_one[c] = pending_next[c] < 3'(DEPTH);
+    assign room_two[c] = pending_next[c] < 3'(DEPTH - 1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -132,7 +139,7 @@ module srch_sample (
     if (!rst_n) begin
       smp_ready <= 1'b0;
     end else begin
-      smp_ready <= pending_next[0] < 3'(DEPTH) && pending_next[1] < 3'(DEPTH);
+      smp_ready <= (smp_valid && smp_ready) ? &room_two : &room_one;
     end
   end
 
