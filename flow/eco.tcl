@@ -243,31 +243,42 @@ foreach name [dict keys $port_registers] {
   lappend clock_groups [dict create name $name probes $probes offset 0 cells [private_cells $net]]
 }
 
+# one cell at a time from the leaf up, each measured, and a swap that leaves the group further off is undone; a
+# second pass takes the cells a second step
+sta::worst_slack_cmd max
+lassign [::clock_arrival::measure clk] - - means
+set target [dict get $means slow]
 set clock_swaps 0
-for {set round 1} {$round <= 2} {incr round} {
-  sta::worst_slack_cmd max
-  lassign [::clock_arrival::measure clk] - - means
-  set target [dict get $means slow]
-  set count 0
-  foreach group $clock_groups {
-    set error [expr {[clock_group_time $group slow] - $target}]
-    if {abs($error) <= $clock_tolerance} continue
-    set step [expr {$error > 0 ? 1 : -1}]
-    set moved 0
+foreach group $clock_groups {
+  set error [expr {[clock_group_time $group slow] - $target}]
+  set start $error
+  set moved 0
+  for {set pass 0} {$pass < 2} {incr pass} {
     foreach inst [dict get $group cells] {
-      set other [neighbour $inst $step]
+      if {abs($error) <= $clock_tolerance} break
+      set other [neighbour $inst [expr {$error > 0 ? 1 : -1}]]
       if {$other eq ""} continue
-      dict set swapped [$inst getName] [[$inst getMaster] getName]
+      set master [[$inst getMaster] getName]
       replace_cell [$inst getName] [$other getName]
+      sta::worst_slack_cmd max
+      set next [expr {[clock_group_time $group slow] - $target}]
+      if {abs($next) >= abs($error)} {
+        replace_cell [$inst getName] $master
+        continue
+      }
+      if {![dict exists $swapped [$inst getName]]} {
+        dict set swapped [$inst getName] $master
+      }
+      set error $next
       incr moved
     }
-    puts [format "clock round %d: %s %+.1f ps from the mean %.1f ps, %d of %d private cells a flavour %s" $round \
-      [dict get $group name] [expr {$error * 1e12}] [expr {$target * 1e12}] $moved [llength [dict get $group cells]] \
-      [expr {$step > 0 ? "faster" : "slower"}]]
-    incr count $moved
   }
-  incr clock_swaps $count
-  if {$count == 0} break
+  if {$moved || abs($error) > $clock_tolerance} {
+    puts [format "clock: %s from %+.1f to %+.1f ps of the mean %.1f ps, %d swaps on %d private cells" \
+      [dict get $group name] [expr {$start * 1e12}] [expr {$error * 1e12}] [expr {$target * 1e12}] $moved \
+      [llength [dict get $group cells]]]
+  }
+  incr clock_swaps $moved
 }
 sta::worst_slack_cmd max
 lassign [::clock_arrival::measure clk] - - means
