@@ -237,9 +237,19 @@ foreach inst [$block getInsts] {
 # the sample link's ready and its accepted-word and sync flags under their pins too: smp_valid and smp_sync end in
 # the band, and the write queues in the stretch count from the accepted-word flag, a register, so that only the
 # queues' room crosses the strip to the ready, once (r14: smp_valid to the queues' counts, -40.6 ps at SS)
+# The ready register's choice gate (a kit cell in the RTL) and the gate of its accept input stand with it, so that
+# smp_valid ends in the band and only the room flags come up the strip; the two copies of the reset synchroniser's
+# last stage stand under the ports whose gates they drive
 foreach {name port} {u_report_out/out_valid_reg rpt_valid u_report_out/skid_valid_reg rpt_ready
-  u_sample/smp_ready_reg smp_ready u_sample/chip_valid_reg smp_valid u_sample/chip_sync_reg smp_sync} {
+  u_sample/smp_ready_reg smp_ready u_sample/chip_valid_reg smp_valid u_sample/chip_sync_reg smp_sync
+  u_sample/u_ready_choice smp_ready {u_reset_sync/g_copy\[0\].u_flop} smp_ready
+  {u_reset_sync/g_copy\[1\].u_flop} rpt_valid} {
   place_fixed [find_inst $name] {*}[port_centre $port]
 }
+set accept_gate [[[[find_inst u_sample/u_ready_choice] findITerm A2] getNet] getFirstOutput]
+if {$accept_gate eq "NULL" || [[[$accept_gate getInst] getMaster] isBlock]} {
+  error "u_sample/u_ready_choice/A2 has no gate driving it"
+}
+place_fixed [$accept_gate getInst] {*}[port_centre smp_ready]
 
 write_db $::env(OUT)

@@ -1,7 +1,10 @@
-module srch_reset_sync (
+module srch_reset_sync #(
+  parameter int COPIES = 1
+) (
   input  logic clk,
   input  logic rst_n_in,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic [COPIES-1:0] rst_n_copy
 );
 
   logic stage1;
@@ -19,5 +22,22 @@ module srch_reset_sync (
   end
 
   assign rst_n_out = stage2;
+
+  // copies of the last stage for logic far from the synchroniser: each takes stage1 at the same edge as stage2 and
+  // is cleared by the same input, so it follows rst_n_out cycle for cycle. Each is a kit flop, the same cell that
+  // synthesis maps stage2 to, instantiated and kept, since synthesis merges identical registers back into one
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    logic copy_n;
+
+    (* keep *) DFFASRHQNx1_ASAP7_75t_L u_flop (
+      .CLK(clk),
+      .D(stage1),
+      .RESETN(rst_n_in),
+      .SETN(1'b1),
+      .QN(copy_n)
+    );
+
+    assign rst_n_copy[i] = !copy_n;
+  end
 
 endmodule

@@ -135,11 +135,32 @@ module srch_sample (
     assign queue_restart[c] = queue_mark[c][read_pointer[c][1:0]];
   end
 
+  // the ready register's next value: with a word accepted in this cycle the queues need room for two, else for one.
+  // Room for two implies room for one, so the choice is room_one and (room_two or not accepted). The flags settle in
+  // the stretch, and the choice is one kit gate beside the register in the north band, which keeps synthesis from
+  // folding smp_valid into the flags' logic (placement on the folded form: smp_valid crossed the strip twice on its
+  // way to the ready register, -106 ps at SS)
+  logic ready_idle;
+  logic ready_accept;
+  logic not_accepted;
+  logic ready_next;
+
+  assign ready_idle = &room_one;
+  assign ready_accept = &room_two;
+  assign not_accepted = !(smp_valid && smp_ready);
+
+  (* keep *) OA21x2_ASAP7_75t_R u_ready_choice (
+    .A1(ready_accept),
+    .A2(not_accepted),
+    .B(ready_idle),
+    .Y(ready_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       smp_ready <= 1'b0;
     end else begin
-      smp_ready <= (smp_valid && smp_ready) ? &room_two : &room_one;
+      smp_ready <= ready_next;
     end
   end
 

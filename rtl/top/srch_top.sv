@@ -42,10 +42,18 @@ module srch_top
   logic sleep_req;
   logic vdds_ok;
 
-  srch_reset_sync u_reset_sync (
+  // two copies of the synchroniser's last stage close the links at their port bands, one under smp_ready in the
+  // north and one under rpt_valid in the south, since one register in the stretch cannot reach both ends within
+  // the output budget (placement with the single stage: rpt_valid -29.5 ps at SS)
+  logic [1:0] link_rst_n;
+
+  srch_reset_sync #(
+    .COPIES(2)
+  ) u_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
-    .rst_n_out(core_rst_n)
+    .rst_n_out(core_rst_n),
+    .rst_n_copy(link_rst_n)
   );
 
   srch_sync #(
@@ -228,15 +236,16 @@ module srch_top
   logic [1:0] queue_restart;
   logic [1:0] queue_pop;
 
-  // the reset synchroniser asserts at once, so both links close as soon as rst_n falls
+  // the reset synchroniser asserts at once, so both links close as soon as rst_n falls; each link's gate takes the
+  // copy of core_rst_n in its own port band
   logic sample_ready;
   logic report_valid;
   logic [63:0] report_data;
   logic report_ready;
   logic report_out_valid;
 
-  assign smp_ready = sample_ready && core_rst_n;
-  assign rpt_valid = report_out_valid && core_rst_n;
+  assign smp_ready = sample_ready && link_rst_n[0];
+  assign rpt_valid = report_out_valid && link_rst_n[1];
 
   srch_sample u_sample (
     .clk(clk),
