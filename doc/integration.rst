@@ -147,7 +147,7 @@ Every port is driven by ``BUFx2_ASAP7_75t_L`` and loads 3 fF. Input and output d
      - held low
      - held high
 
-The minimum input and output delays are 0 ps at every clocked port. ``irq`` is timed as an AHB output because the interrupt controller samples it on the fabric clock. The power manager must synchronise ``pm_sleep_ack`` itself. The sample link's data registers stand in the north port band under their pins, and the report link's output stage in the south port band under its pins. ``smp_ready`` and the registers behind ``smp_valid`` and ``smp_sync`` stand in the north port band under their pins too, so every sample-link port meets a register in the band.
+The minimum input and output delays are 0 ps at every clocked port. ``irq`` is timed as an AHB output because the interrupt controller samples it on the fabric clock. The power manager must synchronise ``pm_sleep_ack`` itself. The sample link's data registers stand in the north port band under their pins, and the report link's output stage in the south port band under its pins. ``smp_ready`` and the registers behind ``smp_valid`` and ``smp_sync`` stand in the north port band under their pins too, so every sample-link port meets a register in the band. The reset gates of ``smp_ready`` and ``rpt_valid`` take copies of the core reset synchroniser's last flop that stand in the north and south bands.
 
 Power domains
 -------------
@@ -384,7 +384,7 @@ The drop ahead of the bumps, in the package and the chip's own grid, is not part
 Scan and test
 -------------
 
-In shift, ``scan_en`` and ``test_mode`` are high, both rails are on and both clocks run at 100 MHz from the tester. ``test_mode`` holds the isolation clamps and the scan output gates open, and every clock gate passes its clock while ``scan_en`` is high. Every flop becomes a scan flop, except the two flops of the core reset synchroniser, and each chain stays within one clock domain. The slice chains pass between the top's ports and the slices without registers, through the clamps and the scan output gates on the way out. The chains are stitched by location after placement. Outside shift, ``scan_en`` and ``test_mode`` must be held low, ``scan_in`` may take any value and ``scan_out`` is 0.
+In shift, ``scan_en`` and ``test_mode`` are high, both rails are on and both clocks run at 100 MHz from the tester. ``test_mode`` holds the isolation clamps and the scan output gates open, and every clock gate passes its clock while ``scan_en`` is high. Every flop becomes a scan flop, except the core reset synchroniser's flops (its two stages and two copies of the second), and each chain stays within one clock domain. The slice chains pass between the top's ports and the slices without registers, through the clamps and the scan output gates on the way out. The chains are stitched by location after placement. Outside shift, ``scan_en`` and ``test_mode`` must be held low, ``scan_in`` may take any value and ``scan_out`` is 0.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Interface
 
 Baotou-SRCH has two levels. ``srch_top`` runs on the always-on rail VDD and is the block that chip integration instantiates. ``srch_slice`` runs on the switched rail VDDS and is placed four times inside it as ``u_slice0`` to ``u_slice3``. The ports, registers, report words and table entries of both levels are given here. The algorithms behind the results are in the plan, under Function.
 
-All core logic runs on ``clk``. The AHB-Lite slave runs on ``hclk``. Every register resets synchronously, except the two flops of the ``rst_n`` synchroniser.
+All core logic runs on ``clk``. The AHB-Lite slave runs on ``hclk``. Every register resets synchronously, except the flops of the ``rst_n`` synchroniser (two stages and two copies of the second, which gate ``smp_ready`` and ``rpt_valid``).
 
 Top-level ports
 ---------------
