@@ -31,11 +31,12 @@ proc clock_source {net} {
   return [list [[lindex [$net getBTerms] 0] getName] $inverted]
 }
 
-# the flop that a synchroniser's first stage feeds, through the reset gate between the stages
+# the flop that a synchroniser's first stage feeds, through the reset gate between the stages and any buffer that
+# placement's repair put ahead of it (r15: a buffer, an inverter and the AND gate between u_pm_sync's stages)
 proc next_stage {flop} {
   set loads {}
   set nets [list [[$flop findITerm QN] getNet]]
-  for {set depth 0} {$depth < 3} {incr depth} {
+  for {set depth 0} {$depth < 6} {incr depth} {
     set next_nets {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
