@@ -25,6 +25,37 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 # the wires that cross a slice on M7 run between the top's signals: routed, their slew came out up to half as high
 # again as estimated (r14: 22 pins over 320 ps at SS, worst 496 ps, on strip and repair buffers whose input wire
 # crosses a slice), so repair aims 40% under the limits
+# one tie cell for each load, beside it: repair passes by tie nets, and the core reset synchroniser's one TIEHI
+# reached the set pins of its copies in both port bands (r15 global route: 617 and 398 ps of slew at SS)
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  lassign [split $tie /] cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
+# a strip buffer whose wire crosses a slice drives it at BUFx12f: repair cannot put a buffer over a slice and did
+# not grow these drivers (r15 global route: 8 strip buffers' inputs at 320 to 379 ps at SS, each driven by a BUFx6f
+# over the 121 um of slice 1)
+set block [ord::get_db_block]
+set grown 0
+set slice_height [ord::microns_to_dbu 100]
+foreach inst [$block getInsts] {
+  if {![string match strip_buffer_* [$inst getName]]
+      || ![regexp {^BUFx(2|3|4|5|6f)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> - flavour]} continue
+  set out [$inst findITerm Y]
+  set y [lindex [$inst getLocation] 1]
+  set span 0
+  foreach iterm [[$out getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set span [expr {max($span, abs([lindex [[$iterm getInst] getLocation] 1] - $y))}]
+  }
+  if {$span > $slice_height} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
+    incr grown
+  }
+}
+puts "strip buffers grown to BUFx12f: $grown"
+
 estimate_parasitics -global_routing
 repair_design -slew_margin 40 -cap_margin 20
 global_route -start_incremental
