@@ -1,6 +1,7 @@
 # the last timing violations of a routed database, mended by threshold flavour alone: the kit's R, L and SL cells of
 # one function and strength share their outline and pins, so a swap leaves every wire as it was and needs no
-# routing. Setup paths at the slow corner take faster flavours, hold paths at either corner slower ones, each swap
+# routing. Clock branches move toward the mean arrival, drivers of loads over the slew limit and setup paths at the
+# slow corner take faster flavours, hold paths at either corner slower ones, each swap
 # only where the other check keeps its margin. A routed repair with new buffers was tried on the top and
 # withdrawn: the router's first passes took as long as the whole route, and no run of it ended clean
 source flow/load.tcl
@@ -289,6 +290,56 @@ foreach group $clock_groups {
   }
 }
 puts "clock: $clock_swaps swaps on private clock branches"
+
+# slew at the slow corner next: the driver of a load over the library's limit of 320 ps, which sign-off holds, steps
+# one flavour faster, where hold keeps its margin at the driver's outputs and within the SLVT share. The routed
+# wires that cross a slice couple to their neighbours on M7 and came out slower than their estimate (r14: 22 pins
+# over the limit). Clock drivers are left to the clock step.
+set slew_limit 320.0
+proc slew_drivers {limit} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        dict set drivers [$inst getName] $inst
+        break
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+set slew_swaps 0
+for {set round 1} {$round <= 2} {incr round} {
+  sta::worst_slack_cmd max
+  set drivers [slew_drivers $slew_limit]
+  set count 0
+  foreach inst $drivers {
+    set other [neighbour $inst 1]
+    if {$other eq ""} continue
+    if {[string match *_SL [$other getName]]} {
+      lassign [slvt_count] slvt cells
+      if {$slvt + 1 > $slvt_share * $cells} continue
+    }
+    if {[output_slack $inst slack_min] < $swap_margin} continue
+    if {![dict exists $swapped [$inst getName]]} {
+      dict set swapped [$inst getName] [[$inst getMaster] getName]
+    }
+    replace_cell [$inst getName] [$other getName]
+    incr count
+  }
+  puts "slew round $round: [llength $drivers] drivers over $slew_limit ps at a load, $count swaps"
+  incr slew_swaps $count
+  if {$count == 0} break
+}
 
 # a swap that sped a cell may break hold elsewhere through a shared input, so hold comes last
 set before_setup [worst max slow]
