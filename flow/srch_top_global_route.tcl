@@ -18,13 +18,7 @@ set_global_routing_layer_adjustment $top_layer 0
 # the router counts the highest routing layer as blocked wherever a macro obstructs the layer below it, which left
 # the top no track across a slice; the layer above stays in its range with no capacity, so nothing is routed there
 set_global_routing_layer_adjustment $above 1.0
-set reports $::env(REPORTS)
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# repair with the wires of the global route; cells that move are routed again. The estimate counts no coupling, and
-# the wires that cross a slice on M7 run between the top's signals: routed, their slew came out up to half as high
-# again as estimated (r14: 22 pins over 320 ps at SS, worst 496 ps, on strip and repair buffers whose input wire
-# crosses a slice), so repair aims 40% under the limits
 # one tie cell for each load, beside it: repair passes by tie nets, and the core reset synchroniser's one TIEHI
 # reached the set pins of its copies in both port bands (r15 global route: 617 and 398 ps of slew at SS)
 foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
@@ -55,7 +49,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "strip buffers grown to BUFx12f: $grown"
+# both before the first global route, whose routes repair reads for every net
+detailed_placement
 
+set reports $::env(REPORTS)
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# repair with the wires of the global route; cells that move are routed again. The estimate counts no coupling, and
+# the wires that cross a slice on M7 run between the top's signals: routed, their slew came out up to half as high
+# again as estimated (r14: 22 pins over 320 ps at SS, worst 496 ps, on strip and repair buffers whose input wire
+# crosses a slice), so repair aims 40% under the limits
 estimate_parasitics -global_routing
 repair_design -slew_margin 40 -cap_margin 20
 global_route -start_incremental
