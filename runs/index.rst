@@ -186,5 +186,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 57,367
      - r14_top_routed_rebuild
+   * - link changes, rebuilt
+     - top
+     - global route; detailed route stopped at 43 markers
+     - -36.27
+     - -774
+     - +9.76
+     - 0
+     - 43
+     - 57,564
+     - r15_top_link_changes
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.
