@@ -93,12 +93,12 @@ That change, with the same one on the report link's skid entry (it may load when
 Detailed route
 --------------
 
-Detailed routing started on twelve threads with the global route above and did not end clean within the round:
+Detailed routing ran on twelve threads from the global route above, and was stopped during its twelfth pass after 2 h 21 min, not clean:
 
 .. list-table::
    :header-rows: 1
 
-   * - Iteration
+   * - Pass
      - 0
      - 1
      - 2
@@ -110,6 +110,7 @@ Detailed routing started on twelve threads with the global route above and did n
      - 8
      - 9
      - 10
+     - 11
    * - Violations
      - 17,493
      - 2,540
@@ -118,12 +119,13 @@ Detailed routing started on twelve threads with the global route above and did n
      - 55
      - 52
      - 52
-     - 52
+     - 45
      - 45
      - 45
      - 43
+     - 43
 
-r14 had 10,937 violations after the first pass and none after the sixth. Here each later pass took 6 to 7 minutes and the count stayed in the forties. The router's report after the tenth pass places all 43 at slice 1's south edge, within 0.25 um of y = 497.88 um: 27 on M5 (shorts with VDD and spacing), 7 on M6, 6 on M4 and 3 on M3, between the slice's obstruction and the nets that reach its south pins (``raw_pk_data`` and the strip nets that feed ``bc_state``). Two changes of this round put more wire there than r14 had: the strip drivers grown to BUFx12f at the channel's north edge, 1.35 um below the slice, and the clock nets that cross a slice at twice the spacing. The top's grid has a VDD strap on M6 across the whole width at y = 497.44 to 497.73 um, 0.15 um below the slice, and a VDD strap on M5 that ends there; the markers lie in that gap, where the nets reach the slice's south pins on M3 and M4, and the M5 shorts are with the end of the M5 strap. Read from the global-route database: seven strip buffers in a window of 1.6 by 3 um below one marker, five of them grown to BUFx12f. Which change crowds the gap has not been traced. The stage was stopped at the round's end, so there is no routed database, ECO, final database or sign-off run of r15, and the top's figures in the README stay those of r14.
+r14 had 10,937 violations after the first pass and none after the sixth. Here each later pass took 6 to 7 minutes and the count stayed in the forties. The router's report after the tenth pass places all 43 at slice 1's south edge, within 0.25 um of y = 497.88 um: 27 on M5 (shorts with VDD and spacing), 7 on M6, 6 on M4 and 3 on M3, between the slice's obstruction and the nets that reach its south pins (``raw_pk_data`` and the strip nets that feed ``bc_state``). Two changes of this round put more wire there than r14 had: the strip drivers grown to BUFx12f at the stretch's north edge, 1.35 um below the slice, and the clock nets that cross a slice at twice the spacing. The top's grid has a VDD strap on M6 across the whole width at y = 497.44 to 497.73 um, 0.15 um below the slice, and a VDD strap on M5 that ends there; the markers lie in that gap, where the nets reach the slice's south pins on M3 and M4, and the M5 shorts are with the end of the M5 strap. Read from the global-route database: seven strip buffers in a window of 1.6 by 3 um below one marker, five of them grown to BUFx12f. Which change crowds the gap has not been traced. So there is no routed database, ECO, final database or sign-off run of r15, and the top's figures in the README stay those of r14.
 
 Own checks on this round's netlists
 -----------------------------------
