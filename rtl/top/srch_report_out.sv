@@ -39,8 +39,11 @@ module srch_report_out (
     end
   end
 
+  // the skid entry loads in every cycle in which it is empty: it fills only in a cycle that loads it anyway, and it is
+  // read only while full, so a load in any other cycle is never seen; rpt_ready then reaches the output stage's
+  // registers alone, not the 64 skid enables (r15: rpt_ready to the skid registers -57.8 ps at SS after the tree)
   always_ff @(posedge clk) begin
-    if (!load && in_valid && !skid_valid) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end

@@ -44,8 +44,12 @@ module srch_sample (
     end
   end
 
+  // the input register loads in every cycle in which the link is ready. A word is taken only with smp_valid, and the
+  // register is read only in the cycle after a word was taken (chip_valid), so a load in any other cycle is never
+  // seen; smp_valid then reaches only the flags under its pin, not the 64 load enables, whose hold buffers on the
+  // shared smp_valid wire cost setup (r15 global route: smp_valid to the data registers -36.3 ps at SS)
   always_ff @(posedge clk) begin
-    if (smp_valid && smp_ready) begin
+    if (smp_ready) begin
       data <= smp_data;
     end
   end
