@@ -79,7 +79,7 @@ Each carrier's 32 bits are written with seven check bits into that carrier's rin
      - 0
      - uncorrectable, data used as read, double error counted
 
-The link's 64 data registers, which load on every accepted word, stand in the north port band under their pins, and take their enable at D rather than through a clock gate. ``smp_ready`` is itself a register, high when neither write queue will be full after the cycle's acceptance and write, and it is gated at the port by the synchronised core reset, taken from a copy of the synchroniser's last flop that stands in the band. The write queues count their words from the registered accepted-word flag, not from ``smp_valid``, so ``smp_valid`` and ``smp_sync`` end in registers in the north band: the ready, the accepted-word and sync flags and the enables of the data registers, all under their pins. The ready's next value is one of two room flags that the queues compute in the stretch, for the next word with or without a word accepted in this cycle, chosen in the band by that cycle's acceptance; only the room flags cross the strip, once, from registers. Since room for two implies room for one, the choice is room for one and (room for two or no word accepted), one kit gate (OA21) instantiated in the RTL and fixed beside the ready register: written as a multiplexer, synthesis folded ``smp_valid`` into the room logic, and after placement it crossed the strip twice on its way to the ready register (-106 ps at SS in r15's placement). The behaviour at the ports is unchanged cycle for cycle. Before this change (r14) ``smp_valid`` reached the queues' counts in the stretch through their adders, 370 um from its pin, and missed setup by 40.6 ps at SS.
+The link's 64 data registers stand in the north port band under their pins, and take their enable at D rather than through a clock gate. They load in every cycle in which ``smp_ready`` is high: a word is taken only with ``smp_valid``, and the registers are read only in the cycle after a word was taken, so a load in any other cycle is never seen. ``smp_valid`` then reaches the flags under its pin and not the 64 enables, on whose shared wire the hold repair had put the delay that the port registers' late clock at FF asks for (r15's global route: -36.27 ps at SS with the enable on ``smp_valid``, -0.12 ps without it). ``smp_ready`` is itself a register, high when neither write queue will be full after the cycle's acceptance and write, and it is gated at the port by the synchronised core reset, taken from a copy of the synchroniser's last flop that stands in the band. The write queues count their words from the registered accepted-word flag, not from ``smp_valid``, so ``smp_valid`` and ``smp_sync`` end in registers in the north band: the ready, the accepted-word and sync flags and the enables of the data registers, all under their pins. The ready's next value is one of two room flags that the queues compute in the stretch, for the next word with or without a word accepted in this cycle, chosen in the band by that cycle's acceptance; only the room flags cross the strip, once, from registers. Since room for two implies room for one, the choice is room for one and (room for two or no word accepted), one kit gate (OA21) instantiated in the RTL and fixed beside the ready register: written as a multiplexer, synthesis folded ``smp_valid`` into the room logic, and after placement it crossed the strip twice on its way to the ready register (-106 ps at SS in r15's placement). The behaviour at the ports is unchanged cycle for cycle. Before this change (r14) ``smp_valid`` reached the queues' counts in the stretch through their adders, 370 um from its pin, and missed setup by 40.6 ps at SS.
 
 The buffer has one port. Writes wait in a four-word queue for each carrier, and ``smp_ready`` falls when either queue is full. A queue counts a word from its acceptance on the link to its write. A write goes ahead whenever its buffer is idle. While a pass or a replay reads the buffer, writes wait until the queue holds three words or the word at the head of the queue has waited 4,096 cycles, and then one word takes one cycle, which the reader sees as a bubble. At the real sample rate the third word arrives 1,830 cycles after the first, later than the end of the longest pass (1,031 cycles), so alternating passes see no bubble, while a carrier that streams back to back writes one word in every 915 cycles at the cost of one bubble. W is the number of chips written into a buffer, counted from time valid.
 
@@ -141,7 +141,7 @@ The finger table is shared by the tracker, the merge and AHB commands, and the t
 Report output
 ~~~~~~~~~~~~~
 
-The merge and the tracker each hold one report word in an output register of their own. The report unit in the top stretch takes one word a cycle from them, round robin with the merge first after reset, so that the two alternate while both offer words. It holds two words, an output register and a holding register, and its ready towards the sources depends only on its own registers. Its output feeds the report link's output stage (``srch_report_out``), which stands in the south port band under the ``rpt_`` pins and holds two more words in an output register and a skid register. The stage's ready towards the report unit is the skid register's empty flag, so the report unit sees a registered ready, and ``rpt_ready`` drives only registers in the band. ``rpt_valid`` is the output register's valid gated by the synchronised core reset. The output stage adds one cycle to the report path, so a word offered by the merge or the tracker is on the pins two cycles later when the link is free, and up to four words stand between the sources and the pins.
+The merge and the tracker each hold one report word in an output register of their own. The report unit in the top stretch takes one word a cycle from them, round robin with the merge first after reset, so that the two alternate while both offer words. It holds two words, an output register and a holding register, and its ready towards the sources depends only on its own registers. Its output feeds the report link's output stage (``srch_report_out``), which stands in the south port band under the ``rpt_`` pins and holds two more words in an output register and a skid register. The stage's ready towards the report unit is the skid register's empty flag, so the report unit sees a registered ready, and ``rpt_ready`` drives only registers in the band. The skid register loads in every cycle in which it is empty, since it fills only in a cycle that loads it anyway and is read only while full, so ``rpt_ready`` reaches the output register and the two flags but not the skid register's 64 load enables (r15: -57.8 ps at SS after the tree with the enable on ``rpt_ready``). ``rpt_valid`` is the output register's valid gated by the synchronised core reset. The output stage adds one cycle to the report path, so a word offered by the merge or the tracker is on the pins two cycles later when the link is free, and up to four words stand between the sources and the pins.
 
 Power sequence
 ~~~~~~~~~~~~~~
