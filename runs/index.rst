@@ -196,5 +196,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 43
      - 57,564
      - r15_top_link_changes
+   * - link enables (branch)
+     - top
+     - global route
+     - -0.12
+     - -0.27
+     - +7.82
+     - 0
+     - 
+     - 57,497
+     - r15_top_link_changes
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

@@ -88,7 +88,33 @@ Every failing setup path at global route runs from ``smp_valid`` to the sample l
 
 The input budget counts from the mean clock arrival, taken late at launch and early at capture, which costs 55 ps of the cycle under the 5% derates. The hold buffers come from the other side: at FF the port registers' clocks arrive 25 to 42 ps after the reference (356 to 373 ps against 331 ps at global route), so every path from the port must be at least about 95 ps long at FF, and the hold repair put that delay on the shared ``smp_valid`` wire ahead of the enables' fanout, where the data registers' setup pays twice as much for it at SS. The register enable itself is the cause: ``data`` is read only in the cycle after an accepted word, so it may load whenever ``smp_ready`` is high, and ``smp_valid`` would then reach only the flags under its pin.
 
-That change, with the same one on the report link's skid entry (it may load whenever it is empty), was judged on a branch alongside the route (bench 15 of 15). At the tree stage the sample paths left the worst twenty, but the worst setup moved to the report unit's input ready (``u_report_out/skid_valid_reg`` to ``u_report/rpt_data``, -42.0 ps), and hold repair stopped at -100.1 ps into slice 3's link registers, since setup already failed (``Unable to repair all hold checks within margin``). It is not on main: the link's enables need to change together with the report unit's ready path and the port registers' clock arrival at FF.
+That change was judged on a branch beside the route, from the same flow (commit ``bdbb27a``) and the same thread counts. With the sample link's change alone, the worst setup after the tree moved to ``rpt_ready``, which reaches the report stage's 64 skid enables the same way (-57.8 ps at SS). The skid entry may likewise load whenever it is empty, since it fills only in a cycle that loads it anyway and is read only while full. With both changes (bench 15 of 15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - detailed placement (ideal clocks)
+     - +1.06
+     - 0
+     - -8.23
+     - -325.7
+   * - clock tree, with repair
+     - -42.01
+     - -842.6
+     - -100.09
+     - -2,622.2
+   * - global route
+     - -0.12
+     - -0.27
+     - +7.82
+     - 0
+
+After the tree the worst setup ran from the report stage's empty flag to the report unit's holding register in the stretch, and the tree stage's hold repair stopped at -100.1 ps into slice 3's link registers with setup failing (``Unable to repair all hold checks within margin``); global route's repair mended both. Two slices' gate branches were left 15 ps off the mean (slices 0 and 3 at 627.3 and 625.8 ps against 610 ps), and 27 port groups more than 12 ps off. Global route has no overflow, and four strip-buffer inputs at 325 to 341 ps of slew, not yet traced. The change is on main as commit ``b80de5d``; the branch's databases through global route stand in for main's in the build folder, and its detailed route has not run.
 
 Detailed route
 --------------
@@ -136,5 +162,5 @@ Open, for the next round
 ------------------------
 
 - Slice 1's south edge in detailed route: trace the 43 markers to the strip drivers or the clock nets' spacing, and route again.
-- The sample link's data registers, whose load enable carries ``smp_valid`` and the hold buffers that the port registers' late clock at FF asks for (-36.3 ps at global route); the register-enable change above, with the report unit's ready path and the port registers' clock at FF, judged at global route.
+- The detailed route of the top with the link enables of ``b80de5d`` (-0.12 ps setup and +7.82 ps hold at global route), once slice 1's south edge routes clean.
 - The port registers' clock arrival at FF, 25 to 42 ps after the mean where it is 16 to 50 ps at SS: their branches are wire-dominated, so they scale differently between the corners.

@@ -12,7 +12,7 @@ Status
 
 The design is not signed off. The slice is signed off: its whole run on its routed database of r11 (`runs/r11_slice_frozen_rtl.rst`), with the timing views of r13, ends `SIGNOFF PASS`, and so does its release run. The top was rebuilt on the RTL and flow of the closure rounds and routed for the first time (`runs/r14_top_routed_rebuild.rst`); its whole sign-off run ends `SIGNOFF OPEN srch_top (not signed off)`, with 25 checks passed and DRC, slack, clocks and electrical open. The top's figures in the table come from that run and from the project's own checks on the same final databases (flow as of commit `6c1039b`, sign-off runs on commit `7bce208`, whose RTL change is in assertions only and leaves both netlists as they were), unless a row names another run.
 
-The next round (`runs/r15_top_link_changes.rst`, commit `bdbb27a`) changed the sample link's input path and the reset gates of both links in the RTL, and the top's tree, global route and ECO stages, and rebuilt both levels on a new machine from the committed files. The slice came out exactly as before: its whole run ends `SIGNOFF PASS` with the recorded figures unchanged. The top reached global route with no overflow and no pin over the slew limit, but with setup at -36.27 ps on `smp_valid` to the sample link's data registers, and its detailed route stopped at 43 markers at slice 1's south edge, so r15 has no final database and the top's figures below are still r14's. The main branch's RTL and flow are those of r15; `make` rebuilds them, not r14's.
+The next round (`runs/r15_top_link_changes.rst`, commit `bdbb27a`) changed the sample link's input path and the reset gates of both links in the RTL, and the top's tree, global route and ECO stages, and rebuilt both levels on a new machine from the committed files. The slice came out exactly as before: its whole run ends `SIGNOFF PASS` with the recorded figures unchanged. The top reached global route with no overflow and no pin over the slew limit, but with setup at -36.27 ps on `smp_valid` to the sample link's data registers, and its detailed route stopped at 43 markers at slice 1's south edge, so r15 has no final database and the top's figures below are still r14's. Commit `b80de5d` then lets the sample link's data registers load whenever `smp_ready` is high and the report stage's skid register whenever it is empty, so that `smp_valid` and `rpt_ready` no longer reach 64 load enables each; on a branch with r15's flow it reached global route at -0.12 ps setup and +7.82 ps hold with no overflow, and its detailed route has not run. The main branch's RTL and flow are those of that branch; `make` rebuilds them, not r14's.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Closed: the specification and reference model, the full RTL of both levels, the 
 Open, each with its figure and cause in `signoff/pending`, `runs/r14_top_routed_rebuild.rst` and `runs/r15_top_link_changes.rst`:
 
 - the top's detailed route on the RTL and flow of r15, which stopped at 43 markers at slice 1's south edge, not yet traced to the strip drivers grown to BUFx12f there or to the clock nets at double spacing
-- the top's setup at SS: r14's path from `smp_valid` to the write-queue counts is gone in r15, where `smp_valid` reaches the data registers' load enables through the hold buffers that the port registers' late clock at FF asks for (-36.27 ps at global route); the data registers can load whenever `smp_ready` is high, but on a branch that change moved the worst path to the report unit's ready, so it waits for that path and the port clocks at FF
+- the top's setup at SS: r14's path from `smp_valid` to the write-queue counts is gone in r15, where `smp_valid` reaches the data registers' load enables through the hold buffers that the port registers' late clock at FF asks for (-36.27 ps at global route); with the data registers loading whenever `smp_ready` is high and the skid register whenever it is empty (`b80de5d`) global route reads -0.12 ps, which the detailed route has still to confirm
 - the top's hold at FF into slice 0 and on the sample registers' shift path, which the ECO stage's flavour swaps cannot mend; a routed ECO with hold buffers has not yet converged
 - the clock skew across the hierarchy and the port skew in the north band; slices 0 and 3 routed 70 ps late, since the tree stage timed their gate branches with estimated wire RC, and three attempts at the whole-tree skew have missed (r12, r13, r14), so a trunk balanced on routed wires is needed
 - slew on 22 pins at SS, clock-pin slew on the slices' isolation registers, a buffer ahead of three scan outputs, and the grid's 2 V7 enclosures, each with a fix in the flow of r15 (no pin over the slew limit at its global route) that has not yet reached a routed database
@@ -71,7 +71,7 @@ The acceptance results of the statement of work pass on the released databases: 
 RTL freeze
 ----------
 
-The RTL was frozen at commit `3e6be05`. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message. Commit `195eba5` made the changes that the first full pass asked for (the report output stage in the south port band, an isolation register per slice, scan outputs held low outside test mode, a reset for `pass_length`, and the profile's credit assertion waiting for the slice's first reset), each with the report or check behind it. Commit `7bce208` makes the job and Walsh controllers' assertions wait for that reset too, since gatesim from all ones still fired the job controller's at time 0; it changes no netlist. Commits `dd624b1` and `58e70ac` change the sample link for r14's setup report and r15's placement reports: the write queues count from the registered accepted-word flag, the ready register's next value is one kit gate beside it, and a copy of the reset synchroniser's last flop in each port band gates `smp_ready` and `rpt_valid`; the behaviour at the ports is unchanged cycle for cycle (bench 15 of 15).
+The RTL was frozen at commit `3e6be05`. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message. Commit `195eba5` made the changes that the first full pass asked for (the report output stage in the south port band, an isolation register per slice, scan outputs held low outside test mode, a reset for `pass_length`, and the profile's credit assertion waiting for the slice's first reset), each with the report or check behind it. Commit `7bce208` makes the job and Walsh controllers' assertions wait for that reset too, since gatesim from all ones still fired the job controller's at time 0; it changes no netlist. Commits `dd624b1` and `58e70ac` change the sample link for r14's setup report and r15's placement reports, and `b80de5d` the load enables of both links for r15's global route: the write queues count from the registered accepted-word flag, the ready register's next value is one kit gate beside it, and a copy of the reset synchroniser's last flop in each port band gates `smp_ready` and `rpt_valid`; the data registers load whenever `smp_ready` is high and the skid register whenever it is empty. The behaviour at the ports is unchanged cycle for cycle (bench 15 of 15).
 
 The top's mutant survivors are 13 (`u_slice3.u_job.started`), 15 (one clamp gate of slice 1 held open, on bit 2 of the peak word's tag), 31 (`u_slice1.u_code.u_out.advance`) and 98 (`u_slice3.u_job.slew_state`), all present since the first mutants run. Survivor 15 changes no output of the top, since the merge takes that bit only while the clamped `pk_valid` is high, but the proof that would set it aside does not finish on the full design; the power-cycle simulation's clamp check sees such a fault. Other known weaknesses: another synthesis of the slice's code generator let an unexplained unknown reach slice 0's Walsh bank in an earlier power-cycle simulation, and a register-port read of a finger-table entry that was never written returns unknown data.
 
