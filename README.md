@@ -73,7 +73,7 @@ RTL freeze
 
 The RTL was frozen at commit `3e6be05`. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message. Commit `195eba5` made the changes that the first full pass asked for (the report output stage in the south port band, an isolation register per slice, scan outputs held low outside test mode, a reset for `pass_length`, and the profile's credit assertion waiting for the slice's first reset), each with the report or check behind it. Commit `7bce208` makes the job and Walsh controllers' assertions wait for that reset too, since gatesim from all ones still fired the job controller's at time 0; it changes no netlist. Commits `dd624b1` and `58e70ac` change the sample link for r14's setup report and r15's placement reports, and `b80de5d` the load enables of both links for r15's global route: the write queues count from the registered accepted-word flag, the ready register's next value is one kit gate beside it, and a copy of the reset synchroniser's last flop in each port band gates `smp_ready` and `rpt_valid`; the data registers load whenever `smp_ready` is high and the skid register whenever it is empty. The behaviour at the ports is unchanged cycle for cycle (bench 15 of 15).
 
-The top's mutant survivors are 13 (`u_slice3.u_job.started`), 15 (one clamp gate of slice 1 held open, on bit 2 of the peak word's tag), 31 (`u_slice1.u_code.u_out.advance`) and 98 (`u_slice3.u_job.slew_state`), all present since the first mutants run. Survivor 15 changes no output of the top, since the merge takes that bit only while the clamped `pk_valid` is high, but the proof that would set it aside does not finish on the full design; the power-cycle simulation's clamp check sees such a fault. Other known weaknesses: another synthesis of the slice's code generator let an unexplained unknown reach slice 0's Walsh bank in an earlier power-cycle simulation, and a register-port read of a finger-table entry that was never written returns unknown data.
+The top's mutant survivors are 13 (`u_slice3.u_job.started`), 15 (one clamp gate of slice 1 held open, on bit 2 of the peak word's tag), 32 (`u_slice1.u_code.u_out.advance`, numbered 31 before commit `b80de5d`, which changed the list) and 98 (`u_slice3.u_job.slew_state`), all present since the first mutants run. Survivor 15 changes no output of the top, since the merge takes that bit only while the clamped `pk_valid` is high, but the proof that would set it aside does not finish on the full design; the power-cycle simulation's clamp check sees such a fault. Other known weaknesses: another synthesis of the slice's code generator let an unexplained unknown reach slice 0's Walsh bank in an earlier power-cycle simulation, and a register-port read of a finger-table entry that was never written returns unknown data.
 
 Building and testing
 --------------------
