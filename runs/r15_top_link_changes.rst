@@ -156,7 +156,7 @@ r14 had 10,937 violations after the first pass and none after the sixth. Here ea
 Own checks on this round's netlists
 -----------------------------------
 
-``make scan-sim`` (the scan shift through every chain of the placed netlists, two in the slice and eleven at the top) and ``make xcheck`` (the four-state reset check on the RTL and the synthesized netlists) pass on the netlists of this round.
+``make scan-sim`` (the scan shift through every chain of the placed netlists, two in the slice and eleven at the top) and ``make xcheck`` (the four-state reset check on the RTL and the synthesized netlists) pass on the netlists of the recorded run. On the RTL of ``b80de5d``, ``make xcheck`` passes on the RTL and its synthesized netlists, and ``signoff run --only lock,design,bench,coverage,mutants`` passes all five groups, with the same four mutant survivors as before (the code generator's now numbered 32).
 
 Open, for the next round
 ------------------------
