@@ -63,16 +63,21 @@ xcheck-netlist: build/srch_slice/1_synth.v build/srch_top/1_synth.v $(CELL_MODEL
 	grep -q '^XCHECK PASS' $(CHECKS)/xcheck/netlist.log
 
 # the power cases on the final netlists (POWER_TOP_NETLIST and POWER_SLICE_NETLIST name others, such as the
-# synthesized ones), every slice flop, latch and memory word made unknown while the slices are off;
+# synthesized ones), every slice flop, latch and memory word made unknown while the slices are off, and every flop
+# with a synchronous reset held to a known value once its reset has acted;
 # POWER_FAULT=BIT holds that clamp bit of slice 0 open (bit 1 is pk_valid), a bad input on which every case must fail
 POWER_TOP_NETLIST ?= build/srch_top/6_final.v
 POWER_SLICE_NETLIST ?= build/srch_slice/6_final.v
 POWER_CASES ?= sleep power_cycle power_load
 POWER_FAULT ?=
 
-power-cycle: $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) $(CELL_MODELS)/models.txt
+# synthesis lists the flops with a synchronous reset (1_synth.resets.txt), by the hierarchy of its own netlists
+power-cycle: $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) build/srch_top/1_synth.v build/srch_slice/1_synth.v \
+  $(CELL_MODELS)/models.txt
 	@mkdir -p $(CHECKS)/power
-	python3 scripts/power_state.py $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) $(CHECKS)/power/srch_power_state.sv
+	python3 scripts/power_state.py $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) $(CHECKS)/power/srch_power_state.sv \
+	  build/srch_top/1_synth.v build/srch_top/1_synth.resets.txt build/srch_slice/1_synth.v \
+	  build/srch_slice/1_synth.resets.txt
 	$(ICARUS) -o $(CHECKS)/power/power.vvp -s srch_tb -s srch_power_state tb/srch_tb.sv tests/power/srch_power_x.sv \
 	  $(CHECKS)/power/srch_power_state.sv $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) rtl/models/*.v \
 	  $(CELL_MODELS)/*.v 2> $(CHECKS)/power/compile.log

@@ -229,8 +229,14 @@ proc inside_core {location} {
     [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]]
 }
 
+# a lockup latch passes its data on in half a cycle, so a latch ahead of a long hop leaves half a cycle for the hop
+# against the skew between the two branches (r17: the hop from the merge unit to slice 0's link over slice 1, -48.7 ps
+# with the merge branch 183 ps late); a hop longer than this joins the two flops directly, with a whole cycle for
+# the wire, whose delay the hold repair after the tree makes up to the skew between the branches
+set lockup_reach [expr {50 * [$block getDbUnitsPerMicron]}]
+
 # stitching: a buffer from each scan_in pin, SI from the element ahead, a lockup latch on the earlier flop's clock
-# wherever the branch changes, and a buffer to each scan_out pin
+# wherever the branch changes within the reach above, and a buffer to each scan_out pin
 set summary {}
 set report {}
 foreach k [lsort -integer [array names order]] {
@@ -241,13 +247,18 @@ foreach k [lsort -integer [array names order]] {
   set previous ""
   set flops {}
   set latches 0
+  set hops 0
   set wire 0
   lassign [centre $buffer] x0 y0
   foreach unit $order($k) {
     foreach flop $unit {
       lassign [centre $flop] x y
       set wire [expr {$wire + abs($x - $x0) + abs($y - $y0)}]
-      if {$previous ne "" && $branch($previous) ne $branch($flop)} {
+      set hop [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$previous ne "" && $branch($previous) ne $branch($flop) && $hop > $lockup_reach} {
+        lappend flops "  hop of [format %.0f [expr {double($hop) / [$block getDbUnitsPerMicron]}]] um, no lockup"
+        incr hops
+      } elseif {$previous ne "" && $branch($previous) ne $branch($flop)} {
         set middle [list [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]]
         set latch [new_cell DLLx1_ASAP7_75t_R scan_lockup${k}_$latches $middle]
         [$latch findITerm D] connect $previous_net
@@ -308,7 +319,7 @@ foreach k [lsort -integer [array names order]] {
   lassign [centre $buffer] x y
   set wire [expr {($wire + abs($x - $x0) + abs($y - $y0)) / [$block getDbUnitsPerMicron]}]
 
-  set length [expr {[llength $flops] - $latches}]
+  set length [expr {[llength $flops] - $latches - $hops}]
   lappend summary [format "%5d  %-6s %6d %8d %8.0f  %s" $k [lindex $plan $k] $length $latches $wire \
     [expr {$length % 2 ? "inverts" : "keeps"}]]
   lappend report "" "chain $k, scan_in\[$k\] to scan_out\[$k\]" {*}$flops

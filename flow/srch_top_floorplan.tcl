@@ -30,7 +30,63 @@ foreach inst [$block getInsts] {
 set core_width [expr {$width - 2 * $margin_x}]
 set outside [expr {($cell_area / 0.40 + $memory_area) / $core_width - 2 * $band - 2 * $channel + 2 * $margin_y}]
 set stretch [expr {ceil($outside / $row) * $row}]
-set height [expr {2 * $band + 4 * $slice_height + 2 * $channel + $stretch}]
+
+# the router brings the wires that cross a slice down from M7 between the slice's edge and the top's nearest M6
+# strap, and r15's markers all lay where that gap was 0.15 um; so the south port band, the channels and the stretch
+# grow by whole rows, fewest rows first, until every slice edge stands at least 0.45 um from the nearest strap on
+# the top's side and no strap runs across an edge. The straps are those of flow/srch_top_pdn.tcl: 0.288 um wide,
+# 2.7 um apart, VDD centred 0.513 um above the core's south edge and VSS 0.384 um above it. (r18's slice, 0.54 um
+# shorter than r17's, left slice 3's north edge 0.099 um under a strap whatever the stretch.)
+set strap_pitch 2.7
+set strap_half 0.144
+set strap_centres [list [expr {$margin_y + 0.513}] [expr {$margin_y + 0.513 + 0.384}]]
+proc strap_clear {edge side} {
+  global strap_pitch strap_half strap_centres
+  foreach centre $strap_centres {
+    set phase [expr {fmod($edge - $centre, $strap_pitch)}]
+    if {$phase < 0} { set phase [expr {$phase + $strap_pitch}] }
+    # distance from the strap's top up to the edge, and from the edge up to the next strap's bottom
+    set below [expr {$phase - $strap_half}]
+    set above [expr {$strap_pitch - $phase - $strap_half}]
+    if {$below < 0 || $above < 0} { return 0 }
+    if {$side eq "south" && $below < 0.45 - 1e-6} { return 0 }
+    if {$side eq "north" && $above < 0.45 - 1e-6} { return 0 }
+  }
+  return 1
+}
+proc edges_clear {south height} {
+  foreach bottom $south {
+    if {![strap_clear $bottom south] || ![strap_clear [expr {$bottom + $height}] north]} { return 0 }
+  }
+  return 1
+}
+set needed $stretch
+set found 0
+for {set total 0} {$total <= 40 && !$found} {incr total} {
+  for {set rows_band 0} {$rows_band <= $total && !$found} {incr rows_band} {
+    for {set rows_23 0} {$rows_band + $rows_23 <= $total && !$found} {incr rows_23} {
+      for {set rows_01 0} {$rows_band + $rows_23 + $rows_01 <= $total && !$found} {incr rows_01} {
+        set rows_stretch [expr {$total - $rows_band - $rows_23 - $rows_01}]
+        set band_south [expr {$band + $rows_band * $row}]
+        set channel_23 [expr {$channel + $rows_23 * $row}]
+        set channel_01 [expr {$channel + $rows_01 * $row}]
+        if {$channel_23 > 12.0 || $channel_01 > 12.0} continue
+        set stretch [expr {$needed + $rows_stretch * $row}]
+        set slice3 $band_south
+        set slice2 [expr {$slice3 + $slice_height + $channel_23}]
+        set slice1 [expr {$slice2 + $slice_height + $stretch}]
+        set slice0 [expr {$slice1 + $slice_height + $channel_01}]
+        set found [edges_clear [list $slice3 $slice2 $slice1 $slice0] $slice_height]
+      }
+    }
+  }
+}
+if {!$found} {
+  error "no floorplan within 40 rows of the least keeps every slice edge 0.45 um from the M6 straps"
+}
+puts [format "rows added for the slice edges' clearance from the M6 straps: %d in the south band, %d in channel 2-3, %d in the stretch (%.2f um needed), %d in channel 0-1" \
+  $rows_band $rows_23 $rows_stretch $needed $rows_01]
+set height [expr {$slice0 + $slice_height + $band}]
 puts [format "top outline %.2f x %.2f um (%.2f to 1), stretch %.2f um for %.0f um2 of cells and %.0f um2 of memories" \
   $width $height [expr {$height / $width}] $stretch $cell_area $memory_area]
 
@@ -39,13 +95,10 @@ initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" \
   -core_area "$margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]"
 source $kit/openRoad/make_tracks.tcl
 
-# slices 0 and 1 as drawn and 2 and 3 mirrored, so that every slice's pins face the top stretch
-set slice3 $band
-set slice2 [expr {$slice3 + $slice_height + $channel}]
+# slices 0 and 1 as drawn and 2 and 3 mirrored, so that every slice's pins face the top stretch; their places are
+# those found above
 set stretch_south [expr {$slice2 + $slice_height}]
 set stretch_north [expr {$stretch_south + $stretch}]
-set slice1 $stretch_north
-set slice0 [expr {$slice1 + $slice_height + $channel}]
 foreach inst $slices y [list $slice0 $slice1 $slice2 $slice3] orientation {R0 R0 MX MX} {
   place_macro -macro_name [$inst getName] -location "$margin_x $y" -orientation $orientation
 }

@@ -6,6 +6,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("top", type=pathlib.Path, help="netlist of srch_top")
 parser.add_argument("slice", type=pathlib.Path, help="netlist of srch_slice")
 parser.add_argument("out", type=pathlib.Path, help="Verilog module to write")
+parser.add_argument("top_synth", type=pathlib.Path, help="synthesized netlist of srch_top, for its hierarchy")
+parser.add_argument("top_resets", type=pathlib.Path, help="srch_top's flops with a synchronous reset, from synthesis")
+parser.add_argument("slice_synth", type=pathlib.Path, help="synthesized netlist of srch_slice, for its hierarchy")
+parser.add_argument("slice_resets", type=pathlib.Path, help="srch_slice's flops with a synchronous reset, from synthesis")
 parser.add_argument("--dut", default="srch_tb.dut", help="path of srch_top in the bench")
 args = parser.parse_args()
 
@@ -36,30 +40,81 @@ def component(name):
     return name + " " if name.startswith("\\") else name
 
 
-def leaves(modules, module, path, stop):
+def key_of(name):
+    return name.replace("\\", "").replace(" ", "")
+
+
+def leaves(modules, module, path, stop, key=""):
     for cell, name in modules[module]:
         here = f"{path}.{component(name)}"
+        here_key = f"{key}/{key_of(name)}" if key else key_of(name)
         if cell in modules and cell not in stop:
-            yield from leaves(modules, cell, here, stop)
+            yield from leaves(modules, cell, here, stop, here_key)
         else:
-            yield cell, here
+            yield cell, here, here_key
+
+
+def instance_keys(path, top, stop):
+    """the hierarchical name of each module of a synthesized netlist, which names each module once"""
+    modules = {key_of(module): [(key_of(cell), name) for cell, name in cells]
+               for module, cells in read_modules(path).items()}
+    keys = {top: ""}
+    pending = [top]
+    while pending:
+        module = pending.pop()
+        for cell, name in modules[module]:
+            if cell in modules and cell not in stop:
+                if cell in keys:
+                    raise SystemExit(f"{path}: module {cell} has more than one instance")
+                keys[cell] = f"{keys[module]}/{key_of(name)}" if keys[module] else key_of(name)
+                pending.append(cell)
+    return keys
+
+
+def reset_keys(resets, synth, top, stop):
+    """the flat names of the flops that synthesis lists as having a synchronous reset"""
+    keys = instance_keys(synth, top, stop)
+    names = []
+    for line in resets.read_text().splitlines():
+        module, _, flop = line.strip().partition("/")
+        if not flop or module not in keys:
+            raise SystemExit(f"{resets}: cannot place {line!r} in {synth}")
+        names.append(f"{keys[module]}/{key_of(flop)}" if keys[module] else key_of(flop))
+    if not names:
+        raise SystemExit(f"{resets} lists no flops")
+    return names
+
+
+def pick(flops, names, what):
+    by_key = {key: path for path, key in flops}
+    missing = [name for name in names if name not in by_key]
+    if missing:
+        raise SystemExit(f"{len(missing)} {what} flops with a reset are not in the netlist, such as {missing[:3]}")
+    return [by_key[name] for name in names]
 
 
 modules = read_modules(args.top)
 modules.update(read_modules(args.slice))
 
-top_flops = [path for cell, path in leaves(modules, "srch_top", args.dut, {"srch_slice"}) if FLOP.match(cell)]
-slices = [path for cell, path in leaves(modules, "srch_top", args.dut, {"srch_slice"}) if cell == "srch_slice"]
+top_leaves = list(leaves(modules, "srch_top", args.dut, {"srch_slice"}))
+top_flops = [path for cell, path, key in top_leaves if FLOP.match(cell)]
+slices = [path for cell, path, key in top_leaves if cell == "srch_slice"]
 slice_state = list(leaves(modules, "srch_slice", "", set()))
-cells = [path for cell, path in slice_state if STATE.match(cell)]
-memories = [(path, MEMORY[cell]) for cell, path in slice_state if cell in MEMORY]
+cells = [path for cell, path, key in slice_state if STATE.match(cell)]
+memories = [(path, MEMORY[cell]) for cell, path, key in slice_state if cell in MEMORY]
+
+# the flops with a synchronous reset, each of which must be known once its reset has acted
+top_resets = pick([(path, key) for cell, path, key in top_leaves if FLOP.match(cell)],
+                  reset_keys(args.top_resets, args.top_synth, "srch_top", {"srch_slice"}), "top")
+slice_resets = pick([(path, key) for cell, path, key in slice_state if FLOP.match(cell)],
+                    reset_keys(args.slice_resets, args.slice_synth, "srch_slice", set()), "slice")
 if not top_flops or len(slices) != 4 or not cells or len(memories) != 3:
     raise SystemExit(f"found {len(top_flops)} top flops, {len(slices)} slices, {len(cells)} slice cells and {len(memories)} "
                      "slice memories")
 
 # the clamp gates of each slice by bit, pin A taking the slice's output and pin B the enable
 clamps = [{} for _ in slices]
-for cell, path in leaves(modules, "srch_top", args.dut, {"srch_slice"}):
+for cell, path, key in top_leaves:
     found = CLAMP.search(path.replace(" ", "").replace("\\", ""))
     if found and cell.startswith("AND2"):
         clamps[int(found.group(1))][int(found.group(2))] = path
@@ -72,9 +127,19 @@ lines.append(f"  localparam int TOP_REGISTERS = {len(top_flops)};")
 lines.append(f"  localparam int SLICE_CELLS = {len(cells)};")
 lines.append(f"  localparam int SLICE_WORDS = {sum(words for _, words in memories)};")
 lines.append(f"  localparam int CLAMP_BITS = {clamp_bits};")
+lines.append(f"  localparam int TOP_RESETS = {len(top_resets)};")
+lines.append(f"  localparam int SLICE_RESETS = {len(slice_resets)};")
 lines.append("")
 lines.append(f"  wire [{len(top_flops) - 1}:0] top_state = {{")
 lines.append(",\n".join(f"    {path}.QN" for path in reversed(top_flops)))
+lines.append("  };")
+lines.append("")
+lines.append(f"  wire [{len(top_resets) - 1}:0] top_reset_state = {{")
+lines.append(",\n".join(f"    {path}.QN" for path in reversed(top_resets)))
+lines.append("  };")
+lines.append("")
+lines.append(f"  wire [{4 * len(slice_resets) - 1}:0] slice_reset_state = {{")
+lines.append(",\n".join(f"    {root}{path}.QN" for root in reversed(sorted(slices)) for path in reversed(slice_resets)))
 lines.append("  };")
 lines.append("")
 lines.append(f"  wire [{4 * clamp_bits - 1}:0] clamp_out = {{")
@@ -83,9 +148,13 @@ lines.append("  };")
 lines.append("")
 lines.append("  srch_power_x #(")
 lines.append(f"    .REGISTERS({len(top_flops)}),")
-lines.append(f"    .CLAMP_BITS({clamp_bits})")
+lines.append(f"    .CLAMP_BITS({clamp_bits}),")
+lines.append(f"    .TOP_RESETS({len(top_resets)}),")
+lines.append(f"    .SLICE_RESETS({len(slice_resets)})")
 lines.append("  ) u_check (")
 lines.append("    .top_state(top_state),")
+lines.append("    .top_reset_state(top_reset_state),")
+lines.append("    .slice_reset_state(slice_reset_state),")
 lines.append("    .clamp_out(clamp_out)")
 lines.append("  );")
 lines.append("")
@@ -99,6 +168,17 @@ lines.append('      default: return "none";')
 lines.append("    endcase")
 lines.append("  endfunction")
 lines.append("")
+
+for function, names, what in (("top_reset_name", top_resets, "top"), ("slice_reset_name", slice_resets, "slice")):
+    lines.append(f"  function automatic string {function}(input int index);")
+    lines.append("    case (index)")
+    for index, path in enumerate(names):
+        name = path.removeprefix(args.dut + ".").removeprefix(".").replace(" ", "").replace("\\", "")
+        lines.append(f'      {index}: return "{name}";')
+    lines.append('      default: return "none";')
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("")
 
 # a change of a cell's timing notifier sets its state unknown, as a timing violation would
 lines.append("  task automatic inject(input int slice);")
@@ -130,5 +210,5 @@ lines.append("")
 lines.append("endmodule")
 args.out.parent.mkdir(parents=True, exist_ok=True)
 args.out.write_text("\n".join(lines) + "\n")
-print(f"{len(top_flops)} top registers; {len(cells)} cells, {sum(w for _, w in memories)} memory words and {clamp_bits} "
-      f"clamps for each of {len(slices)} slices")
+print(f"{len(top_flops)} top registers, {len(top_resets)} with a reset; {len(cells)} cells, {len(slice_resets)} flops with a "
+      f"reset, {sum(w for _, w in memories)} memory words and {clamp_bits} clamps for each of {len(slices)} slices")

@@ -1,8 +1,12 @@
 module srch_power_x #(
   parameter int REGISTERS = 1,
-  parameter int CLAMP_BITS = 1
+  parameter int CLAMP_BITS = 1,
+  parameter int TOP_RESETS = 1,
+  parameter int SLICE_RESETS = 1
 ) (
   input logic [REGISTERS-1:0] top_state,
+  input logic [TOP_RESETS-1:0] top_reset_state,
+  input logic [4*SLICE_RESETS-1:0] slice_reset_state,
   input logic [4*CLAMP_BITS-1:0] clamp_out
 );
 
@@ -34,6 +38,9 @@ module srch_power_x #(
   int register_failures;
   int output_failures;
   int clamp_failures;
+  int reset_failures;
+  int reset_checks;
+  logic [3:0] slice_was_reset;
   int fault_bit;
   logic fault;
   string cause;
@@ -41,6 +48,38 @@ module srch_power_x #(
   function automatic logic unknown(input logic [REGISTERS-1:0] value);
     return (^value) === 1'bx;
   endfunction
+
+  // a flop with a synchronous reset must hold a known value once the reset has acted; a flop that the reset leaves
+  // unknown (a reset folded into the next-state logic, say) is named
+  task automatic check_reset(input int slice);
+    reset_checks++;
+    if (slice < 0) begin
+      if ((^top_reset_state) === 1'bx) begin
+        for (int index = 0; index < TOP_RESETS; index++) begin
+          if (top_reset_state[index] !== 1'b0 && top_reset_state[index] !== 1'b1) begin
+            if (shown < REPORTED) begin
+              $display("srch_power_x: %s unknown after the core reset at %0.3f ns",
+                       srch_power_state.top_reset_name(index), $realtime);
+              shown++;
+            end
+            reset_failures++;
+          end
+        end
+      end
+    end else if ((^slice_reset_state[slice * SLICE_RESETS +: SLICE_RESETS]) === 1'bx) begin
+      for (int index = 0; index < SLICE_RESETS; index++) begin
+        if (slice_reset_state[slice * SLICE_RESETS + index] !== 1'b0 &&
+            slice_reset_state[slice * SLICE_RESETS + index] !== 1'b1) begin
+          if (shown < REPORTED) begin
+            $display("srch_power_x: slice %0d %s unknown after its reset at %0.3f ns", slice,
+                     srch_power_state.slice_reset_name(index), $realtime);
+            shown++;
+          end
+          reset_failures++;
+        end
+      end
+    end
+  endtask
 
   initial begin
     known = '0;
@@ -59,6 +98,9 @@ module srch_power_x #(
     register_failures = 0;
     output_failures = 0;
     clamp_failures = 0;
+    reset_failures = 0;
+    reset_checks = 0;
+    slice_was_reset = '0;
 
     // +clamp_fault=BIT holds that clamp bit of slice 0 open, a bad input on which the run must fail
     fault = $value$plusargs("clamp_fault=%d", fault_bit);
@@ -75,6 +117,17 @@ module srch_power_x #(
     // registers are watched from the first release of the core reset; each one, once known, must stay known
     released = srch_tb.rst_n ? released + 1 : 0;
     watching = watching || released > 3;
+
+    // the reset registers on the first edge after a reset, the core's at the port and each slice's at its own
+    if (released == 1) begin
+      check_reset(-1);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice_reset_n[slice] === 1'b1 && slice_was_reset[slice]) begin
+        check_reset(slice);
+      end
+      slice_was_reset[slice] = slice_reset_n[slice] === 1'b0;
+    end
     if (watching) begin
       if (unknown(top_state & known & ~reported)) begin
         for (int index = 0; index < REGISTERS; index++) begin
@@ -142,14 +195,15 @@ module srch_power_x #(
     if (srch_tb.failed) begin
       cause = {cause, ", bench failed"};
     end
-    if (register_failures + output_failures + clamp_failures > 0 || fewest_periods == 0 || cause != "") begin
-      $display("POWER FAIL %0d top registers and %0d outputs unknown, %0d clamp checks failed, slice off periods %0d %0d %0d %0d%s",
-               register_failures, output_failures, clamp_failures, off_periods[0], off_periods[1], off_periods[2],
-               off_periods[3], cause);
+    if (register_failures + output_failures + clamp_failures + reset_failures > 0 || fewest_periods == 0 ||
+        reset_checks == 0 || cause != "") begin
+      $display("POWER FAIL %0d top registers and %0d outputs unknown, %0d clamp checks failed, %0d reset flops unknown after %0d resets, slice off periods %0d %0d %0d %0d%s",
+               register_failures, output_failures, clamp_failures, reset_failures, reset_checks, off_periods[0],
+               off_periods[1], off_periods[2], off_periods[3], cause);
     end else begin
-      $display("POWER PASS slice off periods %0d %0d %0d %0d over %0d cycles, %0d injections, %0d clamp checks, %0d top registers known and kept",
+      $display("POWER PASS slice off periods %0d %0d %0d %0d over %0d cycles, %0d injections, %0d clamp checks, %0d top registers known and kept, %0d resets with every reset flop known",
                off_periods[0], off_periods[1], off_periods[2], off_periods[3], off_cycles, injections, clamp_checks,
-               $countones(known));
+               $countones(known), reset_checks);
     end
   end
 
