@@ -53,6 +53,7 @@ build/srch_slice/%: export TEST_PORTS = scan_en
 build/srch_slice/%: export SCAN_CHAINS = clk clk
 build/srch_slice/%: export TOP_LAYER = M6
 build/srch_slice/%: BLOCK_GDS =
+build/srch_slice/%: export RESET_GATE = nor2
 
 # the slice's views for the top: its outline and pins from the power grid on; its timing with ideal clocks from its
 # placement, which the top's placement and CI use, and with its tree and extracted wires once it is routed
@@ -71,6 +72,7 @@ build/srch_top/%: export TEST_PORTS = scan_en test_mode
 build/srch_top/%: export SCAN_CHAINS = clk clk hclk
 build/srch_top/%: export TOP_LAYER = M7
 build/srch_top/%: BLOCK_GDS = build/srch_slice/6_final.gds
+build/srch_top/%: export RESET_GATE = and2
 
 # synthesis maps to LVT and SLVT alone: offered RVT too, ABC took it for most cells
 export SYNTH_LIBS := $(call lib_files,SS,LVT SLVT) $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -79,7 +81,8 @@ export FLOP_LIB := $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 export CLOCK_GATE_MIN_FLOPS := 4
 export PERIOD_PS := 889
-SYNTH_SETTINGS = $(SYNTH_LIBS) $(ABC_SCRIPT) $(FLOP_LIB) $(DONT_USE) $(CLOCK_GATE_MIN_FLOPS) $(PERIOD_PS) $(shell yosys -V)
+SYNTH_SETTINGS = $(SYNTH_LIBS) $(ABC_SCRIPT) $(FLOP_LIB) $(DONT_USE) $(CLOCK_GATE_MIN_FLOPS) $(PERIOD_PS) $(RESET_GATE) \
+  $(shell yosys -V)
 
 build/srch_slice/1_synth.sum: SETTINGS = $(SYNTH_SETTINGS)
 build/srch_slice/1_synth.sum: flow/synth.tcl $(COMMON_RTL) $(SLICE_RTL) $(LIBS_SLOW) FORCE

@@ -505,7 +505,7 @@ The tree stage (``flow/srch_top_cts.tcl``) builds the tree with the kit's tree b
 
 The skew limit is the project's, 10% of the period (88.9 ps) over every register of ``clk`` at SS without the timing derates, slices included, measured by flat timing across the hierarchy. The slice's own tree takes 46 ps of it (200 to 246 ps), which leaves the top's tree a window of about 43 ps on either side of the common arrival. Insertion is not limited at the top, since it follows from the length of the strip.
 
-ASAP7's scan flops have no asynchronous reset, so all logic resets synchronously. The core reset ``rst_n`` is asserted asynchronously and leaves a synchroniser on ``clk``, whose two flops, with two copies taken after its second flop, are the only reset flops and stay out of the chains. The copies take the second flop's output and are cleared by ``rst_n`` itself, so they fall with the core reset at once and rise one edge after it, at the edge at which the links' own registers first load, so ``smp_ready`` still rises at the third edge after ``rst_n``; the first flop feeds the second alone, as a synchroniser's first stage must (with the copies on the first flop, sign-off's crossings check failed on r16's database). One copy stands in each port band and gates ``smp_ready`` or ``rpt_valid``, since one register in the stretch cannot reach both ends within the output budget (r15's placement: ``rpt_valid`` -29.5 ps at SS). They are kit flops instantiated in the RTL, since synthesis merges identical registers. The AHB reset ``hresetn`` is released synchronously to ``hclk`` by the fabric, so it is the ``hclk`` domain's synchronous reset and is timed like any AHB input. Each slice has its own synchronous reset from the power controller. Synthesis keeps every synchronous reset as a kit gate at its flop's D, after any hold multiplexer: a NOR2 of the reset and the inverted next value for a register that resets to 0, an OR2 of the two for one that resets to 1. ABC otherwise folds the reset into the next-state logic, and folded, the tracker's cursor bit 6 took a form that is 0 in silicon but stays unknown in a four-state simulation while the bit is unknown, so the register never became known after reset and the power-cycle simulation failed on r16's and r17's netlists. The gate takes the reset at its active-high level, from one inverter of the active-low reset in each module, which placement's repair then buffers near the module's registers; an AND2 on the active-low reset itself put every gate of the slice on the port's own net, and repair chained 14 buffers across the slice (-69 ps at SS on the slice's first route of r18). Synthesis lists the flops with a synchronous reset, and the power-cycle simulation holds each of them to a known value on the first edge after its reset. The clock domains meet only at the AHB handshake, whose request, acknowledge, core-ready, core-reset and interrupt signals pass two-flop synchronisers while address and data are held for the whole handshake.
+ASAP7's scan flops have no asynchronous reset, so all logic resets synchronously. The core reset ``rst_n`` is asserted asynchronously and leaves a synchroniser on ``clk``, whose two flops, with two copies taken after its second flop, are the only reset flops and stay out of the chains. The copies take the second flop's output and are cleared by ``rst_n`` itself, so they fall with the core reset at once and rise one edge after it, at the edge at which the links' own registers first load, so ``smp_ready`` still rises at the third edge after ``rst_n``; the first flop feeds the second alone, as a synchroniser's first stage must (with the copies on the first flop, sign-off's crossings check failed on r16's database). One copy stands in each port band and gates ``smp_ready`` or ``rpt_valid``, since one register in the stretch cannot reach both ends within the output budget (r15's placement: ``rpt_valid`` -29.5 ps at SS). They are kit flops instantiated in the RTL, since synthesis merges identical registers. The AHB reset ``hresetn`` is released synchronously to ``hclk`` by the fabric, so it is the ``hclk`` domain's synchronous reset and is timed like any AHB input. Each slice has its own synchronous reset from the power controller. Synthesis keeps every synchronous reset as a kit gate at its flop's D, after any hold multiplexer, rather than letting ABC fold it into the next-state logic: folded, the tracker's cursor bit 6 took a form that is 0 in silicon but stays unknown in a four-state simulation while the bit is unknown, so the register never became known after reset and the power-cycle simulation failed on r16's and r17's netlists. The slice takes a NOR2 of the reset's active level and the inverted next value (an OR2 of the two for a register that resets to 1), the active level coming from one inverter of the active-low reset in each module. The top takes an AND2 of the next value and the reset's inactive level (an OR2 with the active level for a register that resets to 1), each module taking the reset through one kit buffer or inverter of its own: in the top the NOR2 form let ABC share the inverted sample data between the queue's reset gates in the stretch and the encoder in the north band, so that the data crossed slices 0 and 1 three times (-47.3 ps at detailed placement), where the AND2 form needs no inverted data (+2.6 ps on the top's own paths there). The slice keeps the NOR2 form, with which it is signed off. Either way each module's reset has a driver of its own, which placement's repair buffers near the module's registers; with the gates on the slice port's own net, repair chained 14 buffers across the slice (-69 ps at SS). Synthesis lists the flops with a synchronous reset, and the power-cycle simulation holds each of them to a known value on the first edge after its reset. The clock domains meet only at the AHB handshake, whose request, acknowledge, core-ready, core-reset and interrupt signals pass two-flop synchronisers while address and data are held for the whole handshake.
 
 Scan chains stay within one domain. The top has two chains on ``clk`` and one on ``hclk``, and each slice has two. Every flop but the reset synchroniser's becomes its scan twin after synthesis, and the chains are stitched by location after placement. Where a chain passes from one clock branch to another, a lockup latch on the earlier branch holds the data for half a cycle against the skew between them. A hop longer than 50 um (one that crosses a slice) joins its two flops directly instead: behind a latch the hop would have half a cycle against that skew (r17: -48.7 ps from the merge unit across slice 1 to slice 0's link, the merge branch 183 ps late), while directly it has a whole cycle, and its wire and the hold repair after the tree cover the skew. ``test_mode`` holds the isolation clamps open, because ``iso_en`` itself shifts.
 
