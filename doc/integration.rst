@@ -6,7 +6,7 @@ Integration
 Outline and pins
 ----------------
 
-The outline is a strip 90.72 um wide running north to south between the front end and the finger demodulators. Its length follows the synthesized sizes by the formulas of the plan, Floorplan. It is 746.28 um in the routed top of r14, from which this section and Bumps take their figures. The signal pins are on M5 along the north and south edges and on M4 along the west edge, each 0.024 um wide along its edge. The supply pins are the bump pads on M9 (see Bumps).
+The outline is a strip 90.72 um wide running north to south between the front end and the finger demodulators. Its length follows the synthesized sizes by the formulas of the plan, Floorplan. It is 746.28 um in the routed top of r14, from which this section and Bumps take their figures, and 753.03 um in r18, whose port band and channels grow by rows to keep the slice edges clear of the top's M6 straps (plan, Floorplan); the bump sites follow the length by the formula in Bumps. The signal pins are on M5 along the north and south edges and on M4 along the west edge, each 0.024 um wide along its edge. The supply pins are the bump pads on M9 (see Bumps).
 
 .. list-table::
    :header-rows: 1

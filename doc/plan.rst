@@ -422,6 +422,8 @@ The top stretch holds the top's memories with their keep-outs (A_m = 8,488 um^2)
 
 The strip is therefore 90.72 by 727.11 um, 8.01 to 1.
 
+The router brings the wires that cross a slice down from M7 between the slice's edge and the top's nearest M6 strap (2.7 um pitch), and r15's route stopped at 43 markers where that gap was 0.15 um. So the south port band, the two channels and the stretch then grow by whole rows, fewest rows first, until every slice edge stands at least 0.45 um from the nearest strap on the top's side and no strap runs across an edge. In r18 that takes 8 rows in the south band, 5 in channel 2-3, 6 in the stretch and 4 in channel 0-1 (6.21 um in all), for an outline of 90.72 by 753.03 um (68,315 um^2, 8.30 to 1) with channels of 9.99 um (0-1) and 10.26 um (2-3).
+
 .. list-table:: Rows from south to north, first floorplan
    :header-rows: 1
 

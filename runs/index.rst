@@ -226,5 +226,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 57,490
      - r17_top_routed_ready_count
+   * - reset gates (NOR2), slice
+     - slice
+     - final
+     - +21.20
+     - 0
+     - +7.43
+     - 0
+     - 0
+     - 5,729
+     - r18_top_reset_gates
+   * - reset gates (AND2), hop rule, strap clearance
+     - top
+     - global route
+     - -25.88
+     - -91
+     - +10.01
+     - 0
+     - 
+     - 57,477
+     - r18_top_reset_gates
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

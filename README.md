@@ -10,28 +10,32 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-The design is not signed off. The slice is signed off: its whole run on its routed database of r11 (`runs/r11_slice_frozen_rtl.rst`), with the timing views of r13, ends `SIGNOFF PASS`. The top's figures in the table come from its fifth closure round (`runs/r17_top_routed_ready_count.rst`): the RTL and flow of commit `50b5d18`, routed clean, through the ECO and final stages, with its whole recorded sign-off run and the project's own checks on commit `ff02a2f`, whose changes after `50b5d18` are in records, pending rows and text. That run ends `SIGNOFF OPEN srch_top (not signed off)`: 27 checks passed and none failed, with slack and clocks open. Rows that name another run are from that run. The main branch's RTL and flow are those of `50b5d18`, and the build folder holds r17's databases.
+The design is not signed off. Main's flow is that of commit `edf3244` (sixth closure round, r18, `runs/r18_top_reset_gates.rst`), with r17's RTL (`50b5d18`):
 
-r16 (`runs/r16_top_routed_link_enables.rst`) routed the RTL of `b80de5d` and found three causes, which `50b5d18` mends and r17 confirms on a routed database: the sample link's ready path (-62.0 ps, now gone), the top's wires across a slice on M3 in the slice's open edge strips (8 slew pins, now none), and the reset copies on the synchroniser's first stage (crossings failed, now passes).
+- Synthesis keeps every synchronous reset as a kit gate at its flop's D, so that no reset is folded into a form that stays unknown in four states (r16 and r17: the tracker's cursor bit 6), and lists the flops that a reset clears. The power-cycle simulation now holds each of them to a known value on the first edge after its reset; on r17's final netlists that check fails on `u_track/cursor[6]_reg` alone.
+- On this flow's synthesized netlists all three power-cycle cases pass (`sleep`, `power_cycle`, `power_load`), as do `xcheck` and the scan shift through the 2 + 11 chains of r18's stitched netlists.
+- The slice was rebuilt and routed with the new gates. Its recorded sign-off run (commit `3a7013e`; `edf3244` leaves its netlist byte for byte the same) ends `SIGNOFF PASS srch_slice: 28 passed`, setup +22.7 ps and hold +7.4 ps.
+- The scan stitch takes no lockup latch on a hop longer than 50 um (r17's -48.7 ps shift path), and the top's floorplan grows its south band, channels and stretch by rows until every slice edge clears the M6 straps by 0.45 um (90.72 x 753.03 um).
+- The top of r18 reached global route at -25.9 ps of setup (u_merge's own registers) and +10.0 ps of hold with no overflow, and its detailed route ran in this session; its routed figures, sign-off run and final-netlist checks are in the run record only as far as they were reached (see below).
 
-What is left: one shift path into slice 0's link register (-48.7 ps at SS, timed at the SI pin in every mode) and the clock-pin slew of its lockup latch, which the scan stitch causes by crossing slice 1 in the half cycle after the latch; hold misses of up to 8.6 ps; the clock skew across the hierarchy; and the four-state power-cycle simulation, which fails in two of its three cases on an X-pessimistic reset in the tracker.
+The top's figures in the table are still r17's (`runs/r17_top_routed_ready_count.rst`, RTL and flow of `50b5d18`, sign-off on `ff02a2f`: `SIGNOFF OPEN srch_top`, 27 passed and none failed, slack and clocks open) wherever a row does not name r18. `runs/signoff.csv` holds r18's slice rows and r17's top rows.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 889 ps | slice +1.64 ps in sign-off; top -48.7 ps in sign-off on one shift path (a lockup latch to slice 0's link register across slice 1, half a cycle), the same in the flow and flat; r16's ready path (-62.0 ps) is gone | `runs/r11_slice_frozen_rtl.rst`, `runs/r17_top_routed_ready_count.rst` |
-| Hold, FF | 0 ps | slice +3.98 ps in sign-off; top -4.43 ps at FF in sign-off (71 endpoints: the slice links' registers into the merge unit's queue), -8.64 ps at SS and -2.30 ps at TT (the dispatcher's own registers); flat -4.4 ps at FF and -8.6 ps at SS | same |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 889 ps | slice +22.7 ps in sign-off (r18); top -48.7 ps in sign-off (r17) on one shift path (a lockup latch to slice 0's link register across slice 1, half a cycle), which r18's stitch removes; r18's top -25.9 ps at global route | `runs/r18_top_reset_gates.rst`, `runs/r17_top_routed_ready_count.rst` |
+| Hold, FF | 0 ps | slice +7.4 ps in sign-off (r18); top (r17) -4.43 ps at FF in sign-off (71 endpoints: the slice links' registers into the merge unit's queue), -8.64 ps at SS and -2.30 ps at TT (the dispatcher's own registers); flat -4.4 ps at FF and -8.6 ps at SS | same |
 | Hypothesis interval, scaled to 16 lanes | at most 16 cycles | 16.00 (32.00 at 8 lanes) | bench `workload` |
 | Sustained interval, scaled to 16 lanes | recorded | 23.82 (47.63 at 8 lanes) | bench `workload` |
-| Slice size | about 25,000 cells | 20,841 logic cells in sign-off, 22,063 after synthesis, at 8 lanes (31,010 at 16) | `runs/r11_slice_frozen_rtl.rst` |
+| Slice size | about 25,000 cells | 20,948 logic cells in sign-off, 21,892 after synthesis, at 8 lanes (r18, with the reset gates; r11: 20,841 and 22,063; 31,010 at 16 lanes) | `runs/r18_top_reset_gates.rst` |
 | Top size | about 17,000 cells | 44,852 after synthesis (sign-off's count), 55,556 cells after the ECO stage, planned size corrected | `runs/r01_first_synthesis.rst`, `runs/r17_top_routed_ready_count.rst` |
 | SLVT share | at most 35% of cells | slice 15.1%, top 12.8% (final) | `make vt-share` |
 | Slice starting utilisation | 53% | 52.9% | floorplan check |
-| Channels between slices | at most 12 um | 9.18 um | floorplan check |
-| Outline | about 8 to 1; slice at most 10,600 um2, top at most 68,500 um2 (goals at RTL freeze) | slice 89.59 x 117.18 um (10,498 um2); top 90.72 x 746.28 um (67,703 um2, 8.23 to 1) | sign-off `goals` |
+| Channels between slices | at most 12 um | 9.99 um (0-1) and 10.26 um (2-3), r18 | floorplan check |
+| Outline | about 8 to 1; slice at most 10,600 um2, top at most 68,500 um2 (goals at RTL freeze) | slice 89.59 x 116.64 um (10,449 um2, r18, `goals` passes); top 90.72 x 753.03 um (68,315 um2, 8.30 to 1) in r18's floorplan (r17: 746.28 um) | sign-off `goals`, floorplan check |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | both routed within them with no router violation, and the top's DRC passes; the top's global route keeps its wires out of the slices' open edge strips, so every wire across a slice takes M7 | `runs/r17_top_routed_ready_count.rst` |
 | Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | slice VDDS 0.170%, VSS 0.125% at 26.9 mW; top VDDS 1.793%, VSS 1.670%, VDD 1.149% at 147.6 mW with the slices; added, VDDS 1.962%, VSS 1.795% and VDD 1.149% at peak (estimates that rest on the SRAM powers) | `make ir-sum`, `runs/r17_top_routed_ready_count.rst` |
-| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | fails on the final netlists of r16 and r17: `power_cycle` passes, `sleep` and `power_load` fail with about 600 top registers turning unknown and then an output, no clamp check failing; the tracker's cursor bit 6 never becomes known after reset, since synthesis wrote its reset value as NOR(B and c6, not c6), unknown in four states while c6 is; all three cases passed on r14's netlists | `make power-cycle`, `runs/r16_top_routed_link_enables.rst`, `runs/r17_top_routed_ready_count.rst` |
-| Scan shift through every chain | all chains | passes, two chains in the slice and eleven at the top (r17's netlists) | `make scan-sim` |
+| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | r18's flow: all three cases pass on the synthesized netlists of `edf3244`, with every flop that a reset clears (2,023 in the top, 1,759 in each slice) known on the first edge after its reset; on r17's final netlists `sleep` and `power_load` fail, and the reset check finds `u_track/cursor[6]_reg` unknown after the core reset, the flop that r16's diagnosis found | `make power-cycle`, `runs/r18_top_reset_gates.rst` |
+| Scan shift through every chain | all chains | passes, two chains in the slice and eleven at the top (r18's stitched netlists, three long hops without a lockup latch) | `make scan-sim` |
 | Mutants | 85% of 30 and 70% of 20 | slice 86.7% and 95%; top 27 of 30 and 19 of 20 (survivors listed under RTL freeze) | sign-off `mutants` |
 | Coverage, lines and branches | 90% | slice 100% and 100%; top passes | sign-off `coverage` |
 | Port registers, ASAP7 (sign-off) | 5% of the period or 30 ps of the mean | passes at both levels (top r14: 80.3 ps) | `runs/r17_top_routed_ready_count.rst` |
@@ -39,12 +43,14 @@ What is left: one shift path into slice 0's link register (-48.7 ps at SS, timed
 
 Closed: the specification and reference model, the full RTL of both levels, the self-checking top-level bench (eleven runs) with mutants and coverage passing at both levels and running in CI, constraints by mode, both levels to GDS by `make`, the slice's sign-off, scan stitching and the scan shift simulation, the UPF check on the final netlist (every slice output meets its own clamp), the hand-off (`make handoff`: views for both levels, read back by OpenROAD and OpenSTA, pin order), and the top's DRC, crossings, electrical, equivalence, LVS, routing, gatesim, power, IR and port-register checks.
 
-Open, each with its figure and cause in `signoff/pending` and `runs/r17_top_routed_ready_count.rst`:
+Closed in r18 (flow): the power-cycle simulation's X-pessimistic reset (passes on the synthesized netlists; to be confirmed on r18's final netlists), a reset check that holds every flop a reset clears to a known value, and the scan stitch's half-cycle hop after a lockup latch (r17's -48.7 ps path has no latch in r18's chains).
 
-- the top's setup at SS: one shift path into slice 0's link register, -48.7 ps, and the 95.3 ps clock-pin slew of its lockup latch; the scan stitch must not cross a slice in the half cycle after a lockup latch
-- the top's hold, -8.6 ps at SS, -4.4 ps at FF and -2.3 ps at TT, which the flavour swaps of the ECO stage cannot mend; an ECO with hold buffers and an incremental detailed route took a full pass's time for each pass on the slice (r16), and is not in the flow
-- the four-state power-cycle simulation in `sleep` and `power_load`, which needs a netlist whose synchronous resets are safe in four states, and a reset check that holds every reset register to a known value
-- the clock skew across the hierarchy (241.7 ps flat against the project's 88.9 ps); three attempts at the whole-tree skew have missed (r12, r13, r14), so a trunk balanced on routed wires is needed
+Open, each with its figure and cause in `signoff/pending` and the run records:
+
+- the top of r18 routed, through the ECO and final stages, with its sign-off run and the project's checks on its final netlists; at global route it stands at -25.9 ps of setup on the merge unit's own registers
+- the top's hold (r17: -8.6 ps at SS, -4.4 ps at FF and -2.3 ps at TT), which the flavour swaps of the ECO stage cannot mend; an ECO with hold buffers and an incremental detailed route took a full pass's time for each pass on the slice (r16), and is not in the flow
+- the clock skew across the hierarchy (r17: 241.7 ps flat against the project's 88.9 ps); three attempts at the whole-tree skew have missed (r12, r13, r14), so a trunk balanced on routed wires is needed
+- the two reset-gate forms (NOR2 in the slice, AND2 with a reset driver per module in the top): one form for both levels needs the slice rebuilt and signed off again
 - `make signoff` from a clean checkout: every part of it ran on the current databases, but not as one run from a clean checkout
 
 Release 1.0
@@ -69,7 +75,7 @@ Every item still pending at the release, with its figure and cause (`signoff/pen
 
 The acceptance results of the statement of work pass on the released databases: the four-state power-cycle simulation of the final netlists (three cases) and static IR on both rails (VDDS 1.96%, VSS 1.79% and VDD 1.15% at peak, so at most 2.45% at 1.25 times peak against 3%). `make handoff` builds the released views.
 
-r17's top (the table above) is not released in its place, though its sign-off run is the better one (27 checks passed and none failed, against r14's 26 passed and four failed): two of the three power-cycle cases fail on it, which r14's databases pass, so the released acceptance results would not hold. The build folder now holds r17's databases; the release's views are built again from commit `7bce208`.
+r18's top is not released either: its sign-off run has not been made. r17's top is not released in its place, though its sign-off run is the better one (27 checks passed and none failed, against r14's 26 passed and four failed): two of the three power-cycle cases fail on it, which r14's databases pass, so the released acceptance results would not hold. The build folder now holds r17's databases; the release's views are built again from commit `7bce208`.
 
 RTL freeze
 ----------
@@ -85,4 +91,4 @@ The tools are those of the machine image: Yosys with `read_slang`, OpenROAD and 
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow of `srch_slice` through global placement, `signoff run --early` on the placed slice and on the top's synthesized netlist, and `scripts/check_floorplan.py` on both levels.
 
-`make place` builds both levels through detailed placement, `make -k signoff` rebuilds every level to GDS (the top's routed database passes the ECO stage `flow/eco.tcl`, which swaps threshold flavours on the violating paths and changes no wire, before its final stage), builds the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC under `build/handoff/`, read back by OpenROAD and OpenSTA, and the pin order of the north, south and west edges), runs the whole sign-off of the slice and then of the top (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars), and then the project's own checks (`scan-sim`, `xcheck`, `power-cycle`, `own-checks`, `flat-timing`, `upf-check`, `ir-sum`), which `flow/checks.mk` and `flow/handoff.mk` define. `make power-cycle` runs three bench cases on the netlists (`POWER_CASES`, about 45 minutes one after another; each case can run alone with its own `CHECKS` folder), and `POWER_FAULT=BIT` holds a clamp of slice 0 open to show that the check fails. Each stage writes a checkpoint under `build/` and reruns only when the content of its inputs changes. The flow runs at eight threads (`THREADS`), the top's tree stage at four and its detailed route at twelve (about 2 h 10 min), the counts at which the recorded runs were made, since the placer, the tree stage and the routers repeat exactly only at a fixed count. `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/`.
+`make place` builds both levels through detailed placement, `make -k signoff` rebuilds every level to GDS (the top's routed database passes the ECO stage `flow/eco.tcl`, which swaps threshold flavours on the violating paths and changes no wire, before its final stage), builds the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC under `build/handoff/`, read back by OpenROAD and OpenSTA, and the pin order of the north, south and west edges), runs the whole sign-off of the slice and then of the top (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars), and then the project's own checks (`scan-sim`, `xcheck`, `power-cycle`, `own-checks`, `flat-timing`, `upf-check`, `ir-sum`), which `flow/checks.mk` and `flow/handoff.mk` define. `make power-cycle` runs three bench cases on the netlists (`POWER_CASES`, about 45 minutes one after another; each case can run alone with its own `CHECKS` folder), and `POWER_FAULT=BIT` holds a clamp of slice 0 open to show that the check fails. Synthesis (`flow/synth.tcl`) maps every synchronous reset to a kit gate at its flop's D, in the form that `RESET_GATE` names for each level in the `Makefile` (`nor2` for the slice, `and2` for the top), and writes `1_synth.resets.txt`, the flops that a reset clears, which the power-cycle simulation holds to a known value after each reset. Each stage writes a checkpoint under `build/` and reruns only when the content of its inputs changes. The flow runs at eight threads (`THREADS`), the top's tree stage at four and its detailed route at twelve (about 2 h 10 min), the counts at which the recorded runs were made, since the placer, the tree stage and the routers repeat exactly only at a fixed count. `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/`.
