@@ -238,12 +238,12 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - r18_top_reset_gates
    * - reset gates (AND2), hop rule, strap clearance
      - top
-     - global route
-     - -25.88
-     - -91
-     - +10.01
+     - ECO, final
+     - -5.05
+     - -11
+     - +0.73
      - 0
-     - 
+     - 2
      - 57,477
      - r18_top_reset_gates
 

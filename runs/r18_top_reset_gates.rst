@@ -67,10 +67,55 @@ Top: placement to global route
 
 Global route has no overflow.
 
-Top: detailed route
+Top: detailed route, ECO and final
+----------------------------------
+
+Detailed routing on twelve threads took 2 h 15 min (peak 29.9 GB). The violations fell from 16,058 after the first pass to 2,236, 1,444, 136 and 81, then to 36, 9 and 2, and two stayed to the last pass: a metal-spacing and an end-of-line marker on M6 between ``clknet_port_476``, a port branch of the top's clock tree, and slice 1's abstract at 89.64, 614.74 um, inside the 0.54 um strip along the slice's east edge that the abstract leaves open. The global route gives those strips no capacity on M2 to M6, but the detailed router does not keep to it; a routing blockage over the strips is the fix for the next round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - detailed route, extracted
+     - -10.30
+     - -94.2
+     - +0.73
+   * - after the ECO stage (and in the final stage)
+     - -5.05
+     - -11.2
+     - +0.73
+
+The ECO stage's clock step made 42 swaps on private clock branches, its slew rounds 10 swaps with 10 drivers still over 320 ps, and its setup rounds 28 swaps; 80 cells in all, SLVT 10.6% of the cells. Hold needed no swap: r17's hold misses (-8.6 ps) do not come back on this route.
+
+Sign-off of the top
 -------------------
 
-Detailed routing started from this global route on twelve threads. The violations fell from 16,058 after the first pass to 2,236, 1,444, 136 and 81, then stood at 36, 9 and 2 from about the ninth pass on: a metal-spacing and an end-of-line marker on M6 between slice 1's abstract and ``clknet_port_476``, a port branch of the top's tree, at x = 89.62 um, inside the 0.54 um strip along the slice's east edge that the slice's abstract leaves open (the report of pass 30). The global route gives those strips no capacity on M2 to M6, but the detailed router does not keep to that; a routing blockage over the strips would.
+The whole run on the final database (``signoff run signoff/srch_top.toml --record``, on ``edf3244`` with this round's records uncommitted) ends ``SIGNOFF FAIL srch_top (not signed off): 25 passed; failed: routing, electrical; open: slack, clocks``. DRC, crossings, equivalence, LVS, gatesim, power (147.2 mW with the four slices), IR, mutants, goals (68,315 um2) and the port-register skew pass, and hold passes at every corner. The rows for electrical and routing in ``signoff/pending`` were written while the run went on, after it had read the list, so it counts those two as failed rather than open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack, setup
+     - -5.05 ps at SS on 3 of 17,623 endpoints, 11.2 ps in all
+     - ``u_track/state[3]_reg`` to the code registers of tracker sets 0 and 2, after the ECO's flavour swaps ran out
+   * - slack, hold
+     - passes at every corner
+     - 
+   * - clocks, clock-pin slew
+     - 111.1 ps at TT against 60 ps, 1 of 8,250 pins
+     - ``u_report_out/skid_data[10]_reg/CLK`` in the south port band
+   * - electrical, slew
+     - 10 pins over 320 ps at SS, worst ``strip_buffer_165/A`` 628.9 ps
+     - the broadcast net ``job_data[61]`` runs 247 um along the stretch from ``u_dispatch/_4260_`` (BUFx4) at its south end to the north strip buffer, with no repeater between
+   * - routing
+     - 2 markers on M6
+     - the clock branch in slice 1's open edge strip, above
 
 Power-cycle and the project's checks on this flow's netlists
 ------------------------------------------------------------
@@ -80,6 +125,16 @@ Power-cycle and the project's checks on this flow's netlists
 
    * - Check
      - Result
+   * - four-state power-cycle simulation, final netlists of r18 (``make power-cycle``, each case in its own folder)
+     - pass: ``sleep`` (six off periods of every slice over 2,737 cycles, 10,948 clamp checks, 7,608 top registers known and kept, 27 resets with every reset flop known), ``power_cycle`` (three off periods, 1,647 cycles, 6,588 clamp checks, 6,433 registers, 14 resets) and ``power_load`` (two off periods, 8,546 cycles, 34,184 clamp checks, 7,443 registers, 9 resets)
+   * - flat timing (``make flat-timing``)
+     - setup -5.0 ps at SS (the tracker paths above); hold +0.7 ps at SS and +1.6 ps at FF; ``clk`` skew 192.0 ps (insertion 494.6 to 686.6 ps) against the project's 88.9 ps (r17: 241.7 ps); ``hclk`` 54.2 ps
+   * - Vt mix, slice clock tree, bumps, UPF against the netlist
+     - pass: SLVT 14.2% (slice) and 10.6% (top); slice skew 48.2 ps, insertion 226.2 to 274.3 ps; bump assignment; every slice output clamped by its own isolation register
+   * - hand-off (``make handoff``)
+     - built and read back (11 sessions) from this round's final databases
+   * - static IR across the levels (``make ir-sum``)
+     - pass: VDDS 0.198% + 1.756% = 1.954%, VSS 0.124% + 1.715% = 1.839%, VDD 1.174%, against 3%
    * - four-state power-cycle simulation, synthesized netlists of ``edf3244`` (top with AND2 gates, slice with NOR2 gates)
      - pass: ``sleep`` (six off periods of every slice over 2,737 cycles, 10,948 clamp checks, 7,608 top registers known and kept, 27 resets with every reset flop known), ``power_cycle`` (three off periods, 1,647 cycles, 14 resets) and ``power_load`` (two off periods, 8,546 cycles, 9 resets); the top with NOR2 gates passed the three as well
    * - the same on r17's final netlists, as a bad input
@@ -90,3 +145,12 @@ Power-cycle and the project's checks on this flow's netlists
      - pass: two chains in the slice, eleven at the top
    * - CI (``.ci/run`` from a clean clone, empty home)
      - passes on the tree of ``3a7013e`` (8 min 20 s) and on ``edf3244`` (6 min 55 s)
+
+Open, for the next round
+------------------------
+
+- A routing blockage on M2 to M6 over the slices' open edge strips, so that the detailed router keeps out of them as the global route does (the 2 markers).
+- Repair of the strip nets inside the stretch: ``job_data[61]`` runs 247 um from the dispatcher's BUFx4 to the north strip buffer with no repeater (the 10 slew pins).
+- The clock pin of ``u_report_out/skid_data[10]_reg`` in the south port band (111.1 ps at TT) and the three tracker setup endpoints (-5.05 ps).
+- One reset-gate form for both levels, which needs the slice rebuilt and signed off again.
+- The clock skew across the hierarchy, 192.0 ps flat.

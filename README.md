@@ -3,55 +3,54 @@ Baotou-SRCH
 
 Baotou-SRCH is the reverse-link searcher of a cdma2000 base-station modem, built in ASAP7 for a 1.125 GHz core clock. It buffers the chips of two 1x carriers on two receive antennas in ring buffers, searches each user's delay window with four searcher slices (long code and short PN set by mask, despreading, a 64-point fast Hadamard transform, noncoherent energy, profile and peak scan), merges the peaks into up to 128 fingers, and keeps every finger on its path with an early-late tracker. The always-on top `srch_top` runs on VDD. The slice `srch_slice` is hardened once and placed four times on the switched rail VDDS, which the chip drops at light traffic while the top keeps buffering and tracking.
 
-![srch_top routed (r17): slice 0 at the north end, slices 1 and 2 either side of the top stretch, slice 3 at the south end; M7 carries the top's wires over the slices](runs/srch_top_route.png)
+![srch_top routed (r18): slice 0 at the north end, slices 1 and 2 either side of the top stretch, slice 3 at the south end; M7 carries the top's wires over the slices](runs/srch_top_route.png)
 
 The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budgets), the ports and registers are in `doc/interface.rst`, chip integration notes in `doc/integration.rst`, and the review of the plan in `doc/design_review.rst`. Run records are in `runs/`.
 
 Status
 ------
 
-The design is not signed off. Main's flow is that of commit `edf3244` (sixth closure round, r18, `runs/r18_top_reset_gates.rst`), with r17's RTL (`50b5d18`):
+The design is not signed off. The figures in the table come from the sixth closure round, r18 (`runs/r18_top_reset_gates.rst`): r17's RTL (`50b5d18`) with the flow of commit `edf3244`, both levels rebuilt from synthesis, the slice signed off, and the top routed, through the ECO and final stages, with its whole recorded sign-off run and the project's own checks on its final databases; rows that name another run are from that run. The build folder holds r18's databases.
 
-- Synthesis keeps every synchronous reset as a kit gate at its flop's D, so that no reset is folded into a form that stays unknown in four states (r16 and r17: the tracker's cursor bit 6), and lists the flops that a reset clears. The power-cycle simulation now holds each of them to a known value on the first edge after its reset; on r17's final netlists that check fails on `u_track/cursor[6]_reg` alone.
-- On this flow's synthesized netlists all three power-cycle cases pass (`sleep`, `power_cycle`, `power_load`), as do `xcheck` and the scan shift through the 2 + 11 chains of r18's stitched netlists.
-- The slice was rebuilt and routed with the new gates. Its recorded sign-off run (commit `3a7013e`; `edf3244` leaves its netlist byte for byte the same) ends `SIGNOFF PASS srch_slice: 28 passed`, setup +22.7 ps and hold +7.4 ps.
-- The scan stitch takes no lockup latch on a hop longer than 50 um (r17's -48.7 ps shift path), and the top's floorplan grows its south band, channels and stretch by rows until every slice edge clears the M6 straps by 0.45 um (90.72 x 753.03 um).
-- The top of r18 reached global route at -25.9 ps of setup (u_merge's own registers) and +10.0 ps of hold with no overflow, and its detailed route ran in this session; its routed figures, sign-off run and final-netlist checks are in the run record only as far as they were reached (see below).
-
-The top's figures in the table are still r17's (`runs/r17_top_routed_ready_count.rst`, RTL and flow of `50b5d18`, sign-off on `ff02a2f`: `SIGNOFF OPEN srch_top`, 27 passed and none failed, slack and clocks open) wherever a row does not name r18. `runs/signoff.csv` holds r18's slice rows and r17's top rows.
+- Synthesis keeps every synchronous reset as a kit gate at its flop's D, so that no reset is folded into a form that stays unknown in four states (r16 and r17: the tracker's cursor bit 6), and lists the flops that a reset clears; the power-cycle simulation holds each of them to a known value after its reset. All three power-cycle cases pass on r18's final netlists. On r17's the reset check fails on `u_track/cursor[6]_reg` alone.
+- The slice's recorded sign-off run (commit `3a7013e`; `edf3244` leaves its netlist byte for byte the same) ends `SIGNOFF PASS srch_slice: 28 passed`, setup +22.7 ps and hold +7.4 ps.
+- The scan stitch takes no lockup latch on a hop longer than 50 um, which removes r17's -48.7 ps shift path, and the top's floorplan grows its south band, channels and stretch by rows until every slice edge clears the M6 straps by 0.45 um (90.72 x 753.03 um).
+- The top's sign-off run ends `SIGNOFF FAIL srch_top (not signed off)`: 25 checks passed, routing and electrical failed, slack and clocks open. Setup is -5.05 ps at SS on three tracker endpoints (r17: -48.7 ps), and hold passes at every corner (r17: -8.6 ps). Open or failed: one clock pin at 111.1 ps of slew, ten data pins over the slew limit on one long broadcast net in the stretch, and two route markers where a clock branch entered slice 1's open edge strip. Each is in `signoff/pending` with its cause; the rows for electrical and routing were written after the run had started, so the run counts those two as failed.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 889 ps | slice +22.7 ps in sign-off (r18); top -48.7 ps in sign-off (r17) on one shift path (a lockup latch to slice 0's link register across slice 1, half a cycle), which r18's stitch removes; r18's top -25.9 ps at global route | `runs/r18_top_reset_gates.rst`, `runs/r17_top_routed_ready_count.rst` |
-| Hold, FF | 0 ps | slice +7.4 ps in sign-off (r18); top (r17) -4.43 ps at FF in sign-off (71 endpoints: the slice links' registers into the merge unit's queue), -8.64 ps at SS and -2.30 ps at TT (the dispatcher's own registers); flat -4.4 ps at FF and -8.6 ps at SS | same |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 889 ps | slice +22.7 ps in sign-off; top -5.05 ps in sign-off on 3 endpoints (the tracker's state register to its code registers), -5.0 ps flat; r17's shift path (-48.7 ps) is gone | `runs/r18_top_reset_gates.rst` |
+| Hold, FF | 0 ps | slice +7.4 ps in sign-off; top passes in sign-off at every corner, flat +1.6 ps at FF and +0.7 ps at SS (r17: -4.4 ps at FF, -8.6 ps at SS) | `runs/r18_top_reset_gates.rst` |
 | Hypothesis interval, scaled to 16 lanes | at most 16 cycles | 16.00 (32.00 at 8 lanes) | bench `workload` |
 | Sustained interval, scaled to 16 lanes | recorded | 23.82 (47.63 at 8 lanes) | bench `workload` |
 | Slice size | about 25,000 cells | 20,948 logic cells in sign-off, 21,892 after synthesis, at 8 lanes (r18, with the reset gates; r11: 20,841 and 22,063; 31,010 at 16 lanes) | `runs/r18_top_reset_gates.rst` |
-| Top size | about 17,000 cells | 44,852 after synthesis (sign-off's count), 55,556 cells after the ECO stage, planned size corrected | `runs/r01_first_synthesis.rst`, `runs/r17_top_routed_ready_count.rst` |
-| SLVT share | at most 35% of cells | slice 15.1%, top 12.8% (final) | `make vt-share` |
+| Top size | about 17,000 cells | 46,544 after synthesis (sign-off's count, r18 with the reset gates; r17: 44,852), planned size corrected | `runs/r01_first_synthesis.rst`, `runs/r18_top_reset_gates.rst` |
+| SLVT share | at most 35% of cells | slice 14.2%, top 10.6% (r18, final) | `make vt-share` |
 | Slice starting utilisation | 53% | 52.9% | floorplan check |
 | Channels between slices | at most 12 um | 9.99 um (0-1) and 10.26 um (2-3), r18 | floorplan check |
 | Outline | about 8 to 1; slice at most 10,600 um2, top at most 68,500 um2 (goals at RTL freeze) | slice 89.59 x 116.64 um (10,449 um2, r18, `goals` passes); top 90.72 x 753.03 um (68,315 um2, 8.30 to 1) in r18's floorplan (r17: 746.28 um) | sign-off `goals`, floorplan check |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | both routed within them with no router violation, and the top's DRC passes; the top's global route keeps its wires out of the slices' open edge strips, so every wire across a slice takes M7 | `runs/r17_top_routed_ready_count.rst` |
-| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | slice VDDS 0.170%, VSS 0.125% at 26.9 mW; top VDDS 1.793%, VSS 1.670%, VDD 1.149% at 147.6 mW with the slices; added, VDDS 1.962%, VSS 1.795% and VDD 1.149% at peak (estimates that rest on the SRAM powers) | `make ir-sum`, `runs/r17_top_routed_ready_count.rst` |
-| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | r18's flow: all three cases pass on the synthesized netlists of `edf3244`, with every flop that a reset clears (2,023 in the top, 1,759 in each slice) known on the first edge after its reset; on r17's final netlists `sleep` and `power_load` fail, and the reset check finds `u_track/cursor[6]_reg` unknown after the core reset, the flop that r16's diagnosis found | `make power-cycle`, `runs/r18_top_reset_gates.rst` |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | both routed within them; the slice with no router violation, the top with 2 markers on M6 where a clock branch entered slice 1's open edge strip (sign-off `routing` fails on them) | `runs/r18_top_reset_gates.rst` |
+| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | r18: slice VDDS 0.198%, VSS 0.124% at 26.8 mW; top VDDS 1.756%, VSS 1.715%, VDD 1.174% at 147.2 mW with the slices; added, VDDS 1.954%, VSS 1.839% and VDD 1.174% at peak (estimates that rest on the SRAM powers) | `make ir-sum`, `runs/r18_top_reset_gates.rst` |
+| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | passes on r18's final netlists in all three cases (`sleep`, `power_cycle`, `power_load`), with every flop that a reset clears (2,023 in the top, 1,759 in each slice) known on the first edge after its reset; on r17's final netlists `sleep` and `power_load` fail and the reset check finds `u_track/cursor[6]_reg` unknown after the core reset | `make power-cycle`, `runs/r18_top_reset_gates.rst` |
 | Scan shift through every chain | all chains | passes, two chains in the slice and eleven at the top (r18's stitched netlists, three long hops without a lockup latch) | `make scan-sim` |
 | Mutants | 85% of 30 and 70% of 20 | slice 86.7% and 95%; top 27 of 30 and 19 of 20 (survivors listed under RTL freeze) | sign-off `mutants` |
 | Coverage, lines and branches | 90% | slice 100% and 100%; top passes | sign-off `coverage` |
 | Port registers, ASAP7 (sign-off) | 5% of the period or 30 ps of the mean | passes at both levels (top r14: 80.3 ps) | `runs/r17_top_routed_ready_count.rst` |
-| Clock skew (project's limit, 10% of the period) | 88.9 ps | slice 47.2 ps, insertion 227 to 274 ps; top flat 241.7 ps, insertion 489.1 to 730.8 ps, with the slices within 7 ps of the top's mean at their pins after the ECO stage's clock step (r16: 208.7 ps, r14: 314.8 ps) | `make clock-tree`, `make flat-timing` |
+| Clock skew (project's limit, 10% of the period) | 88.9 ps | slice 48.2 ps, insertion 226.2 to 274.3 ps; top flat 192.0 ps, insertion 494.6 to 686.6 ps (r17: 241.7 ps, r14: 314.8 ps) | `make clock-tree`, `make flat-timing` |
 
 Closed: the specification and reference model, the full RTL of both levels, the self-checking top-level bench (eleven runs) with mutants and coverage passing at both levels and running in CI, constraints by mode, both levels to GDS by `make`, the slice's sign-off, scan stitching and the scan shift simulation, the UPF check on the final netlist (every slice output meets its own clamp), the hand-off (`make handoff`: views for both levels, read back by OpenROAD and OpenSTA, pin order), and the top's DRC, crossings, electrical, equivalence, LVS, routing, gatesim, power, IR and port-register checks.
 
-Closed in r18 (flow): the power-cycle simulation's X-pessimistic reset (passes on the synthesized netlists; to be confirmed on r18's final netlists), a reset check that holds every flop a reset clears to a known value, and the scan stitch's half-cycle hop after a lockup latch (r17's -48.7 ps path has no latch in r18's chains).
+Closed: the specification and reference model, the full RTL of both levels, the self-checking top-level bench with mutants and coverage passing at both levels and running in CI, constraints by mode, both levels to GDS by `make`, the slice's sign-off, scan stitching and the scan shift simulation, the four-state power-cycle simulation on the final netlists with its reset check, static IR across the levels, the UPF check on the final netlist, the hand-off (`make handoff`: views for both levels, read back by OpenROAD and OpenSTA, pin order), and the top's hold, DRC, crossings, equivalence, LVS, gatesim, power, IR, mutants and port-register checks.
 
-Open, each with its figure and cause in `signoff/pending` and the run records:
+Open, each with its figure and cause in `signoff/pending` and `runs/r18_top_reset_gates.rst`:
 
-- the top of r18 routed, through the ECO and final stages, with its sign-off run and the project's checks on its final netlists; at global route it stands at -25.9 ps of setup on the merge unit's own registers
-- the top's hold (r17: -8.6 ps at SS, -4.4 ps at FF and -2.3 ps at TT), which the flavour swaps of the ECO stage cannot mend; an ECO with hold buffers and an incremental detailed route took a full pass's time for each pass on the slice (r16), and is not in the flow
-- the clock skew across the hierarchy (r17: 241.7 ps flat against the project's 88.9 ps); three attempts at the whole-tree skew have missed (r12, r13, r14), so a trunk balanced on routed wires is needed
+- the top's setup at SS, -5.05 ps on three tracker endpoints after the ECO's flavour swaps
+- one clock pin of the south port band at 111.1 ps of slew at TT against 60 ps
+- slew on the broadcast net `job_data[61]`, 247 um along the stretch on one BUFx4 with no repeater (628.9 ps against 320 ps, 10 pins); repair has to buffer the strip nets inside the stretch
+- 2 route markers on M6 where a clock branch entered slice 1's open edge strip; a routing blockage over the strips is the fix
+- the clock skew across the hierarchy (192.0 ps flat against the project's 88.9 ps); three attempts at the whole-tree skew have missed (r12, r13, r14), so a trunk balanced on routed wires is needed
 - the two reset-gate forms (NOR2 in the slice, AND2 with a reset driver per module in the top): one form for both levels needs the slice rebuilt and signed off again
-- `make signoff` from a clean checkout: every part of it ran on the current databases, but not as one run from a clean checkout
+- `make signoff` from a clean checkout: every part of it ran on r18's databases in this session, but not as one run from a clean checkout
 
 Release 1.0
 -----------
@@ -75,7 +74,7 @@ Every item still pending at the release, with its figure and cause (`signoff/pen
 
 The acceptance results of the statement of work pass on the released databases: the four-state power-cycle simulation of the final netlists (three cases) and static IR on both rails (VDDS 1.96%, VSS 1.79% and VDD 1.15% at peak, so at most 2.45% at 1.25 times peak against 3%). `make handoff` builds the released views.
 
-r18's top is not released either: its sign-off run has not been made. r17's top is not released in its place, though its sign-off run is the better one (27 checks passed and none failed, against r14's 26 passed and four failed): two of the three power-cycle cases fail on it, which r14's databases pass, so the released acceptance results would not hold. The build folder now holds r17's databases; the release's views are built again from commit `7bce208`.
+r18's top is not released in its place either, though all three power-cycle cases pass on it and its setup and hold are the best so far: its sign-off run fails on routing and electrical, and a release from r18 waits for those two items. r17's top is not released in its place, though its sign-off run is the better one (27 checks passed and none failed, against r14's 26 passed and four failed): two of the three power-cycle cases fail on it, which r14's databases pass, so the released acceptance results would not hold. The build folder now holds r18's databases; the release's views are built again from commit `7bce208`.
 
 RTL freeze
 ----------
