@@ -93,7 +93,7 @@ The ECO stage's clock step made 42 swaps on private clock branches, its slew rou
 Sign-off of the top
 -------------------
 
-The whole run on the final database (``signoff run signoff/srch_top.toml --record``, on ``edf3244`` with this round's records uncommitted) ends ``SIGNOFF FAIL srch_top (not signed off): 25 passed; failed: routing, electrical; open: slack, clocks``. DRC, crossings, equivalence, LVS, gatesim, power (147.2 mW with the four slices), IR, mutants, goals (68,315 um2) and the port-register skew pass, and hold passes at every corner. The rows for electrical and routing in ``signoff/pending`` were written while the run went on, after it had read the list, so it counts those two as failed rather than open.
+The whole run on the final database (``signoff run signoff/srch_top.toml --record``, on ``edf3244`` with this round's records uncommitted) ends ``SIGNOFF FAIL srch_top (not signed off): 25 passed; failed: routing, electrical; open: slack, clocks``. DRC, crossings, equivalence, LVS, gatesim, power (147.2 mW with the four slices), IR, mutants, goals (68,315 um2) and the port-register skew pass, and hold passes at every corner. The rows for electrical and routing in ``signoff/pending`` were written while the run went on, after it had read the list, so it counts those two as failed rather than open. A run of the four checks alone with the rows in place (``signoff run --only electrical,routing,slack,clocks`` with its own ``--out``, same database) ends with all four open and none failed.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ Power-cycle and the project's checks on this flow's netlists
    * - scan shift (``make scan-sim``) on the stitched netlists
      - pass: two chains in the slice, eleven at the top
    * - CI (``.ci/run`` from a clean clone, empty home)
-     - passes on the tree of ``3a7013e`` (8 min 20 s) and on ``edf3244`` (6 min 55 s)
+     - passes on the tree of ``3a7013e`` (8 min 20 s), on ``edf3244`` (6 min 55 s) and on ``266d920`` (7 min 20 s)
 
 Open, for the next round
 ------------------------

@@ -15,7 +15,7 @@ The design is not signed off. The figures in the table come from the sixth closu
 - Synthesis keeps every synchronous reset as a kit gate at its flop's D, so that no reset is folded into a form that stays unknown in four states (r16 and r17: the tracker's cursor bit 6), and lists the flops that a reset clears; the power-cycle simulation holds each of them to a known value after its reset. All three power-cycle cases pass on r18's final netlists. On r17's the reset check fails on `u_track/cursor[6]_reg` alone.
 - The slice's recorded sign-off run (commit `3a7013e`; `edf3244` leaves its netlist byte for byte the same) ends `SIGNOFF PASS srch_slice: 28 passed`, setup +22.7 ps and hold +7.4 ps.
 - The scan stitch takes no lockup latch on a hop longer than 50 um, which removes r17's -48.7 ps shift path, and the top's floorplan grows its south band, channels and stretch by rows until every slice edge clears the M6 straps by 0.45 um (90.72 x 753.03 um).
-- The top's sign-off run ends `SIGNOFF FAIL srch_top (not signed off)`: 25 checks passed, routing and electrical failed, slack and clocks open. Setup is -5.05 ps at SS on three tracker endpoints (r17: -48.7 ps), and hold passes at every corner (r17: -8.6 ps). Open or failed: one clock pin at 111.1 ps of slew, ten data pins over the slew limit on one long broadcast net in the stretch, and two route markers where a clock branch entered slice 1's open edge strip. Each is in `signoff/pending` with its cause; the rows for electrical and routing were written after the run had started, so the run counts those two as failed.
+- The top's sign-off run ends `SIGNOFF FAIL srch_top (not signed off)`: 25 checks passed, routing and electrical failed, slack and clocks open. Setup is -5.05 ps at SS on three tracker endpoints (r17: -48.7 ps), and hold passes at every corner (r17: -8.6 ps). Open or failed: one clock pin at 111.1 ps of slew, ten data pins over the slew limit on one long broadcast net in the stretch, and two route markers where a clock branch entered slice 1's open edge strip. Each is in `signoff/pending` with its cause. The rows for electrical and routing were written after the run had started, so the run counts those two as failed; a run of those four checks alone with the rows (`signoff run --only electrical,routing,slack,clocks`, its own `--out`) finds all four open and none failed.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
