@@ -182,7 +182,7 @@ build/%/4_cts.odb: build/%/4_cts.sum
 
 # the top's tree stage adds the balancing of its port registers to the common one
 build/srch_top/4_cts.sum: SETTINGS = $(TIMING_SETTINGS)
-build/srch_top/4_cts.sum: build/srch_top/3_3_scan.odb flow/srch_top_cts.tcl flow/port_clocks.tcl flow/timing.tcl \
+build/srch_top/4_cts.sum: build/srch_top/3_3_scan.odb flow/srch_top_cts.tcl flow/port_clocks.tcl flow/strip_buffers.tcl flow/timing.tcl \
   flow/load.tcl constraints/srch_top_func.sdc FORCE
 	$(update_sum)
 
@@ -223,6 +223,15 @@ build/%/5_2_route.sum: build/%/5_1_global_route.odb flow/detail_route.tcl flow/l
 
 build/%/5_2_route.odb: build/%/5_2_route.sum
 	IN=build/$*/5_1_global_route.odb REPORTS=$(@D)/reports $(openroad) flow/detail_route.tcl $(log)
+
+# the top's detailed route keeps off the strips of the slices' outlines that their abstract leaves open
+build/srch_top/5_2_route.sum: SETTINGS = $(ROUTE_SETTINGS)
+build/srch_top/5_2_route.sum: build/srch_top/5_1_global_route.odb flow/srch_top_detail_route.tcl flow/load.tcl FORCE
+	$(update_sum)
+
+build/srch_top/5_2_route.odb: build/srch_top/5_2_route.sum
+	IN=build/srch_top/5_1_global_route.odb REPORTS=$(@D)/reports DESIGN=srch_top OUT=$@ \
+	openroad -no_init -no_splash -exit flow/srch_top_detail_route.tcl $(log)
 
 # fill, then the netlist, parasitics and constraints beside the database
 build/%/6_final.sum: SETTINGS = $(TIMING_SETTINGS)

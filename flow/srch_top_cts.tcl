@@ -52,6 +52,91 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable \
   -repair_clock_nets -dont_use_dummy_load
 
+# the tree builder clusters sinks by distance alone and puts registers on both sides of a slice on one leaf: r18's
+# clknet_leaf_379_clk_regs, driven from the channel between slices 0 and 1, reached a report register in the south
+# port band across slice 0 (125 um of leaf wire, 111 ps of clock-pin slew at TT against 60). A register whose leaf
+# driver stands in another open region moves to the nearest leaf of its own region whose registers all stand there
+source flow/strip_buffers.tcl
+set regions [strip_buffers::regions]
+proc centre_y {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} continue
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  lappend leaves $net
+}
+set own_leaves {}
+foreach net $leaves {
+  set home [strip_buffers::region_of_y $regions [centre_y [[$net getFirstOutput] getInst]]]
+  set own 1
+  foreach iterm [register_sinks $net] {
+    if {[strip_buffers::region_of_y $regions [centre_y [$iterm getInst]]] != $home} {
+      set own 0
+    }
+  }
+  if {$own} {
+    dict lappend own_leaves $home $net
+  }
+}
+set moved_sinks 0
+set stranded 0
+foreach net $leaves {
+  set home [strip_buffers::region_of_y $regions [centre_y [[$net getFirstOutput] getInst]]]
+  set sinks [register_sinks $net]
+  set away {}
+  foreach iterm $sinks {
+    if {[strip_buffers::region_of_y $regions [centre_y [$iterm getInst]]] != $home} {
+      lappend away $iterm
+    }
+  }
+  if {![llength $away]} continue
+  if {[llength $away] == [llength $sinks]} {
+    puts "[$net getName]: every register stands in another region than its leaf driver; left as it is"
+    incr stranded [llength $away]
+    continue
+  }
+  foreach iterm $away {
+    set inst [$iterm getInst]
+    set region [strip_buffers::region_of_y $regions [centre_y $inst]]
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set best 0
+    foreach candidate [expr {[dict exists $own_leaves $region] ? [dict get $own_leaves $region] : {}}] {
+      lassign [[[$candidate getFirstOutput] getInst] getLocation] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $candidate
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      puts "[$inst getName]: no leaf of its own region; left on [$net getName]"
+      incr stranded
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    incr moved_sinks
+    puts [format "%s: from %s to %s, %.1f um away" [$inst getName] [$net getName] [$nearest getName] \
+      [ord::dbu_to_microns $best]]
+  }
+}
+puts "$moved_sinks registers moved to a leaf of their own region, $stranded left"
+
 # a net of the register tree is one whose driver leads back to the memory's own clock net through buffers alone
 proc on_register_tree {net root} {
   while {$net ne $root} {

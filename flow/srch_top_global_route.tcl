@@ -107,8 +107,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
+# setup is repaired 10 ps past zero: r18 ended this stage at +0.06 ps and read -10.30 ps on its routed, extracted
+# wires before the ECO's swaps, on the tracker's code registers, where the swaps then ran out at -5.05 ps
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
 foreach port $::env(TEST_PORTS) {
   unset_case_analysis [get_ports $port]
 }

@@ -219,6 +219,126 @@ namespace eval strip_buffers {
     return 0
   }
 
+  # a buffer at y (clamped into the region that holds it) and x, taking the listed sinks from the net that drives it
+  proc add_repeater {region y x sinks from} {
+    variable cell
+    variable count
+    set block [ord::get_db_block]
+    lassign $region bottom top
+    set master [[ord::get_db] findMaster $cell]
+    set row [ord::microns_to_dbu 0.27]
+    set margin [ord::microns_to_dbu 1.35]
+    set y [expr {min(max($y, $bottom + $margin), $top - $margin - $row)}]
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin - [$master getWidth])}]
+    set inst [odb::dbInst_create $block $master strip_buffer_$count]
+    set net [odb::dbNet_create $block strip_net_$count]
+    incr count
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach sink $sinks {
+      lassign $sink kind object
+      if {$kind eq "iterm"} {
+        $object disconnect
+      }
+      $object connect $net
+    }
+    [$inst findITerm A] connect $from
+    [$inst findITerm Y] connect $net
+    return $net
+  }
+
+  # Repeaters on the strip nets. A net that runs along the stretch (about 250 um) from its driver to a strip buffer
+  # at the far edge kept its driver's slew within the limit, and design repair, which judges a net by its driver's
+  # slew and its length, passed it by, while the far pin saw 375 ps at global route and 629 ps routed at SS (r18:
+  # job_data[61] from the dispatcher to the north edge of the stretch, 247 um on one BUFx4). So on every net that
+  # has a strip buffer on it, no wire runs more than max_run inside one region: a net whose sinks lie beyond its
+  # region's edge and whose driver stands more than edge_run from that edge gets a repeater at the edge, and one
+  # whose farthest sink in its own region lies more than max_run away gets repeaters at even steps towards it
+  variable max_run 100.0
+  variable edge_run 20.0
+  proc repeat {regions nets} {
+    variable max_run
+    variable edge_run
+    set max [ord::microns_to_dbu $max_run]
+    set edge_limit [ord::microns_to_dbu $edge_run]
+    set work $nets
+    set added 0
+    while {[llength $work]} {
+      set net [lindex $work 0]
+      set work [lrange $work 1 end]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+      set box [[$driver getInst] getBBox]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set home [region_of_y $regions $dy]
+      lassign [lindex $regions $home] bottom top
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [pin_place $regions $iterm] region x side
+        if {$side != 0} {
+          # a slice's pin counts at the edge of its slice, in the region that the edge faces
+          set sbox [[$iterm getInst] getBBox]
+          set y [expr {$side > 0 ? [$sbox yMin] - 1 : [$sbox yMax] + 1}]
+        } else {
+          set sbox [[$iterm getInst] getBBox]
+          set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        }
+        lappend sinks [list $region $x $y iterm $iterm]
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} continue
+        lassign [bterm_place $regions $bterm] region x
+        lassign [$bterm getFirstPinLocation] - - y
+        lappend sinks [list $region $x $y bterm $bterm]
+      }
+      foreach direction {1 -1} {
+        set edge [expr {$direction > 0 ? $top : $bottom}]
+        set beyond {}
+        set local {}
+        foreach sink $sinks {
+          lassign $sink region x y
+          if {($region - $home) * $direction > 0} {
+            lappend beyond $sink
+          } elseif {$region == $home && ($y - $dy) * $direction > 0} {
+            lappend local $sink
+          }
+        }
+        if {[llength $beyond] && abs($edge - $dy) > $edge_limit} {
+          set new [add_repeater [lindex $regions $home] $edge [mean [lmap sink $beyond {lindex $sink 1}]] \
+            [lmap sink $beyond {lrange $sink 3 4}] $net]
+          lappend work $new $net
+          incr added
+          break
+        }
+        set far 0
+        foreach sink $local {
+          set far [expr {max($far, abs([lindex $sink 2] - $dy))}]
+        }
+        if {$far > $max} {
+          set step [expr {$far / int(ceil(double($far) / $max))}]
+          set moved {}
+          foreach sink $local {
+            if {abs([lindex $sink 2] - $dy) > $step} {
+              lappend moved $sink
+            }
+          }
+          set new [add_repeater [lindex $regions $home] [expr {$dy + $direction * $step}] \
+            [mean [lmap sink $moved {lindex $sink 1}]] [lmap sink $moved {lrange $sink 3 4}] $net]
+          lappend work $new
+          incr added
+        }
+      }
+    }
+    return $added
+  }
+
   # every signal net whose pins lie in more than one region
   proc run {} {
     set block [ord::get_db_block]
@@ -254,6 +374,20 @@ namespace eval strip_buffers {
       incr added [buffer_net $regions $net]
     }
     puts [format "strip buffers: %d buffers on %d nets that cross a slice or reach one" $added [llength $nets]]
-    return $added
+
+    # the nets that hold a strip buffer, as driver or load, get their repeaters
+    set strip_nets {}
+    foreach net [$block getNets] {
+      foreach iterm [$net getITerms] {
+        if {[string match strip_buffer_* [[$iterm getInst] getName]]} {
+          lappend strip_nets $net
+          break
+        }
+      }
+    }
+    set repeaters [repeat $regions $strip_nets]
+    puts [format "strip buffers: %d repeaters on %d strip nets, none of which runs more than %.0f um in one region" \
+      $repeaters [llength $strip_nets] $strip_buffers::max_run]
+    return [expr {$added + $repeaters}]
   }
 }
