@@ -460,7 +460,7 @@ The router brings the wires that cross a slice down from M7 between the slice's 
 
 In the top stretch the two ring buffers (20.33 by 166.6 um) stand back to back in the middle, centred on the stretch, the western one as drawn and the eastern one mirrored (MY), so that their pins face the logic on each side. The western column (24.5 um wide) holds the AHB slave, the power controller, the user table and the dispatcher, next to the west-edge pins. The eastern column holds the tracker, the finger table, the peak merge and the report output. The user table stands against the west edge and the finger table against the east edge, both at the middle of the stretch with their pins towards their column. Samples enter on the north edge and reports leave on the south edge, and every other port is on the west edge beside the stretch.
 
-Some of the top's cells are placed by the floorplan script and fixed, each on the free sites nearest its target: each slice's clock gate and isolation register beside that slice's clock pin, the sample link's data registers in the north port band under their pins, each slice output's clamp at its pin, and the report output stage's registers in the south port band under theirs. In the top's detailed placement every signal net whose pins lie in more than one of the strip's open regions (the port bands, the two channels and the top stretch) gets a buffer at each region that it passes, so that no wire crosses more than one slice without a buffer, and at the edge where a net meets a slice's pin, since design repair passes by nets with a slice's pin on them.
+Some of the top's cells are placed by the floorplan script and fixed, each on the free sites nearest its target: each slice's clock gate and isolation register beside that slice's clock pin, the sample link's data registers in the north port band under their pins, each slice output's clamp at its pin, and the report output stage's registers in the south port band under theirs. In the top's detailed placement every signal net whose pins lie in more than one of the strip's open regions (the port bands, the two channels and the top stretch) gets a buffer at each region that it passes, so that no wire crosses more than one slice without a buffer, and at the edge where a net meets a slice's pin, since design repair passes by nets with a slice's pin on them. Every net that then holds a strip buffer gets repeaters so that no wire runs more than 100 um inside one region, and a wire that leaves its region starts within 20 um of the region's edge: design repair judges a net by its driver's slew and its length, and passed by the dispatcher's job word, which ran 247 um along the stretch from a BUFx4 to the strip buffer at its far end with the driver's slew well within the limit (r18: 629 ps at the far pin at SS, routed). The top's detailed route blocks M2 to M6 over the strips of each slice's outline that its abstract leaves open (0.54 um at its west and east sides, 0.247 um along the edge away from its pins) while it runs: the global route gives those strips no capacity, but the detailed router does not keep to that (r18: two M6 markers between a clock branch and slice 1 in its east strip).
 
 Clocking
 --------
@@ -503,7 +503,7 @@ Each slice clock passes one kit clock gate (``ICGx2``) in the top, enabled by th
 
 The core clock enters on the west edge at the middle of the top stretch, about 370 um from either end of the strip. Its sinks are the top's registers and clock gates, the four SRAMs, and the four slice clock gates. Each slice clock gate stands beside its slice's clock pin (in the channel for slices 0 and 3, at the stretch's edge for slices 1 and 2), so that the gated clock enters the slice at once, with a fast edge, and the slice's own tree follows it. The slice's timing view gives that tree's insertion as 200 to 246 ps at SS from the clock pin, at the 20 ps of slew that the gate delivers, so a slice's registers stand on average 223 ps after its clock pin, and the top's tree must reach each slice's clock pin about 223 ps before the top's own registers.
 
-The tree stage (``flow/srch_top_cts.tcl``) builds the tree with the kit's tree builder from the pin, with the SRAMs taken off it and hung on register leaves afterwards. The builder puts each slice's clock gate on a short branch of its own, so each gate then moves along the tree, on a branch of delay stages from a later net, until the slice's registers (its clock pin's arrival plus 223 ps, the middle of the view's clock tree paths at the 20 ps of slew that the gate delivers) meet the mean of the top's registers at SS within 12 ps. The groups of port registers are then held to 12 ps of the mean (``flow/port_clocks.tcl``), since the port budgets count from it and sign-off holds those registers within 5% of the period; a branch that reaches a port band spreads its stages along the way as repeaters. Finally leaf drivers whose clock pins exceed 60 ps of slew at SS grow a size. The balancing is made at SS alone, and the hold repair that follows covers the fast corner, where the slices' own insertion is shorter against the top's tree. A step that gave every group of registers off a common arrival, each slice counted at its clock pin plus 217 ps, a branch of its own was tried and withdrawn: on the first floorplan it narrowed the top's registers from 609 to 853 ps to 645 to 785 ps, but with the port-band registers and the slices' gates placed at the strip's ends it moved over 500 groups whose new branches loaded the tree under each other, and it did not settle (run record r13).
+The tree stage (``flow/srch_top_cts.tcl``) builds the tree with the kit's tree builder from the pin, with the SRAMs taken off it and hung on register leaves afterwards. The builder puts each slice's clock gate on a short branch of its own, so each gate then moves along the tree, on a branch of delay stages from a later net, until the slice's registers (its clock pin's arrival plus 223 ps, the middle of the view's clock tree paths at the 20 ps of slew that the gate delivers) meet the mean of the top's registers at SS within 12 ps. The groups of port registers are then held to 12 ps of the mean (``flow/port_clocks.tcl``), since the port budgets count from it and sign-off holds those registers within 5% of the period; a branch that reaches a port band spreads its stages along the way as repeaters. The builder clusters registers by distance alone, so a leaf can take registers on both sides of a slice (r18: one leaf in the channel between slices 0 and 1 reached a report register in the south port band across slice 0, 111 ps of clock-pin slew at TT); right after the tree is built, a register whose leaf driver stands in another open region moves to the nearest leaf of its own region. Finally leaf drivers whose clock pins exceed 60 ps of slew at SS grow a size. The balancing is made at SS alone, and the hold repair that follows covers the fast corner, where the slices' own insertion is shorter against the top's tree. A step that gave every group of registers off a common arrival, each slice counted at its clock pin plus 217 ps, a branch of its own was tried and withdrawn: on the first floorplan it narrowed the top's registers from 609 to 853 ps to 645 to 785 ps, but with the port-band registers and the slices' gates placed at the strip's ends it moved over 500 groups whose new branches loaded the tree under each other, and it did not settle (run record r13).
 
 The skew limit is the project's, 10% of the period (88.9 ps) over every register of ``clk`` at SS without the timing derates, slices included, measured by flat timing across the hierarchy. The slice's own tree takes 46 ps of it (200 to 246 ps), which leaves the top's tree a window of about 43 ps on either side of the common arrival. Insertion is not limited at the top, since it follows from the length of the strip.
 

@@ -65,7 +65,8 @@ xcheck-netlist: build/srch_slice/1_synth.v build/srch_top/1_synth.v $(CELL_MODEL
 # the power cases on the final netlists (POWER_TOP_NETLIST and POWER_SLICE_NETLIST name others, such as the
 # synthesized ones), every slice flop, latch and memory word made unknown while the slices are off, and every flop
 # with a synchronous reset held to a known value once its reset has acted;
-# POWER_FAULT=BIT holds that clamp bit of slice 0 open (bit 1 is pk_valid), a bad input on which every case must fail
+# POWER_FAULT=BIT holds that clamp bit of slice 0 open (bit 1 is pk_valid), a bad input on which every case must fail;
+# the cases run side by side, each to a log of its own, and each is judged from its log once all have ended
 POWER_TOP_NETLIST ?= build/srch_top/6_final.v
 POWER_SLICE_NETLIST ?= build/srch_slice/6_final.v
 POWER_CASES ?= sleep power_cycle power_load
@@ -84,7 +85,11 @@ power-cycle: $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) build/srch_top/1_synth.
 	status=0; \
 	for name in $(POWER_CASES); do \
 	  vvp -n $(CHECKS)/power/power.vvp +test=$$name $(if $(POWER_FAULT),+clamp_fault=$(POWER_FAULT)) \
-	    | grep -v '^WARNING' | tee $(CHECKS)/power/$$name.log; \
+	    > $(CHECKS)/power/$$name.raw 2>&1 & \
+	done; \
+	wait; \
+	for name in $(POWER_CASES); do \
+	  grep -v '^WARNING' $(CHECKS)/power/$$name.raw | tee $(CHECKS)/power/$$name.log; \
 	  grep -q '^BENCH PASS' $(CHECKS)/power/$$name.log && grep -q '^POWER PASS' $(CHECKS)/power/$$name.log || status=1; \
 	done; \
 	exit $$status

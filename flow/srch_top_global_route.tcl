@@ -114,10 +114,14 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verb
 foreach port $::env(TEST_PORTS) {
   unset_case_analysis [get_ports $port]
 }
-repair_timing -hold -hold_margin 10 -skip_buffer_removal -verbose
+# hold repair keeps the same setup margin; r19's first global route ended its setup repair at +10.01 ps, and a hold
+# buffer that the hold repair put on the merge unit's turn register took the worst path to -4.07 ps, so setup is
+# repaired once more after it
+repair_timing -hold -hold_margin 10 -setup_margin 10 -skip_buffer_removal -verbose
 foreach port $::env(TEST_PORTS) {
   set_case_analysis 0 [get_ports $port]
 }
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
