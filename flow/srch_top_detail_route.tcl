@@ -1,11 +1,14 @@
-# The top's detailed route: the common stage (detail_route.tcl), with routing blockages over the strips of each
-# slice's outline that its abstract leaves open on M2 to M6 (0.54 um at its west and east sides, 0.247 um along the
-# edge away from its pins). The global route gives those strips no capacity below the top layer
-# (flow/srch_top_global_route.tcl), but the detailed router does not keep to a global-route adjustment: r18 left two
-# M6 markers (spacing and end of line) between a clock branch of the top and slice 1's abstract inside its east
-# strip. The blockages stand only while the router runs and are removed before the database is written, so that
-# nothing downstream (fill, GDS, the top's own abstract) sees them. It stands apart so that the slice keeps the stage
-# that its sign-off ran on.
+# The top's detailed route: the common stage (detail_route.tcl), with a routing blockage on M6 over the two strips
+# of each slice's outline that its abstract leaves open at its west and east sides (0.54 um wide). The global route
+# gives the open strips no capacity below the top layer (flow/srch_top_global_route.tcl), but the detailed router
+# does not keep to a global-route adjustment: r18 left two M6 markers (spacing and end of line) between a clock branch
+# of the top and slice 1's abstract inside its east strip. Blockages on M2 to M6 over all three open strips were
+# tried first (r19a) and withdrawn: the router then crowded the 0.576 um between the core's west edge and the slices
+# on M3 and M5, and after twelve passes 219 markers stood (121 shorts, 64 spacing), most of them there and at the
+# slices' edges (r18 had 2 after as many). M6 runs east to west, so within a strip it only carries jogs such as
+# r18's; each blockage is given the layer's least width as its design-rule width. The blockages stand
+# only while the router runs and are removed before the database is written, so that nothing downstream (fill, GDS,
+# the top's own abstract) sees them. It stands apart so that the slice keeps the stage that its sign-off ran on.
 source flow/load.tcl
 read_db $::env(IN)
 
@@ -16,7 +19,7 @@ file mkdir $reports
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set blocked_layers {M2 M3 M4 M5 M6}
+set blocked_layers {M6}
 set blockages {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -39,7 +42,7 @@ foreach inst [$block getInsts] {
   set origin [$inst getBBox]
   foreach layer $blocked_layers {
     lassign [dict get $cores $layer] x0 y0 x1 y1
-    foreach box [list [list 0 0 $x0 $height] [list $x1 0 $width $height] [list 0 0 $width $y0] [list 0 $y1 $width $height]] {
+    foreach box [list [list 0 0 $x0 $height] [list $x1 0 $width $height]] {
       lassign $box bx0 by0 bx1 by1
       if {$bx1 <= $bx0 || $by1 <= $by0} continue
       if {[$inst getOrient] eq "MX"} {
@@ -63,11 +66,13 @@ foreach inst [$block getInsts] {
           }
         }
       }
-      lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $gx0 $gy0 $gx1 $gy1]
+      set blockage [odb::dbObstruction_create $block [$tech findLayer $layer] $gx0 $gy0 $gx1 $gy1]
+      $blockage setEffectiveWidth [[$tech findLayer $layer] getWidth]
+      lappend blockages $blockage
     }
   }
 }
-puts "[llength $blockages] routing blockages over the slices' open strips on $blocked_layers"
+puts "[llength $blockages] routing blockages over the slices' open side strips on $blocked_layers"
 if {![llength $blockages]} {
   error "no slice found for the strip blockages"
 }
