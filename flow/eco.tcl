@@ -347,6 +347,33 @@ set before_hold [worst min $corners]
 mend max slow 1 slack_min
 mend min $corners -1 slack_max
 
+# hold endpoints that the rounds leave, where every cell on the path has less than the setup margin at its outputs
+# (r19: one endpoint at -0.51 ps, no swap found): each cell tries one flavour slower, measured, and the swap stays
+# only if hold gets better and setup stays at or above the lesser of zero and its slack before the swap
+set hold_trials 0
+set hold_kept 0
+if {[worst min $corners] < 0} {
+  foreach inst [path_cells min $corners] {
+    set before_hold_trial [worst min $corners]
+    if {$before_hold_trial >= 0} break
+    set other [neighbour $inst -1]
+    if {$other eq ""} continue
+    set setup_floor [expr {min(0.0, [worst max slow])}]
+    set master [[$inst getMaster] getName]
+    replace_cell [$inst getName] [$other getName]
+    incr hold_trials
+    if {[worst min $corners] > $before_hold_trial && [worst max slow] >= $setup_floor} {
+      if {![dict exists $swapped [$inst getName]]} {
+        dict set swapped [$inst getName] $master
+      }
+      incr hold_kept
+    } else {
+      replace_cell [$inst getName] $master
+    }
+  }
+  puts [format "hold trials: %d swaps tried, %d kept, hold now %.2f ps" $hold_trials $hold_kept [worst min $corners]]
+}
+
 # the swaps must leave every outline where it was, or the wires would no longer fit
 set changed 0
 dict for {name master} $swapped {
