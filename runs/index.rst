@@ -246,5 +246,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 2
      - 57,477
      - r18_top_reset_gates
+   * - strip repeaters, leaf move, route blockages on M2 to M6 (r19a)
+     - top
+     - detailed route, stopped after 12 passes
+     - +6.32 (global route)
+     - 0
+     - +9.91
+     - 0
+     - 219
+     - not recorded
+     - r19_top_strip_repeaters
+   * - route blockage on M6 over the west and east strips (r19b)
+     - top
+     - ECO, final
+     - +0.25
+     - 0
+     - -0.51
+     - 0
+     - 0
+     - not recorded
+     - r19_top_strip_repeaters
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

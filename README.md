@@ -10,12 +10,13 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-The design is not signed off. The figures in the table come from the sixth closure round, r18 (`runs/r18_top_reset_gates.rst`): r17's RTL (`50b5d18`) with the flow of commit `edf3244`, both levels rebuilt from synthesis, the slice signed off, and the top routed, through the ECO and final stages, with its whole recorded sign-off run and the project's own checks on its final databases; rows that name another run are from that run. The build folder holds r18's databases.
+The design is not signed off. The table's figures come from the sixth closure round, r18 (`runs/r18_top_reset_gates.rst`): r17's RTL (`50b5d18`) with the flow of commit `edf3244`, both levels rebuilt from synthesis, the slice signed off, and the top routed, through the ECO and final stages, with its whole recorded sign-off run and the project's own checks on its final databases; rows that name another run are from that run. r18 is the last round with a sign-off run of the top.
 
-- Synthesis keeps every synchronous reset as a kit gate at its flop's D, so that no reset is folded into a form that stays unknown in four states (r16 and r17: the tracker's cursor bit 6), and lists the flops that a reset clears; the power-cycle simulation holds each of them to a known value after its reset. All three power-cycle cases pass on r18's final netlists. On r17's the reset check fails on `u_track/cursor[6]_reg` alone.
-- The slice's recorded sign-off run (commit `3a7013e`; `edf3244` leaves its netlist byte for byte the same) ends `SIGNOFF PASS srch_slice: 28 passed`, setup +22.7 ps and hold +7.4 ps.
-- The scan stitch takes no lockup latch on a hop longer than 50 um, which removes r17's -48.7 ps shift path, and the top's floorplan grows its south band, channels and stretch by rows until every slice edge clears the M6 straps by 0.45 um (90.72 x 753.03 um).
-- The top's sign-off run ends `SIGNOFF FAIL srch_top (not signed off)`: 25 checks passed, routing and electrical failed, slack and clocks open. Setup is -5.05 ps at SS on three tracker endpoints (r17: -48.7 ps), and hold passes at every corner (r17: -8.6 ps). Open or failed: one clock pin at 111.1 ps of slew, ten data pins over the slew limit on one long broadcast net in the stretch, and two route markers where a clock branch entered slice 1's open edge strip. Each is in `signoff/pending` with its cause. The rows for electrical and routing were written after the run had started, so the run counts those two as failed; a run of those four checks alone with the rows (`signoff run --only electrical,routing,slack,clocks`, its own `--out`) finds all four open and none failed.
+- r19 (`runs/r19_top_strip_repeaters.rst`, flow of commits `271520b` to `1fd14c0`) answers r18's four open items at the top in the flow: repeaters on the strip nets (124; no slew violation left), a register moved off each clock leaf that crosses a slice (6), setup repaired 10 ps past zero at global route (+6.32 ps), and a routing blockage on M6 over the slices' west and east open strips (detailed route ended with no marker). After the ECO its flow read setup +0.25 ps and hold -0.51 ps on one endpoint. Its databases were lost with the machine before its sign-off run, so none of this is confirmed by sign-off; the four items stay open in `signoff/pending`.
+- r20 (`runs/r20_clean_rebuild.rst`) is `make -k -j3 signoff SIGNOFF_ARGS=--record` on a new machine with an empty build folder, at commit `1fd14c0` with the ECO's hold trial swaps of `f286a65`. Its slice sign-off ends `SIGNOFF PASS srch_slice: 28 passed`, with the same figures as r18's in `runs/signoff.csv`, and the top came through its tree and global route with r19's figures to the picosecond. Its top was in detailed route when this README was written: its first pass ended with 16,000 markers after 43 minutes at twelve threads, and the route, the ECO, the final stage, the top's sign-off and the checks on the final netlists had not run. The build folder holds that run's databases.
+- Synthesis keeps every synchronous reset as a kit gate at its flop's D, so that no reset is folded into a form that stays unknown in four states (r16 and r17: the tracker's cursor bit 6), and lists the flops that a reset clears; the power-cycle simulation holds each of them to a known value after its reset. All three power-cycle cases pass on r18's final netlists.
+- The scan stitch takes no lockup latch on a hop longer than 50 um, and the top's floorplan grows its south band, channels and stretch by rows until every slice edge clears the M6 straps by 0.45 um (90.72 x 753.03 um).
+- r18's top sign-off run ends `SIGNOFF FAIL srch_top (not signed off)`: 25 checks passed, routing and electrical failed, slack and clocks open. Setup is -5.05 ps at SS on three tracker endpoints, and hold passes at every corner. The rows for electrical and routing were written after the run had started, so the run counts those two as failed; a run of those four checks alone with the rows (`signoff run --only electrical,routing,slack,clocks`, its own `--out`) finds all four open and none failed.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,15 +41,16 @@ The design is not signed off. The figures in the table come from the sixth closu
 
 Closed: the specification and reference model, the full RTL of both levels, the self-checking top-level bench with mutants and coverage passing at both levels and running in CI, constraints by mode, both levels to GDS by `make`, the slice's sign-off, scan stitching and the scan shift simulation, the four-state power-cycle simulation on the final netlists with its reset check, static IR across the levels, the UPF check on the final netlist, the hand-off (`make handoff`: views for both levels, read back by OpenROAD and OpenSTA, pin order), and the top's hold, DRC, crossings, equivalence, LVS, gatesim, power, IR, mutants and port-register checks.
 
-Open, each with its figure and cause in `signoff/pending` and `runs/r18_top_reset_gates.rst`:
+Open, each with its figure and cause in `signoff/pending` and the run records:
 
-- the top's setup at SS, -5.05 ps on three tracker endpoints after the ECO's flavour swaps
-- one clock pin of the south port band at 111.1 ps of slew at TT against 60 ps
-- slew on the broadcast net `job_data[61]`, 247 um along the stretch on one BUFx4 with no repeater (628.9 ps against 320 ps, 10 pins); repair has to buffer the strip nets inside the stretch
-- 2 route markers on M6 where a clock branch entered slice 1's open edge strip; a routing blockage over the strips is the fix
+- the top's setup at SS, -5.05 ps on three tracker endpoints in r18's sign-off; r19's flow read +0.25 ps setup and -0.51 ps hold on one endpoint after its ECO, with no sign-off run
+- one clock pin of the south port band at 111.1 ps of slew at TT against 60 ps (r18); r19 moves registers off leaves that cross a slice, not yet measured in sign-off
+- slew on the broadcast net `job_data[61]` (628.9 ps against 320 ps, 10 pins, r18); r19's repeaters leave no violation in its flow, not yet measured in sign-off
+- 2 route markers on M6 where a clock branch entered slice 1's open edge strip (r18); r19b routed clean with a blockage on M6 over the strips, not yet measured in sign-off
 - the clock skew across the hierarchy (192.0 ps flat against the project's 88.9 ps); three attempts at the whole-tree skew have missed (r12, r13, r14), so a trunk balanced on routed wires is needed
-- the two reset-gate forms (NOR2 in the slice, AND2 with a reset driver per module in the top): one form for both levels needs the slice rebuilt and signed off again
-- `make signoff` from a clean checkout: every part of it ran on r18's databases in this session, but not as one run from a clean checkout
+- `make signoff` from a clean checkout as one run: r20 runs it; see its record for how far it came
+
+The two reset-gate forms stay as built (NOR2 in the slice, AND2 with a reset driver per module in the top): each level's power-cycle reset check passes with its own form, and one form for both would change the signed-off slice without changing its function.
 
 Release 1.0
 -----------
