@@ -26,11 +26,11 @@ What it has reached
    * - top, global route
      - setup +6.32 ps, hold +9.91 ps, no overflow (as r19, to the picosecond)
    * - top, detailed route
-     - running when this record was written: 16,000 markers after the first pass (43 minutes at twelve threads)
+     - running when this record was written: 16,000 and 2,099 markers after the first two passes and the third under way, pass for pass r19b's (which went on to 0 after nine passes); the first pass took 43 minutes and the second 64 at twelve threads
 
-The placer, the tree stage and the global router repeat r19 exactly at the same thread counts, so the run confirms that the flow rebuilds r19's top from committed files alone.
+The placer, the tree stage, the global router and the detailed router repeat r19 exactly at the same thread counts, so the run confirms that the flow rebuilds r19's top from committed files alone.
 
 Time
 ----
 
-On this machine the detailed route's first pass took 43 minutes at twelve threads, where r19b's whole route, all nine passes, took about an hour on the machine before it.
+On this machine the detailed route's first two passes took 107 minutes at twelve threads, where r19b's whole route, all nine passes, took about an hour on the machine before it. A session that starts on a new machine therefore cannot take the top from synthesis through its sign-off: the synthesis and the slice took 50 minutes, the top to global route 95, and the top's route more than 2 hours. The ECO's trial swaps for hold have not run yet.

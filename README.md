@@ -13,7 +13,7 @@ Status
 The design is not signed off. The table's figures come from the sixth closure round, r18 (`runs/r18_top_reset_gates.rst`): r17's RTL (`50b5d18`) with the flow of commit `edf3244`, both levels rebuilt from synthesis, the slice signed off, and the top routed, through the ECO and final stages, with its whole recorded sign-off run and the project's own checks on its final databases; rows that name another run are from that run. r18 is the last round with a sign-off run of the top.
 
 - r19 (`runs/r19_top_strip_repeaters.rst`, flow of commits `271520b` to `1fd14c0`) answers r18's four open items at the top in the flow: repeaters on the strip nets (124; no slew violation left), a register moved off each clock leaf that crosses a slice (6), setup repaired 10 ps past zero at global route (+6.32 ps), and a routing blockage on M6 over the slices' west and east open strips (detailed route ended with no marker). After the ECO its flow read setup +0.25 ps and hold -0.51 ps on one endpoint. Its databases were lost with the machine before its sign-off run, so none of this is confirmed by sign-off; the four items stay open in `signoff/pending`.
-- r20 (`runs/r20_clean_rebuild.rst`) is `make -k -j3 signoff SIGNOFF_ARGS=--record` on a new machine with an empty build folder, at commit `1fd14c0` with the ECO's hold trial swaps of `f286a65`. Its slice sign-off ends `SIGNOFF PASS srch_slice: 28 passed`, with the same figures as r18's in `runs/signoff.csv`, and the top came through its tree and global route with r19's figures to the picosecond. Its top was in detailed route when this README was written: its first pass ended with 16,000 markers after 43 minutes at twelve threads, and the route, the ECO, the final stage, the top's sign-off and the checks on the final netlists had not run. The build folder holds that run's databases.
+- r20 (`runs/r20_clean_rebuild.rst`) is `make -k -j3 signoff SIGNOFF_ARGS=--record` on a new machine with an empty build folder, at commit `1fd14c0` with the ECO's hold trial swaps of `f286a65`. Its slice sign-off ends `SIGNOFF PASS srch_slice: 28 passed`, with the same figures as r18's in `runs/signoff.csv`, and the top came through its tree and global route with r19's figures to the picosecond. Its top was in detailed route when this README was written, with markers after each pass of 16,000 and 2,099 in its first two passes, with the third under way, pass for pass those of r19b, which ended clean; the passes take about twice r19b's time on this machine (the first 43 minutes, the second 64). The ECO, the final stage, the top's sign-off and the checks on the final netlists had not run. The build folder holds that run's databases.
 - Synthesis keeps every synchronous reset as a kit gate at its flop's D, so that no reset is folded into a form that stays unknown in four states (r16 and r17: the tracker's cursor bit 6), and lists the flops that a reset clears; the power-cycle simulation holds each of them to a known value after its reset. All three power-cycle cases pass on r18's final netlists.
 - The scan stitch takes no lockup latch on a hop longer than 50 um, and the top's floorplan grows its south band, channels and stretch by rows until every slice edge clears the M6 straps by 0.45 um (90.72 x 753.03 um).
 - r18's top sign-off run ends `SIGNOFF FAIL srch_top (not signed off)`: 25 checks passed, routing and electrical failed, slack and clocks open. Setup is -5.05 ps at SS on three tracker endpoints, and hold passes at every corner. The rows for electrical and routing were written after the run had started, so the run counts those two as failed; a run of those four checks alone with the rows (`signoff run --only electrical,routing,slack,clocks`, its own `--out`) finds all four open and none failed.
