@@ -99,17 +99,21 @@ proc on_clock {inst} {
   return 0
 }
 
-# the cells along the violating paths of one check; cells of the clock network, latches and hand-placed cells stay
-proc path_cells {delay scenes} {
+# the cells along the violating paths of one check; cells of the clock network, latches and, unless with_fixed is
+# set, hand-placed cells stay. The instance comes from the pin itself: the database keeps a bus bit's brackets
+# escaped, so a lookup by the timer's name missed every cell named after a bus bit (19,436 of the top's instances,
+# r20), among them every register on a bus
+proc path_cells {delay scenes {with_fixed 0}} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay $delay -scenes $scenes -group_path_count 400 -endpoint_path_count 1 \
       -slack_max 0] {
     foreach point [get_property $path_end points] {
-      set name [get_full_name [get_property $point pin]]
-      set slash [string last / $name]
-      if {$slash < 0} continue
-      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL" || [$inst isFixed] || [on_clock $inst]
+      set pin [get_property $point pin]
+      if {[sta::Pin_is_top_level_port $pin]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || ([$inst isFixed] && !$with_fixed) || [on_clock $inst]
           || [regexp {^(DLL|DHL|ICG)} [[$inst getMaster] getName]]} continue
       dict set cells [$inst getName] $inst
     }
@@ -349,11 +353,14 @@ mend min $corners -1 slack_max
 
 # hold endpoints that the rounds leave, where every cell on the path has less than the setup margin at its outputs
 # (r19: one endpoint at -0.51 ps, no swap found): each cell tries one flavour slower, measured, and the swap stays
-# only if hold gets better and setup stays at or above the lesser of zero and its slack before the swap
+# only if hold gets better and setup stays at or above the lesser of zero and its slack before the swap. Hand-placed
+# cells take part here: a swap keeps the outline and the place, and each one is measured against both checks, port
+# paths included (r20: the one endpoint left runs from a hand-placed sample register through a hold buffer that is
+# already the slowest flavour)
 set hold_trials 0
 set hold_kept 0
 if {[worst min $corners] < 0} {
-  foreach inst [path_cells min $corners] {
+  foreach inst [path_cells min $corners 1] {
     set before_hold_trial [worst min $corners]
     if {$before_hold_trial >= 0} break
     set other [neighbour $inst -1]
