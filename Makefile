@@ -244,6 +244,12 @@ build/%/6_final.odb: build/%/6_final.sum
 # the top's final stage reads the ECO stage's database
 include flow/eco.mk
 
+# the final stage writes the netlist, parasitics, DEF and constraints beside the database, so a check that reads one
+# of them waits for that stage (without these rules a clean build found no rule for them, and a rebuilt ECO stage
+# came after the power-cycle simulation that read its netlist)
+$(foreach level,srch_slice srch_top,$(eval build/$(level)/6_final.v build/$(level)/6_final.spef build/$(level)/6_final.def \
+  build/$(level)/6_final.sdc: build/$(level)/6_final.odb ;))
+
 # layout: the kit's cells, and at the top the slice's own GDS
 GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(MACRO_LEFS)
@@ -321,7 +327,7 @@ handoff: gds $(SLICE_LEF) build/srch_top/views/srch_top.lef $(SLICE_LIBS) $(TOP_
 # checks; each level on its own, so that make -k reports both
 signoff_early = signoff run -j $(THREADS) signoff/$(1).toml --early $(2)
 check_floorplan = openroad -python -exit scripts/check_floorplan.py $(1) $(2) --floorplan build/$(1)/2_2_floorplan.odb $(3)
-.PHONY: bench-slice bench-top early-slice early-top check-slice check-top check-place-slice check-place-top signoff-slice signoff-top
+.PHONY: bench-slice bench-top early-slice early-top check-slice check-top check-place-slice check-place-top signoff-slice signoff-top own-checks-final
 
 bench: bench-slice bench-top
 bench-slice:
@@ -354,11 +360,15 @@ ci: bench early check
 SIGNOFF_ARGS ?=
 signoff-slice: build/srch_slice/6_final.gds $(SLICE_LIBS)
 	signoff run -j $(THREADS) signoff/srch_slice.toml $(SIGNOFF_ARGS)
+# the IR sum reads both runs' reports, whatever the verdicts
 signoff-top: signoff-slice handoff
-	signoff run -j $(THREADS) signoff/srch_top.toml $(SIGNOFF_ARGS)
+	status=0; signoff run -j $(THREADS) signoff/srch_top.toml $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) ir-sum || status=1; exit $$status
 
-# with make -k, the project's own checks run whatever the verdicts
-signoff: signoff-top scan-sim xcheck power-cycle own-checks flat-timing upf-check
-	$(MAKE) ir-sum
+# with make -k, the project's own checks run whatever the verdicts; the measurements of own-checks take each level's
+# latest database, so within a sign-off they wait for the final ones
+signoff: signoff-top scan-sim xcheck power-cycle own-checks-final flat-timing upf-check
+own-checks-final: build/srch_slice/6_final.odb build/srch_top/6_final.odb
+	$(MAKE) own-checks
 
 include flow/checks.mk
