@@ -266,5 +266,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - not recorded
      - r19_top_strip_repeaters
+   * - clean rebuild; ECO finds cells by pin, hold trial swaps (r20)
+     - top
+     - sign-off
+     - +0.25
+     - 0
+     - +0.68
+     - 0
+     - 0
+     - 57,375
+     - r20_clean_rebuild
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

@@ -17,18 +17,18 @@ srch_slice,wire_length_um,99811.6
 srch_top,bench_hypothesis_cycles,32
 srch_top,bench_lanes,8
 srch_top,bench_sustained_hypothesis_cycles,47.63
-srch_top,cell_area_um2,8069.52
+srch_top,cell_area_um2,8081.39
 srch_top,core_area_um2,67453.2
 srch_top,die_area_um2,68314.9
 srch_top,excepted_endpoints,5526
 srch_top,exceptions,26
-srch_top,hold_slack_ns,0.000734
+srch_top,hold_slack_ns,0.000678
 srch_top,hypothesis_interval_16_lanes,16
 srch_top,max_delays_ns,0.889
 srch_top,period_ns,0.889
-srch_top,power_mw,147.187
-srch_top,setup_slack_ns,-0.005046
+srch_top,power_mw,147.078
+srch_top,setup_slack_ns,0.000253
 srch_top,sustained_hypothesis_interval_16_lanes,23.815
 srch_top,synth_cells,46544
 srch_top,timed_endpoints,52054
-srch_top,wire_length_um,546923
+srch_top,wire_length_um,546485
