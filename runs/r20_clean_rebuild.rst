@@ -96,3 +96,13 @@ What was not done
 
 - The flat ``clk`` skew (192.9 ps against 88.9 ps) is unchanged. It stays in ``signoff/pending`` after three attempts (r12, r13, r14).
 - Setup at SS passes by 0.25 ps and hold at FF by 0.68 ps. There is no margin for a change of the top.
+
+Release runs
+------------
+
+After the recorded runs, ``signoff run --release`` on the same tree, each level with its own ``--out``:
+
+- ``SIGNOFF PASS srch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+- ``SIGNOFF PASS srch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+
+The top's equivalence check noted that it compared only with ``scan_en`` at 0, and that 66 of 25,793 compare points rest on 20,000 random cycles (``u_ring.corrected[*]``) rather than a full proof.
