@@ -106,3 +106,8 @@ After the recorded runs, ``signoff run --release`` on the same tree, each level 
 - ``SIGNOFF PASS srch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
 
 The top's equivalence check noted that it compared only with ``scan_en`` at 0, and that 66 of 25,793 compare points rest on 20,000 random cycles (``u_ring.corrected[*]``) rather than a full proof.
+
+One invocation from an empty folder
+-----------------------------------
+
+The fix of ``01dfabf`` is checked by one invocation of ``make -k -j3 signoff SIGNOFF_ARGS=--record`` on a fresh clone of that commit with an empty build folder of its own, on the same machine. When this was written that run had the slice's sign-off (``SIGNOFF PASS srch_slice: 28 passed``), xcheck and scan-sim behind it. Its top was in detailed route, whose first pass again ended at 16,000 markers. Its own-checks no longer ran before the databases existed, and the hand-off no longer stopped on a missing rule.
