@@ -110,4 +110,13 @@ The top's equivalence check noted that it compared only with ``scan_en`` at 0, a
 One invocation from an empty folder
 -----------------------------------
 
-The fix of ``01dfabf`` is checked by one invocation of ``make -k -j3 signoff SIGNOFF_ARGS=--record`` on a fresh clone of that commit with an empty build folder of its own, on the same machine. When this was written that run had the slice's sign-off (``SIGNOFF PASS srch_slice: 28 passed``), xcheck and scan-sim behind it. Its top was in detailed route, whose first pass again ended at 16,000 markers. Its own-checks no longer ran before the databases existed, and the hand-off no longer stopped on a missing rule.
+The fix of ``01dfabf`` was checked by one invocation of ``make -k -j3 signoff SIGNOFF_ARGS=--record``. It ran on a fresh clone of that commit, with an empty build folder of its own, on the same machine, and took 2 h 40 min beside the release runs.
+
+It ended with:
+
+- ``SIGNOFF PASS srch_slice: 28 passed``
+- ``SIGNOFF PASS srch_top: 29 passed``
+- xcheck on both netlists, scan-sim (2 and 11 chains), the three power-cycle cases, the UPF check, vt-share (14.2% and 10.7%), clock-tree, bumps and the IR sum all pass.
+- flat timing passes setup and hold at both corners and fails only on the ``clk`` skew (192.9 ps), which is pending.
+
+The same 98 ECO swaps were made, and the recorded ``runs/signoff.csv`` is identical to the one committed from the resumed run. The only error that make reported was ``flat-timing-slow``, for the skew.

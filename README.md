@@ -12,7 +12,7 @@ Status
 
 Both levels are signed off: the recorded sign-off runs of r20 (`runs/r20_clean_rebuild.rst`) end `SIGNOFF PASS srch_slice` and `SIGNOFF PASS srch_top`, on databases that `make -k -j3 signoff SIGNOFF_ARGS=--record` built from an empty build folder at commit `32ccac0` (the RTL of `50b5d18`), with the ECO stage of commit `1c9c0d5` and the Makefile of commit `01dfabf`. The table's figures come from that run unless a row names another. One target of the project's own is missed and stays open: the clock skew across the hierarchy.
 
-- r20's first invocation of make did not reach the top's sign-off. In an empty build folder no rule named the final stage's netlist and parasitics, so the hand-off failed. The measurements of `own-checks` also ran before any database existed. Commit `01dfabf` fixes both. The run was finished by two more invocations of the same command on the same folder, each stage rerunning only where its inputs' content had changed. A `make signoff` of commit `01dfabf` from an empty folder, in one invocation, is the check of that fix; see the run record for how far it came.
+- r20's first invocation of make did not reach the top's sign-off. In an empty build folder no rule named the final stage's netlist and parasitics, so the hand-off failed. The measurements of `own-checks` also ran before any database existed. Commit `01dfabf` fixes both. The run was finished by two more invocations of the same command on the same folder, each stage rerunning only where its inputs' content had changed. One invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of commit `01dfabf` with an empty build folder then gave `SIGNOFF PASS` at both levels, every own check passing but the flat `clk` skew, and the same recorded figures.
 - The top's ECO stage had looked its path cells up by name. The database escapes a bus bit's brackets, so the stage missed every register on a bus (19,436 of 365,306 instances). Since commit `1c9c0d5` it takes each cell from the timer's pin. Its hold trials take hand-placed cells too, since a flavour swap keeps the outline and the place. r20's ECO: 98 swaps, setup -9.25 to +0.25 ps, hold -2.30 to +0.68 ps.
 - r19's fixes hold in sign-off:
   - The strip repeaters leave the worst data slew at 309.5 ps against 320 ps (r18: 628.9 ps).
