@@ -372,3 +372,4 @@ own-checks-final: build/srch_slice/6_final.odb build/srch_top/6_final.odb
 	$(MAKE) own-checks
 
 include flow/checks.mk
+include eco/wake_irq/eco.mk

@@ -264,7 +264,9 @@ Power-manager handshake
    * - ``pm_sleep_req`` rises while the slices are on
      - STATUS bit 1 falls at edge D and ``pm_sleep_ack`` rises at edge D + 3, where D is the edge at which the drain is seen complete, at least 3, so at edge 6 with nothing in flight
    * - ``pm_sleep_req`` low and ``pm_vdds_ok`` high, the later of the two, while the slices are off
-     - STATUS bit 1 rises at edge 20 and ``pm_sleep_ack`` falls at edge 21, and the first job word can reach slice 0 at edge 24 at the earliest for a search whose passes were held over the sleep, or at edge 30 for a search started after wake
+     - STATUS bit 1 rises at edge 20, IRQ_STATUS bit 5 is set and ``pm_sleep_ack`` falls at edge 21, and the first job word can reach slice 0 at edge 24 at the earliest for a search whose passes were held over the sleep, or at edge 30 for a search started after wake
+
+IRQ_STATUS bit 5 (from release 1.2) is set at the edge after the one at which STATUS bit 1 rises, so at edge 21 of a wake, with ``pm_sleep_ack`` falling. The first wake after a core reset sets it too, at the 24th ``clk`` edge after ``rst_n`` rises when ``pm_sleep_req`` is low and ``pm_vdds_ok`` high throughout. Nothing else sets it: a sleep sequence leaves it as it stands, and a bit that software has not cleared stays set through a sleep. With IRQ_ENABLE bit 5 set, the interrupt level rises at the next edge, 22, and ``irq`` follows through its ``hclk`` synchroniser a few ``hclk`` cycles later.
 
 The order of the internal events (dispatcher enable, isolation request, clamps, slice clocks and resets) is given in the plan, Function, Power sequence. ``pm_vdds_ok`` is looked at only while the slices are off. A change of ``pm_sleep_req`` during a sequence is answered when the sequence ends (see Requests that meet).
 
@@ -302,11 +304,11 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x00C
      - IRQ_STATUS
      - W1C
-     - bit 0 search done, bit 1 ECC single error, bit 2 ECC double error, bit 3 request queue overflow, bit 4 finger released by the tracker after three misses
+     - bit 0 search done, bit 1 ECC single error, bit 2 ECC double error, bit 3 request queue overflow, bit 4 finger released by the tracker after three misses, bit 5 slices on: set when STATUS bit 1 rises, at the end of every wake (see Power-manager handshake). Bit 5 exists from release 1.2 (release 1.1 plus ECO ``wake_irq``); in release 1.1 it reads zero and ignores writes
    * - 0x010
      - IRQ_ENABLE
      - RW
-     - bits 4:0, the same bits. ``irq`` is the OR of the enabled status bits.
+     - bits 5:0, the same bits (bit 5 from release 1.2). ``irq`` is the OR of the enabled status bits.
    * - 0x014
      - LC_NEXT_LO
      - RW
@@ -552,6 +554,9 @@ Where two requests can meet on one resource, the outcome is as follows. Edges of
    * - IRQ_STATUS
      - W1C write and a new event of the same bit in one cycle
      - The bit stays set.
+   * - IRQ_STATUS bit 5 (from release 1.2)
+     - W1C write of bit 5 performed in the cycle that ends at the edge at which the bit is set (edge 21 of a wake)
+     - The event wins and the bit stays set, as for the other bits. A write performed a cycle later clears it.
    * - ECC_SINGLE, ECC_DOUBLE
      - errors on both carriers in one cycle
      - Both are counted, and the IRQ_STATUS bit is set once.
