@@ -227,7 +227,7 @@ With nothing in flight ``pm_sleep_ack`` therefore rises at edge 6, so the power 
    * - 20
      - slice resets released, STATUS bit 1 rises
    * - 21
-     - ``pm_sleep_ack`` falls, the dispatcher may start work
+     - ``pm_sleep_ack`` falls, the dispatcher may start work, IRQ_STATUS bit 5 is set (from release 1.2)
    * - 24
      - at the earliest, the first job word in slice 0's input register, for a search whose passes were held over the sleep
    * - 30

@@ -276,5 +276,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 57,375
      - r20_clean_rebuild
+   * - ECO wake_irq on r20's routed top (r21)
+     - top
+     - sign-off
+     - +0.34
+     - 0
+     - +0.74
+     - 0
+     - 0
+     - 57,492
+     - r21_eco_wake_irq
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

@@ -32,3 +32,21 @@ srch_top,sustained_hypothesis_interval_16_lanes,23.815
 srch_top,synth_cells,46544
 srch_top,timed_endpoints,52054
 srch_top,wire_length_um,546485
+srch_top-wake_irq,bench_hypothesis_cycles,32
+srch_top-wake_irq,bench_lanes,8
+srch_top-wake_irq,bench_sustained_hypothesis_cycles,47.63
+srch_top-wake_irq,cell_area_um2,8083.55
+srch_top-wake_irq,core_area_um2,67453.2
+srch_top-wake_irq,die_area_um2,68314.9
+srch_top-wake_irq,excepted_endpoints,5538
+srch_top-wake_irq,exceptions,26
+srch_top-wake_irq,hold_slack_ns,0.000744
+srch_top-wake_irq,hypothesis_interval_16_lanes,16
+srch_top-wake_irq,max_delays_ns,0.889
+srch_top-wake_irq,period_ns,0.889
+srch_top-wake_irq,power_mw,147.085
+srch_top-wake_irq,setup_slack_ns,0.000339
+srch_top-wake_irq,sustained_hypothesis_interval_16_lanes,23.815
+srch_top-wake_irq,synth_cells,46605
+srch_top-wake_irq,timed_endpoints,52072
+srch_top-wake_irq,wire_length_um,546616

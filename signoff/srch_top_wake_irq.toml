@@ -121,7 +121,8 @@ reason = "project model of an SRAM macro, which stands for a hard cell; the wrap
 module = "fakeram_256x64"
 reason = "project model of an SRAM macro, which stands for a hard cell; the wrapper and all logic around it are mutated"
 
-# release 1.1's routed top is the start: the ECO adds cells in free sites and moves none
+# release 1.1's routed top is the start: the ECO adds cells in free sites and moves none. The fill cells that it takes
+# out of those sites are no change to the check, which judges no fill, so they are not listed
 [frozen]
 start = "build/srch_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -129,85 +130,8 @@ except = [
   "u_regs.irq_status[5]_reg",
   "u_regs.irq_enable[5]_reg",
   "u_regs.slices_on_last_reg",
-  "FILLER_626_208",
-  "FILLER_626_210",
-  "FILLER_626_212",
-  "FILLER_626_214",
-  "FILLER_626_216",
-  "FILLER_626_218",
-  "FILLER_626_220",
-  "FILLER_626_222",
-  "FILLER_626_224",
-  "FILLER_626_226",
-  "FILLER_626_228",
-  "FILLER_626_230",
-  "FILLER_626_232",
-  "FILLER_637_166",
-  "FILLER_637_168",
-  "FILLER_637_170",
-  "FILLER_637_172",
-  "FILLER_637_174",
-  "FILLER_637_176",
-  "FILLER_637_178",
-  "FILLER_637_180",
-  "FILLER_637_182",
-  "FILLER_637_184",
-  "FILLER_637_186",
-  "FILLER_637_188",
-  "FILLER_637_190",
-  "FILLER_632_194",
-  "FILLER_632_196",
-  "FILLER_632_198",
-  "FILLER_632_200",
-  "FILLER_632_202",
-  "FILLER_632_204",
-  "FILLER_632_206",
-  "FILLER_632_208",
-  "FILLER_632_210",
-  "FILLER_632_212",
-  "FILLER_632_214",
-  "FILLER_632_216",
-  "FILLER_632_218",
-  "FILLER_626_185",
-  "FILLER_626_187",
-  "FILLER_626_189",
-  "FILLER_643_205",
-  "FILLER_643_207",
-  "FILLER_643_209",
-  "FILLER_643_211",
-  "FILLER_642_199",
-  "FILLER_642_201",
-  "FILLER_642_203",
-  "FILLER_643_192",
-  "FILLER_643_194",
-  "FILLER_643_196",
-  "FILLER_644_154",
-  "FILLER_644_156",
-  "FILLER_644_158",
-  "FILLER_647_137",
-  "FILLER_647_139",
-  "FILLER_647_141",
-  "FILLER_647_143",
-  "FILLER_648_143",
-  "FILLER_648_145",
-  "FILLER_648_147",
-  "FILLER_636_200",
-  "FILLER_636_202",
-  "FILLER_636_204",
-  "FILLER_636_206",
-  "FILLER_642_223",
-  "FILLER_642_225",
-  "FILLER_642_227",
-  "FILLER_620_243",
-  "FILLER_620_245",
-  "FILLER_622_239",
-  "FILLER_622_241",
-  "FILLER_622_243",
-  "FILLER_627_85",
-  "FILLER_627_87",
-  "FILLER_627_89",
 ]
-reason = "the three new flops are new sinks of the clk tree; the fill cells listed are taken out of the rows where the new cells stand, each run exactly as wide as the cell that replaces it"
+reason = "the three new flops are new sinks of the clk tree"
 
 # the ECO's own targets: no start cell moves, and at most twice the 61 cells by which the patched RTL's synthesis
 # with the released flow exceeds release 1.1's (46,613 against 46,552)

@@ -201,6 +201,8 @@ wake-irq-flat-timing-%: build/srch_slice/6_final.odb $(WAKE_TOP)/6_final.odb
 wake-irq-upf: upf/srch_top.upf $(WAKE_TOP)/6_final.v $(SLICE_LEF)
 	python3 scripts/check_upf.py upf/srch_top.upf $(WAKE_TOP)/6_final.v --lef $(UPF_LEFS)
 
+wake-irq-own: export MACRO_LEFS = $(KIT)/lef/fakeram7_2048x39.lef $(KIT)/lef/fakeram7_128x64.lef $(SLICE_LEF)
+wake-irq-own: export MACRO_LIBS_SLOW = $(TOP_MEMORY_LIBS) $(word 1,$(SLICE_LIBS))
 wake-irq-own: $(WAKE_TOP)/6_final.odb $(WAKE_TOP)/6_final.spef
 	CORNER=slow SDC=constraints/srch_top_func.sdc IN=$(WAKE_TOP)/6_final.odb SPEF=$(WAKE_TOP)/6_final.spef \
 	FLOPS="$(WAKE_FLOPS)" openroad -no_init -no_splash -exit eco/wake_irq/clock_arrival.tcl | tee $(WAKE)/checks/clock_arrival.log

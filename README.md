@@ -10,7 +10,9 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-Both levels are signed off: the recorded sign-off runs of r20 (`runs/r20_clean_rebuild.rst`) end `SIGNOFF PASS srch_slice` and `SIGNOFF PASS srch_top`, on databases that `make -k -j3 signoff SIGNOFF_ARGS=--record` built from an empty build folder at commit `32ccac0` (the RTL of `50b5d18`), with the ECO stage of commit `1c9c0d5` and the Makefile of commit `01dfabf`. The table's figures come from that run unless a row names another. One target of the project's own is missed and stays open: the clock skew across the hierarchy.
+Release 1.2 is release 1.1 with the functional ECO `wake_irq`: IRQ_STATUS and IRQ_ENABLE bit 5, an interrupt when the slices are back on after a wake (`doc/interface.rst`, Registers). It was made on release 1.1's routed top by the scripted stage `eco/wake_irq/eco.tcl`, which added 15 cells in free sites and moved none. The changed top `srch_top-wake_irq` is signed off (`runs/r21_eco_wake_irq.rst`), and the project's own checks pass on its final netlist, but the flat `clk` skew, as in release 1.1. The frozen design is untouched, and `make` rebuilds release 1.1's databases exactly.
+
+Both levels of release 1.1 are signed off: the recorded sign-off runs of r20 (`runs/r20_clean_rebuild.rst`) end `SIGNOFF PASS srch_slice` and `SIGNOFF PASS srch_top`, on databases that `make -k -j3 signoff SIGNOFF_ARGS=--record` built from an empty build folder at commit `32ccac0` (the RTL of `50b5d18`), with the ECO stage of commit `1c9c0d5` and the Makefile of commit `01dfabf`. The table's figures come from that run unless a row names another. One target of the project's own is missed and stays open: the clock skew across the hierarchy.
 
 - r20's first invocation of make did not reach the top's sign-off. In an empty build folder no rule named the final stage's netlist and parasitics, so the hand-off failed. The measurements of `own-checks` also ran before any database existed. Commit `01dfabf` fixes both. The run was finished by two more invocations of the same command on the same folder, each stage rerunning only where its inputs' content had changed. One invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of commit `01dfabf` with an empty build folder then gave `SIGNOFF PASS` at both levels, every own check passing but the flat `clk` skew, and the same recorded figures.
 - The top's ECO stage had looked its path cells up by name. The database escapes a bus bit's brackets, so the stage missed every register on a bus (19,436 of 365,306 instances). Since commit `1c9c0d5` it takes each cell from the timer's pin. Its hold trials take hand-placed cells too, since a flavour swap keeps the outline and the place. r20's ECO: 98 swaps, setup -9.25 to +0.25 ps, hold -2.30 to +0.68 ps.
@@ -43,6 +45,8 @@ Both levels are signed off: the recorded sign-off runs of r20 (`runs/r20_clean_r
 | Coverage, lines and branches | 90% | slice 100% and 100%; top 99.6% and 98.9% | sign-off `coverage` |
 | Port registers, ASAP7 (sign-off) | 5% of the period or 30 ps of the mean | passes at both levels (top r20: 18.4 ps at SS in the functional mode) | `runs/r20_clean_rebuild.rst` |
 | Clock skew (project's limit, 10% of the period) | 88.9 ps | slice 48.2 ps, insertion 226.2 to 274.3 ps; top flat 192.9 ps, insertion 503.4 to 696.2 ps (r18: 192.0 ps, r17: 241.7 ps, r14: 314.8 ps) | `make clock-tree`, `make flat-timing` |
+| ECO `wake_irq`: cells added, start cells moved (goals of its own configuration) | at most 122 (twice the 61 that the patched synthesis adds), 0 | 15 added (77 fill cells taken out of their sites), 0 moved, 17 resized, 430 nets rerouted; ports, pins, pin order, outline, placement and clock tree unchanged but for the three new sinks (r21) | sign-off `frozen`, `goals`, `runs/r21_eco_wake_irq.rst` |
+| ECO `wake_irq`: timing and clock | as above | sign-off setup +0.34 ps at SS, hold +0.74 ps at FF; flat setup +0.3 ps, hold +0.7 ps, `clk` skew 193.0 ps; new flops' clock 602.4 to 602.6 ps against their leaf's 602.0 to 603.0 ps (r21) | `make wake-irq-flat-timing wake-irq-own` |
 
 Closed:
 
@@ -58,9 +62,23 @@ Closed:
 Open:
 
 - the clock skew across the hierarchy (192.9 ps flat against the project's 88.9 ps). This is a target of the project's own, not a sign-off check. Three attempts at the whole-tree skew have missed it (r12, r13, r14), so it stays in `signoff/pending`. It needs a trunk balanced on routed wire RC.
-- setup at SS and hold at FF pass at the top by 0.25 ps and 0.68 ps. Any change to the top needs the ECO stage to close it again.
+- setup at SS and hold at FF pass at the top by 0.25 ps and 0.68 ps, and at the ECO's top by 0.34 ps and 0.74 ps. Any change to the top needs the flavour stage to close it again.
+- the top's mutant survivors 13, 32 and 98 (see RTL freeze). Two searches found no stimulus at the top's ports that reaches them, so no top-level test kills them.
+- no single invocation of `make signoff` from an empty build folder has yet run with the ECO (see `runs/r21_eco_wake_irq.rst`).
 
 The two reset-gate forms stay as built (NOR2 in the slice, AND2 with a reset driver per module in the top). Each level's power-cycle reset check passes with its own form, and one form for both would change the signed-off slice without changing its function.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 plus ECO `wake_irq`, on commit `RELEASE12_COMMIT`. Its levels are release 1.1's slice and the changed top, whose database is r21's (`runs/r21_eco_wake_irq.rst`). Release 1.1 stays the frozen base: its RTL, bench and scripts are as they were, and the ECO's changes are the patches and scripts in `eco/wake_irq/`. `signoff run --release`, each with its own `--out`:
+
+| Level | Verdict | Database |
+|---|---|---|
+| `srch_slice` | `SIGNOFF PASS srch_slice: 29 passed` | routed database of r20 |
+| `srch_top-wake_irq` | RELEASE12_TOP | release 1.1's routed top of r20 with ECO `wake_irq` (r21) |
+
+On the ECO's final netlist the scan shift passes through all eleven chains of the top, the new flops counted in chain 0. The four-state reset check passes, and so do the four power-cycle cases with their check of bit 5 and `irq` across sleep and wake. The UPF check passes, as does flat timing at both corners but for the `clk` skew. Static IR at peak is VDDS 1.954%, VSS 1.838% and VDD 1.174%, as in release 1.1. `make handoff` builds and reads back the views of the changed top beside release 1.1's (`build/eco/wake_irq/handoff/`). The flat `clk` skew stays in `signoff/pending`, at 193.0 ps.
 
 Release 1.1
 -----------
@@ -110,7 +128,7 @@ RTL freeze
 
 The RTL was frozen at commit `3e6be05`. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message. Commit `195eba5` made the changes that the first full pass asked for (the report output stage in the south port band, an isolation register per slice, scan outputs held low outside test mode, a reset for `pass_length`, and the profile's credit assertion waiting for the slice's first reset), each with the report or check behind it. Commit `7bce208` makes the job and Walsh controllers' assertions wait for that reset too, since gatesim from all ones still fired the job controller's at time 0; it changes no netlist. Commits `dd624b1` and `58e70ac` change the sample link for r14's setup report and r15's placement reports, and `b80de5d` the load enables of both links for r15's global route: the write queues count from the registered accepted-word flag, the ready register's next value is one kit gate beside it, and a copy of the reset synchroniser's last flop in each port band gates `smp_ready` and `rpt_valid`; the data registers load whenever `smp_ready` is high and the skid register whenever it is empty. Commit `50b5d18` changes the sample link and the reset synchroniser for r16's routed timing and sign-off: the write queue counts a ring write one cycle late, from a register, so that `smp_ready` may rise a cycle later after the ring takes a word from a full queue, and the reset copies take the synchroniser's second stage, so that its first feeds one flop; `smp_ready` still rises at the third edge after `rst_n`. The bench passes 15 of 15 after each.
 
-The top's mutant survivors are 13 (`u_slice3.u_job.started`), 15 (one clamp gate of slice 1 held open, on bit 2 of the peak word's tag), 32 (`u_slice1.u_code.u_out.advance`, numbered 31 before commit `b80de5d`, which changed the list) and 98 (`u_slice3.u_job.slew_state`), all present since the first mutants run. Survivor 15 changes no output of the top, since the merge takes that bit only while the clamped `pk_valid` is high, but the proof that would set it aside does not finish on the full design; the power-cycle simulation's clamp check sees such a fault. Other known weaknesses: another synthesis of the slice's code generator let an unexplained unknown reach slice 0's Walsh bank in an earlier power-cycle simulation, and a register-port read of a finger-table entry that was never written returns unknown data.
+The top's mutant survivors are 13 (`u_slice3.u_job.started`), 15 (one clamp gate of slice 1 held open, on bit 2 of the peak word's tag), 32 (`u_slice1.u_code.u_out.advance`, numbered 31 before commit `b80de5d`, which changed the list) and 98 (`u_slice3.u_job.slew_state`), all present since the first mutants run, and the same on the ECO's patched RTL. Survivor 15 changes no output of the top, since the merge takes that bit only while the clamped `pk_valid` is high, but the proof that would set it aside does not finish on the full design; the power-cycle simulation's clamp check sees such a fault. Survivors 13, 32 and 98 were searched for a top-level test and none was found. The bench's runs and 60 random legal programs (report back-pressure, sample gaps, sleep during passes, tracker replays, windows of one job) never reach their triggers, and every output matched the unmutated design in every cycle. 13 needs a second job word before the slice's queued job starts, and the next pass is chosen at least 16 cycles after a launch. 98 needs a job to start before its masks are slewed, and the launch waits 128 cycles after the last job word, against at most about 100 of slewing. 32 needs a job's code chips to span a pass's first chip, and the pass length ends them at least one chip before. Only a bench at the slice's own ports reaches them. Other known weaknesses: another synthesis of the slice's code generator let an unexplained unknown reach slice 0's Walsh bank in an earlier power-cycle simulation, and a register-port read of a finger-table entry that was never written returns unknown data.
 
 Building and testing
 --------------------
@@ -120,3 +138,5 @@ The tools are those of the machine image: Yosys with `read_slang`, OpenROAD and 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow of `srch_slice` through global placement, `signoff run --early` on the placed slice and on the top's synthesized netlist, and `scripts/check_floorplan.py` on both levels.
 
 `make place` builds both levels through detailed placement, `make -k signoff` rebuilds every level to GDS (the top's routed database passes the ECO stage `flow/eco.tcl`, which swaps threshold flavours on the violating paths and changes no wire, before its final stage), builds the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC under `build/handoff/`, read back by OpenROAD and OpenSTA, and the pin order of the north, south and west edges), runs the whole sign-off of the slice and then of the top (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars), and then the project's own checks (`scan-sim`, `xcheck`, `power-cycle`, `own-checks`, `flat-timing`, `upf-check`, `ir-sum`), which `flow/checks.mk` and `flow/handoff.mk` define. `make power-cycle` runs three bench cases on the netlists (`POWER_CASES`, side by side, each to a log of its own, about 15 minutes), and `POWER_FAULT=BIT` holds a clamp of slice 0 open to show that the check fails. Synthesis (`flow/synth.tcl`) maps every synchronous reset to a kit gate at its flop's D, in the form that `RESET_GATE` names for each level in the `Makefile` (`nor2` for the slice, `and2` for the top), and writes `1_synth.resets.txt`, the flops that a reset clears, which the power-cycle simulation holds to a known value after each reset. Each stage writes a checkpoint under `build/` and reruns only when the content of its inputs changes. The flow runs at eight threads (`THREADS`), the top's tree stage at four and its detailed route at twelve (55 minutes in r20; about twice that on a slower machine), the counts at which the recorded runs were made, since the placer, the tree stage and the routers repeat exactly only at a fixed count. `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/`.
+
+ECO `wake_irq` (`eco/wake_irq/`, included by the `Makefile`) applies `rtl.patch`, `bench.patch` and `power.patch` to a copy of `rtl/`, `tb/` and `tests/power/` under `build/eco/wake_irq/src/`, synthesises the patched RTL with `flow/synth.tcl` as the equivalence reference (`make wake-irq-synth` counts the cells that it adds, and `make wake-irq-ceiling` holds the configuration's `cells_added` ceiling to twice that), and runs `eco/wake_irq/eco.tcl` on release 1.1's `build/srch_top/6_final.odb`. That stage runs on twelve threads, about 55 minutes, most of it the router's passes over the whole top. Then the release's flavour stage and final stage, GDS and views follow (`make wake-irq`). `make signoff` also runs the ECO's sign-off (`signoff/srch_top_wake_irq.toml`, name `srch_top-wake_irq`) after the top's, and its own checks (`make wake-irq-checks`: scan shift, four-state reset, the power cases with `wake_irq` among them, flat timing, UPF, SLVT share, bumps and the new flops' clock arrival). `make handoff` also builds and reads back the changed top's views, and `make ci` also runs the patched bench, coverage and mutants. `python3 tests/cases/wake_irq/gen_reset_ahb.py` regenerates the `reset_ahb` case as release 1.2 reads it.
