@@ -92,6 +92,14 @@ Sign-off and own checks
 
 The layout picture ``runs/srch_top_wake_irq_eco.png`` shows the register block near the west edge at about (3, 402) to (16, 415) um, with the 15 new cells outlined in white over M1 to M3.
 
+Release runs
+------------
+
+After the recorded run, ``signoff run --release`` on commit ``cf3ff9e``, each level with its own ``--out``:
+
+- ``SIGNOFF PASS srch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+- ``SIGNOFF PASS srch_top-wake_irq: 31 passed; not applicable: antenna, rebuilt, faults``
+
 What was not done
 -----------------
 

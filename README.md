@@ -71,12 +71,12 @@ The two reset-gate forms stay as built (NOR2 in the slice, AND2 with a reset dri
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 plus ECO `wake_irq`, on commit `RELEASE12_COMMIT`. Its levels are release 1.1's slice and the changed top, whose database is r21's (`runs/r21_eco_wake_irq.rst`). Release 1.1 stays the frozen base: its RTL, bench and scripts are as they were, and the ECO's changes are the patches and scripts in `eco/wake_irq/`. `signoff run --release`, each with its own `--out`:
+Release 1.2 is release 1.1 plus ECO `wake_irq`, on the design and flow of commit `cf3ff9e`. Its levels are release 1.1's slice and the changed top, whose database is r21's (`runs/r21_eco_wake_irq.rst`). Release 1.1 stays the frozen base: its RTL, bench and scripts are as they were, and the ECO's changes are the patches and scripts in `eco/wake_irq/`. `signoff run --release`, each with its own `--out`:
 
 | Level | Verdict | Database |
 |---|---|---|
 | `srch_slice` | `SIGNOFF PASS srch_slice: 29 passed` | routed database of r20 |
-| `srch_top-wake_irq` | RELEASE12_TOP | release 1.1's routed top of r20 with ECO `wake_irq` (r21) |
+| `srch_top-wake_irq` | `SIGNOFF PASS srch_top-wake_irq: 31 passed` | release 1.1's routed top of r20 with ECO `wake_irq` (r21) |
 
 On the ECO's final netlist the scan shift passes through all eleven chains of the top, the new flops counted in chain 0. The four-state reset check passes, and so do the four power-cycle cases with their check of bit 5 and `irq` across sleep and wake. The UPF check passes, as does flat timing at both corners but for the `clk` skew. Static IR at peak is VDDS 1.954%, VSS 1.838% and VDD 1.174%, as in release 1.1. `make handoff` builds and reads back the views of the changed top beside release 1.1's (`build/eco/wake_irq/handoff/`). The flat `clk` skew stays in `signoff/pending`, at 193.0 ps.
 
