@@ -58,10 +58,11 @@ Closed:
 - the four-state power-cycle simulation on the final netlists, with its reset check
 - static IR across the levels, and the UPF check on the final netlist
 - the hand-off (`make handoff`: views for both levels, read back by OpenROAD and OpenSTA, pin order)
+- ECO `wake_irq` on the released top: the patched RTL and bench, the scripted change, its own sign-off and checks, its hand-off views, and release 1.2 (r21)
 
 Open:
 
-- the clock skew across the hierarchy (192.9 ps flat against the project's 88.9 ps). This is a target of the project's own, not a sign-off check. Three attempts at the whole-tree skew have missed it (r12, r13, r14), so it stays in `signoff/pending`. It needs a trunk balanced on routed wire RC.
+- the clock skew across the hierarchy (192.9 ps flat against the project's 88.9 ps, 193.0 ps with the ECO). This is a target of the project's own, not a sign-off check. Three attempts at the whole-tree skew have missed it (r12, r13, r14), so it stays in `signoff/pending`. It needs a trunk balanced on routed wire RC.
 - setup at SS and hold at FF pass at the top by 0.25 ps and 0.68 ps, and at the ECO's top by 0.34 ps and 0.74 ps. Any change to the top needs the flavour stage to close it again.
 - the top's mutant survivors 13, 32 and 98 (see RTL freeze). Two searches found no stimulus at the top's ports that reaches them, so no top-level test kills them.
 - no single invocation of `make signoff` from an empty build folder has yet run with the ECO (see `runs/r21_eco_wake_irq.rst`).
