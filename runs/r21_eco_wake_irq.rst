@@ -105,4 +105,4 @@ What was not done
 
 - Survivors 13, 32 and 98 of the top's mutant run were not killed. Two separate searches could not reach them from the top's ports. One used the bench's runs. The other used 60 random legal programs of about 600,000 cycles each, with report back-pressure, sample gaps, sleep during passes, tracker replays, toggles of CTRL and windows of one job. Each mutant's trigger occurred 0 times, and every output matched the unmutated design in every cycle. Mutant 13 needs a second job word at a slice before its queued job starts, and the next pass is chosen at least 16 cycles after a launch. Mutant 98 needs a job to start before its masks are slewed, and the launch waits 128 cycles after the last job word, against at most about 100 of slewing. Mutant 32 needs a job's code chips to span a pass's first chip, and the pass length ends them at least one chip before. They stay listed, with survivor 15, as behaviour that only a bench at the slice's own ports could reach.
 - The equivalence check compared only with ``scan_en`` at 0. The RTL comparison rests on random runs for 93 of 25,802 compare points (release 1.1: 66), ``u_ring.corrected[*]`` among them.
-- No single invocation of ``make signoff`` from an empty build folder has run with the ECO. The release's stages were taken from the existing build folder after ``make`` had found their inputs unchanged, and the ECO's stages ran by ``make`` on top of it. The ECO's routing stage's output was made by the same command line outside make, and make then found its inputs unchanged.
+- No single invocation of ``make signoff`` from an empty build folder has run with the ECO. The release's stages were taken from the existing build folder after ``make`` had found their inputs unchanged, and the ECO's stages ran by ``make`` on top of it. The ECO's routing stage's output was made by the same command line outside make, and make then found its inputs unchanged. As a check, one ``make wake-irq`` ran on a fresh clone of commit ``cf3ff9e`` whose build folder held copies of release 1.1's databases and nothing of the ECO. It found every stage of release 1.1 unchanged and built the ECO's stages in 3,877 s, the router taking 3,532 s on 12 threads with the same markers. Its final DEF, netlist and chain list are byte for byte those signed off here, and so is its SPEF but for the date in its header.

@@ -65,7 +65,7 @@ Open:
 - the clock skew across the hierarchy (192.9 ps flat against the project's 88.9 ps, 193.0 ps with the ECO). This is a target of the project's own, not a sign-off check. Three attempts at the whole-tree skew have missed it (r12, r13, r14), so it stays in `signoff/pending`. It needs a trunk balanced on routed wire RC.
 - setup at SS and hold at FF pass at the top by 0.25 ps and 0.68 ps, and at the ECO's top by 0.34 ps and 0.74 ps. Any change to the top needs the flavour stage to close it again.
 - the top's mutant survivors 13, 32 and 98 (see RTL freeze). Two searches found no stimulus at the top's ports that reaches them, so no top-level test kills them.
-- no single invocation of `make signoff` from an empty build folder has yet run with the ECO (see `runs/r21_eco_wake_irq.rst`).
+- no single invocation of `make signoff` from an empty build folder has yet run with the ECO. One `make wake-irq` on a fresh clone, whose build folder held only release 1.1's databases, rebuilt the ECO's final DEF, netlist and parasitics exactly (see `runs/r21_eco_wake_irq.rst`).
 
 The two reset-gate forms stay as built (NOR2 in the slice, AND2 with a reset driver per module in the top). Each level's power-cycle reset check passes with its own form, and one form for both would change the signed-off slice without changing its function.
 
