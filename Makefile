@@ -322,11 +322,7 @@ route: build/srch_slice/5_2_route.odb build/srch_top/5_3_eco.odb
 final: build/srch_slice/6_final.odb build/srch_top/6_final.odb
 gds: build/srch_slice/6_final.gds build/srch_top/6_final.gds
 views: $(SLICE_LEF) $(SLICE_IDEAL_LIBS)
-# release 1.1's hand-off alone, which its sign-off reads; the ECO adds its own views to handoff
-.PHONY: handoff-release
-handoff: handoff-release
-handoff-release: gds $(SLICE_LEF) build/srch_top/views/srch_top.lef $(SLICE_LIBS) $(TOP_LIBS) handoff-views handoff-check \
-  pin-order
+handoff: gds $(SLICE_LEF) build/srch_top/views/srch_top.lef $(SLICE_LIBS) $(TOP_LIBS) handoff-views handoff-check pin-order
 
 # checks; each level on its own, so that make -k reports both
 signoff_early = signoff run -j $(THREADS) signoff/$(1).toml --early $(2)
@@ -365,7 +361,7 @@ SIGNOFF_ARGS ?=
 signoff-slice: build/srch_slice/6_final.gds $(SLICE_LIBS)
 	signoff run -j $(THREADS) signoff/srch_slice.toml $(SIGNOFF_ARGS)
 # the IR sum reads both runs' reports, whatever the verdicts
-signoff-top: signoff-slice handoff-release
+signoff-top: signoff-slice handoff
 	status=0; signoff run -j $(THREADS) signoff/srch_top.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) ir-sum || status=1; exit $$status
 
@@ -376,4 +372,3 @@ own-checks-final: build/srch_slice/6_final.odb build/srch_top/6_final.odb
 	$(MAKE) own-checks
 
 include flow/checks.mk
-include eco/wake_irq/eco.mk

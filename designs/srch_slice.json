@@ -36,7 +36,8 @@
       "+test=secded",
       "+test=pn_wrap",
       "+test=job_boundary",
-      "+test=tracker"
+      "+test=tracker",
+      "+test=wake_irq"
     ]
   },
   "spec": "doc/plan.rst",

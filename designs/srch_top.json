@@ -41,7 +41,8 @@
       "+test=pn_wrap",
       "+test=job_boundary",
       "+test=tracker",
-      "+test=finger_turns"
+      "+test=finger_turns",
+      "+test=wake_irq"
     ]
   },
   "spec": "doc/plan.rst",

@@ -69,7 +69,7 @@ xcheck-netlist: build/srch_slice/1_synth.v build/srch_top/1_synth.v $(CELL_MODEL
 # the cases run side by side, each to a log of its own, and each is judged from its log once all have ended
 POWER_TOP_NETLIST ?= build/srch_top/6_final.v
 POWER_SLICE_NETLIST ?= build/srch_slice/6_final.v
-POWER_CASES ?= sleep power_cycle power_load
+POWER_CASES ?= sleep power_cycle power_load wake_irq
 POWER_FAULT ?=
 
 # synthesis lists the flops with a synchronous reset (1_synth.resets.txt), by the hierarchy of its own netlists

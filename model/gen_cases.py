@@ -72,6 +72,7 @@ IRQ_ECC_SINGLE = 1 << 1
 IRQ_ECC_DOUBLE = 1 << 2
 IRQ_OVERFLOW = 1 << 3
 IRQ_FINGER_LOST = 1 << 4
+IRQ_SLICES_ON = 1 << 5  # from release 1.2 (Interface, Registers)
 USER_WRITE = 1
 USER_READ = 2
 FINGER_WRITE = 1
@@ -1506,7 +1507,7 @@ def case_reset_ahb():
     # every bit of the RW registers that no search or replay uses, zeros above their fields, and
     # zeros from the WO registers
     fields = {
-        IRQ_ENABLE: 0x1F,
+        IRQ_ENABLE: 0x3F,
         LC_NEXT_LO: 0xFFFFFFFF,
         LC_NEXT_HI: 0x3FF,
         THR + 12: 0x0FFFFFFF,
@@ -1547,7 +1548,8 @@ def case_reset_ahb():
     case.merge(0, 0, candidates)
     case.wait_searches()
     case.search_and_merge(1, 1)
-    case.read(IRQ_STATUS, IRQ_SEARCH_DONE, 0x1F)
+    # bit 5 was set by the first wake, and the AHB reset leaves it alone
+    case.read(IRQ_STATUS, IRQ_SEARCH_DONE | IRQ_SLICES_ON, 0x3F)
     case.wait_reports(case.reports_expected(), 5000)
 
     # samples streamed during the first search, so its bubbles count as job-busy cycles

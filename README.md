@@ -10,7 +10,9 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-Release 1.2 is release 1.1 with the functional ECO `wake_irq`: IRQ_STATUS and IRQ_ENABLE bit 5, an interrupt when the slices are back on after a wake (`doc/interface.rst`, Registers). It was made on release 1.1's routed top by the scripted stage `eco/wake_irq/eco.tcl`, which added 15 cells in free sites and moved none. The changed top `srch_top-wake_irq` is signed off (`runs/r21_eco_wake_irq.rst`), and the project's own checks pass on its final netlist, but the flat `clk` skew, as in release 1.1. The frozen design is untouched, and `make` rebuilds release 1.1's databases exactly.
+Main is on its way to release 1.3: the top's clock tree as a designed trunk, and power recovery at both levels, with the function of release 1.2. Its first step rolls ECO `wake_irq` into the source. `rtl/top/srch_regs.sv`, `tb/srch_tb.sv` and `tests/power/srch_power_x.sv` now carry the ECO's three patches, the `reset_ahb` case reads IRQ_ENABLE and IRQ_STATUS with bit 5 (`model/gen_cases.py`), both design files run the `wake_irq` test, and the power-cycle simulation runs it as a fourth case. The bench is release 1.2's, and `signoff run --only lock,design,bench` passes at both levels on it (16 of 16 items at the top, 14 of 14 at the slice). Main's make builds the rolled-up top from synthesis. No database of it has been signed off yet, so the signed-off state is still release 1.2 (below), and the table's figures are release 1.2's.
+
+Release 1.2 is release 1.1 with the functional ECO `wake_irq`: IRQ_STATUS and IRQ_ENABLE bit 5, an interrupt when the slices are back on after a wake (`doc/interface.rst`, Registers). It was made on release 1.1's routed top by a scripted stage that added 15 cells in free sites and moved none. The changed top `srch_top-wake_irq` is signed off (`runs/r21_eco_wake_irq.rst`), and the project's own checks pass on its final netlist, but the flat `clk` skew, as in release 1.1.
 
 Both levels of release 1.1 are signed off: the recorded sign-off runs of r20 (`runs/r20_clean_rebuild.rst`) end `SIGNOFF PASS srch_slice` and `SIGNOFF PASS srch_top`, on databases that `make -k -j3 signoff SIGNOFF_ARGS=--record` built from an empty build folder at commit `32ccac0` (the RTL of `50b5d18`), with the ECO stage of commit `1c9c0d5` and the Makefile of commit `01dfabf`. The table's figures come from that run unless a row names another. One target of the project's own is missed and stays open: the clock skew across the hierarchy.
 
@@ -72,14 +74,23 @@ The two reset-gate forms stay as built (NOR2 in the slice, AND2 with a reset dri
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 plus ECO `wake_irq`, on the design and flow of commit `cf3ff9e`. Its levels are release 1.1's slice and the changed top, whose database is r21's (`runs/r21_eco_wake_irq.rst`). Release 1.1 stays the frozen base: its RTL, bench and scripts are as they were, and the ECO's changes are the patches and scripts in `eco/wake_irq/`. `signoff run --release`, each with its own `--out`:
+Release 1.2 is release 1.1 plus ECO `wake_irq`, on the design and flow of commit `cf3ff9e`. Its levels are release 1.1's slice and the changed top, whose database is r21's (`runs/r21_eco_wake_irq.rst`). In that tree release 1.1 stays the frozen base, and the ECO's changes are the patches and scripts in `eco/wake_irq/`. `signoff run --release`, each with its own `--out`:
 
 | Level | Verdict | Database |
 |---|---|---|
 | `srch_slice` | `SIGNOFF PASS srch_slice: 29 passed` | routed database of r20 |
 | `srch_top-wake_irq` | `SIGNOFF PASS srch_top-wake_irq: 31 passed` | release 1.1's routed top of r20 with ECO `wake_irq` (r21) |
 
-On the ECO's final netlist the scan shift passes through all eleven chains of the top, the new flops counted in chain 0. The four-state reset check passes, and so do the four power-cycle cases with their check of bit 5 and `irq` across sleep and wake. The UPF check passes, as does flat timing at both corners but for the `clk` skew. Static IR at peak is VDDS 1.954%, VSS 1.838% and VDD 1.174%, as in release 1.1. `make handoff` builds and reads back the views of the changed top beside release 1.1's (`build/eco/wake_irq/handoff/`). The flat `clk` skew stays in `signoff/pending`, at 193.0 ps.
+On the ECO's final netlist the scan shift passes through all eleven chains of the top, the new flops counted in chain 0. The four-state reset check passes, and so do the four power-cycle cases with their check of bit 5 and `irq` across sleep and wake. The UPF check passes, as does flat timing at both corners but for the `clk` skew. Static IR at peak is VDDS 1.954%, VSS 1.838% and VDD 1.174%, as in release 1.1. The flat `clk` skew stays in `signoff/pending`, at 193.0 ps.
+
+Release 1.2 is rebuilt from its own commit. Commit `013511e` is the last that carries the ECO:
+
+    git clone <this repository> release12 && cd release12 && git checkout 013511e
+    ln -s /path/to/an/empty/folder build
+    make -k -j3 signoff SIGNOFF_ARGS=--record    # release 1.1 to GDS, then ECO wake_irq, both sign-offs and checks
+    make wake-irq                                # the ECO alone, on release 1.1's routed top
+
+Its sign-off there now fails the `lock` check, since the locked bench is the rolled-up one of release 1.2 (release 1.1's bench with `eco/wake_irq/bench.patch` applied) while that tree's `tb/` holds release 1.1's. Every other check runs as recorded.
 
 Release 1.1
 -----------
@@ -138,6 +149,5 @@ The tools are those of the machine image: Yosys with `read_slang`, OpenROAD and 
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow of `srch_slice` through global placement, `signoff run --early` on the placed slice and on the top's synthesized netlist, and `scripts/check_floorplan.py` on both levels.
 
-`make place` builds both levels through detailed placement, `make -k signoff` rebuilds every level to GDS (the top's routed database passes the ECO stage `flow/eco.tcl`, which swaps threshold flavours on the violating paths and changes no wire, before its final stage), builds the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC under `build/handoff/`, read back by OpenROAD and OpenSTA, and the pin order of the north, south and west edges), runs the whole sign-off of the slice and then of the top (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars), and then the project's own checks (`scan-sim`, `xcheck`, `power-cycle`, `own-checks`, `flat-timing`, `upf-check`, `ir-sum`), which `flow/checks.mk` and `flow/handoff.mk` define. `make power-cycle` runs three bench cases on the netlists (`POWER_CASES`, side by side, each to a log of its own, about 15 minutes), and `POWER_FAULT=BIT` holds a clamp of slice 0 open to show that the check fails. Synthesis (`flow/synth.tcl`) maps every synchronous reset to a kit gate at its flop's D, in the form that `RESET_GATE` names for each level in the `Makefile` (`nor2` for the slice, `and2` for the top), and writes `1_synth.resets.txt`, the flops that a reset clears, which the power-cycle simulation holds to a known value after each reset. Each stage writes a checkpoint under `build/` and reruns only when the content of its inputs changes. The flow runs at eight threads (`THREADS`), the top's tree stage at four and its detailed route at twelve (55 minutes in r20; about twice that on a slower machine), the counts at which the recorded runs were made, since the placer, the tree stage and the routers repeat exactly only at a fixed count. `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/`.
+`make place` builds both levels through detailed placement, `make -k signoff` rebuilds every level to GDS (the top's routed database passes the ECO stage `flow/eco.tcl`, which swaps threshold flavours on the violating paths and changes no wire, before its final stage), builds the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC under `build/handoff/`, read back by OpenROAD and OpenSTA, and the pin order of the north, south and west edges), runs the whole sign-off of the slice and then of the top (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars), and then the project's own checks (`scan-sim`, `xcheck`, `power-cycle`, `own-checks`, `flat-timing`, `upf-check`, `ir-sum`), which `flow/checks.mk` and `flow/handoff.mk` define. `make power-cycle` runs the bench cases `sleep`, `power_cycle`, `power_load` and `wake_irq` on the netlists (`POWER_CASES`, side by side, each to a log of its own, about 15 minutes), and `POWER_FAULT=BIT` holds a clamp of slice 0 open to show that the check fails. Synthesis (`flow/synth.tcl`) maps every synchronous reset to a kit gate at its flop's D, in the form that `RESET_GATE` names for each level in the `Makefile` (`nor2` for the slice, `and2` for the top), and writes `1_synth.resets.txt`, the flops that a reset clears, which the power-cycle simulation holds to a known value after each reset. Each stage writes a checkpoint under `build/` and reruns only when the content of its inputs changes. The flow runs at eight threads (`THREADS`), the top's tree stage at four and its detailed route at twelve (55 minutes in r20; about twice that on a slower machine), the counts at which the recorded runs were made, since the placer, the tree stage and the routers repeat exactly only at a fixed count. `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/`.
 
-ECO `wake_irq` (`eco/wake_irq/`, included by the `Makefile`) applies `rtl.patch`, `bench.patch` and `power.patch` to a copy of `rtl/`, `tb/` and `tests/power/` under `build/eco/wake_irq/src/`, synthesises the patched RTL with `flow/synth.tcl` as the equivalence reference (`make wake-irq-synth` counts the cells that it adds, and `make wake-irq-ceiling` holds the configuration's `cells_added` ceiling to twice that), and runs `eco/wake_irq/eco.tcl` on release 1.1's `build/srch_top/6_final.odb`. That stage runs on twelve threads, about 55 minutes, most of it the router's passes over the whole top. Then the release's flavour stage and final stage, GDS and views follow (`make wake-irq`). `make signoff` also runs the ECO's sign-off (`signoff/srch_top_wake_irq.toml`, name `srch_top-wake_irq`) after the top's, and its own checks (`make wake-irq-checks`: scan shift, four-state reset, the power cases with `wake_irq` among them, flat timing, UPF, SLVT share, bumps and the new flops' clock arrival). `make handoff` also builds and reads back the changed top's views, and `make ci` also runs the patched bench, coverage and mutants. `python3 tests/cases/wake_irq/gen_reset_ahb.py` regenerates the `reset_ahb` case as release 1.2 reads it.
