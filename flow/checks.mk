@@ -134,3 +134,29 @@ flat-timing-%: build/srch_slice/6_final.odb build/srch_top/6_final.odb
 	  | tee $(CHECKS)/flat/flat_$*.log
 	grep -q '^PASS' $(CHECKS)/flat/flat_$*.log
 	! grep -q '^FAIL' $(CHECKS)/flat/flat_$*.log
+
+# power measurements of the final databases, or of those in another build folder that RELEASE_SOURCE names
+.PHONY: clock-cells leakage
+RELEASE_SOURCE ?= build
+RELEASE_CHECKS := $(CHECKS)/release
+
+# the cells of each level's clk tree, traced from the port to the register and macro clock pins
+clock-cells: clock-cells-srch_slice clock-cells-srch_top
+
+clock-cells-%: $(RELEASE_SOURCE)/%/6_final.odb $(LIBS_TYPICAL)
+	@mkdir -p $(RELEASE_CHECKS)
+	CLOCK=clk LIBS="$(LIBS_TYPICAL)" IN=$< OUT=$(RELEASE_CHECKS)/$*.clock_cells.tsv \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_cells.tcl | tee $(RELEASE_CHECKS)/$*.clock_cells.log
+
+# cell leakage at SS and 100 C on the final netlists
+# the top links each slice as its timing view, which has no leakage, so the top's figure is its own cells'
+leakage: leakage-srch_slice leakage-srch_top
+leakage-srch_slice: LEAKAGE_MEMORIES = $(KIT_LIB)/fakeram_256x64.lib
+leakage-srch_top: LEAKAGE_MEMORIES = $(TOP_MEMORY_LIBS) $(RELEASE_SOURCE)/srch_slice/views/srch_slice_slow.lib
+leakage-srch_top: $(RELEASE_SOURCE)/srch_slice/views/srch_slice_slow.lib
+
+leakage-%: $(RELEASE_SOURCE)/%/6_final.v $(LIBS_SLOW)
+	@mkdir -p $(RELEASE_CHECKS)
+	DESIGN=$* LIBS="$(LIBS_SLOW)" MEMORY_LIBS="$(LEAKAGE_MEMORIES)" NETLISTS=$< \
+	  sta -no_init -no_splash -threads 1 -exit scripts/leakage.tcl | tee $(RELEASE_CHECKS)/leakage_$*.log
+	grep -q '^FIGURE leakage_cells_mw' $(RELEASE_CHECKS)/leakage_$*.log
