@@ -136,7 +136,7 @@ flat-timing-%: build/srch_slice/6_final.odb build/srch_top/6_final.odb
 	! grep -q '^FAIL' $(CHECKS)/flat/flat_$*.log
 
 # power measurements of the final databases, or of those in another build folder that RELEASE_SOURCE names
-.PHONY: clock-cells leakage
+.PHONY: clock-cells leakage release-targets release-baseline
 RELEASE_SOURCE ?= build
 RELEASE_CHECKS := $(CHECKS)/release
 
@@ -160,3 +160,21 @@ leakage-%: $(RELEASE_SOURCE)/%/6_final.v $(LIBS_SLOW)
 	DESIGN=$* LIBS="$(LIBS_SLOW)" MEMORY_LIBS="$(LEAKAGE_MEMORIES)" NETLISTS=$< \
 	  sta -no_init -no_splash -threads 1 -exit scripts/leakage.tcl | tee $(RELEASE_CHECKS)/leakage_$*.log
 	grep -q '^FIGURE leakage_cells_mw' $(RELEASE_CHECKS)/leakage_$*.log
+
+# release 1.3's targets, held to the bounds that release 1.2 gave (scripts/release_targets.json)
+# the target depends on neither sign-off run nor on flat timing, so that it runs whatever their verdicts, and so it
+# must be ordered after them
+RELEASE_REPORTS ?= build/signoff
+RELEASE_TOP_RUN ?= srch_top
+RELEASE_FLAT ?= $(CHECKS)/flat/flat_slow.log
+release_targets = python3 scripts/release_targets.py --reports $(RELEASE_REPORTS) --top-run $(RELEASE_TOP_RUN) \
+  --clock-cells $(RELEASE_CHECKS)/srch_top.clock_cells.tsv --flat $(RELEASE_FLAT)
+
+release-targets: clock-cells-srch_top
+	$(release_targets) | tee $(RELEASE_CHECKS)/release_targets.log
+
+baseline_command = make release-baseline RELEASE_SOURCE=$(RELEASE_SOURCE) RELEASE_REPORTS=$(RELEASE_REPORTS) \
+  RELEASE_TOP_RUN=$(RELEASE_TOP_RUN) RELEASE_FLAT=$(RELEASE_FLAT)
+
+release-baseline: clock-cells-srch_top
+	$(release_targets) --baseline --generated "$(baseline_command)"
