@@ -53,3 +53,18 @@ reason = "flops become scan flops and clock gates take scan_en after synthesis; 
 [[mutants.keep]]
 module = "fakeram_256x64"
 reason = "project model of an SRAM macro, which stands for a hard cell; the wrapper and all logic around it are mutated"
+
+# release 1.3's power and slack figures, recorded with no bound
+# scripts/release_targets.py holds them to bounds from release 1.2, so that a miss leaves this verdict to the
+# specification's limits
+[[goal]]
+figure = "power_mw"
+
+# each SRAM's typical view leaks 0.1289 mW, which no change of the cells recovers
+[[goal]]
+figure = "cell_leakage_power_mw"
+value = "leakage_power_mw - 3 * 0.1289"
+
+[[goal]]
+figure = "setup_slack_SS_ns"
+value = "min(setup_slack_func_SS_ns, setup_slack_shift_SS_ns)"

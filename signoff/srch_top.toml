@@ -118,3 +118,23 @@ reason = "project model of an SRAM macro, which stands for a hard cell; the wrap
 [[mutants.keep]]
 module = "fakeram_256x64"
 reason = "project model of an SRAM macro, which stands for a hard cell; the wrapper and all logic around it are mutated"
+
+# release 1.3's power and slack figures, recorded with no bound
+# scripts/release_targets.py holds them to bounds from release 1.2, so that a miss leaves this verdict to the
+# specification's limits
+[[goal]]
+figure = "power_mw"
+
+# power_mw less the four slices at their own run's figure and the SRAMs at their allotment
+[[goal]]
+figure = "own_power_mw"
+value = "internal_power_mw + switching_power_mw + leakage_power_mw"
+
+# each SRAM's typical view leaks 0.1289 mW, which no change of the cells recovers
+[[goal]]
+figure = "cell_leakage_power_mw"
+value = "leakage_power_mw - 4 * 0.1289"
+
+[[goal]]
+figure = "setup_slack_SS_ns"
+value = "min(setup_slack_func_SS_ns, setup_slack_sleep_SS_ns, setup_slack_shift_SS_ns)"
