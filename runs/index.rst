@@ -286,5 +286,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 57,492
      - r21_eco_wake_irq
+   * - release 1.2's power baseline, bounds of release 1.3 (r22)
+     - both
+     - measurement of r21's top and r20's slice, no stage run
+     - +0.34
+     - 0
+     - +0.74
+     - 0
+     - 0
+     - 57,492
+     - r22_power_baseline
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.
