@@ -367,7 +367,7 @@ signoff-top: signoff-slice handoff
 
 # with make -k, the project's own checks run whatever the verdicts; the measurements of own-checks take each level's
 # latest database, so within a sign-off they wait for the final ones
-signoff: signoff-top scan-sim xcheck power-cycle own-checks-final flat-timing upf-check
+signoff: signoff-top scan-sim xcheck power-cycle own-checks-final flat-timing upf-check .WAIT release-targets leakage
 own-checks-final: build/srch_slice/6_final.odb build/srch_top/6_final.odb
 	$(MAKE) own-checks
 

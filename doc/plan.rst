@@ -501,11 +501,69 @@ The slice level has the modes ``func`` and ``shift``. Setup uncertainty is 25 ps
 
 Each slice clock passes one kit clock gate (``ICGx2``) in the top, enabled by the power controller. Synthesis adds clock gates for register groups of at least four flops at both levels. Every clock gate takes ``scan_en`` on its test-enable pin, so that all chains get clocks in shift whatever the top's own chains hold.
 
-The core clock enters on the west edge at the middle of the top stretch, about 370 um from either end of the strip. Its sinks are the top's registers and clock gates, the four SRAMs, and the four slice clock gates. Each slice clock gate stands beside its slice's clock pin (in the channel for slices 0 and 3, at the stretch's edge for slices 1 and 2), so that the gated clock enters the slice at once, with a fast edge, and the slice's own tree follows it. The slice's timing view gives that tree's insertion as 200 to 246 ps at SS from the clock pin, at the 20 ps of slew that the gate delivers, so a slice's registers stand on average 223 ps after its clock pin, and the top's tree must reach each slice's clock pin about 223 ps before the top's own registers.
+The core clock enters on the west edge at the middle of the top stretch, 377 um from either end of the strip, where the floorplan pins it. Its sinks are the top's registers and clock gates, the four SRAMs, and the four slice clock gates. Each slice clock gate stands beside its slice's clock pin (in the channel for slices 0 and 3, at the stretch's edge for slices 1 and 2), so that the gated clock enters the slice at once, with a fast edge, and the slice's own tree follows it. The slice's timing view gives that tree's insertion as 199 to 246 ps at SS from the clock pin, at the 20 ps of slew that the gate delivers, so a slice's registers stand on average 223 ps after its clock pin, and the top's clock must reach each slice's clock pin about 223 ps before the top's own registers.
 
-The tree stage (``flow/srch_top_cts.tcl``) builds the tree with the kit's tree builder from the pin, with the SRAMs taken off it and hung on register leaves afterwards. The builder puts each slice's clock gate on a short branch of its own, so each gate then moves along the tree, on a branch of delay stages from a later net, until the slice's registers (its clock pin's arrival plus 223 ps, the middle of the view's clock tree paths at the 20 ps of slew that the gate delivers) meet the mean of the top's registers at SS within 12 ps. The groups of port registers are then held to 12 ps of the mean (``flow/port_clocks.tcl``), since the port budgets count from it and sign-off holds those registers within 5% of the period; a branch that reaches a port band spreads its stages along the way as repeaters. The builder clusters registers by distance alone, so a leaf can take registers on both sides of a slice (r18: one leaf in the channel between slices 0 and 1 reached a report register in the south port band across slice 0, 111 ps of clock-pin slew at TT); right after the tree is built, a register whose leaf driver stands in another open region moves to the nearest leaf of its own region. Finally leaf drivers whose clock pins exceed 60 ps of slew at SS grow a size. The balancing is made at SS alone, and the hold repair that follows covers the fast corner, where the slices' own insertion is shorter against the top's tree. A step that gave every group of registers off a common arrival, each slice counted at its clock pin plus 217 ps, a branch of its own was tried and withdrawn: on the first floorplan it narrowed the top's registers from 609 to 853 ps to 645 to 785 ps, but with the port-band registers and the slices' gates placed at the strip's ends it moved over 500 groups whose new branches loaded the tree under each other, and it did not settle (run record r13).
+The top's clock is a designed trunk with the kit's tree builder under its taps (``flow/srch_top_cts.tcl`` and ``flow/clock_trunk.tcl``). A root buffer stands in the western column beside the pin, between the user table and the western ring buffer, and feeds two spines that run north and south along that column. The slices' spine has a node at each end of the stretch and one in each channel, and each slice gate hangs on the node of its own region. The top's spine starts behind a head buffer beside the root and has a node at each end of the stretch, in each channel and in each port band. Every node is a BUFx16f, one slice's height (about 125 um) from the last, since a longer unbuffered wire on the strip grows its delay with the square of its length. The top's clock pins are grouped by region into taps: the two port bands, the two channels, and the stretch in quadrants about its middle, so that each SRAM joins the quadrant of its column. A tap is a BUFx12f at the centre of its pins, fed from the top spine's node of its region or, in the stretch, from the head. The builder then builds only under the taps, under ``hclk`` and under the top's own clock gates, since it leaves every net that is not listed unbuffered. No leaf crosses a slice, and the stage counts any clock net below a tap that spans two regions.
 
-The skew limit is the project's, 10% of the period (88.9 ps) over every register of ``clk`` at SS without the timing derates, slices included, measured by flat timing across the hierarchy. The slice's own tree takes 46 ps of it (200 to 246 ps), which leaves the top's tree a window of about 43 ps on either side of the common arrival. Insertion is not limited at the top, since it follows from the length of the strip.
+Every tap and slice gate is then padded with delay stages (BUFx4, 25 ps each at SS) between its spine node and itself, measured at SS with the placement's wire estimate. The common arrival is set once, from the unpadded trunk, as the latest slice gate's clock pin plus 223 ps, or the latest register of a tap less 30 ps if that is later. The slice gates are padded to the latest of them, and each tap until its registers' mean meets the common arrival, or its latest register the common arrival plus 30 ps where its gated branches spread wider. The builder balances a clock gate's branch against the free ones of the same tap only coarsely (the gated registers come 40 to 90 ps after the free ones of their tap), so any leaf whose registers arrive more than 12 ps before the common arrival then takes one stage of its own driver's size in front of them. The SRAMs are taken off the clock before the builder runs and each is hung, through a buffer of its own, beside the nearest leaf buffer that drives free registers, since the builder otherwise puts them on a macro tree of their own. The groups of ``hclk``'s port registers are held to 12 ps of their clock's mean (``flow/port_clocks.tcl``), since the port budgets count from it and sign-off holds those registers within 5% of the period, while ``clk``'s port registers stand on the balanced taps of the bands and the western column. Clock nets that cross a slice are routed at twice the spacing, and drivers whose clock pins exceed 60 ps of slew at SS grow a size.
+
+.. list-table:: The trunk at SS and FF, after the tree stage (r24, wires estimated from placement)
+   :header-rows: 1
+
+   * - Segment
+     - Cell
+     - Length
+     - Output at SS
+     - Output at FF
+   * - ``clk`` pin to the root, over the user table
+     - BUFx24 (grown from BUFx16f)
+     - 21 um
+     - 57 ps
+     - 31 ps
+   * - root to the head, beside it
+     - BUFx24
+     - 0
+     - 99 ps
+     - 55 ps
+   * - root to the slices' nodes at the stretch's ends
+     - BUFx24
+     - 124 um
+     - 129 ps
+     - 85 ps
+   * - those nodes to the slices' nodes in the channels
+     - BUFx16f
+     - 125 um
+     - 188 ps
+     - 130 ps
+   * - a node to its slice gate, and the gate (ICGx2) to the slice's clock pin; slices 1 and 2 take two stages first
+     - ICGx2
+     - 10 um
+     - 237 ps
+     - 142 to 153 ps
+   * - head to the top's nodes at the stretch's ends
+     - BUFx24
+     - 124 um
+     - 184 to 186 ps
+     - 120 to 122 ps
+   * - those to the top's nodes in the channels
+     - BUFx24
+     - 125 um
+     - 253 to 256 ps
+     - 171 to 173 ps
+   * - those to the top's nodes in the port bands
+     - BUFx16f
+     - 124 to 125 um
+     - 312 to 315 ps
+     - 216 to 219 ps
+   * - taps, after their delay stages (stretch 3 to 5, channels 5, bands 2 and 3)
+     - BUFx12f
+     - at the centre of their pins
+     - 249 to 408 ps
+     - 156 to 273 ps
+
+The common arrival is 454 ps at SS (the slices' clock pins at 230 ps, plus 223 ps), and the builder's trees below the taps take 45 to 230 ps. After the stage the top's registers stand at 443 to 496 ps at SS and 266 to 317 ps at FF, and the slices' registers at 429 to 476 ps at SS, 67 ps in all against the limit of 88.9 ps (r24, estimated from placement). The latest register then comes at 496 ps, not the 450 ps that a slice's clock pin 245 um from the root first suggested: the far slice's pin comes at 230 ps, since each 125 um of the spine costs 38 ps of BUFx16f and 25 ps of wire at the estimate's M5 resistance, and the gate adds 48 ps, so that slice's latest register comes at 476 ps, and the top's gated leaves spread 20 ps beyond. The routed trunk runs on M7 over the slices, at a third of M5's resistance per micron, which the routed figures show.
+
+The skew limit is the project's, 10% of the period (88.9 ps) over every register of ``clk`` at SS without the timing derates, slices included, measured by flat timing across the hierarchy. The slice's own tree takes 47 ps of it (199 to 246 ps), which leaves the top's registers a window of 42 ps around the common arrival if the slices are centred in it. The latest arrival at any register is the project's target of release 1.3, at most 450 ps at SS by the same measure.
 
 ASAP7's scan flops have no asynchronous reset, so all logic resets synchronously. The core reset ``rst_n`` is asserted asynchronously and leaves a synchroniser on ``clk``, whose two flops, with two copies taken after its second flop, are the only reset flops and stay out of the chains. The copies take the second flop's output and are cleared by ``rst_n`` itself, so they fall with the core reset at once and rise one edge after it, at the edge at which the links' own registers first load, so ``smp_ready`` still rises at the third edge after ``rst_n``; the first flop feeds the second alone, as a synchroniser's first stage must (with the copies on the first flop, sign-off's crossings check failed on r16's database). One copy stands in each port band and gates ``smp_ready`` or ``rpt_valid``, since one register in the stretch cannot reach both ends within the output budget (r15's placement: ``rpt_valid`` -29.5 ps at SS). They are kit flops instantiated in the RTL, since synthesis merges identical registers. The AHB reset ``hresetn`` is released synchronously to ``hclk`` by the fabric, so it is the ``hclk`` domain's synchronous reset and is timed like any AHB input. Each slice has its own synchronous reset from the power controller. Synthesis keeps every synchronous reset as a kit gate at its flop's D, after any hold multiplexer, rather than letting ABC fold it into the next-state logic: folded, the tracker's cursor bit 6 took a form that is 0 in silicon but stays unknown in a four-state simulation while the bit is unknown, so the register never became known after reset and the power-cycle simulation failed on r16's and r17's netlists. The slice takes a NOR2 of the reset's active level and the inverted next value (an OR2 of the two for a register that resets to 1), the active level coming from one inverter of the active-low reset in each module. The top takes an AND2 of the next value and the reset's inactive level (an OR2 with the active level for a register that resets to 1), each module taking the reset through one kit buffer or inverter of its own: in the top the NOR2 form let ABC share the inverted sample data between the queue's reset gates in the stretch and the encoder in the north band, so that the data crossed slices 0 and 1 three times (-47.3 ps at detailed placement), where the AND2 form needs no inverted data (+2.6 ps on the top's own paths there). The slice keeps the NOR2 form, with which it is signed off. Either way each module's reset has a driver of its own, which placement's repair buffers near the module's registers; with the gates on the slice port's own net, repair chained 14 buffers across the slice (-69 ps at SS). Synthesis lists the flops with a synchronous reset, and the power-cycle simulation holds each of them to a known value on the first edge after its reset. The clock domains meet only at the AHB handshake, whose request, acknowledge, core-ready, core-reset and interrupt signals pass two-flop synchronisers while address and data are held for the whole handshake.
 

@@ -1,6 +1,6 @@
-# The top's clock tree stage: the common one (cts.tcl), with the registers on port paths moved to their clock's mean
-# arrival once the tree is built. It stands apart from cts.tcl so that the slice, which meets its port registers'
-# limits with the stock tree, keeps the stage that its sign-off ran on.
+# The top's clock tree stage: a trunk from the clk pin to a tap in each open region of the strip and to each slice's
+# clock gate (flow/clock_trunk.tcl), the kit's tree builder under the taps alone, and the taps padded until the
+# top's registers meet the slices' registers. The slice keeps the common stage (cts.tcl) that its sign-off ran on.
 source flow/load.tcl
 read_db $::env(IN)
 source flow/timing.tcl
@@ -49,93 +49,45 @@ puts "$port_buffers scan output ports given a buffer after their test-mode gate"
 
 # the builder's dummy loads are clock inverters that it fails to find in the kit's views, so it balances without them
 repair_clock_inverters
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable \
-  -repair_clock_nets -dont_use_dummy_load
 
-# the tree builder clusters sinks by distance alone and puts registers on both sides of a slice on one leaf: r18's
-# clknet_leaf_379_clk_regs, driven from the channel between slices 0 and 1, reached a report register in the south
-# port band across slice 0 (125 um of leaf wire, 111 ps of clock-pin slew at TT against 60). A register whose leaf
-# driver stands in another open region moves to the nearest leaf of its own region whose registers all stand there
+# the trunk, then a tree under each tap and under each of the top's own clock gates, since with a list of nets the
+# builder leaves every net that is not listed as it is
 source flow/strip_buffers.tcl
-set regions [strip_buffers::regions]
-proc centre_y {inst} {
-  set box [$inst getBBox]
-  return [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-proc register_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} continue
-    lappend sinks $iterm
+source flow/clock_trunk.tcl
+set tap_nets [clock_trunk::build]
+set gated_nets [list [[$block findBTerm hclk] getNet]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $clock_trunk::taps [$inst getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend gated_nets $net
   }
-  return $sinks
 }
-set leaves {}
+puts "[llength $tap_nets] taps, hclk and [expr {[llength $gated_nets] - 1}] clock gates of the top's own to build under"
+global_connect
+detailed_placement
+# the names go in as one plain string, since a Tcl list would brace the escaped brackets of bus names
+clock_tree_synthesis -clk_nets [join [lmap net [concat $tap_nets $gated_nets] {$net getName}] " "] \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets \
+  -dont_use_dummy_load
+
+# no leaf may cross a slice: every tap's registers stand in its own region, so a leaf that does is a fault here
+set regions [strip_buffers::regions]
+set crossing_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
-  lappend leaves $net
-}
-set own_leaves {}
-foreach net $leaves {
-  set home [strip_buffers::region_of_y $regions [centre_y [[$net getFirstOutput] getInst]]]
-  set own 1
-  foreach iterm [register_sinks $net] {
-    if {[strip_buffers::region_of_y $regions [centre_y [$iterm getInst]]] != $home} {
-      set own 0
-    }
+  set spans {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [clock_trunk::centre [$iterm getInst]] x y
+    dict set spans [strip_buffers::region_of_y $regions $y] 1
   }
-  if {$own} {
-    dict lappend own_leaves $home $net
+  if {[dict size $spans] > 1 && ![string match clktrunk_net_* [$net getName]] && \
+      ![string match clk* [[[$net getFirstOutput] getInst] getName]]} {
+    incr crossing_leaves
   }
 }
-set moved_sinks 0
-set stranded 0
-foreach net $leaves {
-  set home [strip_buffers::region_of_y $regions [centre_y [[$net getFirstOutput] getInst]]]
-  set sinks [register_sinks $net]
-  set away {}
-  foreach iterm $sinks {
-    if {[strip_buffers::region_of_y $regions [centre_y [$iterm getInst]]] != $home} {
-      lappend away $iterm
-    }
-  }
-  if {![llength $away]} continue
-  if {[llength $away] == [llength $sinks]} {
-    puts "[$net getName]: every register stands in another region than its leaf driver; left as it is"
-    incr stranded [llength $away]
-    continue
-  }
-  foreach iterm $away {
-    set inst [$iterm getInst]
-    set region [strip_buffers::region_of_y $regions [centre_y $inst]]
-    lassign [$inst getLocation] x y
-    set nearest ""
-    set best 0
-    foreach candidate [expr {[dict exists $own_leaves $region] ? [dict get $own_leaves $region] : {}}] {
-      lassign [[[$candidate getFirstOutput] getInst] getLocation] cx cy
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $candidate
-        set best $distance
-      }
-    }
-    if {$nearest eq ""} {
-      puts "[$inst getName]: no leaf of its own region; left on [$net getName]"
-      incr stranded
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $nearest
-    incr moved_sinks
-    puts [format "%s: from %s to %s, %.1f um away" [$inst getName] [$net getName] [$nearest getName] \
-      [ord::dbu_to_microns $best]]
-  }
-}
-puts "$moved_sinks registers moved to a leaf of their own region, $stranded left"
+puts "$crossing_leaves clock nets below the taps span more than one region"
 
 # a net of the register tree is one whose driver leads back to the memory's own clock net through buffers alone
 proc on_register_tree {net root} {
@@ -198,10 +150,9 @@ foreach memory $memories {
 global_connect
 detailed_placement
 
-source flow/port_clocks.tcl
 
-# the slices' registers to the mean of the top's: a slice's registers stand midway between the earliest and latest
-# of its view's clock tree paths after its clock pin, read at the 20 ps of slew that its gate delivers beside the pin
+# the slices' registers stand midway between the earliest and latest of the view's clock tree paths after the clock
+# pin, read at the 20 ps of slew that the gate delivers beside the pin
 set slice_insertion {}
 set pattern {_clock_tree_path;\s*cell_rise\(clock_slew\)\s*\{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}
 foreach lib $::env(MACRO_LIBS_SLOW) {
@@ -221,39 +172,32 @@ foreach lib $::env(MACRO_LIBS_SLOW) {
 if {[llength $slice_insertion] != 2} {
   error "no slow view of the slice among the macro views"
 }
-set offset [expr {([lindex $slice_insertion 0] + [lindex $slice_insertion 1]) / 2 * 1e-12}]
+set offset [expr {([lindex $slice_insertion 0] + [lindex $slice_insertion 1]) / 2}]
 puts [format "slice insertion %.1f to %.1f ps at 20 ps of clock slew, SS" {*}$slice_insertion]
-set off_slices [port_clocks::balance_slices clk {u_slice0 u_slice1 u_slice2 u_slice3} $offset]
-puts "$off_slices slices left more than 12 ps off the mean"
+
+# taps and slice gates to a common arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+lassign [clock_trunk::balance $offset 25.0 30.0] target arrivals
+clock_trunk::equalise $target 12.0
+estimate_parasitics -placement
+dict for {name times} [clock_trunk::measure] {
+  puts [format "%s: %.1f ps (%.1f to %.1f), %d delay stages" $name {*}$times [dict get $clock_trunk::taps $name stages]]
+}
+puts [format "common arrival %.1f ps at SS" $target]
 global_connect
 detailed_placement
 
+source flow/port_clocks.tcl
 # registers on port paths to the mean arrival of their clock, on branches of their own
+# clk's port registers stand on the balanced taps of the bands and the stretch, so only hclk's are moved
 set port_clock_ports [list \
-  clk [get_ports {smp_valid smp_sync smp_data[*] rpt_ready scan_in[0] scan_in[1]}] \
-    [get_ports {smp_ready rpt_valid rpt_data[*] scan_out[0] scan_out[1]}] \
   hclk [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[2]}] \
     [get_ports {hreadyout hrdata[*] hresp irq scan_out[2]}]]
 # sign-off allows 5% of the period (44 ps); a group left off the flow's 12 ps is reported, and sign-off judges it
 set off_ports [port_clocks::balance $port_clock_ports]
 puts "$off_ports groups of port registers left more than 12 ps off their clock's mean"
-global_connect
-detailed_placement
-
-# each slice's isolation register stands with its clamps at the slice's pins, in a channel for slices 0 and 3; the
-# tree builder clustered it with registers across a slice, and its leaf's wire gave 170 ps of clock slew at TT (r14),
-# so it gets a branch of its own with its leaf buffer beside it, at the mean arrival
-set isolation_pins {}
-foreach inst [$block getInsts] {
-  if {[string match {g_slice*u_iso/iso_en_reg} [$inst getName]]} {
-    lappend isolation_pins [sta::find_pin "[$inst getName]/CLK"]
-  }
-}
-if {[llength $isolation_pins] != 4} {
-  error "[llength $isolation_pins] isolation registers found, not 4"
-}
-set off_isolation [port_clocks::balance [list clk -pins $isolation_pins]]
-puts "$off_isolation isolation registers left more than 12 ps off the mean"
 global_connect
 detailed_placement
 

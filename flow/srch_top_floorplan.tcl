@@ -126,8 +126,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # samples enter on the north edge and reports leave on the south edge; the rest uses the west edge beside the stretch
 set_io_pin_constraint -pin_names [get_ports smp_*] -region top:*
 set_io_pin_constraint -pin_names [get_ports rpt_*] -region bottom:*
-set west [get_ports {clk rst_n hclk hresetn h* pm_* irq scan_en test_mode scan_in* scan_out*}]
+set west [get_ports {rst_n hclk hresetn h* pm_* irq scan_en test_mode scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $west -region left:$stretch_south-$stretch_north
+
+# the clock trunk starts at the middle of the stretch, as far from either end of the strip
+set clock_entry [expr {($stretch_south + $stretch_north) / 2}]
+set_io_pin_constraint -pin_names [get_ports clk] -region left:[expr {$clock_entry - 2.5}]-[expr {$clock_entry + 2.5}]
 # the link pins spread over their whole edge, since the port bands under them hold a register or two a pin and
 # only a few horizontal tracks: packed at two tracks apart, the 66 report pins took 6 um of the south edge, and the
 # band overflowed global routing under them
