@@ -182,7 +182,8 @@ build/%/4_cts.odb: build/%/4_cts.sum
 
 # the top's tree stage adds the balancing of its port registers to the common one
 build/srch_top/4_cts.sum: SETTINGS = $(TIMING_SETTINGS)
-build/srch_top/4_cts.sum: build/srch_top/3_3_scan.odb flow/srch_top_cts.tcl flow/port_clocks.tcl flow/strip_buffers.tcl flow/timing.tcl \
+build/srch_top/4_cts.sum: build/srch_top/3_3_scan.odb flow/srch_top_cts.tcl flow/clock_trunk.tcl flow/port_clocks.tcl \
+  flow/strip_buffers.tcl flow/timing.tcl \
   flow/load.tcl constraints/srch_top_func.sdc FORCE
 	$(update_sum)
 
@@ -203,13 +204,23 @@ build/%/5_1_global_route.sum: build/%/4_cts.odb flow/global_route.tcl flow/timin
 build/%/5_1_global_route.odb: build/%/5_1_global_route.sum
 	IN=build/$*/4_cts.odb $(timed) $(openroad) flow/global_route.tcl $(log)
 
+# the trunk's stages padded again on a global route's wires, in a session of its own
+build/srch_top/5_0_trunk.sum: SETTINGS = $(ROUTE_SETTINGS)
+build/srch_top/5_0_trunk.sum: build/srch_top/4_cts.odb flow/srch_top_trunk.tcl flow/srch_top_route_layers.tcl \
+  flow/clock_trunk.tcl flow/timing.tcl flow/load.tcl constraints/srch_top_func.sdc FORCE
+	$(update_sum)
+
+build/srch_top/5_0_trunk.odb: build/srch_top/5_0_trunk.sum
+	IN=build/srch_top/4_cts.odb SDC=constraints/srch_top_func.sdc REPORTS=$(@D)/reports DESIGN=srch_top OUT=$@ \
+	openroad -no_init -no_splash -exit flow/srch_top_trunk.tcl $(log)
+
 build/srch_top/5_1_global_route.sum: SETTINGS = $(ROUTE_SETTINGS)
-build/srch_top/5_1_global_route.sum: build/srch_top/4_cts.odb flow/srch_top_global_route.tcl flow/timing.tcl flow/load.tcl \
-  constraints/srch_top_func.sdc FORCE
+build/srch_top/5_1_global_route.sum: build/srch_top/5_0_trunk.odb flow/srch_top_global_route.tcl \
+  flow/srch_top_route_layers.tcl flow/timing.tcl flow/load.tcl constraints/srch_top_func.sdc FORCE
 	$(update_sum)
 
 build/srch_top/5_1_global_route.odb: build/srch_top/5_1_global_route.sum
-	IN=build/srch_top/4_cts.odb SDC=constraints/srch_top_func.sdc REPORTS=$(@D)/reports DESIGN=srch_top OUT=$@ \
+	IN=build/srch_top/5_0_trunk.odb SDC=constraints/srch_top_func.sdc REPORTS=$(@D)/reports DESIGN=srch_top OUT=$@ \
 	openroad -no_init -no_splash -exit flow/srch_top_global_route.tcl $(log)
 
 # the top's detailed route is the longest stage of the flow (two hours and more on eight threads), so it runs on

@@ -503,9 +503,11 @@ Each slice clock passes one kit clock gate (``ICGx2``) in the top, enabled by th
 
 The core clock enters on the west edge at the middle of the top stretch, 377 um from either end of the strip, where the floorplan pins it. Its sinks are the top's registers and clock gates, the four SRAMs, and the four slice clock gates. Each slice clock gate stands beside its slice's clock pin (in the channel for slices 0 and 3, at the stretch's edge for slices 1 and 2), so that the gated clock enters the slice at once, with a fast edge, and the slice's own tree follows it. The slice's timing view gives that tree's insertion as 199 to 246 ps at SS from the clock pin, at the 20 ps of slew that the gate delivers, so a slice's registers stand on average 223 ps after its clock pin, and the top's clock must reach each slice's clock pin about 223 ps before the top's own registers.
 
-The top's clock is a designed trunk with the kit's tree builder under its taps (``flow/srch_top_cts.tcl`` and ``flow/clock_trunk.tcl``). A root buffer stands in the western column beside the pin, between the user table and the western ring buffer, and feeds two spines that run north and south along that column. The slices' spine has a node at each end of the stretch and one in each channel, and each slice gate hangs on the node of its own region. The top's spine starts behind a head buffer beside the root and has a node at each end of the stretch, in each channel and in each port band. Every node is a BUFx16f, one slice's height (about 125 um) from the last, since a longer unbuffered wire on the strip grows its delay with the square of its length. The top's clock pins are grouped by region into taps: the two port bands, the two channels, and the stretch in quadrants about its middle, so that each SRAM joins the quadrant of its column. A tap is a BUFx12f at the centre of its pins, fed from the top spine's node of its region or, in the stretch, from the head. The builder then builds only under the taps, under ``hclk`` and under the top's own clock gates, since it leaves every net that is not listed unbuffered. No leaf crosses a slice, and the stage counts any clock net below a tap that spans two regions.
+The top's clock is a designed trunk with the kit's tree builder under its taps (``flow/srch_top_cts.tcl`` and ``flow/clock_trunk.tcl``). A root buffer stands in the western column beside the pin, between the user table and the western ring buffer, and feeds two spines that run north and south along that column. The slices' spine has a node at each end of the stretch and one in each channel, and each slice gate hangs on the node of its own region. The top's spine starts behind a head buffer beside the root and has a node at each end of the stretch, in each channel and in each port band. Every node is a BUFx16f, one slice's height (about 125 um) from the last, since an unbuffered wire on the strip grows its delay with the square of its length. The top's clock pins are grouped by region into taps: the two port bands, the two channels, and the stretch in quadrants about its middle, so that each SRAM joins the quadrant of its column. In each quadrant the top's own clock gates take a tap of their own, since their registers come one gate and one more tree after the free ones. A tap is a BUFx12f at the centre of its pins, fed from the top spine's node of its region, from the head in the stretch, or, for a channel, from the slices' node of that channel, so that the channel's registers share the spine with the slice whose pins face them. The builder then builds only under the taps, under ``hclk`` and under the top's own clock gates, since it leaves every net that is not listed unbuffered, and it clusters up to 30 clock pins within 60 um. No leaf crosses a slice, and the stage fails to count as clean any clock net below the spines that spans two regions.
 
-Every tap and slice gate is then padded with delay stages (BUFx4, 25 ps each at SS) between its spine node and itself, measured at SS with the placement's wire estimate. The common arrival is set once, from the unpadded trunk, as the latest slice gate's clock pin plus 223 ps, or the latest register of a tap less 30 ps if that is later. The slice gates are padded to the latest of them, and each tap until its registers' mean meets the common arrival, or its latest register the common arrival plus 30 ps where its gated branches spread wider. The builder balances a clock gate's branch against the free ones of the same tap only coarsely (the gated registers come 40 to 90 ps after the free ones of their tap), so any leaf whose registers arrive more than 12 ps before the common arrival then takes one stage of its own driver's size in front of them. The SRAMs are taken off the clock before the builder runs and each is hung, through a buffer of its own, beside the nearest leaf buffer that drives free registers, since the builder otherwise puts them on a macro tree of their own. The groups of ``hclk``'s port registers are held to 12 ps of their clock's mean (``flow/port_clocks.tcl``), since the port budgets count from it and sign-off holds those registers within 5% of the period, while ``clk``'s port registers stand on the balanced taps of the bands and the western column. Clock nets that cross a slice are routed at twice the spacing, and drivers whose clock pins exceed 60 ps of slew at SS grow a size.
+Every driver below the taps is then shrunk while its clock pins stay under 50 ps of slew at SS, and any driver whose pins exceed 60 ps there grows a size, so that the tree's buffers follow the slew limit (60 ps at TT) rather than the builder's choice. Each tap and slice gate is then padded with delay stages (BUFx4, 25 to 30 ps each at SS) between its spine node and itself. The common arrival is the latest unpadded slice gate's clock pin plus 223 ps, and moves later only for a tap that comes later with no stage in front of it. The slice gates are padded to the latest of them, and each tap until its registers' mean meets the common arrival, or its latest register the common arrival plus 30 ps where its branches spread wider. Any leaf whose registers still arrive more than 12 ps early takes one stage of its own driver's size in front of them. The SRAMs are taken off the clock before the builder runs and each is hung, through a buffer of its own, beside the nearest leaf buffer that drives free registers, once the leaves are padded. The groups of ``hclk``'s port registers are held to 12 ps of their clock's mean (``flow/port_clocks.tcl``), since the port budgets count from it and sign-off holds those registers within 5% of the period, while ``clk``'s port registers stand on the balanced taps of the bands and the western column. Clock nets that cross a slice are routed at twice the spacing.
+
+The tree stage pads on the placement's wire estimate, which reads the spines at M5's resistance, while they cross the slices on M7. A stage of its own (``flow/srch_top_trunk.tcl``) therefore routes the design globally and pads the taps and gates again on the global route's wires, a stage at a time, with every other cell held in place. It stands apart from the global route stage, since the resizer refuses to repair in a session in which cells were added under the global route's estimate.
 
 .. list-table:: The trunk at SS and FF, after the tree stage (r24, wires estimated from placement)
    :header-rows: 1

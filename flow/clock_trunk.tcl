@@ -10,6 +10,8 @@ namespace eval clock_trunk {
   # name -> dict: first (the cell nearest the spine), driver, net, stages, kind (gate or tap)
   variable taps {}
   variable nodes {}
+  # cells added since the last legalisation
+  variable fresh {}
 }
 
 proc clock_trunk::buffer {master_name input x y prefix} {
@@ -83,6 +85,8 @@ proc clock_trunk::pad {name} {
   set input [$pin getNet]
   lassign [centre $first] x y
   lassign [buffer $stage_master $input $x $y clkpad] inst net
+  variable fresh
+  lappend fresh $inst
   $pin disconnect
   $pin connect $net
   dict set tap first $inst
@@ -220,12 +224,19 @@ proc clock_trunk::build {} {
         set name stretch_[expr {$y > $middle_y ? "north" : "south"}][expr {$x < $middle_x ? "west" : "east"}]
       }
     }
+    # the clock gates of a region take a tap of their own, padded less than the free registers' tap, since their
+    # registers come a gate and a tree later
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      append name _gates
+    }
     dict lappend groups $name $iterm
   }
-  set sources {south_band top,south,2 channel_23 top,south,1 channel_01 top,north,1 north_band top,north,2}
+  # a channel's registers talk mostly to the slice whose pins face them, so their tap shares that slice's spine
+  set sources {south_band top,south,2 channel_23 slice,south,1 channel_01 slice,north,1 north_band top,north,2}
   set tap_nets {}
   dict for {name iterms} $groups {
-    set source [expr {[dict exists $sources $name] ? [dict get $nodes [dict get $sources $name]] : $head_net}]
+    set region [regsub {_gates$} $name {}]
+    set source [expr {[dict exists $sources $region] ? [dict get $nodes [dict get $sources $region]] : $head_net}]
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -277,32 +288,49 @@ proc clock_trunk::measure {} {
   return $result
 }
 
+# legalises the cells added since the last call with every other cell held, so that no routed net but theirs moves
+proc clock_trunk::place_fresh {} {
+  variable fresh
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $fresh $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set fresh {}
+}
+
 # pads and unpads the taps until the slices' clock pins meet the latest of them and the top's registers meet the
-# slices' registers, the slice's own insertion (offset, ps) after its clock pin. The common arrival is set once from
-# the unpadded trunk, by the latest slice gate or the latest tap, and moves on only for a tap that stays late with no
-# stage left. A tap aims its mean at the common arrival, or its latest register at the window's end where its
-# gated branches spread wider, since its early leaves are padded afterwards
-proc clock_trunk::balance {offset stage_delay window {rounds 5}} {
+# slices' registers, the slice's own insertion (offset, ps) after its clock pin. The common arrival follows the
+# elements that no stage delays: the latest such slice gate's pin plus the offset, or such a tap's mean where no
+# padding of the others can reach it. A tap aims its mean at the common arrival, or its latest register at the window's end where
+# its gated branches spread wider, since its early leaves are padded afterwards. The estimate script brings the
+# wires up to date, and the edit scripts wrap each round's changes (the global route's incremental mode)
+proc clock_trunk::balance {offset stage_delay window rounds estimate {before {}} {after detailed_placement}} {
   variable taps
-  set target ""
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    uplevel #0 $estimate
     set arrivals [measure]
-    if {$target eq ""} {
-      set target 0
-      dict for {name times} $arrivals {
-        lassign $times mean earliest latest
-        set goal [expr {[dict get $taps $name kind] eq "gate" ? $mean + $offset : $latest - $window}]
-        set target [expr {max($target, $goal)}]
+    set target 0
+    dict for {name times} $arrivals {
+      lassign $times mean earliest latest
+      if {[dict get $taps $name stages] == 0 && [dict get $taps $name kind] eq "gate"} {
+        set target [expr {max($target, $mean + $offset)}]
       }
     }
     dict for {name times} $arrivals {
       lassign $times mean earliest latest
-      if {[dict get $taps $name kind] eq "tap" && [dict get $taps $name stages] == 0} {
-        set target [expr {max($target, $latest - $window)}]
+      if {[dict get $taps $name stages] == 0 && [dict get $taps $name kind] eq "tap"} {
+        set target [expr {max($target, min($mean, $latest - $window))}]
       }
     }
-    set changed 0
+    set changes {}
     dict for {name times} $arrivals {
       lassign $times mean earliest latest
       if {[dict get $taps $name kind] eq "gate"} {
@@ -311,30 +339,95 @@ proc clock_trunk::balance {offset stage_delay window {rounds 5}} {
         set error [expr {min($target - $mean, $target + $window - $latest)}]
       }
       set stages [expr {int(round($error / $stage_delay))}]
+      # after the first round a stage at a time, since a stage's delay varies with its place and the route
+      if {$round > 0} {
+        set stages [expr {max(-1, min(1, $stages))}]
+      }
       puts [format "round %d: %s at %.1f ps (%.1f to %.1f), target %.1f ps, %d stages, %+d" $round $name $mean \
         $earliest $latest $target [dict get $taps $name stages] $stages]
+      if {$stages != 0} {
+        dict set changes $name $stages
+      }
+    }
+    if {![dict size $changes]} break
+    uplevel #0 $before
+    dict for {name stages} $changes {
       for {set i 0} {$i < $stages} {incr i} {
         pad $name
-        incr changed
       }
       for {set i 0} {$i < -$stages} {incr i} {
         if {![unpad $name]} break
-        incr changed
       }
     }
-    detailed_placement
-    if {!$changed} break
+    uplevel #0 $after
   }
+  uplevel #0 $estimate
   return [list $target [measure]]
+}
+
+# the taps of a database that the tree stage wrote: each tap driver and slice gate, with the pad stages in front
+proc clock_trunk::recover {} {
+  variable taps
+  set taps {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clktap_buf_* $name]} {
+      set kind tap
+    } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL" && \
+        [llength [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+          expr {[[[$iterm getInst] getMaster] getName] eq "srch_slice" ? $iterm : [continue]}}]]} {
+      set kind gate
+    } else {
+      continue
+    }
+    set first $inst
+    set stages 0
+    while {1} {
+      set driver [[[clock_input $first] getNet] getFirstOutput]
+      if {$driver eq "NULL" || $driver eq "" || ![string match clkpad_buf_* [[$driver getInst] getName]]} break
+      set first [$driver getInst]
+      incr stages
+    }
+    set output [$inst findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]]
+    dict set taps $name [dict create first $first driver $inst net [$output getNet] stages $stages kind $kind]
+  }
+  puts "[dict size $taps] taps and slice gates recovered"
+}
+
+# the slices' registers stand midway between the earliest and latest of the view's clock tree paths after the
+# clock pin, read at the 20 ps of slew that the gate delivers beside the pin (ps)
+proc clock_trunk::slice_offset {} {
+  set insertion {}
+  set pattern {_clock_tree_path;\s*cell_rise\(clock_slew\)\s*\{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}
+  foreach lib $::env(MACRO_LIBS_SLOW) {
+    if {![string match *srch_slice_slow.lib $lib]} continue
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    foreach kind {min max} {
+      if {![regexp $kind$pattern $text -> slews values]} {
+        error "no $kind clock tree path in $lib"
+      }
+      set slews [split [string map {" " ""} $slews] ,]
+      set values [split [string map {" " ""} $values] ,]
+      lappend insertion [lindex $values [lsearch -exact -real $slews 20.0]]
+    }
+  }
+  if {[llength $insertion] != 2} {
+    error "no slow view of the slice among the macro views"
+  }
+  puts [format "slice insertion %.1f to %.1f ps at 20 ps of clock slew, SS" {*}$insertion]
+  return [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
 }
 
 # the registers' leaves that come more than the window early on the common arrival take a stage of the leaf
 # driver's own size in front of their registers, a few rounds
-proc clock_trunk::equalise {target window {rounds 3}} {
+proc clock_trunk::equalise {target window estimate {rounds 3}} {
   variable count
   set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    uplevel #0 $estimate
     sta::worst_slack_cmd max
     set padded 0
     set leaves 0

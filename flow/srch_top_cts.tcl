@@ -68,27 +68,119 @@ global_connect
 detailed_placement
 # the names go in as one plain string, since a Tcl list would brace the escaped brackets of bus names
 clock_tree_synthesis -clk_nets [join [lmap net [concat $tap_nets $gated_nets] {$net getName}] " "] \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets \
-  -dont_use_dummy_load
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 60 -repair_clock_nets -dont_use_dummy_load
 
-# no leaf may cross a slice: every tap's registers stand in its own region, so a leaf that does is a fault here
+# no clock net below the trunk may cross a slice: every tap's pins stand in its own region, and only the spine's
+# nets span regions
 set regions [strip_buffers::regions]
 set crossing_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq "" || [string match clktrunk_buf_* [[$driver getInst] getName]]} continue
   set spans {}
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     lassign [clock_trunk::centre [$iterm getInst]] x y
     dict set spans [strip_buffers::region_of_y $regions $y] 1
   }
-  if {[dict size $spans] > 1 && ![string match clktrunk_net_* [$net getName]] && \
-      ![string match clk* [[[$net getFirstOutput] getInst] getName]]} {
+  if {[dict size $spans] > 1} {
+    puts "[$net getName] spans [dict size $spans] regions"
     incr crossing_leaves
   }
 }
-puts "$crossing_leaves clock nets below the taps span more than one region"
+puts "$crossing_leaves clock nets below the spines span more than one region"
 
+# sign-off holds every register's clock pin to 60 ps of slew at the typical corner; the builder's drivers first
+# shrink while their pins stay under 50 ps at the slow corner, and any driver over 60 ps there then grows a size,
+# a few rounds
+proc shrink_clock_drivers {skip limit} {
+  set block [ord::get_db_block]
+  set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  estimate_parasitics -placement
+  set shrunk 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    if {$skip ne "" && [regexp $skip [$inst getName]]} continue
+    set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    while {$size > 0} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size - 1}]]]
+      set worst 0
+      foreach pin $pins {
+        foreach property {slew_max_rise slew_max_fall} {
+          set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+      }
+      if {$worst > $limit} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers $size]]
+        break
+      }
+      incr size -1
+      incr shrunk
+    }
+  }
+  puts "clock drivers shrunk by $shrunk sizes in all, to $limit ps of slew at SS"
+}
+
+proc grow_clock_drivers {skip} {
+  set block [ord::get_db_block]
+  set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set grown 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} continue
+      set inst [$driver getInst]
+      if {$skip ne "" && [regexp $skip [$inst getName]]} continue
+      set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+      if {$size < 0 || $size + 1 == [llength $clock_buffers]} continue
+      set worst 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        foreach property {slew_max_rise slew_max_fall} {
+          set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+      }
+      if {$worst > 60} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+        incr grown
+      }
+    }
+    puts "clock slew round $round: $grown drivers grown"
+    if {!$grown} break
+  }
+  global_connect
+  detailed_placement
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+shrink_clock_drivers {^(clktrunk|clktap)_buf_} 50
+grow_clock_drivers ""
+
+# taps and slice gates to a common arrival at the slow corner, then the early leaves
+set offset [clock_trunk::slice_offset]
+lassign [clock_trunk::balance $offset 25.0 30.0 5 {estimate_parasitics -placement}] target arrivals
+clock_trunk::equalise $target 12.0 {estimate_parasitics -placement}
+global_connect
+detailed_placement
+
+# the SRAMs join their leaves once the leaves are padded
 # a net of the register tree is one whose driver leads back to the memory's own clock net through buffers alone
 proc on_register_tree {net root} {
   while {$net ne $root} {
@@ -151,43 +243,11 @@ global_connect
 detailed_placement
 
 
-# the slices' registers stand midway between the earliest and latest of the view's clock tree paths after the clock
-# pin, read at the 20 ps of slew that the gate delivers beside the pin
-set slice_insertion {}
-set pattern {_clock_tree_path;\s*cell_rise\(clock_slew\)\s*\{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}
-foreach lib $::env(MACRO_LIBS_SLOW) {
-  if {![string match *srch_slice_slow.lib $lib]} continue
-  set stream [open $lib]
-  set text [read $stream]
-  close $stream
-  foreach kind {min max} {
-    if {![regexp $kind$pattern $text -> slews values]} {
-      error "no $kind clock tree path in $lib"
-    }
-    set slews [split [string map {" " ""} $slews] ,]
-    set values [split [string map {" " ""} $values] ,]
-    lappend slice_insertion [lindex $values [lsearch -exact -real $slews 20.0]]
-  }
-}
-if {[llength $slice_insertion] != 2} {
-  error "no slow view of the slice among the macro views"
-}
-set offset [expr {([lindex $slice_insertion 0] + [lindex $slice_insertion 1]) / 2}]
-puts [format "slice insertion %.1f to %.1f ps at 20 ps of clock slew, SS" {*}$slice_insertion]
-
-# taps and slice gates to a common arrival
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-lassign [clock_trunk::balance $offset 25.0 30.0] target arrivals
-clock_trunk::equalise $target 12.0
 estimate_parasitics -placement
 dict for {name times} [clock_trunk::measure] {
   puts [format "%s: %.1f ps (%.1f to %.1f), %d delay stages" $name {*}$times [dict get $clock_trunk::taps $name stages]]
 }
 puts [format "common arrival %.1f ps at SS" $target]
-global_connect
-detailed_placement
 
 source flow/port_clocks.tcl
 # registers on port paths to the mean arrival of their clock, on branches of their own
@@ -201,38 +261,8 @@ puts "$off_ports groups of port registers left more than 12 ps off their clock's
 global_connect
 detailed_placement
 
-# sign-off holds every register's clock pin to 60 ps of slew at the typical corner; leaf drivers over that at the
-# slow corner grow a size, a few rounds
-set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set grown 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} continue
-    set inst [$driver getInst]
-    set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
-    if {$size < 0 || $size + 1 == [llength $clock_buffers]} continue
-    set worst 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      foreach property {slew_max_rise slew_max_fall} {
-        set worst [expr {max($worst, [get_property $pin $property])}]
-      }
-    }
-    if {$worst > 60} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
-      incr grown
-    }
-  }
-  puts "clock slew round $round: $grown leaf drivers grown"
-  if {!$grown} break
-}
-global_connect
-detailed_placement
+# the pads and leaf stages added since, outside the trunk, to the slew limit
+grow_clock_drivers {^(clktrunk|clktap|clkpad)_buf_}
 
 # port budgets follow the tree, so the constraints are read again with it
 set ::clock_tree_built 1

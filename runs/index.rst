@@ -296,5 +296,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 57,492
      - r22_power_baseline
+   * - clock trunk, attempt 1 (r24)
+     - top
+     - global route
+     - +10.28
+     - 0
+     - +9.78
+     - 0
+     - 
+     - 57,175
+     - r24_clock_trunk
+   * - clock trunk, attempt 3 (r24)
+     - top
+     - clock tree
+     - -53.70
+     - -206
+     - +7.98
+     - 
+     - 
+     - 56,793
+     - r24_clock_trunk
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

@@ -1,11 +1,13 @@
 # arrivals along the clk trunk at each corner: spine and pad stages, tap drivers, slice gates, and each tap's
-# registers; estimated from placement unless SPEF names extracted wires
+# registers; estimated from placement, from the global route with GLOBAL_ROUTE set, or read from SPEF
 source flow/load.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
-if {![info exists ::env(SPEF)]} {
+if {[info exists ::env(GLOBAL_ROUTE)]} {
+  estimate_parasitics -global_routing
+} elseif {![info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 sta::worst_slack_cmd max

@@ -10,7 +10,12 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-Main is on its way to release 1.3: the top's clock tree as a designed trunk, and power recovery at both levels, with the function of release 1.2. Its first step rolls ECO `wake_irq` into the source. `rtl/top/srch_regs.sv`, `tb/srch_tb.sv` and `tests/power/srch_power_x.sv` now carry the ECO's three patches, the `reset_ahb` case reads IRQ_ENABLE and IRQ_STATUS with bit 5 (`model/gen_cases.py`), both design files run the `wake_irq` test, and the power-cycle simulation runs it as a fourth case. The bench is release 1.2's, and `signoff run --only lock,design,bench` passes at both levels on it (16 of 16 items at the top, 14 of 14 at the slice). Main's make builds the rolled-up top from synthesis. No database of it has been signed off yet, so the signed-off state is still release 1.2 (below), and the table's figures are release 1.2's.
+Main is on its way to release 1.3: the top's clock as a designed trunk, and power recovery at both levels, with the function of release 1.2. No database of release 1.3 is signed off yet, so the signed-off state is still release 1.2 (below), and the table's figures are release 1.2's unless a row names a run of release 1.3.
+
+- ECO `wake_irq` is rolled into the source. `rtl/top/srch_regs.sv`, `tb/srch_tb.sv` and `tests/power/srch_power_x.sv` carry the ECO's three patches, the `reset_ahb` case reads IRQ_ENABLE and IRQ_STATUS with bit 5 (`model/gen_cases.py`), both design files run the `wake_irq` test, and the power-cycle simulation runs it as a fourth case. The bench is release 1.2's, and `signoff run --only lock,design,bench` passes at both levels (16 of 16 items at the top, 14 of 14 at the slice).
+- Release 1.2's power is measured as the release's baseline (`runs/r22_power_baseline.rst`), and the bounds of the release's targets are computed from it (`scripts/release_targets.json`). `make signoff` ends with `make release-targets`, which holds both levels' sign-off reports, the top's tree power and the flat timing to them, and `make leakage`.
+- The top's clock is a designed trunk (Clocking in `doc/plan.rst`, `flow/clock_trunk.tcl`, `runs/r24_clock_trunk.rst`). The `clk` pin is fixed at the middle of the stretch's west edge, a root beside it feeds a fast spine to the four slice gates and a second spine to twelve taps, the builder builds only under the taps, and the taps are padded to a common arrival at the tree stage and again on a global route's wires (`flow/srch_top_trunk.tcl`, stage `5_0_trunk`). At the tree stage the top's and slices' registers span 67 ps at SS (release 1.2: 193.0 ps flat), and an own estimate of the tree's power halves (4.63 mW against 9.41 mW on release 1.2's routed top). These are estimates before detailed routing.
+- A review of the changed plan by a reviewer with no part in it added rows T1 to T14 to `doc/design_review.rst`.
 
 Release 1.2 is release 1.1 with the functional ECO `wake_irq`: IRQ_STATUS and IRQ_ENABLE bit 5, an interrupt when the slices are back on after a wake (`doc/interface.rst`, Registers). It was made on release 1.1's routed top by a scripted stage that added 15 cells in free sites and moved none. The changed top `srch_top-wake_irq` is signed off (`runs/r21_eco_wake_irq.rst`), and the project's own checks pass on its final netlist, but the flat `clk` skew, as in release 1.1.
 
