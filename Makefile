@@ -241,8 +241,9 @@ build/%/6_final.sum: build/%/5_2_route.odb flow/final.tcl flow/timing.tcl flow/l
 build/%/6_final.odb: build/%/6_final.sum
 	IN=build/$*/5_2_route.odb $(timed) $(openroad) flow/final.tcl $(log)
 
-# the top's final stage reads the ECO stage's database
+# the top's final stage reads the flavour recovery after the ECO stage, the slice's the recovery after its route
 include flow/eco.mk
+include flow/recover.mk
 
 # the final stage writes the netlist, parasitics, DEF and constraints beside the database, so a check that reads one
 # of them waits for that stage (without these rules a clean build found no rule for them, and a rebuilt ECO stage

@@ -95,7 +95,7 @@ power-cycle: $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) build/srch_top/1_synth.
 	exit $$status
 
 # the latest database of each level
-STAGES := 3_2_detail_place 3_3_scan 4_cts 5_1_global_route 5_2_route 5_3_eco 6_final
+STAGES := 3_2_detail_place 3_3_scan 4_cts 5_1_global_route 5_2_route 5_3_recover 5_3_eco 5_4_recover 6_final
 latest = $(lastword $(wildcard $(foreach stage,$(STAGES),build/$(1)/$(stage).odb)))
 
 own-checks: vt-share clock-tree bumps
