@@ -509,61 +509,61 @@ Every driver below the taps is then shrunk while its clock pins stay under 50 ps
 
 The tree stage pads on the placement's wire estimate, which reads the spines at M5's resistance, while they cross the slices on M7. A stage of its own (``flow/srch_top_trunk.tcl``) therefore routes the design globally and pads the taps and gates again on the global route's wires, a stage at a time, with every other cell held in place. It stands apart from the global route stage, since the resizer refuses to repair in a session in which cells were added under the global route's estimate.
 
-.. list-table:: The trunk at SS and FF, after the tree stage (r24, wires estimated from placement)
+.. list-table:: The trunk at SS and FF, routed and extracted (r25, at each cell's output)
    :header-rows: 1
 
    * - Segment
      - Cell
      - Length
-     - Output at SS
-     - Output at FF
+     - SS
+     - FF
    * - ``clk`` pin to the root, over the user table
      - BUFx24 (grown from BUFx16f)
      - 21 um
-     - 57 ps
-     - 31 ps
+     - 52 ps
+     - 28 ps
    * - root to the head, beside it
      - BUFx24
      - 0
-     - 99 ps
-     - 55 ps
+     - 94 ps
+     - 51 ps
    * - root to the slices' nodes at the stretch's ends
      - BUFx24
      - 124 um
-     - 129 ps
-     - 85 ps
-   * - those nodes to the slices' nodes in the channels
+     - 126 to 128 ps
+     - 84 to 85 ps
+   * - those nodes to the slices' nodes in the channels, across slices 1 and 2 on M7
      - BUFx16f
      - 125 um
-     - 188 ps
-     - 130 ps
-   * - a node to its slice gate, and the gate (ICGx2) to the slice's clock pin; slices 1 and 2 take two stages first
+     - 197 to 199 ps
+     - 140 to 141 ps
+   * - a node to its slice gate (ICGx2), at its output; slices 1 and 2 take two stages first
      - ICGx2
      - 10 um
-     - 237 ps
-     - 142 to 153 ps
+     - 225 to 231 ps
+     - 140 to 159 ps
    * - head to the top's nodes at the stretch's ends
      - BUFx24
      - 124 um
-     - 184 to 186 ps
-     - 120 to 122 ps
+     - 192 to 224 ps
+     - 125 to 154 ps
    * - those to the top's nodes in the channels
      - BUFx24
      - 125 um
-     - 253 to 256 ps
-     - 171 to 173 ps
+     - 250 to 288 ps
+     - 168 to 201 ps
    * - those to the top's nodes in the port bands
      - BUFx16f
      - 124 to 125 um
-     - 312 to 315 ps
-     - 216 to 219 ps
-   * - taps, after their delay stages (stretch 3 to 5, channels 5, bands 2 and 3)
+     - 291 to 329 ps
+     - 197 to 231 ps
+   * - twelve taps, after their delay stages (0 to 8 each)
      - BUFx12f
      - at the centre of their pins
-     - 249 to 408 ps
-     - 156 to 273 ps
+     - 252 to 414 ps
+     - 157 to 266 ps
 
-The common arrival is 454 ps at SS (the slices' clock pins at 230 ps, plus 223 ps), and the builder's trees below the taps take 45 to 230 ps. After the stage the top's registers stand at 443 to 496 ps at SS and 266 to 317 ps at FF, and the slices' registers at 429 to 476 ps at SS, 67 ps in all against the limit of 88.9 ps (r24, estimated from placement). The latest register then comes at 496 ps, not the 450 ps that a slice's clock pin 245 um from the root first suggested: the far slice's pin comes at 230 ps, since each 125 um of the spine costs 38 ps of BUFx16f and 25 ps of wire at the estimate's M5 resistance, and the gate adds 48 ps, so that slice's latest register comes at 476 ps, and the top's gated leaves spread 20 ps beyond. The routed trunk runs on M7 over the slices, at a third of M5's resistance per micron, which the routed figures show.
+After routing, the top's registers stand at 415 to 488 ps at SS and 245 to 308 ps at FF, and flat timing reads every register of ``clk``, slices included, at 404.3 to 499.4 ps, 95.1 ps of skew (r25), against 193.0 ps in release 1.2. The latest register comes at 499 ps, not the 450 ps that a slice's clock pin 245 um from the root first suggested. The far slices' gates put out their clock at 229 to 231 ps, since each 125 um of the slices' spine costs about 40 ps of BUFx16f or BUFx24 and 25 to 35 ps of routed wire and the gate adds 30 to 40 ps, and the slice's own tree adds up to 246 ps after its pin (its view, at 20 ps of slew), more in flat timing. Reaching 450 ps would need the slices' pins by about 204 ps, or a shorter tree inside the slice.
 
 The skew limit is the project's, 10% of the period (88.9 ps) over every register of ``clk`` at SS without the timing derates, slices included, measured by flat timing across the hierarchy. The slice's own tree takes 47 ps of it (199 to 246 ps), which leaves the top's registers a window of 42 ps around the common arrival if the slices are centred in it. The latest arrival at any register is the project's target of release 1.3, at most 450 ps at SS by the same measure.
 

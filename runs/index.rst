@@ -316,5 +316,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 
      - 56,793
      - r24_clock_trunk
+   * - clock trunk routed and signed off (r25)
+     - top
+     - sign-off
+     - +0.9
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 57,032
+     - r25_trunk_signoff
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

@@ -10,12 +10,14 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-Main is on its way to release 1.3: the top's clock as a designed trunk, and power recovery at both levels, with the function of release 1.2. No database of release 1.3 is signed off yet, so the signed-off state is still release 1.2 (below), and the table's figures are release 1.2's unless a row names a run of release 1.3.
+Main is on its way to release 1.3: the top's clock as a designed trunk, and power recovery at both levels, with the function of release 1.2. The latest top is r25 (`runs/r25_trunk_signoff.rst`, commit `8a81c9e`): `make -k -j3 signoff SIGNOFF_ARGS=--record` gave `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF PASS srch_top: 29 passed`, and every own check passes but the flat `clk` skew (95.1 ps against 88.9 ps) and `make release-targets`, which misses 5 of the release's 9 targets. That run reused its build folder and ran before the flavour recovery stages were merged, so it is not release 1.3. The signed-off release stays release 1.2 (below). The table's figures are release 1.2's unless a row names r25.
 
 - ECO `wake_irq` is rolled into the source. `rtl/top/srch_regs.sv`, `tb/srch_tb.sv` and `tests/power/srch_power_x.sv` carry the ECO's three patches, the `reset_ahb` case reads IRQ_ENABLE and IRQ_STATUS with bit 5 (`model/gen_cases.py`), both design files run the `wake_irq` test, and the power-cycle simulation runs it as a fourth case. The bench is release 1.2's, and `signoff run --only lock,design,bench` passes at both levels (16 of 16 items at the top, 14 of 14 at the slice).
 - Release 1.2's power is measured as the release's baseline (`runs/r22_power_baseline.rst`), and the bounds of the release's targets are computed from it (`scripts/release_targets.json`). `make signoff` ends with `make release-targets`, which holds both levels' sign-off reports, the top's tree power and the flat timing to them, and `make leakage`.
 - The top's clock is a designed trunk (Clocking in `doc/plan.rst`, `flow/clock_trunk.tcl`, `runs/r24_clock_trunk.rst`). The `clk` pin is fixed at the middle of the stretch's west edge, a root beside it feeds a fast spine to the four slice gates and a second spine to twelve taps, the builder builds only under the taps, and the taps are padded to a common arrival at the tree stage and again on a global route's wires (`flow/srch_top_trunk.tcl`, stage `5_0_trunk`). At the tree stage the top's and slices' registers span 67 ps at SS (release 1.2: 193.0 ps flat), and an own estimate of the tree's power halves (4.63 mW against 9.41 mW on release 1.2's routed top). These are estimates before detailed routing.
 - A review of the changed plan by a reviewer with no part in it added rows T1 to T14 to `doc/design_review.rst`.
+- r25 routed the trunk and signed it off. Sign-off's `clock_power_mw` at the top fell from 8.30 to 3.85 mW, the top's own tree (as `make release-targets` counts it) from 8.24 to 3.81 mW against a bound of 6.18 mW, and the top's own power from 29.63 to 25.14 mW. Flat `clk` reads 404.3 to 499.4 ps at SS (release 1.2: 503.5 to 696.5 ps). The picture `runs/srch_top_clock_trunk.png` shows the tree over the floorplan.
+- Flavour recovery (`flow/recover.tcl`, stages `5_3_recover` of the slice and `5_4_recover` of the top) steps data-path cells from SLVT to LVT and from LVT to RVT wherever every path through the cell keeps 10 ps of setup at SS and hold, slew and capacitance hold. It was merged after r25, and on the slice alone it took the cells' leakage at TT from 0.0533 to 0.0112 mW in its own session. No full build has run with it yet.
 
 Release 1.2 is release 1.1 with the functional ECO `wake_irq`: IRQ_STATUS and IRQ_ENABLE bit 5, an interrupt when the slices are back on after a wake (`doc/interface.rst`, Registers). It was made on release 1.1's routed top by a scripted stage that added 15 cells in free sites and moved none. The changed top `srch_top-wake_irq` is signed off (`runs/r21_eco_wake_irq.rst`), and the project's own checks pass on its final netlist, but the flat `clk` skew, as in release 1.1.
 
@@ -54,6 +56,10 @@ Both levels of release 1.1 are signed off: the recorded sign-off runs of r20 (`r
 | Clock skew (project's limit, 10% of the period) | 88.9 ps | slice 48.2 ps, insertion 226.2 to 274.3 ps; top flat 192.9 ps, insertion 503.4 to 696.2 ps (r18: 192.0 ps, r17: 241.7 ps, r14: 314.8 ps) | `make clock-tree`, `make flat-timing` |
 | ECO `wake_irq`: cells added, start cells moved (goals of its own configuration) | at most 122 (twice the 61 that the patched synthesis adds), 0 | 15 added (77 fill cells taken out of their sites), 0 moved, 17 resized, 430 nets rerouted; ports, pins, pin order, outline, placement and clock tree unchanged but for the three new sinks (r21) | sign-off `frozen`, `goals`, `runs/r21_eco_wake_irq.rst` |
 | ECO `wake_irq`: timing and clock | as above | sign-off setup +0.34 ps at SS, hold +0.74 ps at FF; flat setup +0.3 ps, hold +0.7 ps, `clk` skew 193.0 ps; new flops' clock 602.4 to 602.6 ps against their leaf's 602.0 to 603.0 ps (r21) | `make wake-irq-flat-timing wake-irq-own` |
+| Release 1.3: flat `clk` skew and latest arrival, SS, no derates, slices included (r25) | 88.9 ps; 450 ps | 95.1 ps (404.3 to 499.4 ps), missed; 499.4 ps, missed (release 1.2: 193.0 ps, 696.5 ps) | `make flat-timing`, `runs/r25_trunk_signoff.rst` |
+| Release 1.3: the top's own tree power; the top's own power (r25) | at most 6.18 mW (0.75 of release 1.2's); at most 29.63 mW | 3.81 mW; 25.14 mW | `make release-targets` |
+| Release 1.3: cell leakage, slice and top (r25, before recovery) | at most 0.0475 and 0.1132 mW | 0.0594 and 0.1357 mW, missed until a build runs the recovery stages | `make release-targets`, `runs/r22_power_baseline.rst` |
+| Release 1.3: setup at SS in sign-off (r25) | at least +10 ps at each level | slice +22.7 ps; top +0.9 ps, missed | `make release-targets` |
 
 Closed:
 
@@ -69,8 +75,9 @@ Closed:
 
 Open:
 
-- the clock skew across the hierarchy (192.9 ps flat against the project's 88.9 ps, 193.0 ps with the ECO). This is a target of the project's own, not a sign-off check. Three attempts at the whole-tree skew have missed it (r12, r13, r14), so it stays in `signoff/pending`. It needs a trunk balanced on routed wire RC.
-- setup at SS and hold at FF pass at the top by 0.25 ps and 0.68 ps, and at the ECO's top by 0.34 ps and 0.74 ps. Any change to the top needs the flavour stage to close it again.
+- release 1.3's targets, as `make release-targets` judges them on r25 (each listed in `signoff/pending` under a key of its own): the flat `clk` skew, 95.1 ps against the project's 88.9 ps (release 1.2: 193.0 ps), missed by the three attempts of the whole tree (r12 to r14) and by the trunk's three (r24, r25); the latest `clk` arrival, 499.4 ps against 450 ps, set by the far slices' own trees; cell leakage at both levels, until a build runs the recovery stages; and the top's setup margin, +0.9 ps in sign-off against +10 ps.
+- hold at FF passes at the top by 0.1 ps in r25's sign-off and in flat timing. Any change to the top needs the ECO stage to close it again.
+- release 1.3 itself: one `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, with the recovery stages, then `signoff run --release` at both levels and the hand-off views.
 - the top's mutant survivors 13, 32 and 98 (see RTL freeze). Two searches found no stimulus at the top's ports that reaches them, so no top-level test kills them.
 - no single invocation of `make signoff` from an empty build folder has yet run with the ECO. One `make wake-irq` on a fresh clone, whose build folder held only release 1.1's databases, rebuilt the ECO's final DEF, netlist and parasitics exactly (see `runs/r21_eco_wake_irq.rst`).
 
@@ -154,5 +161,5 @@ The tools are those of the machine image: Yosys with `read_slang`, OpenROAD and 
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow of `srch_slice` through global placement, `signoff run --early` on the placed slice and on the top's synthesized netlist, and `scripts/check_floorplan.py` on both levels.
 
-`make place` builds both levels through detailed placement, `make -k signoff` rebuilds every level to GDS (the top's routed database passes the ECO stage `flow/eco.tcl`, which swaps threshold flavours on the violating paths and changes no wire, before its final stage), builds the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC under `build/handoff/`, read back by OpenROAD and OpenSTA, and the pin order of the north, south and west edges), runs the whole sign-off of the slice and then of the top (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars), and then the project's own checks (`scan-sim`, `xcheck`, `power-cycle`, `own-checks`, `flat-timing`, `upf-check`, `ir-sum`), which `flow/checks.mk` and `flow/handoff.mk` define. `make power-cycle` runs the bench cases `sleep`, `power_cycle`, `power_load` and `wake_irq` on the netlists (`POWER_CASES`, side by side, each to a log of its own, about 15 minutes), and `POWER_FAULT=BIT` holds a clamp of slice 0 open to show that the check fails. Synthesis (`flow/synth.tcl`) maps every synchronous reset to a kit gate at its flop's D, in the form that `RESET_GATE` names for each level in the `Makefile` (`nor2` for the slice, `and2` for the top), and writes `1_synth.resets.txt`, the flops that a reset clears, which the power-cycle simulation holds to a known value after each reset. Each stage writes a checkpoint under `build/` and reruns only when the content of its inputs changes. The flow runs at eight threads (`THREADS`), the top's tree stage at four and its detailed route at twelve (55 minutes in r20; about twice that on a slower machine), the counts at which the recorded runs were made, since the placer, the tree stage and the routers repeat exactly only at a fixed count. `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/`.
+`make place` builds both levels through detailed placement, `make -k signoff` rebuilds every level to GDS (the top's tree stage builds the trunk, `5_0_trunk` pads it again on a global route's wires, and the top's routed database passes the ECO stage `flow/eco.tcl`, which swaps threshold flavours on the violating paths and changes no wire; both levels then pass the flavour recovery stage `flow/recover.tcl` before their final stage), builds the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC under `build/handoff/`, read back by OpenROAD and OpenSTA, and the pin order of the north, south and west edges), runs the whole sign-off of the slice and then of the top (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars), and then the project's own checks (`scan-sim`, `xcheck`, `power-cycle`, `own-checks`, `flat-timing`, `upf-check`, `ir-sum`, and last `release-targets` and `leakage`), which `flow/checks.mk` and `flow/handoff.mk` define. `make power-cycle` runs the bench cases `sleep`, `power_cycle`, `power_load` and `wake_irq` on the netlists (`POWER_CASES`, side by side, each to a log of its own, about 15 minutes), and `POWER_FAULT=BIT` holds a clamp of slice 0 open to show that the check fails. Synthesis (`flow/synth.tcl`) maps every synchronous reset to a kit gate at its flop's D, in the form that `RESET_GATE` names for each level in the `Makefile` (`nor2` for the slice, `and2` for the top), and writes `1_synth.resets.txt`, the flops that a reset clears, which the power-cycle simulation holds to a known value after each reset. Each stage writes a checkpoint under `build/` and reruns only when the content of its inputs changes. The flow runs at eight threads (`THREADS`), the top's tree stage at four and its detailed route at twelve (55 minutes in r20; about twice that on a slower machine), the counts at which the recorded runs were made, since the placer, the tree stage and the routers repeat exactly only at a fixed count. `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/`.
 
