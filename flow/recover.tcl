@@ -141,8 +141,9 @@ set setup_start [endpoint_slacks max slow $setup_margin]
 set hold_start [endpoint_slacks min $corners $hold_margin]
 puts "endpoints under the margins: [dict size $setup_start] for setup at SS, [dict size $hold_start] for hold"
 
-# a hardened level keeps the worst slack of each port's paths, setup and hold, so that its timing views, on which
-# the level above was closed, stay as they are
+# a hardened level keeps the worst slack of each port's paths, setup and hold, rising and falling, so that its timing
+# views, on which the level above was closed, stay as they are (r23's first run held only the worse edge, and the
+# slice's rst_n setup arc grew by 5.3 ps on the rising edge)
 set keep_port_slack [expr {[info exists ::env(KEEP_PORT_SLACK)] && $::env(KEEP_PORT_SLACK)}]
 set ports [concat [all_inputs -no_clocks] [all_outputs]]
 proc port_slacks {} {
@@ -150,9 +151,11 @@ proc port_slacks {} {
   set slacks {}
   foreach port $ports {
     foreach delay {max min} {
-      set slack [get_property $port slack_$delay]
-      if {[string is double -strict $slack] && $slack < 1e29} {
-        dict set slacks "[get_full_name $port] $delay" $slack
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_${delay}_$edge]
+        if {[string is double -strict $slack] && $slack < 1e29} {
+          dict set slacks "[get_full_name $port] $delay $edge" $slack
+        }
       }
     }
   }
@@ -421,8 +424,8 @@ proc broken {batch} {
   if {$keep_port_slack} {
     dict for {key slack} [port_slacks] {
       if {[dict exists $port_start $key] && $slack >= [dict get $port_start $key] - $tolerance} continue
-      lassign $key port delay
-      set side [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
+      lassign $key port delay edge
+      set side [expr {[get_property [get_ports $port] direction] eq "input" ? "-${edge}_from" : "-${edge}_to"}]
       set path_end [lindex [find_timing_paths $side [get_ports $port] -path_delay $delay \
         -scenes [expr {$delay eq "max" ? "slow" : $corners}]] 0]
       set found {}
