@@ -286,5 +286,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 57,492
      - r21_eco_wake_irq
+   * - flavour recovery on release 1.2's routed slice (r23)
+     - slice
+     - final; sign-off slack, electrical, clocks, power
+     - +10.04
+     - 0
+     - +8.24
+     - 
+     - 
+     - 5,729
+     - r23_flavour_recovery
+   * - flavour recovery on release 1.2's final top (r23)
+     - top
+     - recovery stage
+     - +2.63
+     - 0
+     - +5.33
+     - 
+     - 
+     - 57,492
+     - r23_flavour_recovery
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.
