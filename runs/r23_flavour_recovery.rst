@@ -141,3 +141,14 @@ What was not run
 - Only the slice's slow view was written again. Its fast and typical views, and the top's hold with them, were not.
 - A session with the slow corner alone times a path from ``scan_in[3]`` into ``u_slice0`` at -42.6 ps with either view, which sessions with all three corners do not show. It was not looked into.
 - The slice's setup in sign-off is +10.04 ps, at the margin. Any later change to the slice needs the recovery run again.
+
+Whole slice sign-off with the stage
+-----------------------------------
+
+After the merge (commit ``ee7231b``, the stage of ``3787ac1``), make ran the slice's ``5_3_recover``, final stage, GDS and views in the project's build folder, on r20's routed slice: 17,663 cells swapped, cell leakage at TT 0.0533 to 0.0113 mW in the stage's session. A whole ``signoff run signoff/srch_slice.toml`` with its own ``--out`` then passed every check but ``record``:
+
+::
+
+    SIGNOFF FAIL srch_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` failed on the two figures that the stage is meant to move, against release 1.2's recorded run: ``cell_leakage_power_mw`` 0.012813 mW (recorded 0.059389) and ``setup_slack_SS_ns`` 0.010039 ns (recorded 0.022738). The run was not recorded, since the top in ``runs/signoff.csv`` (r25) was closed on the slice without the stage, and release 1.3's recorded run will renew both. Its other figures: ``power_mw`` 26.369 mW (release 1.2: 26.764), ``leakage_power_mw`` 0.3995 mW, setup +10.04 ps, hold +8.23 ps, clock skew 49.6 ps, port skew 15.3 ps. Equivalence, gate simulation, DRC and LVS pass on the recovered slice.
