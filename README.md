@@ -77,6 +77,7 @@ Open:
 
 - release 1.3's targets, as `make release-targets` judges them on r25 (each listed in `signoff/pending` under a key of its own): the flat `clk` skew, 95.1 ps against the project's 88.9 ps (release 1.2: 193.0 ps), missed by the three attempts of the whole tree (r12 to r14) and by the trunk's three (r24, r25); the latest `clk` arrival, 499.4 ps against 450 ps, set by the far slices' own trees; cell leakage at both levels, until a build runs the recovery stages; and the top's setup margin, +0.9 ps in sign-off against +10 ps.
 - hold at FF passes at the top by 0.1 ps in r25's sign-off and in flat timing. Any change to the top needs the ECO stage to close it again.
+- the ECO stage's extraction session (`flow/eco.tcl`) reads its script from standard input, in which mode OpenROAD goes on after an error and exits 0, so a failure there would not stop the stage. It has not been changed yet.
 - release 1.3 itself: one `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, with the recovery stages, then `signoff run --release` at both levels and the hand-off views.
 - the top's mutant survivors 13, 32 and 98 (see RTL freeze). Two searches found no stimulus at the top's ports that reaches them, so no top-level test kills them.
 - no single invocation of `make signoff` from an empty build folder has yet run with the ECO. One `make wake-irq` on a fresh clone, whose build folder held only release 1.1's databases, rebuilt the ECO's final DEF, netlist and parasitics exactly (see `runs/r21_eco_wake_irq.rst`).
