@@ -131,7 +131,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Release 1.3 clocking
 --------------------
 
-Release 1.3's clock trunk and power targets were reviewed in the same way against the requirements and the changed plan, and while the targets and the plan already hold the fixes of T1 to T4, the fixes of the others are proposed and not yet made.
+Release 1.3's clock trunk and power targets were reviewed in the same way against the requirements and the changed plan. The targets and the plan already held the fixes of T1 to T4. The third attempt of the trunk (run record r24) then made the fixes of T6 (the stage ``5_0_trunk`` pads again on a global route's wires), T8 (channel taps on the slices' spine), T10 (clock gate taps, which cut the leaf pads from 413 to 140), T11 and T12, and the routed trunk's table replaced the figures of T14. r25's sign-off measured the bands' port registers within 24.1 ps of the mean (T7). T5 stands as a missed target, and T9 and T13 as written.
 
 .. list-table::
    :header-rows: 1

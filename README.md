@@ -15,7 +15,7 @@ Main is on its way to release 1.3: the top's clock as a designed trunk, and powe
 - ECO `wake_irq` is rolled into the source. `rtl/top/srch_regs.sv`, `tb/srch_tb.sv` and `tests/power/srch_power_x.sv` carry the ECO's three patches, the `reset_ahb` case reads IRQ_ENABLE and IRQ_STATUS with bit 5 (`model/gen_cases.py`), both design files run the `wake_irq` test, and the power-cycle simulation runs it as a fourth case. The bench is release 1.2's, and `signoff run --only lock,design,bench` passes at both levels (16 of 16 items at the top, 14 of 14 at the slice).
 - Release 1.2's power is measured as the release's baseline (`runs/r22_power_baseline.rst`), and the bounds of the release's targets are computed from it (`scripts/release_targets.json`). `make signoff` ends with `make release-targets`, which holds both levels' sign-off reports, the top's tree power and the flat timing to them, and `make leakage`.
 - The top's clock is a designed trunk (Clocking in `doc/plan.rst`, `flow/clock_trunk.tcl`, `runs/r24_clock_trunk.rst`). The `clk` pin is fixed at the middle of the stretch's west edge, a root beside it feeds a fast spine to the four slice gates and a second spine to twelve taps, the builder builds only under the taps, and the taps are padded to a common arrival at the tree stage and again on a global route's wires (`flow/srch_top_trunk.tcl`, stage `5_0_trunk`). At the tree stage the top's and slices' registers span 67 ps at SS (release 1.2: 193.0 ps flat), and an own estimate of the tree's power halves (4.63 mW against 9.41 mW on release 1.2's routed top). These are estimates before detailed routing.
-- A review of the changed plan by a reviewer with no part in it added rows T1 to T14 to `doc/design_review.rst`.
+- Rows T1 to T14 of `doc/design_review.rst` review the changed plan against the requirements, each with its failing case and the run that covers it.
 - r25 routed the trunk and signed it off. Sign-off's `clock_power_mw` at the top fell from 8.30 to 3.85 mW, the top's own tree (as `make release-targets` counts it) from 8.24 to 3.81 mW against a bound of 6.18 mW, and the top's own power from 29.63 to 25.14 mW. Flat `clk` reads 404.3 to 499.4 ps at SS (release 1.2: 503.5 to 696.5 ps). The picture `runs/srch_top_clock_trunk.png` shows the tree over the floorplan.
 - Flavour recovery (`flow/recover.tcl`, stages `5_3_recover` of the slice and `5_4_recover` of the top) steps data-path cells from SLVT to LVT and from LVT to RVT wherever every path through the cell keeps 10 ps of setup at SS and hold, slew and capacitance hold. It was merged after r25. On the slice (`runs/r23_flavour_recovery.rst`) it swaps 17,663 cells, and a whole sign-off of the recovered slice passes every check but `record`, which fails on exactly the two figures that the stage moves: cell leakage 0.0128 mW (release 1.2: 0.0594 mW, bound 0.0475 mW) and setup +10.04 ps (bound +10 ps); `power_mw` is 26.37 mW. On release 1.2's top, in the stage's own sessions, it brought the cells' leakage at TT to 0.289 of release 1.2's and setup from +0.34 to +2.63 ps. No build of the top has run with it yet.
 
