@@ -1,7 +1,8 @@
 # the last timing violations of a routed database, mended by threshold flavour alone: the kit's R, L and SL cells of
 # one function and strength share their outline and pins, so a swap leaves every wire as it was and needs no
-# routing. Clock branches move toward the mean arrival, drivers of loads over the slew limit and setup paths at the
-# slow corner take faster flavours, hold paths at either corner slower ones, each swap
+# routing. Clock branches move toward the mean arrival, and the leaf nets at either end of the clk window inward,
+# drivers of loads over the slew limit and setup paths at the slow corner take faster flavours (to a margin past
+# zero), hold paths at either corner slower ones, each swap
 # only where the other check keeps its margin. A routed repair with new buffers was tried on the top and
 # withdrawn: the router's first passes took as long as the whole route, and no run of it ended clean
 source flow/load.tcl
@@ -51,6 +52,23 @@ proc slvt_count {} {
     }
   }
   return [list $count $cells]
+}
+
+# the SLVT share, counted once and kept by each swap, since a count over every instance for each candidate took most
+# of the stage's time
+set slvt_cache [slvt_count]
+proc swap_cell {inst master} {
+  global slvt_cache
+  set before [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]
+  replace_cell [$inst getName] $master
+  set after [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]
+  lset slvt_cache 0 [expr {[lindex $slvt_cache 0] + $after - $before}]
+}
+
+proc slvt_room {} {
+  global slvt_cache slvt_share
+  lassign $slvt_cache slvt cells
+  return [expr {$slvt + 1 <= $slvt_share * $cells}]
 }
 
 # the cell one step faster (+1) or slower (-1), if the kit has it with the same outline
@@ -103,10 +121,10 @@ proc on_clock {inst} {
 # set, hand-placed cells stay. The instance comes from the pin itself: the database keeps a bus bit's brackets
 # escaped, so a lookup by the timer's name missed every cell named after a bus bit (19,436 of the top's instances,
 # r20), among them every register on a bus
-proc path_cells {delay scenes {with_fixed 0}} {
+proc path_cells {delay scenes {with_fixed 0} {slack_max 0}} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay $delay -scenes $scenes -group_path_count 400 -endpoint_path_count 1 \
-      -slack_max 0] {
+      -slack_max $slack_max] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[sta::Pin_is_top_level_port $pin]} continue
@@ -133,24 +151,26 @@ proc worst {delay scenes} {
   return $worst
 }
 
+# step: +1 for setup at the slow corner, -1 for hold at both. Setup aims past zero by the release's margin of 10 ps
+# and one more, since the flavour recovery that follows keeps 10 ps on every path that it touches
+set setup_target 11.0
 # step: +1 for setup at the slow corner, -1 for hold at both
 set swapped {}
-proc mend {delay scenes step other_property} {
+proc mend {delay scenes step other_property {target 0.0}} {
   global rounds swap_margin slvt_share swapped
   for {set round 1} {$round <= $rounds} {incr round} {
     set slack [worst $delay $scenes]
-    if {$slack >= 0} break
+    if {$slack >= $target} break
     set count 0
-    foreach inst [path_cells $delay $scenes] {
+    foreach inst [path_cells $delay $scenes 0 $target] {
       set other [neighbour $inst $step]
       if {$other eq ""} continue
       if {$step > 0 && [string match *_SL [$other getName]]} {
-        lassign [slvt_count] slvt cells
-        if {$slvt + 1 > $slvt_share * $cells} continue
+        if {![slvt_room]} continue
       }
       if {[output_slack $inst $other_property] < $swap_margin} continue
       dict set swapped [$inst getName] [[$inst getMaster] getName]
-      replace_cell [$inst getName] [$other getName]
+      swap_cell $inst [$other getName]
       incr count
     }
     puts "[expr {$delay eq "max" ? "setup" : "hold"}] round $round: worst [format %.2f $slack] ps, $count swaps"
@@ -264,11 +284,11 @@ foreach group $clock_groups {
       set other [neighbour $inst [expr {$error > 0 ? 1 : -1}]]
       if {$other eq ""} continue
       set master [[$inst getMaster] getName]
-      replace_cell [$inst getName] [$other getName]
+      swap_cell $inst [$other getName]
       sta::worst_slack_cmd max
       set next [expr {[clock_group_time $group slow] - $target}]
       if {abs($next) >= abs($error)} {
-        replace_cell [$inst getName] $master
+        swap_cell $inst $master
         continue
       }
       if {![dict exists $swapped [$inst getName]]} {
@@ -294,6 +314,155 @@ foreach group $clock_groups {
   }
 }
 puts "clock: $clock_swaps swaps on private clock branches"
+
+# the whole clk window next, as flat timing judges it: the earliest early arrival and the latest late one at the
+# slow corner without derates, over the top's registers and each slice's registers (its clock pin's arrivals plus
+# the slow view's earliest and latest clock tree paths). The tree is balanced on estimated wires, and the routed
+# ones leave a tail at each end (r25: 404.3 to 499.4 ps, 95.1 ps of skew, the latest a group of job registers on one
+# leaf net and the earliest a merge queue's). A group is the registers of one leaf net, or one slice; the group that
+# holds the latest arrival steps its private cells one flavour faster, and the one that holds the earliest one
+# slower, one cell a trial. A trial stays only if it moves its own end of the group inward without taking the
+# group past the other end of the window, and setup at the slow corner and hold at both keep the lesser of zero
+# and their slack before it; a group that no trial moves is left where it is
+set window_target 85.0
+set window_trials 0
+set window_kept 0
+# the constraints' on-chip variation scales every delay of a clock path, so the arrivals without it are the derated
+# ones divided by the factor
+set stream [open $::env(SDC)]
+set sdc_text [read $stream]
+close $stream
+foreach side {early late} {
+  if {![regexp -line "^\\s*set_timing_derate\\s+-$side\\s+(\\S+)\\s*$" $sdc_text -> factor($side)]} {
+    error "no plain set_timing_derate -$side in $::env(SDC)"
+  }
+}
+proc clock_edges {pin} {
+  global factor
+  set vertex [lindex [$pin vertices] 0]
+  set early [::clock_arrival::edges $vertex rise min]
+  set late [::clock_arrival::edges $vertex rise max]
+  if {![dict exists $early {clk slow rise}] || ![dict exists $late {clk slow rise}]} {
+    return {}
+  }
+  return [list [expr {[dict get $early {clk slow rise}] * 1e12 / $factor(early)}] \
+    [expr {[dict get $late {clk slow rise}] * 1e12 / $factor(late)}]]
+}
+proc window_group {group} {
+  set early 1e30
+  set late -1e30
+  lassign [dict get $group offsets] early_offset late_offset
+  foreach pin [dict get $group probes] {
+    lassign [clock_edges $pin] pin_early pin_late
+    set early [expr {min($early, $pin_early + $early_offset)}]
+    set late [expr {max($late, $pin_late + $late_offset)}]
+  }
+  return [list $early $late]
+}
+set window_groups {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "srch_slice"} continue
+  lappend window_groups [dict create name [$inst getName] probes [list [sta::find_pin "[$inst getName]/clk"]] \
+    offsets $insertion cells [private_cells [[$inst findITerm clk] getNet]]]
+}
+sta::worst_slack_cmd max
+set leaves {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[::clock_arrival::active_edge [lindex [$pin vertices] 0]] ne "rise" || [clock_edges $pin] eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
+  dict lappend leaves [[$iterm getNet] getName] $pin
+}
+dict for {name probes} $leaves {
+  lappend window_groups [dict create name $name probes $probes offsets {0 0} \
+    cells [private_cells [$block findNet $name]]]
+}
+proc window {} {
+  global window_groups
+  set times {}
+  foreach group $window_groups {
+    lappend times [window_group $group]
+  }
+  return $times
+}
+proc extreme {times index pick} {
+  set best 0
+  for {set i 1} {$i < [llength $times]} {incr i} {
+    if {[tcl::mathfunc::$pick [lindex $times $i $index] [lindex $times $best $index]] != [lindex $times $best $index]} {
+      set best $i
+    }
+  }
+  return $best
+}
+set times [window]
+set start_early [lindex $times [extreme $times 0 min] 0]
+set start_late [lindex $times [extreme $times 1 max] 1]
+set setup_floor [expr {min(0.0, [worst max slow])}]
+set hold_floor [expr {min(0.0, [worst min $corners])}]
+set stuck {}
+while {$window_trials < 400} {
+  set low [extreme $times 0 min]
+  set high [extreme $times 1 max]
+  set early [lindex $times $low 0]
+  set late [lindex $times $high 1]
+  if {$late - $early <= $window_target} break
+  # the late end first, then the early one
+  set moved 0
+  foreach {index side step} [list $high late 1 $low early -1] {
+    if {[dict exists $stuck $index,$side]} continue
+    set group [lindex $window_groups $index]
+    foreach inst [dict get $group cells] {
+      set other [neighbour $inst $step]
+      if {$other eq ""} continue
+      if {$step > 0 && [string match *_SL [$other getName]]} {
+        if {![slvt_room]} continue
+      }
+      set master [[$inst getMaster] getName]
+      swap_cell $inst [$other getName]
+      incr window_trials
+      sta::worst_slack_cmd max
+      lassign [window_group $group] group_early group_late
+      set keep [expr {$side eq "late" ? $group_late < $late : $group_early > $early}]
+      set keep [expr {$keep && $group_early > $early && $group_late < $late}]
+      if {$keep} {
+        set setup_now [worst max slow]
+        set hold_now [worst min $corners]
+        set keep [expr {$setup_now >= $setup_floor && $hold_now >= $hold_floor}]
+      }
+      if {$keep} {
+        if {![dict exists $swapped [$inst getName]]} {
+          dict set swapped [$inst getName] $master
+        }
+        set setup_floor [expr {min(0.0, $setup_now)}]
+        set hold_floor [expr {min(0.0, $hold_now)}]
+        incr window_kept
+        set moved 1
+        puts [format "window: %s, %s end from %.1f to %.1f ps by %s" [dict get $group name] $side \
+          [expr {$side eq "late" ? $late : $early}] [expr {$side eq "late" ? $group_late : $group_early}] \
+          [$other getName]]
+        lset times $index [list $group_early $group_late]
+        break
+      }
+      swap_cell $inst $master
+    }
+    if {$moved} break
+    dict set stuck $index,$side 1
+    puts "window: [dict get $group name] stays at its $side end"
+  }
+  if {!$moved} break
+  # a swap changes the load of the net above it, and so its neighbours' arrivals a little
+  if {$window_kept % 10 == 0} {
+    sta::worst_slack_cmd max
+    set times [window]
+  }
+}
+sta::worst_slack_cmd max
+set times [window]
+set end_early [lindex $times [extreme $times 0 min] 0]
+set end_late [lindex $times [extreme $times 1 max] 1]
+puts [format "window: clk from %.1f to %.1f ps (%.1f ps) to %.1f to %.1f ps (%.1f ps), %d trials, %d kept, over %d groups" \
+  $start_early $start_late [expr {$start_late - $start_early}] $end_early $end_late [expr {$end_late - $end_early}] \
+  $window_trials $window_kept [llength $window_groups]]
 
 # slew at the slow corner next: the driver of a load over the library's limit of 320 ps, which sign-off holds, steps
 # one flavour faster, where hold keeps its margin at the driver's outputs and within the SLVT share. The routed
@@ -330,14 +499,13 @@ for {set round 1} {$round <= 2} {incr round} {
     set other [neighbour $inst 1]
     if {$other eq ""} continue
     if {[string match *_SL [$other getName]]} {
-      lassign [slvt_count] slvt cells
-      if {$slvt + 1 > $slvt_share * $cells} continue
+      if {![slvt_room]} continue
     }
     if {[output_slack $inst slack_min] < $swap_margin} continue
     if {![dict exists $swapped [$inst getName]]} {
       dict set swapped [$inst getName] [[$inst getMaster] getName]
     }
-    replace_cell [$inst getName] [$other getName]
+    swap_cell $inst [$other getName]
     incr count
   }
   puts "slew round $round: [llength $drivers] drivers over $slew_limit ps at a load, $count swaps"
@@ -348,7 +516,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # a swap that sped a cell may break hold elsewhere through a shared input, so hold comes last
 set before_setup [worst max slow]
 set before_hold [worst min $corners]
-mend max slow 1 slack_min
+mend max slow 1 slack_min $setup_target
 mend min $corners -1 slack_max
 
 # hold endpoints that the rounds leave, where every cell on the path has less than the setup margin at its outputs
@@ -367,7 +535,7 @@ if {[worst min $corners] < 0} {
     if {$other eq ""} continue
     set setup_floor [expr {min(0.0, [worst max slow])}]
     set master [[$inst getMaster] getName]
-    replace_cell [$inst getName] [$other getName]
+    swap_cell $inst [$other getName]
     incr hold_trials
     if {[worst min $corners] > $before_hold_trial && [worst max slow] >= $setup_floor} {
       if {![dict exists $swapped [$inst getName]]} {
@@ -375,7 +543,7 @@ if {[worst min $corners] < 0} {
       }
       incr hold_kept
     } else {
-      replace_cell [$inst getName] $master
+      swap_cell $inst $master
     }
   }
   puts [format "hold trials: %d swaps tried, %d kept, hold now %.2f ps" $hold_trials $hold_kept [worst min $corners]]
