@@ -14,14 +14,25 @@ set out [file rootname $::env(OUT)]
 set reports $::env(REPORTS)
 file mkdir $reports
 
+# a session of its own on a script file, since a script read from standard input goes on after an error and ends
+# with success
+proc session {name script} {
+  global out
+  set stream [open ${out}_$name.tcl w]
+  puts $stream $script
+  close $stream
+  exec openroad -no_init -no_splash -exit ${out}_$name.tcl >@ stdout 2>@ stderr
+}
+
 # extraction drops the router's patches from the wires that it reads, so the routed database is extracted in a
 # session of its own
-exec openroad -no_init -no_splash -exit << "
+file delete ${out}_before.spef
+session extract "
   source flow/load.tcl
   read_db $::env(IN)
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef ${out}_before.spef
-" >@ stdout 2>@ stderr
+"
 foreach corner $corners {
   read_spef -corner $corner ${out}_before.spef
 }
@@ -570,7 +581,7 @@ write_db $::env(OUT)
 
 # after swaps the session's incremental timing read paths up to a period off at the fast corner, which a new
 # session did not, so the stage's figures come from a session of its own on the written database
-exec openroad -no_init -no_splash -exit << "
+session report "
   source flow/load.tcl
   read_db $::env(OUT)
   set ::clock_tree_built 1
@@ -579,4 +590,4 @@ exec openroad -no_init -no_splash -exit << "
     read_spef -corner \$corner ${out}_before.spef
   }
   report_timing 5_3_eco
-" >@ stdout 2>@ stderr
+"

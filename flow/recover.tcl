@@ -186,13 +186,19 @@ proc step {cell direction} {
   return [$other getName]
 }
 
-# cells that may step slower: kit logic cells, neither latches nor clock gates nor on the clock network
+# cells that may step slower: kit logic cells, neither latches nor clock gates nor on the clock network, nor registers.
+# The constraints count the port budgets from the register whose clock arrives nearest the mean, chosen on the wires'
+# pin loads alone when a session reads them. A register's flavour changes its clock pin's load, so after register
+# swaps a new session chose another register (a scratch run on r25's routed top after the ECO stage's window step:
+# u_dispatch/context_jobs[0][3]_reg in place of [1][0]), and the rpt_ready paths read +7.57 ps there against +10.07 ps
+# in the stage, which failed the stage's check. Without register swaps the choice stays, and the check passed at
+# +10.12 ps
 set eligible {}
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   if {[regexp {^(TAPCELL|FILLER|DECAP|DLL|DHL|ICG)} $master] || ![regexp {_ASAP7_75t_(SL|L)$} $master]} continue
   set clocked 0
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+  foreach pin [get_pins -of_objects $cell] {
     if {[sta::is_clock $pin]} {
       set clocked 1
     }
@@ -544,23 +550,27 @@ foreach from {SL L} {
 }
 
 # the swaps must leave every outline where it was, or the wires would no longer fit
-set stream [open $reports/$stage.swaps.txt w]
-dict for {name record} $swapped {
-  lassign $record cell master
-  set old [[ord::get_db] findMaster $master]
-  set new [[sta::sta_to_db_inst $cell] getMaster]
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    error "$name changed its outline from $master to [$new getName]"
+proc write_swaps {} {
+  global reports stage swapped
+  set stream [open $reports/$stage.swaps.txt w]
+  dict for {name record} $swapped {
+    lassign $record cell master
+    set old [[ord::get_db] findMaster $master]
+    set new [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      error "$name changed its outline from $master to [$new getName]"
+    }
+    puts $stream "$name $master [$new getName]"
   }
-  puts $stream "$name $master [$new getName]"
+  close $stream
 }
-close $stream
 puts "recover: [dict size $swapped] cells swapped in $passes passes"
-write_db $::env(OUT)
 
-# the figures again in a session of its own on the written database, since a session's incremental timing can
-# differ after swaps; it holds the result to the margins and fails the stage on a miss
-session check "
+# the figures again in a session of its own on the written database, which holds the result to the margins and fails
+# the stage on a miss. A new session can read a path worse than the stage's own timing did (see the registers above),
+# so the swapped cells that it finds under the setup margin go back to their flavours before the stage, and the check
+# runs again, up to three times
+set check_script "
   source flow/load.tcl
   read_db $::env(OUT)
   set ::clock_tree_built 1
@@ -576,15 +586,18 @@ session check "
   set misses {}
 
   set stream \[open $reports/$stage.swaps.txt\]
+  set takeback \[open ${out}_takeback.txt w\]
   set count 0
   while {\[gets \$stream line\] >= 0} {
     set slack \[lindex \[through \[sta::find_instance \[lindex \$line 0\]\]\] 0\]
     if {\$slack < $setup_margin} {
       lappend misses \"\[lindex \$line 0\] has \$slack ps of setup\"
+      puts \$takeback \[lindex \$line 0\]
     }
     incr count
   }
   close \$stream
+  close \$takeback
   set limit \[expr {min(\[dict get \$before setup\], $setup_margin) - $tolerance}\]
   if {\[dict get \$after setup\] < \$limit} {
     lappend misses \"setup \[dict get \$after setup\] ps, under \$limit ps\"
@@ -609,3 +622,26 @@ session check "
   }
   puts \"recover: \$count swapped cells keep $setup_margin ps of setup, and every margin holds\"
 "
+
+for {set attempt 1} {1} {incr attempt} {
+  write_swaps
+  write_db $::env(OUT)
+  file delete ${out}_takeback.txt
+  if {![catch {session check $check_script} message]} break
+  set names {}
+  if {[file exists ${out}_takeback.txt]} {
+    set stream [open ${out}_takeback.txt]
+    set names [split [string trim [read $stream]] \n]
+    close $stream
+  }
+  if {$attempt >= 3 || ![llength $names]} {
+    error $message
+  }
+  foreach name $names {
+    lassign [dict get $swapped $name] cell master
+    replace_cell $cell $master
+    dict unset swapped $name
+  }
+  puts "recover: the check's session found [llength $names] swapped cells under $setup_margin ps of setup; they go\
+    back to their flavours before the stage"
+}
