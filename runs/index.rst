@@ -346,5 +346,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 
      - 57,492
      - r23_flavour_recovery
+   * - clk window step and setup to +11 ps in the ECO stage, on r25's routed top (r26)
+     - top
+     - ECO stage
+     - +15.13
+     - 0
+     - +1.49
+     - 
+     - 
+     - 57,032
+     - r26_window_trim
+   * - top recovery on that ECO's result, registers kept (r26)
+     - top
+     - recovery stage; flat timing
+     - +10.12
+     - 0
+     - +3.06
+     - 
+     - 
+     - 57,032
+     - r26_window_trim
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.
