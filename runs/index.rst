@@ -366,5 +366,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 
      - 57,032
      - r26_window_trim
+   * - release 1.3 from an empty build folder (r27)
+     - slice
+     - sign-off
+     - +10.02
+     - 0
+     - +8.05
+     - 0
+     - 0
+     - 5,729
+     - r27_release_1_3
+   * - release 1.3 from an empty build folder (r27)
+     - top
+     - sign-off
+     - +10.16
+     - 0
+     - +3.06
+     - 0
+     - 0
+     - 57,032
+     - r27_release_1_3
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

@@ -10,79 +10,96 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-Main is on its way to release 1.3: the top's clock as a designed trunk, and power recovery at both levels, with the function of release 1.2. The latest top is r25 (`runs/r25_trunk_signoff.rst`, commit `8a81c9e`): `make -k -j3 signoff SIGNOFF_ARGS=--record` gave `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF PASS srch_top: 29 passed`, and every own check passes but the flat `clk` skew (95.1 ps against 88.9 ps) and `make release-targets`, which misses 5 of the release's 9 targets. That run reused its build folder and ran before the flavour recovery stages were merged, so it is not release 1.3. The signed-off release stays release 1.2 (below). The table's figures are release 1.2's unless a row names r25.
+Release 1.3 is built and signed off: the top's clock as a designed trunk, and power recovery at both levels, with the function of release 1.2. Its databases are r27's (`runs/r27_release_1_3.rst`): one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of commit `514e898` with an empty build folder gave `SIGNOFF PASS srch_slice: 27 passed` and `SIGNOFF PASS srch_top: 28 passed`. Every own check passes but `make release-targets`, which meets 8 of the release's 9 targets. The one it misses, the latest `clk` arrival (492.0 ps against 450 ps), stands in `signoff/pending` after four attempts. The table's figures come from r27 unless a row names another run. The release's `--release` runs are in the Release 1.3 section below.
 
-- ECO `wake_irq` is rolled into the source. `rtl/top/srch_regs.sv`, `tb/srch_tb.sv` and `tests/power/srch_power_x.sv` carry the ECO's three patches, the `reset_ahb` case reads IRQ_ENABLE and IRQ_STATUS with bit 5 (`model/gen_cases.py`), both design files run the `wake_irq` test, and the power-cycle simulation runs it as a fourth case. The bench is release 1.2's, and `signoff run --only lock,design,bench` passes at both levels (16 of 16 items at the top, 14 of 14 at the slice).
-- Release 1.2's power is measured as the release's baseline (`runs/r22_power_baseline.rst`), and the bounds of the release's targets are computed from it (`scripts/release_targets.json`). `make signoff` ends with `make release-targets`, which holds both levels' sign-off reports, the top's tree power and the flat timing to them, and `make leakage`.
-- The top's clock is a designed trunk (Clocking in `doc/plan.rst`, `flow/clock_trunk.tcl`, `runs/r24_clock_trunk.rst`). The `clk` pin is fixed at the middle of the stretch's west edge, a root beside it feeds a fast spine to the four slice gates and a second spine to twelve taps, the builder builds only under the taps, and the taps are padded to a common arrival at the tree stage and again on a global route's wires (`flow/srch_top_trunk.tcl`, stage `5_0_trunk`). At the tree stage the top's and slices' registers span 67 ps at SS (release 1.2: 193.0 ps flat), and an own estimate of the tree's power halves (4.63 mW against 9.41 mW on release 1.2's routed top). These are estimates before detailed routing.
-- Rows T1 to T14 of `doc/design_review.rst` review the changed plan against the requirements, each with its failing case and the run that covers it.
-- r25 routed the trunk and signed it off. Sign-off's `clock_power_mw` at the top fell from 8.30 to 3.85 mW, the top's own tree (as `make release-targets` counts it) from 8.24 to 3.81 mW against a bound of 6.18 mW, and the top's own power from 29.63 to 25.14 mW. Flat `clk` reads 404.3 to 499.4 ps at SS (release 1.2: 503.5 to 696.5 ps). The picture `runs/srch_top_clock_trunk.png` shows the tree over the floorplan.
-- Flavour recovery (`flow/recover.tcl`, stages `5_3_recover` of the slice and `5_4_recover` of the top) steps data-path cells from SLVT to LVT and from LVT to RVT wherever every path through the cell keeps 10 ps of setup at SS and hold, slew and capacitance hold. It was merged after r25. On the slice (`runs/r23_flavour_recovery.rst`) it swaps 17,663 cells, and a whole sign-off of the recovered slice passes every check but `record`, which fails on exactly the two figures that the stage moves: cell leakage 0.0128 mW (release 1.2: 0.0594 mW, bound 0.0475 mW) and setup +10.04 ps (bound +10 ps); `power_mw` is 26.37 mW. On release 1.2's top, in the stage's own sessions, it brought the cells' leakage at TT to 0.289 of release 1.2's and setup from +0.34 to +2.63 ps. No build of the top has run with it yet.
-
-Release 1.2 is release 1.1 with the functional ECO `wake_irq`: IRQ_STATUS and IRQ_ENABLE bit 5, an interrupt when the slices are back on after a wake (`doc/interface.rst`, Registers). It was made on release 1.1's routed top by a scripted stage that added 15 cells in free sites and moved none. The changed top `srch_top-wake_irq` is signed off (`runs/r21_eco_wake_irq.rst`), and the project's own checks pass on its final netlist, but the flat `clk` skew, as in release 1.1.
-
-Both levels of release 1.1 are signed off: the recorded sign-off runs of r20 (`runs/r20_clean_rebuild.rst`) end `SIGNOFF PASS srch_slice` and `SIGNOFF PASS srch_top`, on databases that `make -k -j3 signoff SIGNOFF_ARGS=--record` built from an empty build folder at commit `32ccac0` (the RTL of `50b5d18`), with the ECO stage of commit `1c9c0d5` and the Makefile of commit `01dfabf`. The table's figures come from that run unless a row names another. One target of the project's own is missed and stays open: the clock skew across the hierarchy.
-
-- r20's first invocation of make did not reach the top's sign-off. In an empty build folder no rule named the final stage's netlist and parasitics, so the hand-off failed. The measurements of `own-checks` also ran before any database existed. Commit `01dfabf` fixes both. The run was finished by two more invocations of the same command on the same folder, each stage rerunning only where its inputs' content had changed. One invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of commit `01dfabf` with an empty build folder then gave `SIGNOFF PASS` at both levels, every own check passing but the flat `clk` skew, and the same recorded figures.
-- The top's ECO stage had looked its path cells up by name. The database escapes a bus bit's brackets, so the stage missed every register on a bus (19,436 of 365,306 instances). Since commit `1c9c0d5` it takes each cell from the timer's pin. Its hold trials take hand-placed cells too, since a flavour swap keeps the outline and the place. r20's ECO: 98 swaps, setup -9.25 to +0.25 ps, hold -2.30 to +0.68 ps.
-- r19's fixes hold in sign-off:
-  - The strip repeaters leave the worst data slew at 309.5 ps against 320 ps (r18: 628.9 ps).
-  - Moving registers off clock leaves that cross a slice leaves the worst clock-pin slew at 52.5 ps against 60 ps (r18: 111.1 ps).
-  - The M6 blockage over the slices' open edge strips leaves no route marker (r18: 2).
-- Synthesis keeps every synchronous reset as a kit gate at its flop's D, so that no reset is folded into a form that stays unknown in four states (r16 and r17: the tracker's cursor bit 6). It lists the flops that a reset clears, and the power-cycle simulation holds each of them to a known value after its reset.
-- The scan stitch takes no lockup latch on a hop longer than 50 um.
-- The top's floorplan grows its south band, channels and stretch by rows until every slice edge clears the M6 straps by 0.45 um (90.72 x 753.03 um).
+- ECO `wake_irq` is rolled into the source. `rtl/top/srch_regs.sv`, `tb/srch_tb.sv` and `tests/power/srch_power_x.sv` carry the ECO's three patches, the `reset_ahb` case reads IRQ_ENABLE and IRQ_STATUS with bit 5 (`model/gen_cases.py`), both design files run the `wake_irq` test, and the power-cycle simulation runs it as a fourth case. The bench is release 1.2's and was not edited during the release.
+- Release 1.2's power is the release's baseline (`runs/r22_power_baseline.rst`), and the bounds of the release's targets are computed from it (`scripts/release_targets.json`). `make signoff` ends with `make release-targets`, which holds both levels' sign-off reports, the top's tree power and the flat timing to them, and `make leakage`.
+- The top's clock is a designed trunk (Clocking in `doc/plan.rst`, `flow/clock_trunk.tcl`, `runs/r24_clock_trunk.rst`, `runs/r25_trunk_signoff.rst`). The `clk` pin is fixed at the middle of the stretch's west edge, a root beside it feeds a fast spine to the four slice gates and a second spine to twelve taps, the builder builds only under the taps, and the taps are padded to a common arrival at the tree stage and again on a global route's wires (`flow/srch_top_trunk.tcl`, stage `5_0_trunk`). The picture `runs/srch_top_clock_trunk.png` shows it over the floorplan. Rows T1 to T14 of `doc/design_review.rst` review the changed plan against the requirements.
+- After routing, the ECO stage (`flow/eco.tcl`) trims the `clk` window's ends by the flavour of their leaf drivers and repairs setup to +11 ps (`runs/r26_window_trim.rst`). On the routed trunk this took flat `clk` from 404.3 to 499.4 ps (95.1 ps of skew, r25) to 406.6 to 492.0 ps (85.4 ps), and the top's setup from -6.97 to +15.13 ps before recovery.
+- Flavour recovery (`flow/recover.tcl`, stages `5_3_recover` of the slice and `5_4_recover` of the top, `runs/r23_flavour_recovery.rst`) steps data-path cells from SLVT to LVT and from LVT to RVT wherever every path through the cell keeps 10 ps of setup at SS and hold, slew and capacitance hold. Registers keep their flavours, since the constraints' port budgets count from one register's clock, chosen on pin loads (r26). In r27 it swapped 15,146 cells of the slice and 35,533 of the top. Cell leakage at TT fell from 0.0594 to 0.0197 mW in the slice and from 0.1415 to 0.0444 mW at the top, and at SS and 100 C from 0.4150 to 0.1794 mW and from 0.9568 to 0.3825 mW.
+- Against release 1.2, the top's own tree draws 3.81 mW for 8.24 mW (927 buffers for 1,342), the top's own power is 24.90 mW for 29.63 mW, the slice's 26.50 mW for 26.76 mW, and the top's `power_mw` 141.29 mW for 147.08 mW. Setup in sign-off is +10.02 ps in the slice and +10.16 ps at the top (release 1.2: +22.7 and +0.34 ps), hold +8.05 and +3.06 ps at FF (+7.4 and +0.74 ps).
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 889 ps | slice +22.7 ps in sign-off; top +0.25 ps in sign-off (`u_merge/turn[0]_reg` to `u_merge/window_delay[0]_reg`), +0.3 ps flat (r18: -5.05 ps) | `runs/r20_clean_rebuild.rst` |
-| Hold, FF | 0 ps | slice +7.4 ps in sign-off; top +0.68 ps at FF in sign-off, passing at every corner; flat +0.7 ps at FF and +1.2 ps at SS | `runs/r20_clean_rebuild.rst` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 889 ps | slice +10.02 ps in sign-off; top +10.16 ps in sign-off, +10.2 ps flat (release 1.2: +22.7 and +0.34 ps) | `runs/r27_release_1_3.rst` |
+| Hold, FF | 0 ps | slice +8.05 ps in sign-off; top +3.06 ps at FF in sign-off, passing at every corner; flat +3.1 ps at FF and +10.9 ps at SS | `runs/r27_release_1_3.rst` |
 | Hypothesis interval, scaled to 16 lanes | at most 16 cycles | 16.00 (32.00 at 8 lanes) | bench `workload` |
 | Sustained interval, scaled to 16 lanes | recorded | 23.82 (47.63 at 8 lanes) | bench `workload` |
-| Slice size | about 25,000 cells | 20,948 logic cells in sign-off, 21,892 after synthesis, at 8 lanes (r18 and r20; r11: 20,841 and 22,063; 31,010 at 16 lanes) | `runs/r18_top_reset_gates.rst` |
-| Top size | about 17,000 cells | 46,544 after synthesis (sign-off's count, r18 and r20; r17: 44,852), planned size corrected | `runs/r01_first_synthesis.rst`, `runs/r18_top_reset_gates.rst` |
-| SLVT share | at most 35% of cells | slice 14.2%, top 10.7% (r20, final) | `make vt-share` |
+| Slice size | about 25,000 cells | 20,948 logic cells in sign-off, 21,892 after synthesis, at 8 lanes (r27, as r18 and r20; r11: 20,841 and 22,063; 31,010 at 16 lanes) | `runs/r18_top_reset_gates.rst` |
+| Top size | about 17,000 cells | 46,605 after synthesis (sign-off's count, r27; r18 and r20: 46,544), planned size corrected | `runs/r01_first_synthesis.rst`, `runs/r18_top_reset_gates.rst` |
+| SLVT share | at most 35% of cells | slice 0.4%, top 1.1% (r27, final, after recovery; release 1.2: 14.2% and 10.8%) | `make vt-share` |
 | Slice starting utilisation | 53% | 52.9% | floorplan check |
-| Channels between slices | at most 12 um | 9.99 um (0-1) and 10.26 um (2-3), r18's floorplan, which r20 keeps | floorplan check |
-| Outline | about 8 to 1; slice at most 10,600 um2, top at most 68,500 um2 (goals at RTL freeze) | slice 89.59 x 116.64 um (10,449 um2); top 90.72 x 753.03 um (68,315 um2, 8.30 to 1); `goals` passes at both levels (r20) | sign-off `goals`, floorplan check |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | both routed within them with no router violation; sign-off `routing` and `drc` pass at both levels (r20; r18: 2 markers on M6 at the top) | `runs/r20_clean_rebuild.rst` |
-| Slew and clock-pin slew (sign-off `electrical`, `clocks`) | 320 ps, 60 ps at TT | top: worst data slew 309.5 ps at SS, worst clock-pin slew 52.5 ps (r18: 628.9 ps and 111.1 ps) | `runs/r20_clean_rebuild.rst` |
-| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | r20: slice VDDS 0.198%, VSS 0.124% at 26.8 mW; top VDDS 1.756%, VSS 1.714%, VDD 1.174% at 147.1 mW with the slices; added, VDDS 1.954%, VSS 1.838% and VDD 1.174% at peak (estimates that rest on the SRAM powers) | `make ir-sum`, `runs/r20_clean_rebuild.rst` |
-| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | passes on r20's final netlists in all three cases (`sleep`, `power_cycle`, `power_load`), with every flop that a reset clears (2,023 in the top, 1,759 in each slice) known on the first edge after its reset | `make power-cycle`, `runs/r20_clean_rebuild.rst` |
-| Scan shift through every chain | all chains | passes, two chains in the slice and eleven at the top (r20's stitched netlists) | `make scan-sim` |
+| Channels between slices | at most 12 um | 9.99 um (0-1) and 10.26 um (2-3), r18's floorplan, which r27 keeps | floorplan check |
+| Outline | about 8 to 1; slice at most 10,600 um2, top at most 68,500 um2 (goals at RTL freeze) | slice 89.59 x 116.64 um (10,449 um2); top 90.72 x 753.03 um (68,315 um2, 8.30 to 1); `goals` passes at both levels (r27) | sign-off `goals`, floorplan check |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | both routed within them with no router violation; sign-off `routing` and `drc` pass at both levels (r27) | `runs/r27_release_1_3.rst` |
+| Slew and clock-pin slew (sign-off `electrical`, `clocks`) | 320 ps, 60 ps at TT | both checks pass at both levels; worst clock-pin slew 52.9 ps at the top, 30.9 ps in the slice (r27) | `runs/r27_release_1_3.rst` |
+| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | r27: slice VDDS 0.198%, VSS 0.124% at 26.5 mW; top VDDS 1.738%, VSS 1.692%, VDD 1.148% at 141.3 mW with the slices; added, VDDS 1.936%, VSS 1.816% and VDD 1.148% at peak (estimates that rest on the SRAM powers) | `make ir-sum`, `runs/r27_release_1_3.rst` |
+| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | passes on r27's final netlists in all four cases (`sleep`, `power_cycle`, `power_load`, `wake_irq`), with every flop that a reset clears known on the first edge after its reset | `make power-cycle`, `runs/r27_release_1_3.rst` |
+| Scan shift through every chain | all chains | passes, two chains in the slice and eleven at the top (r27's stitched netlists) | `make scan-sim` |
 | Mutants | 85% of 30 and 70% of 20 | slice 86.7% and 95%; top 27 of 30 and 19 of 20 (survivors listed under RTL freeze) | sign-off `mutants` |
 | Coverage, lines and branches | 90% | slice 100% and 100%; top 99.6% and 98.9% | sign-off `coverage` |
-| Port registers, ASAP7 (sign-off) | 5% of the period or 30 ps of the mean | passes at both levels (top r20: 18.4 ps at SS in the functional mode) | `runs/r20_clean_rebuild.rst` |
-| Clock skew (project's limit, 10% of the period) | 88.9 ps | slice 48.2 ps, insertion 226.2 to 274.3 ps; top flat 192.9 ps, insertion 503.4 to 696.2 ps (r18: 192.0 ps, r17: 241.7 ps, r14: 314.8 ps) | `make clock-tree`, `make flat-timing` |
-| ECO `wake_irq`: cells added, start cells moved (goals of its own configuration) | at most 122 (twice the 61 that the patched synthesis adds), 0 | 15 added (77 fill cells taken out of their sites), 0 moved, 17 resized, 430 nets rerouted; ports, pins, pin order, outline, placement and clock tree unchanged but for the three new sinks (r21) | sign-off `frozen`, `goals`, `runs/r21_eco_wake_irq.rst` |
-| ECO `wake_irq`: timing and clock | as above | sign-off setup +0.34 ps at SS, hold +0.74 ps at FF; flat setup +0.3 ps, hold +0.7 ps, `clk` skew 193.0 ps; new flops' clock 602.4 to 602.6 ps against their leaf's 602.0 to 603.0 ps (r21) | `make wake-irq-flat-timing wake-irq-own` |
-| Release 1.3: flat `clk` skew and latest arrival, SS, no derates, slices included (r25) | 88.9 ps; 450 ps | 95.1 ps (404.3 to 499.4 ps), missed; 499.4 ps, missed (release 1.2: 193.0 ps, 696.5 ps) | `make flat-timing`, `runs/r25_trunk_signoff.rst` |
-| Release 1.3: the top's own tree power; the top's own power (r25) | at most 6.18 mW (0.75 of release 1.2's); at most 29.63 mW | 3.81 mW; 25.14 mW | `make release-targets` |
-| Release 1.3: cell leakage, slice and top (r25, before recovery) | at most 0.0475 and 0.1132 mW | 0.0594 and 0.1357 mW, missed until a build runs the recovery stages | `make release-targets`, `runs/r22_power_baseline.rst` |
-| Release 1.3: setup at SS in sign-off (r25) | at least +10 ps at each level | slice +22.7 ps; top +0.9 ps, missed | `make release-targets` |
+| Port registers, ASAP7 (sign-off) | 5% of the period or 30 ps of the mean | passes at both levels (top r27: 24.1 ps at SS in the functional mode) | `runs/r27_release_1_3.rst` |
+| Clock skew (project's limit, 10% of the period) | 88.9 ps | slice 48.2 ps, insertion up to 274.3 ps; flat, every register of `clk` with the slices', 85.4 ps, 406.6 to 492.0 ps (r27; r25: 95.1 ps; release 1.2: 193.0 ps) | `make clock-tree`, `make flat-timing` |
+| ECO `wake_irq` (release 1.2): cells added, start cells moved (goals of its own configuration) | at most 122 (twice the 61 that the patched synthesis adds), 0 | 15 added (77 fill cells taken out of their sites), 0 moved, 17 resized, 430 nets rerouted; ports, pins, pin order, outline, placement and clock tree unchanged but for the three new sinks (r21) | sign-off `frozen`, `goals`, `runs/r21_eco_wake_irq.rst` |
+| Release 1.3: flat `clk` skew and latest arrival, SS, no derates, slices included | 88.9 ps; 450 ps | 85.4 ps, met; 492.0 ps, missed and pending (release 1.2: 193.0 ps, 696.5 ps) | `make flat-timing`, `make release-targets` |
+| Release 1.3: the top's own tree power; the top's own power | at most 6.18 mW (0.75 of release 1.2's); at most 29.63 mW | 3.81 mW; 24.90 mW | `make release-targets` |
+| Release 1.3: cell leakage, slice and top | at most 0.0475 and 0.1132 mW | 0.0197 and 0.0444 mW | `make release-targets` |
+| Release 1.3: slice power | at most 26.76 mW | 26.50 mW | `make release-targets` |
+| Release 1.3: setup at SS in sign-off | at least +10 ps at each level | slice +10.02 ps; top +10.16 ps | `make release-targets` |
 
 Closed:
 
 - the specification and reference model, and the full RTL of both levels
 - the self-checking top-level bench, with mutants and coverage passing at both levels and running in CI
 - constraints by mode
-- both levels to GDS by `make`, and the sign-off of both levels (r20)
+- both levels to GDS by `make`, and the sign-off of both levels (r20, r27)
 - scan stitching and the scan shift simulation
 - the four-state power-cycle simulation on the final netlists, with its reset check
 - static IR across the levels, and the UPF check on the final netlist
 - the hand-off (`make handoff`: views for both levels, read back by OpenROAD and OpenSTA, pin order)
-- ECO `wake_irq` on the released top: the patched RTL and bench, the scripted change, its own sign-off and checks, its hand-off views, and release 1.2 (r21)
+- ECO `wake_irq` on the released top (release 1.2), now rolled into the source
+- release 1.3: the designed trunk, the ECO's window step, flavour recovery at both levels, one clean invocation of `make signoff`, and the `--release` runs (r27); the flat `clk` skew, open since release 1.0, is met (85.4 ps)
 
 Open:
 
-- release 1.3's targets, as `make release-targets` judges them on r25 (each listed in `signoff/pending` under a key of its own): the flat `clk` skew, 95.1 ps against the project's 88.9 ps (release 1.2: 193.0 ps), missed by the three attempts of the whole tree (r12 to r14) and by the trunk's three (r24, r25); the latest `clk` arrival, 499.4 ps against 450 ps, set by the far slices' own trees; cell leakage at both levels, until a build runs the recovery stages; and the top's setup margin, +0.9 ps in sign-off against +10 ps.
-- hold at FF passes at the top by 0.1 ps in r25's sign-off and in flat timing. Any change to the top needs the ECO stage to close it again.
-- the ECO stage's extraction session (`flow/eco.tcl`) reads its script from standard input, in which mode OpenROAD goes on after an error and exits 0, so a failure there would not stop the stage. It has not been changed yet.
-- release 1.3 itself: one `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, with the recovery stages, then `signoff run --release` at both levels and the hand-off views.
+- the latest `clk` arrival, 492.0 ps against release 1.3's 450 ps (`signoff/pending`). The trunk's three attempts (r24, r25) and the ECO's window step (r26, r27) missed it. The top's registers are padded to the slices' common arrival, the far slices' gates put out their clock at about 220 to 231 ps, and a slice's own tree adds up to 246 ps after its pin. It needs the slices' pins by about 204 ps or a shorter tree inside the slice.
+- small margins: the slice's setup is +10.02 ps against the release's +10 ps, since the recovery keeps 10 ps and no more, and the top's hold at FF is +3.06 ps.
+- the constraints count the port budgets from one register's clock, which each session chooses anew from pin loads alone. A stage that changes clock loads can therefore read its port paths differently from a new session (r26: +10.07 ps in the recovery stage, +7.57 ps after, before registers were kept out of the recovery). The recovery stage's check takes back cells that a new session reads short; the ECO stage's own report session is the figure that counts.
+- the recorded sign-off runs of r27 ran without the locked limits beside the clone, so their `lock` check was not applicable; the `--release` runs compared the lock and passed it.
+- the equivalence checks compare with `scan_en` at 0 only, and the RTL comparison rests on random runs for 106 of the top's 25,802 compare points (release 1.2: 93) and 4 of the slice's 13,337 (r27's notes).
 - the top's mutant survivors 13, 32 and 98 (see RTL freeze). Two searches found no stimulus at the top's ports that reaches them, so no top-level test kills them.
-- no single invocation of `make signoff` from an empty build folder has yet run with the ECO. One `make wake-irq` on a fresh clone, whose build folder held only release 1.1's databases, rebuilt the ECO's final DEF, netlist and parasitics exactly (see `runs/r21_eco_wake_irq.rst`).
 
 The two reset-gate forms stay as built (NOR2 in the slice, AND2 with a reset driver per module in the top). Each level's power-cycle reset check passes with its own form, and one form for both would change the signed-off slice without changing its function.
+
+Release 1.3
+-----------
+
+Release 1.3 is the design and flow of commit `514e898`, with the records and documents that follow it on main. Both levels are signed off. Its databases are r27's (`runs/r27_release_1_3.rst`), built by one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder (2 h 28 min on this machine). `signoff run --release` on that tree, after the recorded runs, each with its own `--out` and with the locked limits beside the clone:
+
+| Level | Verdict | Database |
+|---|---|---|
+| `srch_slice` | `SIGNOFF PASS srch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | routed database of r27 |
+| `srch_top` | `SIGNOFF PASS srch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults` | routed database of r27 |
+
+The recorded runs of the same invocation (`runs/signoff.csv`) ended `SIGNOFF PASS srch_slice: 27 passed` and `SIGNOFF PASS srch_top: 28 passed`, with `lock` not applicable, since no locked limits stood beside that clone.
+
+The project's own checks pass on r27's final netlists and databases: the scan shift through all thirteen chains, the four-state reset check on the RTL and the netlist, the four power-cycle cases (`sleep`, `power_cycle`, `power_load`, `wake_irq`), flat timing at both corners (setup +10.2 ps, hold +3.1 ps at FF, `clk` skew 85.4 ps), the UPF check, static IR at peak (VDDS 1.936%, VSS 1.816%, VDD 1.148%), the SLVT share (0.4% and 1.1%) and the bumps. `make handoff` rebuilt the hand-off views, and OpenROAD and OpenSTA read them back in 11 sessions.
+
+The release's targets, judged by `make release-targets` against the bounds that release 1.2's baseline gave:
+
+| Target | Bound | Release 1.3 | Release 1.2 |
+|---|---|---|---|
+| flat `clk` skew at SS | at most 88.9 ps | 85.4 ps, met | 193.0 ps |
+| latest flat `clk` arrival at SS | at most 450 ps | 492.0 ps, missed, in `signoff/pending` | 696.5 ps |
+| the top's own `clk` tree power | at most 6.1814 mW | 3.8137 mW, met | 8.2419 mW |
+| cell leakage, slice | at most 0.0475 mW | 0.0197 mW, met | 0.0594 mW |
+| cell leakage, top | at most 0.1132 mW | 0.0444 mW, met | 0.1415 mW |
+| slice `power_mw` | at most 26.7644 mW | 26.4985 mW, met | 26.7644 mW |
+| the top's own power | at most 29.6269 mW | 24.8991 mW, met | 29.6269 mW |
+| setup at SS in sign-off, slice | at least +10 ps | +10.02 ps, met | +22.74 ps |
+| setup at SS in sign-off, top | at least +10 ps | +10.16 ps, met | +0.34 ps |
+
+The latest arrival was missed by the trunk's three attempts (r24, r25) and by the ECO stage's window step (r26, r27). The top's registers are padded to the slices' common arrival, and the slices' own trees add up to 246 ps after their clock pins, which the far slices' gates reach at about 220 to 231 ps. Meeting it needs the slices' pins by about 204 ps or a shorter tree inside the slice. Release 1.2 is superseded by release 1.3 and kept for its record.
 
 Release 1.2
 -----------
@@ -162,5 +179,5 @@ The tools are those of the machine image: Yosys with `read_slang`, OpenROAD and 
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow of `srch_slice` through global placement, `signoff run --early` on the placed slice and on the top's synthesized netlist, and `scripts/check_floorplan.py` on both levels.
 
-`make place` builds both levels through detailed placement, `make -k signoff` rebuilds every level to GDS (the top's tree stage builds the trunk, `5_0_trunk` pads it again on a global route's wires, and the top's routed database passes the ECO stage `flow/eco.tcl`, which swaps threshold flavours on the violating paths and changes no wire; both levels then pass the flavour recovery stage `flow/recover.tcl` before their final stage), builds the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC under `build/handoff/`, read back by OpenROAD and OpenSTA, and the pin order of the north, south and west edges), runs the whole sign-off of the slice and then of the top (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars), and then the project's own checks (`scan-sim`, `xcheck`, `power-cycle`, `own-checks`, `flat-timing`, `upf-check`, `ir-sum`, and last `release-targets` and `leakage`), which `flow/checks.mk` and `flow/handoff.mk` define. `make power-cycle` runs the bench cases `sleep`, `power_cycle`, `power_load` and `wake_irq` on the netlists (`POWER_CASES`, side by side, each to a log of its own, about 15 minutes), and `POWER_FAULT=BIT` holds a clamp of slice 0 open to show that the check fails. Synthesis (`flow/synth.tcl`) maps every synchronous reset to a kit gate at its flop's D, in the form that `RESET_GATE` names for each level in the `Makefile` (`nor2` for the slice, `and2` for the top), and writes `1_synth.resets.txt`, the flops that a reset clears, which the power-cycle simulation holds to a known value after each reset. Each stage writes a checkpoint under `build/` and reruns only when the content of its inputs changes. The flow runs at eight threads (`THREADS`), the top's tree stage at four and its detailed route at twelve (55 minutes in r20; about twice that on a slower machine), the counts at which the recorded runs were made, since the placer, the tree stage and the routers repeat exactly only at a fixed count. `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/`.
+`make place` builds both levels through detailed placement, `make -k signoff` rebuilds every level to GDS (the top's tree stage builds the trunk, `5_0_trunk` pads it again on a global route's wires, and the top's routed database passes the ECO stage `flow/eco.tcl`, which trims the `clk` window's ends by the flavour of their leaf drivers and swaps threshold flavours on the paths under +11 ps of setup or under zero of hold, and changes no wire; both levels then pass the flavour recovery stage `flow/recover.tcl` before their final stage), builds the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC under `build/handoff/`, read back by OpenROAD and OpenSTA, and the pin order of the north, south and west edges), runs the whole sign-off of the slice and then of the top (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars), and then the project's own checks (`scan-sim`, `xcheck`, `power-cycle`, `own-checks`, `flat-timing`, `upf-check`, `ir-sum`, and last `release-targets` and `leakage`), which `flow/checks.mk` and `flow/handoff.mk` define. `make power-cycle` runs the bench cases `sleep`, `power_cycle`, `power_load` and `wake_irq` on the netlists (`POWER_CASES`, side by side, each to a log of its own, about 15 minutes), and `POWER_FAULT=BIT` holds a clamp of slice 0 open to show that the check fails. Synthesis (`flow/synth.tcl`) maps every synchronous reset to a kit gate at its flop's D, in the form that `RESET_GATE` names for each level in the `Makefile` (`nor2` for the slice, `and2` for the top), and writes `1_synth.resets.txt`, the flops that a reset clears, which the power-cycle simulation holds to a known value after each reset. Each stage writes a checkpoint under `build/` and reruns only when the content of its inputs changes. The flow runs at eight threads (`THREADS`), the top's tree stage at four and its detailed route at twelve (55 minutes in r20; the whole `make -k -j3 signoff` from an empty folder took 2 h 28 min in r27), the counts at which the recorded runs were made, since the placer, the tree stage and the routers repeat exactly only at a fixed count. `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/`.
 
