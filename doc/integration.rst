@@ -238,6 +238,7 @@ From the rise of ``pm_vdds_ok`` (with ``pm_sleep_req`` already low) to the first
 The power manager and the regulator must guarantee the following:
 
 * VDDS is switched off only while ``pm_sleep_ack`` is high, and never falls while it is low.
+* Once a wake has started (``pm_sleep_req`` low with ``pm_vdds_ok`` high), VDDS stays on until ``pm_sleep_ack`` has fallen and risen again.
 * ``pm_vdds_ok`` is high only while VDDS is on and stable, and falls before VDDS starts to fall. The block sets no ramp time, since wake waits for ``pm_vdds_ok``.
 * VDDS, when on, has the voltage of VDD (0.70 V), since there are no level shifters.
 * The block is timed with 0.63 V at its cells (the slow corner) and keeps its own static drop within 3% of 0.70 V (21 mV), so both rails at the bumps must stay at or above 0.651 V.

@@ -169,7 +169,7 @@ A word is transferred in each cycle in which ``smp_valid`` and ``smp_ready`` are
      - 1
      - Q
 
-Samples are 4-bit two's complement. The word with ``smp_sync`` high carries system chip 0, and each later word the next chip. The front end raises ``smp_sync`` once every 98,304 words, where the count wraps anyway. A mark elsewhere restarts the chip count, while the count of chips written since time valid runs on, so a search whose chips span such a mark uses a broken code phase. The front end may send words at any rate up to one per cycle. The real rate is one word every 915 cycles. A write queue holds four words for each carrier, counted from acceptance to the ring-buffer write, so at most four words are accepted ahead of the writes.
+Samples are 4-bit two's complement. The word with ``smp_sync`` high carries system chip 0, and each later word the next chip. The front end raises ``smp_sync`` once every 98,304 words, where the count wraps anyway. A mark elsewhere restarts the chip count, while the count of chips written since time valid runs on unless the mark loads LC_NEXT, so a search whose chips span such a mark uses a broken code phase. The front end may send words at any rate up to one per cycle. The real rate is one word every 915 cycles. A write queue holds four words for each carrier, counted from acceptance to the ring-buffer write, so at most four words are accepted ahead of the writes.
 
 Report link
 ~~~~~~~~~~~
@@ -247,7 +247,7 @@ Report link
 
 Unused bits are zero. The pass block is bits 12 to 8 of the system chip count of the pass's first chip. The tracked block is bits 12 to 8 of the system chip count of the first chip of the replayed block. A PEAK word's delay is 2 d_j + offset, counted from delay 0, and its energy and Walsh index are the job's profile entry. POSITION and LOST words carry the position after the visit's move. An ASSIGN word's finger energy is bits 27 to 12 of the candidate's energy.
 
-PEAK words leave in the order in which the peak merge takes them from the slices. ASSIGN and LOST words of one search end leave in the order of assignment, and a LOST word for a replaced finger comes before the ASSIGN word of the finger that replaces it. The tracker's words of one group leave in finger index order. The merge's own ASSIGN and LOST words go before it takes the next peak word.
+PEAK words leave in the order in which the peak merge takes them from the slices. ASSIGN and LOST words of one search end leave in the order of assignment, and a LOST word for a replaced finger comes before the ASSIGN word of the finger that replaces it. The tracker's words of one group leave in finger index order. The merge's own ASSIGN and LOST words go before it takes the next peak word. Between two candidates of one search end the merge may take peak words of other searches.
 
 The merge and the tracker share the link in round-robin order, the merge first after reset, and they alternate while both have words. A word passes two stages on its way to the pins, the report unit and the output stage under the pins, each holding two words, so the sources see a registered ready and ``rpt_ready`` acts only on the output stage. A word offered by the merge or the tracker is on ``rpt_data`` with ``rpt_valid`` two ``clk`` cycles later when the link is free, and up to four words can stand between the sources and the pins. A source that is not served waits, so report back-pressure stalls the merge, then the slices' peak queues, then the dispatcher, and also the tracker. No report is dropped except by a core reset.
 
@@ -376,7 +376,7 @@ Addresses are byte offsets on ``haddr[11:0]``. RW registers read back what was w
    * - 0x06C
      - ECC_INJECT
      - RW
-     - bits 5:0 first bit, bits 13:8 second bit, bit 16 second bit enable, bit 17 carrier, bit 31 arm. The next sample word accepted is stored in that carrier's ring buffer with the bits of the 39-bit word inverted, and bit 31 clears
+     - bits 5:0 first bit, bits 13:8 second bit, bit 16 second bit enable, bit 17 carrier, bit 31 arm. The next sample word accepted is stored in that carrier's ring buffer with the bits of the 39-bit word inverted, and bit 31 clears. A second bit equal to the first inverts that bit once, and bit numbers 39 to 63 invert nothing
    * - 0x070
      - CHIP_COUNT
      - RO

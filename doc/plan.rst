@@ -35,7 +35,7 @@ Each accepted sample word is one chip of system time. The top counts chips modul
 
 The short-PN count is the chip count modulo 32,768. At count 0 the I and Q registers hold 0x5C95 and 0x5D79, which output the one that follows the longest run of zeros. The registers step on every chip except from count 32,767 to count 0, where they hold. The output at count 32,767 is forced to zero. This is the inserted zero of cdma2000, which makes a run of 15 zeros and a period of 32,768 chips.
 
-At every mark (``smp_sync``) the chip count is set to 0 and the short-PN registers to their start states. The long-code register runs freely. Software writes the long-code state for the next mark into LC_NEXT_LO and then LC_NEXT_HI. The second write arms the load, the next mark loads it once and disarms it, and time becomes valid. A core reset disarms the load and clears time valid. Unarmed marks leave the long code running. Searching and tracking use only chips written since time became valid.
+At every mark (``smp_sync``) the chip count is set to 0 and the short-PN registers to their start states. The long-code register runs freely. Software writes the long-code state for the next mark into LC_NEXT_LO and then LC_NEXT_HI. The second write arms the load, the next mark loads it once and disarms it, and time becomes valid. A core reset disarms the load and clears time valid. Unarmed marks leave the long code running. Every load makes time valid anew, so W restarts at the mark that loads. Searching and tracking use only chips written since time became valid.
 
 At every 256-chip block boundary of the chip count, the top writes the three register states (72 bits) and bits 14 to 11 of the count into an eight-entry block table, at entry (count / 256) modulo 8. An entry therefore covers the block that the ring buffer holds at the same position.
 
@@ -134,7 +134,7 @@ Once per 256-chip block of each carrier, the tracker visits every active finger 
 
 A finger at position D has integer delay D_i = D >> 3 and fraction f = D modulo 8. It processes the 256 code chips from t_0, the smallest multiple of 4 with t_0 + D_i at least 256 B + 1, with its user's mask slewed by D_i as in a search. The early and late samples of code chip t lie at eighth-chip positions 8 (t + D_i) + f - 4 and + 4. A sample at position p is interpolated between half chips m = p >> 2 and m + 1 as x[m] (4 - r) + x[m + 1] r, with r = p modulo 4. The despread values of four consecutive code chips (a Walsh chip) are summed coherently, squared and added over the 64 Walsh chips into E (early) and L (late), 24 bits each.
 
-The finger moves one eighth chip earlier when E - L exceeds (E + L) >> 3, and one later when L - E does, never below 0. When E + L is below TRK_LOCK the miss count rises, otherwise it clears, and a finger with three misses is released with a LOST word and a finger-lost interrupt. The move rule applies on a miss too, and the position is held within 0 to 16,383. E + L saturates at 24 bits. Every visit that keeps the finger sends a POSITION word, and a release a LOST word, both with the position after the move. The entry is always written back, so a released finger reads misses = 3.
+The finger moves one eighth chip earlier when E - L exceeds (E + L) >> 3, and one later when L - E does, never below 0. When E + L is below TRK_LOCK the miss count rises, otherwise it clears, and a finger with three misses is released with a LOST word and a finger-lost interrupt. The count stays at 3, so a miss at a count of 3 releases the finger. The move rule applies on a miss too, and the position is held within 0 to 16,383. E + L saturates at 24 bits. Every visit that keeps the finger sends a POSITION word, and a release a LOST word, both with the position after the move. The entry is always written back, so a released finger reads misses = 3.
 
 The finger table is shared by the tracker, the merge and AHB commands, and the tracker's sequencer serves them between groups: a pending AHB command first, then the merge's scan and assignment of one candidate, then the next group. When the merge and a group both wait, they take turns. An AHB finger command reaches the tracker as a one-cycle request and waits there for the group in progress to end. An AHB release (FINGER_CMD bit 2) clears the active bit and sends no report.
 
@@ -208,23 +208,41 @@ The slices therefore see 18 clock edges with their resets asserted (edges 3 to 2
 Thresholds
 ~~~~~~~~~~
 
-The threshold follows the false-alarm rule of "Comparison of Initial Cell Search Algorithms for W-CDMA Systems", section 4.3.2, P_FA = exp(-V_TH / V), where V is the mean noise energy of one hypothesis. With the transform summing 64 Walsh chips of four despread chips each, V = 1024 s^2 for a sample variance of s^2 on each of I and Q. For N symbols software writes N V ln(1 / P_FA):
+A profile entry of noise alone is the sum over N symbols of the largest of 64 Walsh energies, each exponential with mean V (the false-alarm rule of "Comparison of Initial Cell Search Algorithms for W-CDMA Systems", section 4.3.2, gives P_FA = exp(-V_TH / V) for one such energy). With the transform summing 64 Walsh chips of four despread chips each, V = 1024 s^2 for a sample variance of s^2 on each of I and Q. Software writes V times the factor below, where P_FA is the chance that one profile entry of noise alone exceeds the threshold. For N = 1 the factor is ln(64 / P_FA).
 
-.. list-table::
+.. list-table:: Threshold over V
    :header-rows: 1
 
-   * - P_FA
-     - ln(1 / P_FA)
-   * - 1e-2
-     - 4.61
-   * - 1e-3
-     - 6.91
-   * - 1e-4
-     - 9.21
-   * - 1e-5
-     - 11.51
-   * - 1e-6
-     - 13.82
+   * - N
+     - P_FA = 1e-2
+     - 1e-3
+     - 1e-4
+     - 1e-5
+     - 1e-6
+   * - 1
+     - 8.76
+     - 11.07
+     - 13.37
+     - 15.67
+     - 17.97
+   * - 2
+     - 14.77
+     - 17.42
+     - 19.97
+     - 22.47
+     - 24.94
+   * - 3
+     - 20.46
+     - 23.39
+     - 26.15
+     - 28.82
+     - 31.42
+   * - 4
+     - 26.01
+     - 29.18
+     - 32.12
+     - 34.93
+     - 37.66
 
 Size
 ----
@@ -729,7 +747,7 @@ Bumps stand on a 50 um array centred on the strip. Each bump is modelled by the 
 Verification
 ------------
 
-A reference model computes every report word, register value and counter that a case checks, from the case's samples and register program, and the top-level testbench replays the case and checks the block's reports and reads against it. The cases are generated by the model into the repository. Their samples are rectangular chips centred on each path's delay, with noise, and their thresholds come from the measured sample variance at P_FA = 1e-6 unless a case sets another rate.
+A reference model computes every report word, register value and counter that a case checks, from the case's samples and register program, and the top-level testbench replays the case and checks the block's reports and reads against it. The cases are generated by the model into the repository. Their samples are rectangular chips centred on each path's delay, with noise, and their thresholds are N V ln(1 / P) from the measured sample variance, with P = 1e-6 unless a case sets another value (a bench setting, not the false-alarm rate of the table in Thresholds).
 
 The testbench changes inputs 0.1 ns after a ``clk`` edge and 0.2 ns after an ``hclk`` edge, and ``hclk`` first rises at 1.3 ns. Both resets are low at time 0. ``hresetn`` is released on the eighth ``hclk`` edge and ``rst_n`` a quarter period after the 24th ``clk`` edge. Commands 08 and 09 at the head of a program set the power-manager pins from time 0, before either reset is released. The rest of the program starts 32 cycles after ``rst_n`` rises.
 
