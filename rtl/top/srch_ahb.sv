@@ -26,26 +26,24 @@ module srch_ahb (
 
   localparam logic [2:0] WORD_SIZE = 3'd2;
 
-  // these start high after hresetn, so that a transfer right after it waits for the real
-  // levels instead of taking a stale acknowledge or failing
+  // the handshake with the core runs on through hresetn, so these two take no reset and always show the
+  // core's own levels
   logic ack;
   logic ready;
+
+  // starts high after hresetn, so that a transfer right after it waits for the real level instead of failing
   logic core_running;
 
-  srch_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_ack_sync (
+  srch_sync u_ack_sync (
     .clk(hclk),
-    .rst_n(hresetn),
+    .rst_n(1'b1),
     .d(bus_ack),
     .q(ack)
   );
 
-  srch_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_ready_sync (
+  srch_sync u_ready_sync (
     .clk(hclk),
-    .rst_n(hresetn),
+    .rst_n(1'b1),
     .d(core_ready),
     .q(ready)
   );
@@ -77,8 +75,14 @@ module srch_ahb (
 
   state_t state;
   logic accept;
+  logic start;
+  logic [9:0] address;
+  logic write;
 
   assign accept = hsel && hready && htrans[1] && (state == IDLE || state == ERROR_SECOND);
+
+  // a request goes out only after the previous handshake has ended, whatever hresetn has done meanwhile
+  assign start = hresetn && ready && !ack && !bus_req && (state == CAPTURE || (state == SETTLE && core_running));
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -86,16 +90,11 @@ module srch_ahb (
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
-      bus_req <= 1'b0;
-      bus_addr <= '0;
-      bus_write <= 1'b0;
     end else begin
       case (state)
         IDLE, ERROR_SECOND: begin
           hresp <= 1'b0;
           if (accept) begin
-            bus_addr <= haddr[11:2];
-            bus_write <= hwrite;
             hreadyout <= 1'b0;
             if (hsize != WORD_SIZE) begin
               hresp <= 1'b1;
@@ -108,36 +107,31 @@ module srch_ahb (
           end
         end
 
-        // write data arrives in the first data-phase cycle
         CAPTURE: begin
-          if (ready && !ack) begin
-            bus_req <= 1'b1;
+          if (start) begin
             state <= REQUEST;
           end else begin
             state <= SETTLE;
           end
         end
 
-        // the previous acknowledge has not fallen yet, or the core has just left reset
+        // the previous handshake has not ended yet, or the core has just left reset
         SETTLE: begin
           if (!core_running) begin
             hresp <= 1'b1;
             state <= ERROR_FIRST;
-          end else if (ready && !ack) begin
-            bus_req <= 1'b1;
+          end else if (start) begin
             state <= REQUEST;
           end
         end
 
-        // a core reset during the handshake ends the transfer with ERROR
+        // a core reset that drops core_ready before the acknowledge gets through ends the transfer with ERROR
         REQUEST: begin
           if (ack) begin
-            bus_req <= 1'b0;
             hrdata <= bus_rdata;
             hreadyout <= 1'b1;
             state <= IDLE;
           end else if (!ready) begin
-            bus_req <= 1'b0;
             hresp <= 1'b1;
             state <= ERROR_FIRST;
           end
@@ -155,9 +149,26 @@ module srch_ahb (
     end
   end
 
+  // address phase
   always_ff @(posedge hclk) begin
-    if (state == CAPTURE) begin
+    if (accept) begin
+      address <= haddr[11:2];
+      write <= hwrite;
+    end
+  end
+
+  // handshake with the core, which hresetn leaves to end on its own, so that a request already out is answered
+  // once and its address and data hold until the core has dropped the acknowledge. The master holds hwdata through
+  // the wait states, so it is taken with the request. bus_req has no reset of its own: a core reset ends the
+  // handshake too, and both resets are asserted at power-up
+  always_ff @(posedge hclk) begin
+    if (start) begin
+      bus_req <= 1'b1;
+      bus_addr <= address;
+      bus_write <= write;
       bus_wdata <= hwdata;
+    end else if (ack || !ready) begin
+      bus_req <= 1'b0;
     end
   end
 

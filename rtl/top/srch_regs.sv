@@ -353,10 +353,9 @@ module srch_regs (
     endcase
   end
 
+  // no reset, so that a read performed just before a core reset still reaches hrdata as read
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bus_rdata <= '0;
-    end else if (access) begin
+    if (access) begin
       bus_rdata <= read_value;
     end
   end
