@@ -30,6 +30,7 @@ module srch_ring (
   input  logic replay_req,
   input  logic replay_carrier,
   input  logic [2:0] replay_entry,
+  input  logic block_hold,
   output logic replay_grant,
   output logic replay_valid,
   output logic [31:0] replay_data,
@@ -67,10 +68,13 @@ module srch_ring (
     logic pass_here;
     logic replay_here;
     logic overtake;
+    logic hold_here;
+    logic held;
     logic [12:0] wait_count;
 
     assign pass_here = pass_active && pass_carrier == 1'(c);
     assign replay_here = replay_active && replay_buffer == 1'(c);
+    assign hold_here = block_hold && replay_carrier == 1'(c);
 
     // a write never overtakes the oldest chip that a prepared or running pass or a replay has
     // still to read; the queue then fills and smp_ready falls
@@ -80,11 +84,22 @@ module srch_ring (
 
     // while a reader holds the buffer, writes wait for three queued words or a long wait of
     // the word at the head, and then take one cycle from the reader
-    assign write_now[c] = queue_valid[c] && !overtake
+    assign write_now[c] = queue_valid[c] && !overtake && !held
                           && (!(pass_here || replay_here) || queue_depth[c] >= 3'(WRITE_DEPTH) || wait_count == 13'(WRITE_WAIT));
     assign pass_read[c] = pass_active && pass_carrier == 1'(c) && !write_now[c];
     assign replay_read[c] = replay_active && replay_buffer == 1'(c) && !write_now[c];
     assign queue_pop[c] = write_now[c];
+
+    // a tracker block keeps its chips from its first group until its last group has replayed,
+    // so the write of chip 256 B + 2048 waits. The flag is set as the chip before it is written,
+    // which keeps the compare off the write's own path
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held <= 1'b0;
+      end else begin
+        held <= hold_here && (held || (write_now[c] && queue_chip[c][10:0] == {replay_entry - 3'd1, 8'hff}));
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -156,6 +156,9 @@ module srch_timebase
   end
 
   assign step_busy = step_start || stepping;
-  assign step_block = {table_count[step_entry][1:0], step_entry};
+
+  // the pass block is kept with the pass states, since the job words can wait for credits until
+  // the table entry holds a later block
+  assign step_block = step_start ? {table_count[step_entry][1:0], step_entry} : pass_state.pn_count[12:8];
 
 endmodule

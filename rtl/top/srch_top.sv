@@ -313,6 +313,7 @@ module srch_top
   logic [2:0] block_entry [2];
   logic [16:0] block_count [2];
   logic [1:0] block_pending;
+  logic block_hold;
   logic launch_req;
   logic launch_carrier;
   logic [10:0] launch_start;
@@ -355,6 +356,7 @@ module srch_top
     .replay_req(replay_req),
     .replay_carrier(replay_carrier),
     .replay_entry(replay_entry),
+    .block_hold(block_hold),
     .replay_grant(replay_grant),
     .replay_valid(replay_valid),
     .replay_data(replay_data),
@@ -675,6 +677,7 @@ module srch_top
     .block_entry(block_entry),
     .block_count(block_count),
     .block_pending(block_pending),
+    .block_hold(block_hold),
     .block_skipped(block_skipped),
     .replay_req(replay_req),
     .replay_carrier(replay_carrier),

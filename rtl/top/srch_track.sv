@@ -7,6 +7,7 @@ module srch_track (
   input  logic [2:0] block_entry [2],
   input  logic [16:0] block_count [2],
   output logic [1:0] block_pending,
+  output logic block_hold,
   output logic block_skipped,
   output logic replay_req,
   output logic replay_carrier,
@@ -86,6 +87,11 @@ module srch_track (
   logic block_carrier;
   logic [2:0] block_table_entry;
   logic [14:0] block_start;
+  logic block_fresh;
+  logic block_replayed;
+  logic [41:0] block_lc;
+  logic [14:0] block_pni;
+  logic [14:0] block_pnq;
   logic last_carrier;
   logic next_carrier;
   logic start_block;
@@ -238,6 +244,34 @@ module srch_track (
   end
 
   assign block_pending = {block_active && block_carrier, block_active && !block_carrier};
+
+  // the ring keeps the block's chips until its last group has replayed. A group is known to be
+  // the last when its cursor has passed finger 127
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_fresh <= 1'b0;
+      block_replayed <= 1'b0;
+    end else begin
+      block_fresh <= start_block;
+      if (start_block) begin
+        block_replayed <= 1'b0;
+      end else if (state == REPLAY && replay_end && cursor[7]) begin
+        block_replayed <= 1'b1;
+      end
+    end
+  end
+
+  assign block_hold = block_active && !block_replayed;
+
+  // code states of the block, taken once in its first group, since the table entry is rewritten
+  // when the samples reach the block 2,048 chips later
+  always_ff @(posedge clk) begin
+    if (block_fresh) begin
+      block_lc <= replay_state.lc_state;
+      block_pni <= replay_state.pni_state;
+      block_pnq <= replay_state.pnq_state;
+    end
+  end
 
   // AHB commands arrive as a pulse and wait for the end of a group
   always_ff @(posedge clk) begin
@@ -513,13 +547,16 @@ module srch_track (
     end
   end
 
-  // system states, loaded at the group start with the block's count so that each set
-  // forms its inserted-zero phase at its load, and again with the full entry at the grant
-  assign code_load = state == GROUP || (state == REPLAY_WAIT && replay_grant);
+  // system states, loaded while a group seeks its first finger, with the block's count so that
+  // each set forms its inserted-zero phase at its load, and again at the grant
+  assign code_load = (state == SEEK && set_count == '0) || (state == REPLAY_WAIT && replay_grant);
+
   always_comb begin
-    code_start = replay_state;
     code_start.pass_id = 2'd0;
     code_start.pn_count = block_start;
+    code_start.pnq_state = block_pnq;
+    code_start.pni_state = block_pni;
+    code_start.lc_state = block_lc;
   end
 
   srch_code_step u_step (
