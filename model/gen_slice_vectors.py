@@ -27,6 +27,15 @@ PASSES = [
     dict(start=12345, symbols=3, jobs=2, place=1, delay=1500, share=0.6, paths=[(5, 0, 3.0)], gap=0, bubbles=0, hold=0),
     dict(start=40000, symbols=1, jobs=4, place=2, delay=33, share=0.5, ties=[(0, 1, 4, 5), (1, 0, 1, 2)], gap=0, bubbles=0, hold=0),
     dict(start=50000, symbols=2, jobs=2, place=1, delay=900, share=0.5, ties=[(0, 0, 9, 50), (1, 1, 3, 60)], gap=0, bubbles=15, hold=0),
+] + [
+    # one-symbol passes back to back, each job word riding on the credit of the job two passes before
+    dict(start=75000 + 300 * k, symbols=1, jobs=4, place=3, delay=200 + 37 * k, share=0.5, paths=[(k % 4, k % 2, 2.0)], gap=0, bubbles=0, hold=0)
+    for k in range(7)
+] + [
+    # the same under peak back-pressure, which must stop the job credits once the slice holds four jobs
+    dict(start=82000 + 300 * k, symbols=1, jobs=4, place=3, delay=600 + 29 * k, share=0.0, paths=[(3 - k % 4, 1 - k % 2, 2.0)], gap=0, bubbles=0,
+         hold=3000 if k == 0 else 0)
+    for k in range(8)
 ]
 
 # a tie places a noiseless path on antenna, half-chip offsets 2j and 2j + 1 alike, carrying Walsh symbols a and b at once,

@@ -3,6 +3,7 @@ module srch_slice_tb;
   import srch_pkg::*;
 
   localparam int JOB_AHEAD_CYCLES = 128;
+  localparam int CALM_PASSES = 4;
   localparam int PEAK_QUEUE = 4;
   localparam int JOB_CREDITS = 2;
   localparam int WATCHDOG_CYCLES = 100000;
@@ -72,6 +73,8 @@ module srch_slice_tb;
   logic steady [0:63];
   int last_hyp_cycle = 0;
   int interval_checks = 0;
+  int calm_passes = 0;
+  int pace_checks = 0;
   logic stream_done = 1'b0;
 
   always @(posedge clk) begin
@@ -96,6 +99,7 @@ module srch_slice_tb;
   end
 
   // broadcast, a pass starting only once its job has had time to be slewed
+  // after four passes without gaps, bubbles or peak back-pressure the job credits must keep the passes back to back
   initial begin
     int sample_index;
     sample_index = 0;
@@ -108,6 +112,8 @@ module srch_slice_tb;
       int gap;
       int bubbles;
       int hold;
+      int waited;
+      logic calm;
       pass_id = passes[1 + PASS_FIELDS * number][1:0];
       state = code_state_t'(passes[2 + PASS_FIELDS * number]);
       length = passes[3 + PASS_FIELDS * number];
@@ -122,11 +128,22 @@ module srch_slice_tb;
       repeat (gap) begin
         @(negedge clk);
       end
+      waited = 0;
       if (job != 0) begin
         while (jobs_sent < job || cycle - job_sent_at[job - 1] < JOB_AHEAD_CYCLES) begin
           @(negedge clk);
+          waited++;
         end
       end
+      calm = gap == 0 && bubbles == 0 && hold == 0 && cycle >= hold_until;
+      if (calm && calm_passes >= CALM_PASSES && job != 0) begin
+        pace_checks++;
+        if (waited != 0) begin
+          $display("ERROR: pass %0d waited %0d cycles for its job word after %0d passes back to back", number, waited, calm_passes);
+          errors++;
+        end
+      end
+      calm_passes = calm ? calm_passes + 1 : 0;
       if (hold != 0) begin
         hold_until = cycle + hold;
       end
@@ -194,6 +211,10 @@ module srch_slice_tb;
           $display("ERROR: busy without a job at cycle %0d", cycle);
           errors++;
         end
+      end
+      if (pk_valid && jobs_sent == jobs_returned) begin
+        $display("ERROR: peak word after every job credit came back at cycle %0d", cycle);
+        errors++;
       end
       if (st_hyp) begin
         for (int job = 0; job < job_count; job++) begin
@@ -266,6 +287,10 @@ module srch_slice_tb;
       $display("ERROR: no hypothesis interval was checked");
       errors++;
     end
+    if (pace_checks == 0) begin
+      $display("ERROR: no pass was checked for back-to-back job words");
+      errors++;
+    end
     if (st_busy) begin
       $display("ERROR: busy after the last job");
       errors++;
@@ -274,8 +299,8 @@ module srch_slice_tb;
       $display("ERROR: %0d busy cycles for %0d hypotheses", busy_cycles, hypotheses);
       errors++;
     end
-    $display("lanes %0d: %0d jobs, %0d peak words, %0d hypotheses in %0d busy cycles, %0d intervals of %0d cycles checked", LANES,
-             job_count, peaks_received, hypotheses, busy_cycles, interval_checks, HYP_CYCLES);
+    $display("lanes %0d: %0d jobs, %0d peak words, %0d hypotheses in %0d busy cycles, %0d intervals of %0d cycles checked, %0d passes back to back",
+             LANES, job_count, peaks_received, hypotheses, busy_cycles, interval_checks, HYP_CYCLES, pace_checks);
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end

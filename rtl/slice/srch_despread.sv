@@ -6,7 +6,7 @@ module srch_despread (
   input  logic code_valid,
   input  logic code_first,
   input  logic code_last,
-  input  logic code_slot,
+  input  logic [1:0] code_slot,
   input  logic code_i,
   input  logic code_q,
   output logic walsh_valid,
@@ -17,7 +17,7 @@ module srch_despread (
   output logic symbol_end,
   output logic symbol_first,
   output logic symbol_last,
-  output logic slot
+  output logic [1:0] slot
 );
 
   import srch_pkg::*;
@@ -31,7 +31,7 @@ module srch_despread (
     logic valid;
     logic first;
     logic last;
-    logic slot;
+    logic [1:0] slot;
   } code_tag_t;
 
   logic valid_c;
@@ -42,7 +42,7 @@ module srch_despread (
   logic tag_valid;
   logic tag_first;
   logic tag_last;
-  logic tag_slot;
+  logic [1:0] tag_slot;
   logic [LAG-1:0][39:0] history;
   code_tag_t [LAG-1:0] code_line;
   logic [40*LAG+39:0] chips;
@@ -63,7 +63,7 @@ module srch_despread (
       tag_valid <= 1'b0;
       tag_first <= 1'b0;
       tag_last <= 1'b0;
-      tag_slot <= 1'b0;
+      tag_slot <= '0;
     end else begin
       valid_c <= chip_valid;
       valid_d <= valid_c;
@@ -136,7 +136,7 @@ module srch_despread (
       symbol_end <= 1'b0;
       symbol_first <= 1'b0;
       symbol_last <= 1'b0;
-      slot <= 1'b0;
+      slot <= '0;
     end else begin
       walsh_valid <= accumulate && position_now[1:0] == 2'd3;
       if (accumulate) begin

@@ -5,11 +5,11 @@ module srch_profile (
   input  logic [25:0] result_energy,
   input  logic [5:0] result_walsh,
   input  logic read_start,
-  input  logic read_slot,
+  input  logic [1:0] read_slot,
   input  logic read_first,
   input  logic read_last,
-  input  logic [1:0][27:0] threshold,
-  input  logic [1:0][12:0] tag,
+  input  logic [27:0] threshold,
+  input  logic [12:0] tag,
   input  logic pk_ready,
   output logic pk_valid,
   output srch_pkg::peak_t pk_data,
@@ -23,7 +23,7 @@ module srch_profile (
   localparam int OFFSET_BITS = $clog2(OFFSETS);
 
   typedef struct packed {
-    logic slot;
+    logic [1:0] slot;
     logic first;
     logic last;
   } symbol_t;
@@ -80,7 +80,7 @@ module srch_profile (
   logic [1:0][25:0] add_energy;
   logic [2:0][5:0] add_walsh;
   logic [2:0][LANE_BITS-1:0] add_lane;
-  logic [2:0] add_slot;
+  logic [2:0][1:0] add_slot;
   logic [27:0] sum;
   logic accumulate_read;
   logic accumulate_write;
@@ -120,8 +120,8 @@ module srch_profile (
 
   // peak scan of a finished job, one entry at a time whenever accumulation leaves the port free
   scan_state_t scan_state;
-  logic scan_slot;
-  logic [1:0] complete;
+  logic [1:0] scan_slot;
+  logic [3:0] complete;
   logic scan_antenna;
   logic [OFFSET_BITS-1:0] scan_offset;
   logic scan_read;
@@ -146,7 +146,7 @@ module srch_profile (
   assign scan_read = scan_state == SCAN_READ && !accumulate_read && !accumulate_write && !send_valid;
   assign read_energy = profile_rdata[27:0];
   assign read_walsh = profile_rdata[33:28];
-  assign scan_threshold = threshold[scan_slot];
+  assign scan_threshold = threshold;
   assign last_offset = scan_offset == OFFSET_BITS'(OFFSETS - 1);
 
   // offset k - 1 is decided when offset k arrives, and the last offset of an antenna at once
@@ -158,7 +158,7 @@ module srch_profile (
 
   always_comb begin
     found = '0;
-    found.tag = tag[scan_slot];
+    found.tag = tag;
     found.antenna = scan_antenna;
     if (peak_previous) begin
       found.energy = current_energy;
@@ -176,7 +176,7 @@ module srch_profile (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_state <= SCAN_IDLE;
-      scan_slot <= 1'b0;
+      scan_slot <= '0;
       complete <= '0;
       scan_antenna <= 1'b0;
       scan_offset <= '0;
@@ -236,7 +236,7 @@ module srch_profile (
           if (transfer) begin
             job_done <= 1'b1;
             complete[scan_slot] <= 1'b0;
-            scan_slot <= !scan_slot;
+            scan_slot <= scan_slot + 2'd1;
             scan_state <= SCAN_IDLE;
           end
         end
@@ -262,7 +262,7 @@ module srch_profile (
         send.last <= 1'b1;
       end else begin
         send <= '0;
-        send.tag <= tag[scan_slot];
+        send.tag <= tag;
         send.empty <= 1'b1;
         send.last <= 1'b1;
       end
@@ -313,6 +313,20 @@ module srch_profile (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits <= 3'd4);
+
+  // a later job neither touches the profile region nor changes the threshold and tag of the job under scan
+  logic scanned;
+  logic [40:0] scanned_context;
+
+  always @(posedge clk) begin
+    scanned <= scan_state != SCAN_IDLE;
+    scanned_context <= {threshold, tag};
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   scan_state == SCAN_IDLE || !(accumulate_read && head.slot == scan_slot) && !(accumulate_write && add_slot[2] == scan_slot));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                   !scanned || scan_state == SCAN_IDLE || {threshold, tag} == scanned_context);
 `endif
 
 endmodule

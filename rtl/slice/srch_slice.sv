@@ -57,12 +57,12 @@ module srch_slice (
   logic code_valid;
   logic code_first;
   logic code_last;
-  logic code_slot;
+  logic [1:0] code_slot;
   logic [10:0] code_delay;
   logic code_i;
   logic code_q;
-  logic [1:0][27:0] threshold;
-  logic [1:0][12:0] tag;
+  logic [27:0] threshold;
+  logic [12:0] tag;
   logic job_done;
 
   srch_job_ctrl u_job (
@@ -113,7 +113,7 @@ module srch_slice (
   logic symbol_end;
   logic symbol_first;
   logic symbol_last;
-  logic walsh_slot;
+  logic [1:0] walsh_slot;
 
   srch_despread u_despread (
     .clk(clk),
@@ -141,7 +141,7 @@ module srch_slice (
   logic [POINTS-1:0][7:0] fht_i;
   logic [POINTS-1:0][7:0] fht_q;
   logic read_start;
-  logic read_slot;
+  logic [1:0] read_slot;
   logic read_first;
   logic read_last;
 

@@ -9,12 +9,12 @@ module srch_walsh_ctrl (
   input  logic symbol_end,
   input  logic symbol_first,
   input  logic symbol_last,
-  input  logic slot,
+  input  logic [1:0] slot,
   output logic fht_valid,
   output logic [srch_pkg::POINTS-1:0][7:0] fht_i,
   output logic [srch_pkg::POINTS-1:0][7:0] fht_q,
   output logic read_start,
-  output logic read_slot,
+  output logic [1:0] read_slot,
   output logic read_first,
   output logic read_last,
   output logic st_busy
@@ -35,7 +35,7 @@ module srch_walsh_ctrl (
   logic [3:0] write_word;
   logic write_bank;
   logic write_end;
-  logic write_slot;
+  logic [1:0] write_slot;
   logic write_first;
   logic write_last;
   logic bank_select;
@@ -92,7 +92,7 @@ module srch_walsh_ctrl (
       write_word <= '0;
       write_bank <= 1'b0;
       write_end <= 1'b0;
-      write_slot <= 1'b0;
+      write_slot <= '0;
       write_first <= 1'b0;
       write_last <= 1'b0;
       bank_select <= 1'b0;
@@ -122,7 +122,7 @@ module srch_walsh_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_start <= 1'b0;
-      read_slot <= 1'b0;
+      read_slot <= '0;
       read_first <= 1'b0;
       read_last <= 1'b0;
       reading <= 1'b0;
