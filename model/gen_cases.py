@@ -97,6 +97,17 @@ FIGURES = 0x0E
 AHB_ERROR = 0x0F
 RESET_AND_WRITE = 0x10
 RESET_CUT = 0x11
+AHB_RESET_CUT = 0x20
+AHB_RESET_SWEEP = 0x21
+CORE_RESET_SWEEP = 0x22
+SPAN_START = 0x30
+SPAN_STOP = 0x31
+SPAN_CHECK = 0x32
+PASS_WATCH = 0x33
+PASS_GAPS = 0x34
+PEAK_START = 0x40
+PEAK_END = 0x41
+EXACT_REPORTS = 0x42
 END = 0xFF
 
 # expectation kinds
@@ -116,11 +127,15 @@ USER = 0x7F << 53
 # ring-buffer writes behind a reader: words a queue holds, and the longest wait at its head
 WRITE_QUEUE_HOLD = 2
 WRITE_WAIT_CYCLES = 4096
+RING_CHIPS = 2048
 
 # rough cost of bench steps and tracker replays in clk cycles
 AHB_CYCLES = 20
 PASS_OVERHEAD = 120
 REPLAY_CYCLES = 600
+
+# one sample word in every 915 cycles, the chip rate of 1.2288 Mchip/s at 1.125 GHz
+REAL_RATE_GAP = 914
 
 LN_FALSE_ALARM = {1e-2: 4.61, 1e-3: 6.91, 1e-4: 9.21, 1e-5: 11.51, 1e-6: 13.82}
 
@@ -461,6 +476,34 @@ def full_finger(user, carrier, antenna, position, energy=0xFFFF):
     return model.Finger(user, carrier, antenna, position, 0, energy)
 
 
+def new_time_base(case, lc0, control):
+    """Core reset alone, then a long-code state armed for the next mark and CTRL."""
+    case.command(CORE_RESET, c=80, cycles=120)
+    case.restart_counts()
+    case.fingers = [None] * model.FINGERS
+    case.thresholds = [0, 0, 0, 0]
+    case.command(WAIT_ACK, b=2000, c=0, cycles=40)
+    case.arm(lc0)
+    case.write(CTRL, control)
+
+
+def pass_reports(user_index, user, carrier, threshold_value, samples, lc0, number, search_pass, start, first_job):
+    """PEAK words and candidates of pass number of a search, started at chip start."""
+    state = model.pass_state(lc0, start, number % 4)
+    words = samples[start:start + search_pass.length]
+    reports = []
+    candidates = []
+    for slot_index, delay in enumerate(search_pass.jobs):
+        tag = model.job_tag(start, carrier, 0, first_job + slot_index)
+        job = model.Job(user.mask, delay, slot_index * model.job_chips(), user.nsym, threshold_value, tag, number % 4)
+        for peak in model.slice_job(words, state, job):
+            if not peak.empty:
+                half_chips = 2 * delay + peak.offset
+                reports.append(model.peak_report(user_index, carrier, peak.antenna, half_chips, peak.walsh, start, peak.energy))
+                candidates.append(model.Candidate(peak.energy, half_chips, peak.antenna, peak.walsh))
+    return reports, candidates
+
+
 # cases
 
 def case_tracker():
@@ -535,7 +578,91 @@ def case_tracker():
     case.fingers = fingers
     case.check_active()
     case.check_fingers([path_finger])
+    held_block(case)
+    stalled_block(case)
     case.finish()
+
+
+def block_fingers(case, count, user_index):
+    """A user with three paths on both antennas of carrier 0, its transmitter, and fingers near the paths."""
+    rng = case.rng
+    user = make_user(rng, 0, 1)
+    case.add_user(user_index, user, write=False)
+    delays = (8 * 37 + 2, 8 * 410 + 5, 8 * 1290 + 1)
+    paths = [Path(delay, 1.2, antenna, rng.random() * 2 * math.pi) for delay in delays for antenna in (0, 1)]
+    fingers = []
+    for number in range(count):
+        path = paths[number % len(paths)]
+        step = (-3, -1, 1, 3)[number // len(paths) % 4]
+        fingers.append((4 * number + 3, full_finger(user_index, 0, path.antenna, path.delay + step)))
+    return user, Transmitter(user.mask, 0, paths, seed=17 + count), fingers
+
+
+def expect_blocks(case, segment, lc0, fingers, blocks):
+    """POSITION words of every finger in each block, in turn; returns the fingers after the last."""
+    tracked = [None] * model.FINGERS
+    for index, finger in fingers:
+        tracked[index] = finger
+    for block in blocks:
+        for index, finger in fingers:
+            case.expect(model.track_visit(tracked, index, block, segment.carriers[0], lc0, case.users[finger.user].mask, 0))
+    return tracked
+
+
+def held_block(case):
+    """24 fingers, six groups of block 0, while samples arrive at one word a cycle."""
+    lc0 = random_mask(case.rng)
+    user_index = 12
+    user, transmitter, fingers = block_fingers(case, 24, user_index)
+
+    # chip 2,048 arrives during block 0, whose later groups must still replay chips 0 to 261 with
+    # block 0's code states, and the last chip keeps block 7 from becoming ready, so that blocks 1 to
+    # 5 are skipped and block 6 is visited next
+    chips = model.block_ready(7) - 1
+    segment = case.segment(lc0, chips, [transmitter], 0.5)
+    groups = model.track_replays([finger for _, finger in fingers], 0)
+    assert RING_CHIPS < chips and groups * REPLAY_CYCLES > model.block_ready(6) - model.block_ready(0)
+    tracked = expect_blocks(case, segment, lc0, fingers, (0, 6))
+
+    new_time_base(case, lc0, TRACKER_ENABLE)
+    case.add_user(user_index, user)
+    case.load_fingers(fingers)
+    case.send(chips)
+    case.wait_reports(case.reports_expected(), 20000)
+    case.read(CHIP_COUNT, chips - 1)
+    case.fingers = tracked
+    case.check_active()
+    case.check_fingers([fingers[0][0], fingers[-1][0]])
+
+
+def stalled_block(case):
+    """Block 0's groups stalled by report back-pressure while samples run past a ring lap."""
+    lc0 = random_mask(case.rng)
+    user_index = 13
+    user, transmitter, fingers = block_fingers(case, 12, user_index)
+    chips, gap = model.block_ready(7) - 1, 1
+    segment = case.segment(lc0, chips, [transmitter], 0.5)
+    groups = model.track_replays([finger for _, finger in fingers], 0)
+
+    # unstalled, block 0 would end before chip 2,048 arrives; with no report taken until the
+    # stream has ended, the groups after the second wait for the link and must still see their
+    # own chips and code states
+    assert groups >= 3 and model.block_ready(0) * (gap + 1) + groups * REPLAY_CYCLES < RING_CHIPS * (gap + 1)
+    stall = chips * (gap + 1) + 1000
+    tracked = expect_blocks(case, segment, lc0, fingers, (0, 6))
+
+    new_time_base(case, lc0, TRACKER_ENABLE)
+    case.add_user(user_index, user)
+    case.load_fingers(fingers)
+    case.command(BACKPRESSURE, 2)
+    case.stream(chips, gap)
+    case.wait(stall)
+    case.command(BACKPRESSURE, 0)
+    case.wait_reports(case.reports_expected(), 20000)
+    case.poll(CHIP_COUNT, chips - 1)
+    case.stream_finished()
+    case.fingers = tracked
+    case.check_active()
 
 
 def case_job_boundary():
@@ -748,7 +875,58 @@ def case_workload():
     case.fingers = tracked
     case.check_active()
     case.check_fingers([0, 1, model.FINGERS - 1])
+    peak_load(case, segment, transmitters, block)
     case.finish()
+
+
+def peak_load(case, segment, transmitters, block, window=4096, stream_words=7):
+    """The power window at peak load: every lane of the four slices on passes of carrier 0, the tracker on a block
+    of all 128 fingers on carrier 1, and samples at the real rate; the bench holds the three loads over the window."""
+    rng = case.rng
+    lc0 = segment.lc0
+    written = len(segment.carriers[0])
+    ready = model.block_ready(block + 1)
+    positions = sum(count for (mask, value), count in case.exact.items() if mask == ALL and value >> 60 == model.RPT_POSITION)
+
+    # the next block's chips up to one short of its ready count, then the real rate
+    sample_i, sample_q = received(lc0, written, ready - 1 + stream_words - written, transmitters, 1.0, int(rng.integers(1 << 31)))
+    carriers, words = sample_words(sample_i, sample_q)
+    case.link.extend((int(word), 0) for word in words)
+    segment.carriers = np.concatenate((segment.carriers, carriers), axis=1)
+
+    # six passes of four symbols, which outlast the window and its counter reads, whose starts do not depend on the
+    # chips streamed
+    user_index = len(case.users)
+    user = window_user(case, 0, 1024 - 24 * model.job_chips(), 23, (ready - 1, ready - 1 + stream_words), nsym=3)
+    case.add_user(user_index, replace(user, thr_sel=1))
+
+    # every finger on carrier 1; the block's 32 replays outlast the case, so every position word of the model is
+    # allowed, and the first group and one in every 1,024 cycles of the window must arrive
+    case.load_fingers([(index, replace(finger, carrier=1)) for index, finger in enumerate(case.fingers) if finger.carrier == 0])
+    case.check_active()
+    tracked = list(case.fingers)
+    for index, finger in enumerate(case.fingers):
+        word = model.track_visit(tracked, index, block + 1, segment.carriers[1], lc0, case.users[finger.user].mask, 0)
+        case.expect(word, kind=ALLOWED)
+    visited = model.TRACK_SETS * (1 + window // 1024)
+    case.expect(model.RPT_POSITION << 60 | CARRIER, TYPE | CARRIER, AT_LEAST, visited)
+
+    case.send(ready - 1 - written)
+    case.stream(stream_words, REAL_RATE_GAP)
+    case.search(user_index, 0, written=(ready - 1, ready - 1 + stream_words))
+    case.poll(STATUS, STATUS_SLICES_BUSY, STATUS_SLICES_BUSY, cycles=600)
+    case.command(PEAK_START, positions + model.TRACK_SETS, 0, 4000, cycles=600)
+    case.command(PEAK_END, model.LANES, positions + model.FINGERS, window, cycles=window + 18 * AHB_CYCLES)
+
+    # the case ends with the last peak words, while the merge waits for the tracker's groups
+    assert case.merge(user_index, 0, case.candidates[user_index]) == []
+    case.command(EXACT_REPORTS, c=10000, cycles=2000)
+    case.poll(CHIP_COUNT, ready - 2 + stream_words, cycles=stream_words * (REAL_RATE_GAP + 1))
+    case.stream_finished()
+    case.wait_reports(case.reports_expected() + visited, 10000)
+    case.read(SKIP_COUNT, 0)
+    case.check_idle()
+    case.check_active()
 
 
 def case_pn_wrap():
@@ -878,7 +1056,86 @@ def case_secded():
     case.wait_reports(case.reports_expected(), 5000)
     case.check_slices()
     case.check_idle()
+    back_to_back_passes(case)
     case.finish()
+
+
+def back_to_back_passes(case):
+    """One-symbol passes of a 64-job window, launched one every L cycles."""
+    rng = case.rng
+    lc0 = random_mask(rng)
+    timing_user, probe_user, quiet_user = 8, 9, 10
+    carrier = 0
+    start = 100
+    width = model.SLICES * model.job_chips()
+    length = model.pass_length(1, model.SLICES)
+    mask = random_mask(rng)
+    timing = model.User(mask, start, 63, 0, 2)
+    case.add_user(timing_user, timing, write=False)
+    case.add_user(probe_user, model.User(mask, start, model.SLICES - 1, 0, 3), write=False)
+    case.add_user(quiet_user, model.User(mask, start, 63, 0, 3), write=False)
+    plan = model.search_plan(timing, RING_CHIPS)
+    fill = plan[-1].jobs[0] + length
+
+    # a path half a chip after the delay of slice 0's job in every pass, seen in full at offsets 0
+    # and 1, and a threshold that only those entries exceed, so that each of those jobs sends one
+    # word and every other job none. A slice sends a job's last word only when the scan of its
+    # profile is over, so that word leaves the same number of cycles after its pass's first chip
+    # in every pass. The phases are drawn again until the entries are well apart.
+    while True:
+        paths = [Path(8 * first.jobs[0] + 4, 1.0, number % 2, rng.random() * 2 * math.pi) for number, first in enumerate(plan)]
+        segment = case.segment(lc0, fill, [Transmitter(mask, carrier, paths, seed=71)], 0.5)
+        peaks = []
+        rest = []
+        for number, search_pass in enumerate(model.search_plan(timing, fill)):
+            state = model.pass_state(lc0, search_pass.start, number % 4)
+            words = segment.carriers[carrier][search_pass.start:search_pass.start + search_pass.length]
+            for slot, delay in enumerate(search_pass.jobs):
+                energy, _ = model.slice_profile(words, state, model.Job(mask, delay, slot * model.job_chips(), 0, 0))
+                if slot == 0:
+                    peaks.append(int(energy[number % 2, :2].max()))
+                    energy[number % 2, :2] = 0
+                rest.append(int(energy.max()))
+        if min(peaks) > 1.25 * max(rest):
+            break
+        print("  path and noise entries too close, phases drawn again")
+        del case.link[segment.start:]
+        case.segments.pop()
+    threshold_value = int(math.sqrt(min(peaks) * max(rest)))
+
+    new_time_base(case, lc0, SEARCH_ENABLE)
+    case.set_threshold(2, threshold_value)
+    case.set_threshold(3, (1 << model.ENERGY_BITS) - 1)
+    for index in (timing_user, probe_user, quiet_user):
+        case.add_user(index, case.users[index])
+    case.send(fill)
+
+    # slice 0's PEAK word of each pass one pass length after the last. The last pass is left out,
+    # since no next job shares the slice's profile port with its scan.
+    case.command(PASS_WATCH, timing_user << 1 | carrier, 2 * start, (2 * width) << 16 | model.offsets())
+    candidates = case.search(timing_user, carrier)
+    delays = [(word >> 39) & 0xFFF for word in case.peaks[timing_user]]
+    assert len(delays) == len(plan) and all(delay - 2 * first.jobs[0] in (0, 1) for delay, first in zip(delays, plan)), delays
+    case.merge(timing_user, carrier, candidates)
+    case.wait_searches()
+    case.command(PASS_GAPS, 0, len(plan) - 2, length)
+
+    # no job reaches the threshold: the window's search takes 15 pass lengths more than a search of
+    # its first pass alone, whose time is the fixed cost of a search's start and end
+    tolerance = 2 * AHB_CYCLES
+    case.search(probe_user, carrier)
+    case.command(SPAN_START, 0)
+    case.wait_searches()
+    case.command(SPAN_STOP, 0)
+    case.search(quiet_user, carrier)
+    case.command(SPAN_START, 1)
+    case.wait_searches()
+    case.command(SPAN_STOP, 1)
+    extra = (len(plan) - 1) * length
+    case.command(SPAN_CHECK, 1 | 0 << 8 | 1 << 16, extra - tolerance, extra + tolerance)
+    case.wait_reports(case.reports_expected(), 5000)
+    case.check_slices()
+    case.check_idle()
 
 
 def crowded_paths(case, user, amplitude):
@@ -932,7 +1189,86 @@ def case_backpressure():
     # the burst stalls the second search's jobs, so only the hypotheses are exact
     case.check_slices(busy=False)
     case.check_idle()
+    held_pass_block(case)
     case.finish()
+
+
+def held_pass_block(case):
+    """Job words that wait for credits behind report back-pressure while samples run a ring lap on."""
+    rng = case.rng
+    lc0 = random_mask(rng)
+    user_index, carrier = 8, 0
+    width = model.SLICES * model.job_chips()
+    start = model.BLOCK_CHIPS + 8
+    user = model.User(random_mask(rng), start, 63, 0, 1)
+    case.add_user(user_index, user, write=False)
+    length = model.pass_length(1, model.SLICES)
+    received = case.reports_expected()
+
+    # with the fill, every pass starts in block 2; the stream then takes the count past chip 2,560,
+    # where the table entry of block 2 is written again, but not past the first chip of any pass
+    block = 2
+    fill = model.BLOCK_CHIPS * block + model.search_plan(user, RING_CHIPS)[-1].jobs[0] % model.BLOCK_CHIPS + length
+    written = model.BLOCK_CHIPS * block + RING_CHIPS + start % model.BLOCK_CHIPS
+    early = model.search_plan(user, fill)
+    late = model.search_plan(user, written)
+    assert all(search_pass.start // model.BLOCK_CHIPS == block for search_pass in early)
+    assert all(model.BLOCK_CHIPS * block + RING_CHIPS < written <= search_pass.start + RING_CHIPS for search_pass in early)
+
+    # four strong paths in the first two passes, so that the merge's candidates do not depend on
+    # which passes start after the stream
+    delays = ((start + 1, 0), (start + 3, 1), (start + width + 2, 0), (start + width + 1, 1))
+    paths = [Path(8 * chip, 1.5, antenna, rng.random() * 2 * math.pi) for chip, antenna in delays]
+    segment = case.segment(lc0, written, [Transmitter(user.mask, carrier, paths, seed=61)], 0.7)
+    samples = segment.carriers[carrier]
+
+    # passes 0 to 2 are chosen before the stream, and each later one before or after it, so its
+    # words are allowed for either start and only their least total is counted
+    choices = []
+    for number, (first, second) in enumerate(zip(early, late)):
+        starts = (first.start,) if number <= 2 else (first.start, second.start)
+        choices.append([pass_reports(user_index, user, carrier, 0, samples, lc0, number, first, chip, model.SLICES * number) for chip in starts])
+    fewest = 0
+    for options in choices:
+        if len(options) == 1:
+            for word in options[0][0]:
+                case.expect(word)
+            continue
+        for words, _ in options:
+            for word in words:
+                case.expect(word, kind=ALLOWED)
+        fewest += min(len(words) for words, _ in options)
+    strongest = sorted((candidate for options in choices[:2] for _, candidates in options for candidate in candidates), key=model.Candidate.rank)
+    candidates = strongest[:model.CANDIDATES]
+    later = [candidate for options in choices[2:] for _, found in options for candidate in found]
+    assert all(candidate.energy < candidates[-1].energy for candidate in later), candidates
+
+    # no report is taken while the passes run until the slices hold every job credit, and while
+    # the samples arrive at one word a cycle; then reports are taken in 2% of the cycles until
+    # the waiting jobs have been sent, and after that in every cycle
+    settle = 3000
+    new_time_base(case, lc0, SEARCH_ENABLE)
+    case.set_threshold(1, 0)
+    case.add_user(user_index, user)
+    case.send(fill)
+    case.command(BACKPRESSURE, 2)
+    case.write(SRCH_REQ, (carrier << 8) | user_index)
+    case.searches += 1
+    case.passes += len(early)
+    case.count_jobs(user)
+    case.wait(settle)
+    case.stream(written - fill, 0)
+    case.wait(written - fill + 1000)
+    case.command(BACKPRESSURE, 1, 0, 49)
+    case.wait_reports(received + 24, 20000)
+    case.command(BACKPRESSURE, 0)
+    case.merge(user_index, carrier, candidates)
+    case.wait_searches()
+    case.poll(CHIP_COUNT, written - 1)
+    case.stream_finished()
+    case.wait_reports(case.reports_expected() + fewest, 5000)
+    case.check_slices()
+    case.check_idle()
 
 
 
@@ -1396,6 +1732,14 @@ def case_reset_core():
     case.command(RESET_CUT, ID, 1, 80, cycles=120)
     case.read(ID, ID_VALUE)
 
+    # a core reset falling in each clk cycle of a read of ID, held past the read's end and then for
+    # two cycles alone, in two phases of hclk against clk: the read ends with ERROR, or with OKAY
+    # and the value of ID
+    sweeps = 2
+    for hold in (24, 2):
+        case.command(CORE_RESET_SWEEP, ID, (sweeps << 16) | hold, ID_VALUE, cycles=sweeps * 20 * (60 + hold))
+    case.read(ID, ID_VALUE)
+
     begin(case, lc0, SEARCH_ENABLE)
     for index, user in case.users.items():
         case.add_user(index, user)
@@ -1557,6 +1901,108 @@ def case_reset_ahb():
     case.check_idle()
     case.check_active()
     case.check_fingers([index for index, finger in enumerate(case.fingers) if finger is not None])
+
+    # an AHB reset at each hclk edge of a FINGER_CMD write until it has ended, with the phase of
+    # hclk against clk moving 12 ps from one write to the next: the write is performed once where
+    # its request was raised a whole hclk cycle before the reset, and not where the reset took the
+    # edge that ends the first data-phase cycle. USER_LO and USER_HI differ from the entry at
+    # USER_IDX, so that a write decoded as USER_CMD would show in the table.
+    sweep_index = model.FINGERS - 2
+    assert case.fingers[sweep_index] is None
+    sweep_entry = full_finger(1, 1, 0, 4321, 0x2468).pack()
+    user_entry = case.users[0].pack()
+    user_other = ~user_entry & ((1 << 64) - 1)
+    case.write(USER_LO, user_other & 0xFFFFFFFF)
+    case.write(USER_HI, user_other >> 32)
+    case.write(FINGER_IDX, sweep_index)
+    case.write(FINGER_LO, sweep_entry & 0xFFFFFFFF)
+    case.write(FINGER_HI, sweep_entry >> 32)
+    rounds, edges, hold, slot = 9, 9, 2, 48
+    case.command(AHB_RESET_SWEEP, sweep_index, rounds, (slot << 16) | (hold << 8) | edges, cycles=rounds * edges * slot * 9 // 4)
+    case.read(ID, ID_VALUE)
+    case.read(CTRL, SEARCH_ENABLE)
+    case.read(IRQ_ENABLE, enable)
+    case.read(LC_NEXT_LO, 0xFFFFFFFF)
+    case.read(LC_NEXT_HI, 0x3FF)
+    for index, value in enumerate((case.thresholds[0], 0xABCDE, crossing, 0x0FFFFFFF)):
+        case.read(THR + 4 * index, value)
+    case.read(TRK_LOCK, lock)
+    case.read(ECC_INJECT, 0)
+    case.read(USER_IDX, 0)
+    case.read(USER_LO, user_other & 0xFFFFFFFF)
+    case.read(USER_HI, user_other >> 32)
+    case.read(FINGER_IDX, sweep_index)
+    case.read(FINGER_LO, sweep_entry & 0xFFFFFFFF)
+    case.read(FINGER_HI, sweep_entry >> 32)
+    case.write(USER_CMD, USER_READ)
+    case.read(USER_LO, user_entry & 0xFFFFFFFF)
+    case.read(USER_HI, user_entry >> 32)
+    case.write(FINGER_LO, 0)
+    case.write(FINGER_HI, 0)
+    case.write(FINGER_CMD, FINGER_READ)
+    case.read(FINGER_LO, sweep_entry & 0xFFFFFFFF)
+    case.read(FINGER_HI, sweep_entry >> 32)
+    case.check_active()
+
+    # 20 fingers on each carrier, tracked in block 4, which becomes ready while samples stream at one
+    # word in 20 cycles; the chips continue the time base without a mark
+    block, extra, gap = 4, 290, 19
+    first = len(case.link)
+    assert first < model.block_ready(block) <= first + extra < model.block_ready(block + 1)
+    sample_i, sample_q = received(lc0, first, extra, transmitters, 1.0, 1017)
+    carriers, words = sample_words(sample_i, sample_q)
+    case.link.extend((int(word), 0) for word in words)
+    segment = case.segments[0]
+    segment.carriers = np.concatenate((segment.carriers, carriers), axis=1)
+    command_index, per_carrier = 120, 20
+    free = [index for index, finger in enumerate(case.fingers) if finger is None and index not in (sweep_index, command_index)]
+    loaded = []
+    for carrier in range(2):
+        user = case.users[carrier]
+        for _ in range(per_carrier - sum(1 for finger in case.fingers if finger is not None and finger.carrier == carrier)):
+            position = 8 * (user.start + int(rng.integers(model.job_chips() * (user.jobs + 1))))
+            loaded.append((free.pop(0), full_finger(carrier, carrier, int(rng.integers(2)), position)))
+    case.write(TRK_LOCK, 0)
+    case.load_fingers(loaded)
+    command_entry = full_finger(0, 1, 1, 2 * 4321, 0x1357).pack()
+    command_other = ~command_entry & ((1 << 64) - 1)
+    case.write(FINGER_IDX, command_index)
+    case.write(FINGER_LO, command_entry & 0xFFFFFFFF)
+    case.write(FINGER_HI, command_entry >> 32)
+    case.write(FINGER_CMD, FINGER_WRITE)
+    case.write(FINGER_CMD, FINGER_RELEASE)
+    before = case.reports_expected()
+    tracked = list(case.fingers)
+    for index, finger in enumerate(case.fingers):
+        if finger is not None:
+            case.expect(model.track_visit(tracked, index, block, segment.carriers[finger.carrier], lc0, case.users[finger.user].mask, 0))
+    case.write(CTRL, TRACKER_ENABLE)
+    case.stream(extra, gap)
+
+    # a FINGER_CMD read waits in the core for the group in progress across a two-cycle AHB reset 12
+    # hclk cycles after its address phase; the read of ID, or the write of THR3, in the first cycle
+    # after the reset is performed after the command, and the command once
+    for groups, write in ((1, False), (3, True)):
+        case.wait_reports(before + groups * model.TRACK_SETS, 20000)
+        case.wait(40)
+        case.set_threshold(3, 0x111)
+        case.write(FINGER_LO, command_other & 0xFFFFFFFF)
+        case.write(FINGER_HI, command_other >> 32)
+        case.write(FINGER_IDX, command_index)
+        case.command(AHB_RESET_CUT, FINGER_CMD, FINGER_READ, (2 << 16) | (12 << 8) | 1, cycles=400)
+        if write:
+            case.set_threshold(3, 0x223)
+        else:
+            case.read(ID, ID_VALUE)
+        case.read(THR + 12, case.thresholds[3])
+        case.read(FINGER_LO, command_entry & 0xFFFFFFFF)
+        case.read(FINGER_HI, command_entry >> 32)
+    case.wait_reports(case.reports_expected(), 20000)
+    case.stream_finished()
+    case.fingers = tracked
+    case.read(SKIP_COUNT, 0)
+    case.check_active()
+    case.check_fingers([index for _, (index, _) in zip(range(4), loaded)])
     case.finish()
 
 

@@ -38,6 +38,17 @@ module srch_tb;
   localparam logic [7:0] OP_ERROR = 8'h0f;
   localparam logic [7:0] OP_RESET_WRITE = 8'h10;
   localparam logic [7:0] OP_RESET_CUT = 8'h11;
+  localparam logic [7:0] OP_AHB_RESET_CUT = 8'h20;
+  localparam logic [7:0] OP_AHB_RESET_SWEEP = 8'h21;
+  localparam logic [7:0] OP_CORE_RESET_SWEEP = 8'h22;
+  localparam logic [7:0] OP_SPAN_START = 8'h30;
+  localparam logic [7:0] OP_SPAN_STOP = 8'h31;
+  localparam logic [7:0] OP_SPAN_CHECK = 8'h32;
+  localparam logic [7:0] OP_PASS_WATCH = 8'h33;
+  localparam logic [7:0] OP_PASS_GAPS = 8'h34;
+  localparam logic [7:0] OP_PEAK_START = 8'h40;
+  localparam logic [7:0] OP_PEAK_END = 8'h41;
+  localparam logic [7:0] OP_EXACT_REPORTS = 8'h42;
   localparam logic [7:0] OP_END = 8'hff;
 
   localparam logic [7:0] KIND_EXACT = 8'h01;
@@ -48,10 +59,20 @@ module srch_tb;
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
   localparam logic [11:0] IRQ_STATUS_ADDRESS = 12'h00c;
   localparam logic [11:0] IRQ_ENABLE_ADDRESS = 12'h010;
+  localparam logic [11:0] FINGER_CMD_ADDRESS = 12'h050;
+  localparam logic [11:0] ACTIVE_ADDRESS = 12'h054;
   localparam logic [11:0] SLICE_HYP_ADDRESS = 12'h080;
   localparam logic [11:0] SLICE_BUSY_ADDRESS = 12'h084;
+  localparam logic [11:0] PASS_COUNT_ADDRESS = 12'h0a0;
+  localparam logic [11:0] BUBBLE_COUNT_ADDRESS = 12'h0a4;
   localparam logic [11:0] CYCLE_COUNT_ADDRESS = 12'h0b0;
   localparam logic [11:0] COUNTER_CLEAR_ADDRESS = 12'h0b4;
+
+  // finger commands and the bounds of the reset sweeps
+  localparam logic [31:0] FINGER_WRITE = 32'h0000_0001;
+  localparam logic [31:0] FINGER_RELEASE = 32'h0000_0004;
+  localparam int SWEEP_EDGES = 16;
+  localparam int CUT_OFFSET_LIMIT = 64;
 
   // IRQ_STATUS bit 5 and the edges of the power controller
   localparam logic [31:0] SLICES_ON = 32'h0000_0020;
@@ -72,6 +93,14 @@ module srch_tb;
   localparam int PROBE_RESET_CYCLES = 40;
   localparam int TRAFFIC_WORDS = 4000;
   localparam int TRAFFIC_GAP = 3;
+
+  // peak window
+  localparam logic [31:0] STATUS_SLICES_BUSY = 32'h0000_00f0;
+  localparam logic [3:0] REPORT_POSITION = 4'd3;
+  localparam int SYMBOL_CYCLES = 256;
+
+  // a group of four fingers takes at most 279 + 4 x (11 + 96) = 707 cycles from one group's reports to the next
+  localparam int TRACK_GAP_CYCLES = 1024;
 
   typedef enum logic [1:0] {
     RESPONSE_OKAY,
@@ -189,6 +218,20 @@ module srch_tb;
   logic next_valid;
   logic stream_busy;
 
+  // peak window state, kept by the clk process of the window
+  int peak_clock;
+  logic peak_open;
+  int peak_start_clock;
+  int position_reports;
+  int peak_positions;
+  int peak_position_last;
+  int peak_position_gap;
+  int peak_samples;
+  int peak_sample_last;
+  int peak_sample_shortest;
+  int peak_sample_longest;
+  int peak_stalls;
+
   // requests from the program to the clk process
   logic stream_request;
   int stream_request_words;
@@ -228,6 +271,19 @@ module srch_tb;
   int phase_cycles;
   logic [31:0] probe_status [PROBE_SHIFTS];
   logic [31:0] probe_pending [PROBE_SHIFTS];
+
+  // clk cycles between program steps, and the first PEAK word of slice 0's job in each pass of one search
+  localparam int SPANS = 4;
+  localparam int WATCHED_PASSES = 64;
+  int span_start [SPANS];
+  int span_length [SPANS];
+  logic watch_armed = 1'b0;
+  logic [7:0] watch_source;
+  int watch_first;
+  int watch_pass_width;
+  int watch_job_width;
+  int watch_offset;
+  int watch_time [WATCHED_PASSES];
 
   real clk_period;
   realtime clk_high;
@@ -496,6 +552,32 @@ module srch_tb;
     end
   end
 
+  // peak window: tracker reports and sample words, counted at the same edges as the link checks
+  always @(posedge clk) begin
+    peak_clock++;
+    if (reset_acted && rst_n && rpt_valid && rpt_ready && rpt_data[63:60] == REPORT_POSITION) begin
+      position_reports++;
+      if (peak_open) begin
+        peak_positions++;
+        peak_position_gap = peak_clock - peak_position_last > peak_position_gap ? peak_clock - peak_position_last : peak_position_gap;
+        peak_position_last = peak_clock;
+      end
+    end
+    if (peak_open && smp_valid && !smp_ready) begin
+      peak_stalls++;
+    end
+    if (peak_open && smp_valid && smp_ready) begin
+      if (peak_samples > 0 && peak_clock - peak_sample_last < peak_sample_shortest) begin
+        peak_sample_shortest = peak_clock - peak_sample_last;
+      end
+      if (peak_clock - peak_sample_last > peak_sample_longest) begin
+        peak_sample_longest = peak_clock - peak_sample_last;
+      end
+      peak_samples++;
+      peak_sample_last = peak_clock;
+    end
+  end
+
   // AHB-Lite responses
   always @(posedge hclk) begin
     if (!hresetn) begin
@@ -564,6 +646,72 @@ module srch_tb;
     end
     irq_seen = irq;
   end
+
+  // sampled at the falling edge, so a word seen here is taken at the next rising edge, in cycle clk_cycles + 1
+  always @(negedge clk) begin
+    if (watch_armed && reset_acted && rst_n && rpt_valid === 1'b1 && rpt_ready === 1'b1 && rpt_data[63:60] == 4'd1
+        && rpt_data[59:52] == watch_source) begin
+      watch_offset = int'(rpt_data[50:39]) - watch_first;
+      if (watch_offset >= 0 && watch_offset % watch_pass_width < watch_job_width && watch_offset / watch_pass_width < WATCHED_PASSES
+          && watch_time[watch_offset / watch_pass_width] < 0) begin
+        watch_time[watch_offset / watch_pass_width] = clk_cycles + 1;
+      end
+    end
+  end
+
+  task automatic watch_passes(input logic [7:0] source, input int first, input int pass_width, input int job_width);
+    if (pass_width <= 0 || job_width <= 0) begin
+      fail($sformatf("pass watch with a pass of %0d and a job of %0d half chips", pass_width, job_width));
+    end
+    for (int pass = 0; pass < WATCHED_PASSES; pass++) begin
+      watch_time[pass] = -1;
+    end
+    watch_source = source;
+    watch_first = first;
+    watch_pass_width = pass_width;
+    watch_job_width = job_width;
+    watch_armed = 1'b1;
+  endtask
+
+  task automatic check_pass_gaps(input int first, input int last, input int length);
+    string gaps;
+    int wrong;
+    watch_armed = 1'b0;
+    if (first < 0 || last >= WATCHED_PASSES || last <= first) begin
+      fail($sformatf("pass gaps asked for passes %0d to %0d", first, last));
+    end
+    for (int pass = first; pass <= last; pass++) begin
+      if (watch_time[pass] < 0) begin
+        fail($sformatf("no PEAK word from slice 0 in pass %0d", pass));
+      end
+    end
+    gaps = "";
+    wrong = -1;
+    for (int pass = first; pass < last; pass++) begin
+      gaps = {gaps, $sformatf(" %0d", watch_time[pass + 1] - watch_time[pass])};
+      if (wrong < 0 && watch_time[pass + 1] - watch_time[pass] != length) begin
+        wrong = pass;
+      end
+    end
+    $display("srch_tb: first PEAK words of slice 0 in passes %0d to %0d, gaps%s", first, last, gaps);
+    if (wrong >= 0) begin
+      fail($sformatf("slice 0's first PEAK word of pass %0d came %0d cycles after that of pass %0d, %0d expected", wrong + 1,
+                     watch_time[wrong + 1] - watch_time[wrong], wrong, length));
+    end
+  endtask
+
+  task automatic check_span(input int slot, input int reference, input logic relative, input int low, input int high);
+    int length;
+    if (slot >= SPANS || reference >= SPANS) begin
+      fail($sformatf("span %0d or %0d beyond the %0d the bench keeps", slot, reference, SPANS));
+    end
+    length = relative ? span_length[slot] - span_length[reference] : span_length[slot];
+    $display("srch_tb: span %0d is %0d cycles, %0d against %0d to %0d", slot, span_length[slot], length, low, high);
+    if (length < low || length > high) begin
+      fail($sformatf("span %0d is %0d cycles (%0d over span %0d), outside %0d to %0d", slot, span_length[slot], length,
+                     reference, low, high));
+    end
+  endtask
 
   // bus master
   task automatic ahb_wait_ready();
@@ -746,6 +894,180 @@ module srch_tb;
     ahb_aligned = 1'b1;
   endtask
 
+  // an access with hresetn first low at its edge_number-th hclk edge after the address phase, for cycles cycles, and the
+  // bus aligned for the next access in the first cycle after hresetn rises; phase is the time in ps from the edge that
+  // ends the first data-phase cycle to the next clk edge
+  task automatic ahb_reset_into(input transfer_t transfer, input int edge_number, input int cycles, output logic completed,
+                                output int phase);
+    int request_ps;
+    int period_ps;
+    ahb_start(transfer);
+    request_ps = int'(($realtime - HCLK_DRIVE + 2.0 * HCLK_HALF) * 1000.0);
+    period_ps = int'(clk_period * 1000.0);
+    phase = ((int'(clk_low * 1000.0) - request_ps) % period_ps + period_ps) % period_ps;
+    completed = 1'b0;
+    for (int index = 1; index < edge_number; index++) begin
+      @(posedge hclk);
+      if (data_phase_valid && hreadyout) begin
+        bus_ready = 1'b1;
+        bus_error = hresp;
+        bus_rdata = hrdata;
+        ahb_complete();
+        completed = 1'b1;
+      end
+      #(HCLK_DRIVE);
+    end
+    data_phase_valid = 1'b0;
+    hresetn = 1'b0;
+    repeat (cycles < 1 ? 1 : cycles) @(posedge hclk);
+    #(HCLK_DRIVE);
+    hresetn = 1'b1;
+    ahb_aligned = 1'b1;
+  endtask
+
+  // a command still waiting in the core when hresetn falls
+  task automatic ahb_reset_cut(input logic write, input logic [11:0] address, input logic [31:0] wdata, input int edge_number,
+                               input int cycles);
+    logic completed;
+    int phase;
+    ahb_reset_into(make_transfer(write, address, wdata, RESPONSE_OKAY), edge_number, cycles, completed, phase);
+    if (completed) begin
+      fail($sformatf("%s of 0x%03x completed before hresetn fell at hclk edge %0d of its transfer", direction(write), address,
+                     edge_number));
+    end
+  endtask
+
+  // FINGER_CMD writes of one finger, with hresetn first low at each hclk edge from 1 (the end of the first data-phase
+  // cycle) to last_edge. Four hclk cycles are 1 ps short of nine clk cycles, so a slot of 4 m hclk cycles starts each
+  // write m ps earlier against clk than the one before.
+  task automatic ahb_reset_sweep(input int finger, input int rounds, input int last_edge, input int cycles, input int slot);
+    realtime slot_start;
+    logic completed;
+    int phase;
+    logic [11:0] active_address;
+    string outcome;
+    logic active;
+    realtime longest;
+    int overruns;
+    int performed [SWEEP_EDGES];
+    int finished [SWEEP_EDGES];
+    int earliest [SWEEP_EDGES];
+    int latest [SWEEP_EDGES];
+    if (last_edge < 1 || last_edge >= SWEEP_EDGES) begin
+      fail($sformatf("an AHB reset sweep up to hclk edge %0d, beyond the %0d the bench keeps", last_edge, SWEEP_EDGES - 1));
+    end
+    for (int edge_number = 0; edge_number < SWEEP_EDGES; edge_number++) begin
+      performed[edge_number] = 0;
+      finished[edge_number] = 0;
+      earliest[edge_number] = PHASE_LIMIT;
+      latest[edge_number] = -1;
+    end
+    active_address = ACTIVE_ADDRESS + 12'(4 * (finger / 32));
+    longest = 0.0;
+    overruns = 0;
+    ahb_drain();
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    slot_start = $realtime;
+
+    for (int round = 0; round < rounds; round++) begin
+      for (int edge_number = 1; edge_number <= last_edge; edge_number++) begin
+        while ($realtime > slot_start + HCLK_DRIVE / 2.0) begin
+          slot_start += 2.0 * HCLK_HALF * slot;
+          overruns++;
+        end
+        while ($realtime < slot_start - HCLK_DRIVE / 2.0) begin
+          @(posedge hclk);
+          #(HCLK_DRIVE);
+        end
+        ahb_aligned = 1'b1;
+        ahb_reset_into(make_transfer(1'b1, FINGER_CMD_ADDRESS, FINGER_WRITE, RESPONSE_OKAY), edge_number, cycles, completed,
+                       phase);
+
+        // performed once where the request had crossed before the reset
+        ahb_read(active_address);
+        active = read_data[finger % 32];
+        if (active !== (edge_number >= 2)) begin
+          outcome = active ? "performed, with its request not yet raised" : "lost";
+          fail($sformatf("FINGER_CMD write with hresetn low from hclk edge %0d of its transfer, the first data-phase cycle ending %0d ps before a clk edge, was %s",
+                         edge_number, phase, outcome));
+        end
+        ahb_write(FINGER_CMD_ADDRESS, FINGER_RELEASE);
+        ahb_read(active_address);
+        if (read_data[finger % 32] !== 1'b0) begin
+          fail($sformatf("finger %0d active after its release, so the FINGER_CMD write cut at hclk edge %0d (%0d ps) was performed again",
+                         finger, edge_number, phase));
+        end
+
+        performed[edge_number] += int'(active);
+        longest = $realtime - slot_start > longest ? $realtime - slot_start : longest;
+        finished[edge_number] += completed;
+        earliest[edge_number] = phase < earliest[edge_number] ? phase : earliest[edge_number];
+        latest[edge_number] = phase > latest[edge_number] ? phase : latest[edge_number];
+        slot_start += 2.0 * HCLK_HALF * slot;
+      end
+    end
+    $display("srch_tb: the longest write, reset and checks took %0.1f hclk cycles, and %0d took more than a slot of %0d",
+             longest / (2.0 * HCLK_HALF), overruns, slot);
+    for (int edge_number = 1; edge_number <= last_edge; edge_number++) begin
+      $display("srch_tb: hresetn at hclk edge %0d of a FINGER_CMD write: %0d of %0d performed, %0d completed first, clk edge %0d to %0d ps after the first data-phase cycle",
+               edge_number, performed[edge_number], rounds, finished[edge_number], earliest[edge_number], latest[edge_number]);
+    end
+  endtask
+
+  // reads with rst_n falling offset clk cycles after the address phase, from offset 0 until a read ends before the fall,
+  // each sweep an hclk cycle later than the last against clk; a read ends with ERROR, or OKAY and the expected value
+  task automatic core_reset_sweep(input logic [11:0] address, input logic [31:0] expected, input int sweeps, input int cycles);
+    int start;
+    int offset;
+    int errors;
+    logic cut;
+    for (int sweep = 0; sweep < sweeps; sweep++) begin
+      offset = 0;
+      errors = 0;
+      do begin
+        ahb_drain();
+        wait_hclk(sweep + 1);
+        ahb_start(make_transfer(1'b0, address, 32'h0, RESPONSE_ANY));
+        start = clk_cycles;
+        cut = 1'b0;
+        fork
+          begin
+            wait_until_cycle(start + offset);
+            #(clk_period / 4.0 - CLK_DRIVE);
+            if (data_phase_valid) begin
+              rst_n = 1'b0;
+              irq_enable = 6'd0;
+              cut = 1'b1;
+              wait_until_cycle(clk_cycles + (cycles < 1 ? 1 : cycles));
+              #(clk_period / 4.0 - CLK_DRIVE);
+              rst_n = 1'b1;
+            end
+          end
+          ahb_drain();
+        join
+        if (!read_error && read_data !== expected) begin
+          fail($sformatf("read of 0x%03x with rst_n falling %0d clk cycles after its address phase ended OKAY with %08x, expected ERROR or %08x",
+                         address, offset, read_data, expected));
+        end
+        if (!cut && read_error) begin
+          fail($sformatf("read of 0x%03x got ERROR, though it ended before rst_n fell", address));
+        end
+        errors += int'(cut && read_error);
+        if (cut) begin
+          wait_until_cycle(clk_cycles + SETTLE_CYCLES);
+        end
+        offset++;
+        if (offset > CUT_OFFSET_LIMIT) begin
+          fail($sformatf("a read of 0x%03x lasted past %0d clk cycles", address, CUT_OFFSET_LIMIT));
+        end
+      end while (cut);
+      $display("srch_tb: reads of 0x%03x with rst_n falling at clk cycle 0 to %0d of the transfer, low %0d cycles: %0d ERROR, %0d OKAY",
+               address, offset - 2, cycles, errors, offset - 1 - errors);
+    end
+    ahb_aligned = 1'b0;
+  endtask
+
   task automatic print_figures(input int lanes);
     longint hypotheses;
     longint busy;
@@ -766,6 +1088,140 @@ module srch_tb;
     $display("FIGURE hypothesis_cycles %.2f", real'(busy) / real'(hypotheses));
     $display("FIGURE sustained_hypothesis_cycles %.2f", real'(cycles) / (real'(hypotheses) / 4.0));
     $display("FIGURE lanes %0d", lanes);
+  endtask
+
+  // every expectation of an exact count met, while other reports may still arrive
+  task automatic wait_exact(input int timeout);
+    int start;
+    logic met;
+    start = clk_cycles;
+    do begin
+      met = 1'b1;
+      for (int entry = 0; entry < expect_count; entry++) begin
+        if (expect_memory[entry][199:192] == KIND_EXACT && expect_seen[entry] < int'(expect_memory[entry][15:0])) begin
+          met = 1'b0;
+        end
+      end
+      if (!met && clk_cycles - start >= timeout) begin
+        fail($sformatf("the reports of an exact count still missing after %0d cycles", timeout));
+      end
+      if (!met) begin
+        @(posedge clk);
+        #(CLK_DRIVE);
+      end
+    end while (!met);
+  endtask
+
+  // the window opens once the tracker has reported the given count, with every slice on a job and the samples streaming
+  task automatic peak_start(input int positions, input int timeout);
+    int start;
+    start = clk_cycles;
+    while (position_reports < positions) begin
+      if (clk_cycles - start >= timeout) begin
+        fail($sformatf("%0d tracker position reports after %0d cycles, %0d expected before the peak window", position_reports,
+                       timeout, positions));
+      end
+      @(posedge clk);
+      #(CLK_DRIVE);
+    end
+    ahb_read(STATUS_ADDRESS);
+    if ((read_data & STATUS_SLICES_BUSY) != STATUS_SLICES_BUSY) begin
+      fail($sformatf("STATUS read %08x at the start of the peak window, so not every slice is on a job", read_data));
+    end
+    if (!stream_busy) begin
+      fail("no sample stream at the start of the peak window");
+    end
+    ahb_write(COUNTER_CLEAR_ADDRESS, 32'h1);
+
+    peak_start_clock = peak_clock;
+    peak_positions = 0;
+    peak_position_last = peak_clock;
+    peak_position_gap = 0;
+    peak_samples = 0;
+    peak_sample_last = peak_clock;
+    peak_sample_shortest = WATCHDOG_CYCLES;
+    peak_sample_longest = 0;
+    peak_stalls = 0;
+    peak_open = 1'b1;
+    $display("FIGURE peak_start_ns %.3f", $realtime);
+  endtask
+
+  // the counters run from the clear before the window to each read after it, so they bound the idle cycles inside it
+  task automatic peak_end(input int lanes, input int block_end, input int cycles);
+    int length;
+    int gap;
+    int passes;
+    int bubbles;
+    int hypotheses [4];
+    int busy [4];
+    int cycles_before [4];
+    int cycles_after [4];
+    int allowed;
+    int reading;
+    while (peak_clock < peak_start_clock + cycles) begin
+      @(posedge clk);
+      #(CLK_DRIVE);
+    end
+    peak_open = 1'b0;
+    $display("FIGURE peak_end_ns %.3f", $realtime);
+    length = peak_clock - peak_start_clock;
+
+    // tracker on its block throughout
+    gap = peak_clock - peak_position_last > peak_position_gap ? peak_clock - peak_position_last : peak_position_gap;
+    if (gap > TRACK_GAP_CYCLES) begin
+      fail($sformatf("%0d cycles without a tracker position report in the peak window, at most %0d allowed", gap, TRACK_GAP_CYCLES));
+    end
+    if (position_reports >= block_end) begin
+      fail($sformatf("the tracker's block ended inside the peak window (%0d position reports of %0d)", position_reports, block_end));
+    end
+
+    // samples at the stream's own rate, never held off
+    if (peak_stalls != 0) begin
+      fail($sformatf("smp_ready held off a sample word for %0d cycles in the peak window", peak_stalls));
+    end
+    if (!stream_busy) begin
+      fail("the sample stream ended inside the peak window");
+    end
+    if (peak_clock - peak_sample_last > peak_sample_longest) begin
+      peak_sample_longest = peak_clock - peak_sample_last;
+    end
+    if (peak_samples < 2 || peak_sample_shortest != stream_gap + 1 || peak_sample_longest > stream_gap + 1) begin
+      fail($sformatf("%0d sample words in the peak window %0d to %0d cycles apart, one every %0d expected", peak_samples,
+                     peak_sample_shortest, peak_sample_longest, stream_gap + 1));
+    end
+
+    // every slice on a job but for the lane fill of each pass of four jobs (lanes - 1 cycles) and the bubbles, and a
+    // hypothesis finished every 256 / lanes job-busy cycles, within one symbol
+    for (int slice = 0; slice < 4; slice++) begin
+      ahb_read(CYCLE_COUNT_ADDRESS);
+      cycles_before[slice] = int'(read_data);
+      ahb_read(SLICE_HYP_ADDRESS + 12'(8 * slice));
+      hypotheses[slice] = int'(read_data);
+      ahb_read(SLICE_BUSY_ADDRESS + 12'(8 * slice));
+      busy[slice] = int'(read_data);
+      ahb_read(CYCLE_COUNT_ADDRESS);
+      cycles_after[slice] = int'(read_data);
+    end
+    ahb_read(PASS_COUNT_ADDRESS);
+    passes = int'(read_data);
+    ahb_read(BUBBLE_COUNT_ADDRESS);
+    bubbles = int'(read_data);
+    for (int slice = 0; slice < 4; slice++) begin
+      reading = cycles_after[slice] - cycles_before[slice];
+      allowed = (passes + 1) * (lanes - 1) + bubbles + reading;
+      if (cycles_after[slice] - busy[slice] > allowed) begin
+        fail($sformatf("slice %0d was on a job for %0d of %0d cycles, at most %0d idle allowed for %0d passes and %0d bubbles", slice,
+                       busy[slice], cycles_after[slice], allowed, passes, bubbles));
+      end
+      if (hypotheses[slice] * (SYMBOL_CYCLES / lanes) < busy[slice] - SYMBOL_CYCLES - bubbles - reading) begin
+        fail($sformatf("slice %0d finished %0d hypotheses in %0d job-busy cycles, one every %0d cycles expected", slice,
+                       hypotheses[slice], busy[slice], SYMBOL_CYCLES / lanes));
+      end
+      $display("srch_tb: peak window, slice %0d: %0d job-busy cycles of %0d, %0d hypotheses", slice, busy[slice], cycles_after[slice],
+               hypotheses[slice]);
+    end
+    $display("srch_tb: peak window of %0d cycles: %0d passes, %0d bubbles, %0d tracker reports at most %0d cycles apart, %0d samples",
+             length, passes, bubbles, peak_positions, gap, peak_samples);
   endtask
 
   // the wake_irq run, which has no case program
@@ -1292,10 +1748,49 @@ module srch_tb;
         OP_RESET_WRITE: begin
           core_reset(int'(c), 1'b1, a[11:0], b);
         end
+        OP_AHB_RESET_CUT: begin
+          ahb_reset_cut(c[0], a[11:0], b, int'(c[15:8]), int'(c[23:16]));
+        end
+        OP_AHB_RESET_SWEEP: begin
+          ahb_reset_sweep(int'(a[6:0]), int'(b), int'(c[7:0]), int'(c[15:8]), int'(c[31:16]));
+        end
+        OP_CORE_RESET_SWEEP: begin
+          core_reset_sweep(a[11:0], c, int'(b[31:16]), int'(b[15:0]));
+        end
         OP_RESET_CUT: begin
           ahb_start(make_transfer(1'b0, a[11:0], 32'h0, RESPONSE_ERROR));
           repeat (int'(b)) @(posedge hclk);
           core_reset(int'(c), 1'b0, 12'h0, 32'h0);
+        end
+        OP_SPAN_START: begin
+          if (a >= 24'(SPANS)) begin
+            fail($sformatf("span %0d beyond the %0d the bench keeps", a, SPANS));
+          end
+          span_start[a] = clk_cycles;
+        end
+        OP_SPAN_STOP: begin
+          if (a >= 24'(SPANS)) begin
+            fail($sformatf("span %0d beyond the %0d the bench keeps", a, SPANS));
+          end
+          span_length[a] = clk_cycles - span_start[a];
+        end
+        OP_SPAN_CHECK: begin
+          check_span(int'(a[7:0]), int'(a[15:8]), a[16], int'(signed'(b)), int'(signed'(c)));
+        end
+        OP_PASS_WATCH: begin
+          watch_passes(a[7:0], int'(b), int'(c[31:16]), int'(c[15:0]));
+        end
+        OP_PASS_GAPS: begin
+          check_pass_gaps(int'(a), int'(b), int'(c));
+        end
+        OP_PEAK_START: begin
+          peak_start(int'(a), int'(c));
+        end
+        OP_PEAK_END: begin
+          peak_end(int'(a), int'(b), int'(c));
+        end
+        OP_EXACT_REPORTS: begin
+          wait_exact(int'(c));
         end
         OP_END: begin
           ahb_drain();
@@ -1340,6 +1835,18 @@ module srch_tb;
     stream_request = 1'b0;
     stream_request_words = 0;
     stream_request_gap = 0;
+    peak_clock = 0;
+    peak_open = 1'b0;
+    peak_start_clock = 0;
+    position_reports = 0;
+    peak_positions = 0;
+    peak_position_last = 0;
+    peak_position_gap = 0;
+    peak_samples = 0;
+    peak_sample_last = 0;
+    peak_sample_shortest = 0;
+    peak_sample_longest = 0;
+    peak_stalls = 0;
     ready_mode = 2'd0;
     ready_period = 0;
     data_phase = '0;
