@@ -6,6 +6,12 @@ synth = "build/srch_slice/1_synth.v"
 odb = "build/srch_slice/6_final.odb"
 gds = "build/srch_slice/6_final.gds"
 
+# power at peak load, over the window of the top's workload in which every lane of the slice is busy
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/srch_slice_func.sdc"]

@@ -13,6 +13,13 @@ synth = "build/srch_top/1_synth.v"
 odb = "build/srch_top/6_final.odb"
 gds = "build/srch_top/6_final.gds"
 
+# power at peak load, over the workload's window with all four slices searching, the tracker on a block of 128
+# fingers and samples at the real rate
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/srch_top_func.sdc"]
