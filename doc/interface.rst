@@ -3,7 +3,7 @@ Interface
 
 Baotou-SRCH has two levels. ``srch_top`` runs on the always-on rail VDD and is the block that chip integration instantiates. ``srch_slice`` runs on the switched rail VDDS and is placed four times inside it as ``u_slice0`` to ``u_slice3``. The ports, registers, report words and table entries of both levels are given here. The algorithms behind the results are in the plan, under Function.
 
-All core logic runs on ``clk``. The AHB-Lite slave runs on ``hclk``. Every register resets synchronously, except the flops of the ``rst_n`` synchroniser (two stages, and two copies that follow the second one edge later and gate ``smp_ready`` and ``rpt_valid``).
+All core logic runs on ``clk``. The AHB-Lite slave runs on ``hclk``. Every register resets synchronously, except the flops of the ``rst_n`` synchroniser (two stages, and two copies that follow the second one edge later and gate ``smp_ready`` and ``rpt_valid``). The AHB handshake's request, address, write-data and read-data registers and the slave's synchronisers of the acknowledge and the core's readiness take no reset, so that neither reset cuts a handshake short.
 
 Top-level ports
 ---------------
@@ -273,9 +273,9 @@ The order of the internal events (dispatcher enable, isolation request, clamps, 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
 
-A transfer starts in a cycle with ``hsel``, ``hready`` and ``htrans[1]`` high (NONSEQ or SEQ). ``haddr[1:0]`` is ignored. The slave takes 32-bit transfers only (``hsize`` = 2). Any other size gets a two-cycle ERROR response. Every register lives in the ``clk`` domain. A transfer is carried across by a four-phase handshake and takes about eight ``hclk`` cycles, during which ``hreadyout`` is low. Write data is taken in the first data-phase cycle. A read returns the register's value in the ``clk`` cycle in which the core performs the access. Addresses that no register uses read zero and ignore writes, with an OKAY response.
+A transfer starts in a cycle with ``hsel``, ``hready`` and ``htrans[1]`` high (NONSEQ or SEQ). ``haddr[1:0]`` is ignored. The slave takes 32-bit transfers only (``hsize`` = 2). Any other size gets a two-cycle ERROR response. Every register lives in the ``clk`` domain. A transfer is carried across by a four-phase handshake and takes about eight ``hclk`` cycles, during which ``hreadyout`` is low. Write data is taken when the request goes to the core, so the master must hold it through the wait states, as AHB-Lite requires. A read returns the register's value in the ``clk`` cycle in which the core performs the access. Addresses that no register uses read zero and ignore writes, with an OKAY response.
 
-An access that the slave takes while it sees the core domain in reset gets the two-cycle ERROR response and changes nothing. One that a core reset cuts into also gets ERROR, and it may or may not have been performed before the reset. An access in the first cycles after the core leaves reset waits with ``hreadyout`` low and completes with OKAY. A write to USER_CMD or FINGER_CMD completes only when the command has finished, so a read right after it sees the result. A FINGER_CMD write waits for the tracker group in progress, which can include a replay that waits for a pass on its carrier to end, so it can hold ``hreadyout`` low for up to about 2,000 ``clk`` cycles.
+An access that the slave takes while it sees the core domain in reset gets the two-cycle ERROR response and changes nothing. One that a core reset cuts into ends with OKAY only if the core performed it before the reset, a read then with the value read. Any other gets ERROR, and a write that gets ERROR may or may not have been performed. An access in the first cycles after the core leaves reset waits with ``hreadyout`` low and completes with OKAY. A write to USER_CMD or FINGER_CMD completes only when the command has finished, so a read right after it sees the result. A FINGER_CMD write waits for the tracker group in progress, which can include a replay that waits for a pass on its carrier to end, so it can hold ``hreadyout`` low for up to about 2,000 ``clk`` cycles.
 
 Registers
 ---------
@@ -490,7 +490,7 @@ Where two requests can meet on one resource, the outcome is as follows. Edges of
      - Outcome
    * - ring buffer of one carrier
      - sample write, pass read, tracker replay read
-     - One access a cycle. A queued write goes first when no reader holds the buffer, when three words are queued, or when the word at the head has waited 4,096 cycles, and then the reader loses that cycle as a bubble. A write never overwrites a chip that a chosen or running pass, or a replay, has still to read, and waits instead.
+     - One access a cycle. A queued write goes first when no reader holds the buffer, when three words are queued, or when the word at the head has waited 4,096 cycles, and then the reader loses that cycle as a bubble. A write never overwrites a chip that a chosen or running pass, or a replay, has still to read, and waits instead. From a tracker block's first group until its last group's replay ends, the write of chip 256 B + 2,048 waits too.
    * - ring buffer of one carrier
      - pass launch and tracker replay
      - A replay is granted only while no pass reads the buffer, and a pass is launched only while no replay holds or requests it, so a replay and a launch that are ready in the same cycle go replay first. A pass and a replay on different buffers run together.
@@ -592,7 +592,31 @@ The two resets are independent, and each may be applied alone at any time. No po
 
 After ``rst_n`` rises, the core leaves reset two ``clk`` edges later and ``smp_ready`` rises at the next edge. Software then writes CTRL, the thresholds, TRK_LOCK and the fingers, and arms LC_NEXT. Searching and tracking resume at the first armed mark.
 
-``hresetn`` resets the AHB slave alone: ``hreadyout`` goes high, ``hresp`` to OKAY, ``hrdata`` to zero and ``irq`` low until its synchroniser has refilled. The core domain and every register of the map keep their state. A transfer in the first cycle after ``hresetn`` rises is accepted, and it waits until the core side has dropped the acknowledge of any earlier access. An access whose request had reached the core before ``hresetn`` asserted is performed there once, a table command included, and one whose request had not is not performed. No access is performed twice.
+``hresetn`` resets the AHB slave alone: ``hreadyout`` goes high, ``hresp`` to OKAY, ``hrdata`` to zero and ``irq`` low until its synchroniser has refilled. The core domain and every register of the map keep their state. A transfer in the first cycle after ``hresetn`` rises is accepted, and it waits until the core side has dropped the acknowledge of any earlier access. Whether an access that ``hresetn`` cuts into is performed depends on the ``hclk`` edge at which ``hresetn`` is first seen low, counted from the edge A at which the slave accepts the transfer, and on how long before A the previous transfer ended (the edge at which the master saw its ``hreadyout`` high). An access that is performed is performed once, a table command included, and its response is lost. No access is performed twice. A synchroniser that resolves late can move each edge one later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Previous transfer ended
+     - Not performed
+     - Either
+     - Performed once
+   * - at A - 3 or earlier, or no previous transfer
+     - A + 1 or earlier
+     - none
+     - A + 2 or later
+   * - at A - 2
+     - A + 1 or earlier
+     - A + 2
+     - A + 3 or later
+   * - at A - 1
+     - A + 2 or earlier
+     - A + 3
+     - A + 4 or later
+   * - at A (back to back)
+     - A + 3 or earlier
+     - A + 4
+     - A + 5 or later
 
 Each slice has its own synchronous reset from the power controller, asserted in the sleep sequence and held while the slices are off. During wake the slices see 18 clock edges with their resets asserted, and their clamps open one edge before the release, so every slice register is reset before its clamp opens. A slice reset clears the slice's job queue and gives it four peak credits, and resets the top's job credits for that slice to two.
 

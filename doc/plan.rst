@@ -92,7 +92,7 @@ A pass takes the next J jobs of one search, at most four, and gives job i of the
 
    L = 256 N + J * ``LANES``/4 - 1
 
-and P is the largest count with P = d_0 modulo 256, P + L at most W, and P at least W minus the chips written since time valid. The dispatcher waits until such a P exists. It chooses the next pass up to 256 chips before the current one ends, with W at that moment, and no sooner than 16 cycles after the current pass was launched, because the pass states for the slices stand in one register until every slice has taken them with the first chip. A carrier that has a tracker block pending is not chosen. The jobs of the chosen pass are sent one a cycle, and the launch waits until 128 cycles after the last job word, so that the slices have slewed their masks. A sample write never overtakes the oldest chip that a chosen or running pass, or a replay, has still to read. The write queue fills and ``smp_ready`` falls instead. This matters only when samples arrive far faster than the real rate. Job i of the pass skips i * ``LANES``/4 chips, so that every job starts on its own symbol boundary. Passes alternate between the carriers whenever both have work, and a carrier's searches run in queue order. Before the broadcast starts, the top steps the block-table entry of P forward to P, eight steps a cycle. A block never spans the short-PN hold, so plain steps are exact. The pass block, bits 12 to 8 of P, comes from the same entry.
+and P is the largest count with P = d_0 modulo 256, P + L at most W, and P at least W minus the chips written since time valid. The dispatcher waits until such a P exists. It chooses the next pass up to 256 chips before the current one ends, with W at that moment, and no sooner than 16 cycles after the current pass was launched, because the pass states for the slices stand in one register until every slice has taken them with the first chip. A carrier that has a tracker block pending is not chosen. The jobs of the chosen pass are sent one a cycle, and the launch waits until 128 cycles after the last job word, so that the slices have slewed their masks. A sample write never overtakes the oldest chip that a chosen or running pass, or a replay, has still to read. The write queue fills and ``smp_ready`` falls instead. The same holds for the chips of a tracker block (Tracker). This matters only when samples arrive far faster than the real rate. Job i of the pass skips i * ``LANES``/4 chips, so that every job starts on its own symbol boundary. Passes alternate between the carriers whenever both have work, and a carrier's searches run in queue order. Before the broadcast starts, the top steps the block-table entry of P forward to P, eight steps a cycle. A block never spans the short-PN hold, so plain steps are exact. The pass block, bits 12 to 8 of P, is taken from the same entry when the stepping starts and stays with the pass's job words.
 
 Broadcast
 ~~~~~~~~~
@@ -130,7 +130,7 @@ Tracker
 
 A finger's state is one entry of the finger table (interface document, Finger entry) and one bit of a 128-bit active register, which a core reset clears. The entry holds the user index, carrier, antenna, position in eighth chips (0 to 16,383), miss count and the energy given at assignment. Early and late energies are not kept from one visit to the next.
 
-Once per 256-chip block of each carrier, the tracker visits every active finger of that carrier in index order, in groups of four (``TRACK_SETS``), one group for each replay of the block. For each finger of a group it reads the entry, fetches the user's mask from the user table and slews it into one of four despreader sets. It then replays the block's 262 chips from the ring buffer, with the code states of the block's table entry, and finally writes every entry of the group back and sends one report for each. Block B is ready when W reaches 256 B + 262. The tracker keeps one waiting block for each carrier. When the next block of a carrier becomes ready before the waiting one has started, the waiting one is skipped and counted. From the start of a block's first group until its last group's visits end, the carrier's block is pending, and the dispatcher neither chooses nor launches a pass on that carrier. When CTRL bit 1 falls during a block, the group in progress finishes and the rest of the block is dropped without a skip count.
+Once per 256-chip block of each carrier, the tracker visits every active finger of that carrier in index order, in groups of four (``TRACK_SETS``), one group for each replay of the block. For each finger of a group it reads the entry, fetches the user's mask from the user table and slews it into one of four despreader sets. It then replays the block's 262 chips from the ring buffer, with the code states of the block's table entry, which the tracker copies in the block's first group, and finally writes every entry of the group back and sends one report for each. Block B is ready when W reaches 256 B + 262. The tracker keeps one waiting block for each carrier. When the next block of a carrier becomes ready before the waiting one has started, the waiting one is skipped and counted. From the start of a block's first group until its last group's visits end, the carrier's block is pending, and the dispatcher neither chooses nor launches a pass on that carrier. Until the last group's replay has ended, the write of chip 256 B + 2,048 of that carrier waits, so that every group replays the block's own chips. At one sample word a cycle this can hold ``smp_ready`` low for over 20,000 cycles with 128 fingers on one carrier, and for as long as report back-pressure stalls the block's groups. When CTRL bit 1 falls during a block, the group in progress finishes and the rest of the block is dropped without a skip count.
 
 A finger at position D has integer delay D_i = D >> 3 and fraction f = D modulo 8. It processes the 256 code chips from t_0, the smallest multiple of 4 with t_0 + D_i at least 256 B + 1, with its user's mask slewed by D_i as in a search. The early and late samples of code chip t lie at eighth-chip positions 8 (t + D_i) + f - 4 and + 4. A sample at position p is interpolated between half chips m = p >> 2 and m + 1 as x[m] (4 - r) + x[m + 1] r, with r = p modulo 4. The despread values of four consecutive code chips (a Walsh chip) are summed coherently, squared and added over the 64 Walsh chips into E (early) and L (late), 24 bits each.
 
@@ -740,7 +740,7 @@ Peak load is all slices searching with every lane busy, while the tracker runs 1
      - VDD
      - 2.4 mW
 
-The static drop limit of 3% at 1.25 times peak power is 2.4% at peak. Since the drops of the two levels add, it is shared as 0.5% inside the slice and 1.9% in the top. The top's 1.9% binds both rails there: VDDS from the bumps to the slice's pins and VDD from the bumps to the top's cells. The slice's grid has M5 and M6 straps at 2.7 um pitch, twice the kit's density, to keep its own drop within 0.5%. The top's grid has rails on M1 and M2 and straps on M5 and M6 where it has cells, and M7 (16.2 um pitch, since M7 also carries every top wire that crosses a slice), M8 and M9 (8.4 um pitch) carry VDD, VDDS and VSS over the whole strip, so VDD reaches the channels and port bands and VDDS crosses the stretch beside it. Static IR has not been analysed yet.
+The static drop limit of 3% at 1.25 times peak power is 2.4% at peak. Since the drops of the two levels add, it is shared as 0.5% inside the slice and 1.9% in the top. The top's 1.9% binds both rails there: VDDS from the bumps to the slice's pins and VDD from the bumps to the top's cells. The slice's grid has M5 and M6 straps at 2.7 um pitch, twice the kit's density, to keep its own drop within 0.5%. The top's grid has rails on M1 and M2 and straps on M5 and M6 where it has cells, and M7 (16.2 um pitch, since M7 also carries every top wire that crosses a slice), M8 and M9 (8.4 um pitch) carry VDD, VDDS and VSS over the whole strip, so VDD reaches the channels and port bands and VDDS crosses the stretch beside it. Power and static IR are taken over the peak-load window of the ``workload`` run (Verification) at both levels, and the top takes each slice at the slice's own figure from that window.
 
 Bumps stand on a 50 um array centred on the strip. Each bump is modelled by the M9 straps of its net that cross its 20 um pad. The array has floor((W - 20) / 50) + 1 = 2 columns and floor((H - 20) / 50) + 1 = 15 rows, at x = 20.36 and 70.36 um and y = 13.555 + 50 j um. A row over a slice carries VDDS and VSS, and a row over the stretch VDD and VSS, in a checkerboard, so the first floorplan has 10 VDDS, 5 VDD and 15 VSS bumps. The few VDD bumps over the stretch are the weak point of the grid, since VDDS shares M8 and M9 with VDD there. The bump sites are tabled in the integration document.
 
@@ -759,25 +759,25 @@ Besides the cases' own checks, the bench holds every run to the link rules: ``rp
    * - Run
      - Checks
    * - ``workload``
-     - searches of one to three symbols on both carriers during a tracker block of 128 fingers, past the first ring wrap, exact per-slice counters, and the throughput figures
+     - searches of one to three symbols on both carriers during a tracker block of 128 fingers, past the first ring wrap, exact per-slice counters, and the throughput figures, then a peak-load window of 4,096 cycles (every slice searching with every lane busy, the tracker on a block of 128 fingers, samples at the real rate) whose ``peak_start_ns`` and ``peak_end_ns`` give the power window
    * - ``reset_core``
-     - a core reset alone in mid-traffic, an access cut by it, a write in the first cycle after it, searching from the next armed mark, a load disarmed by a core reset, a half-written long-code state, and an unarmed mark
+     - a core reset alone in mid-traffic, an access cut by it, a write in the first cycle after it, searching from the next armed mark, a load disarmed by a core reset, a half-written long-code state, an unarmed mark, and reads of ID with ``rst_n`` falling at every ``clk`` cycle of the transfer
    * - ``reset_ahb``
-     - an AHB reset alone while samples stream and a search runs, a transfer in its first cycle, refused sizes, unused addresses and register read-back
+     - an AHB reset alone while samples stream and a search runs, a transfer in its first cycle, refused sizes, unused addresses and register read-back, FINGER_CMD writes with ``hresetn`` first low at each ``hclk`` edge of the transfer over stepped phases, and a FINGER_CMD read command waiting for a tracker group across ``hresetn``, followed by a read of ID or a write of THR3 in the first cycle after it
    * - ``sleep``
      - sleep during a pass, wake, the first power-up with ``pm_vdds_ok`` late, requests that fall with it, and a core reset while the slices are off
    * - ``one_carrier``
      - searches of up to four symbols on one carrier while samples stream, write bubbles, the long write wait and a full search queue
    * - ``backpressure``
-     - report back-pressure during a four-slice peak burst, and write bubbles
+     - report back-pressure during a four-slice peak burst, write bubbles, and the pass block of every PEAK word of a one-symbol search whose job words wait behind back-pressure while samples rewrite the block's table entry
    * - ``secded``
-     - single and double errors on both carriers
+     - single and double errors on both carriers, and one-symbol passes back to back: slice 0's PEAK words exactly L cycles apart over 15 passes, and a 64-job search 15 L longer than a one-pass search
    * - ``pn_wrap``
      - a search whose first code chip has delayed count 32,512 at d = 300, and tracked fingers replaying a block that starts at short-PN count 0
    * - ``job_boundary``
      - a path between two jobs, the second antenna beside a finger, a stronger candidate in a later batch, replacement of the weakest finger, and paths at both ends of a 64-job window
    * - ``tracker``
-     - a finger on a path sending Walsh indices other than 0 over seven blocks, the move rule, and a release after three misses
+     - a finger on a path sending Walsh indices other than 0 over seven blocks, the move rule, a release after three misses, and 24 and 12 fingers with samples at one word a cycle past chip 2,048, the second with report back-pressure, each POSITION word as the model gives it from the block's own chips and code states
    * - ``finger_turns``
      - the finger table's order of service: with AHB commands pending at the end of each candidate's scan, a block that became ready during the merge's assignments goes before the next candidate, so that each carrier's block visits exactly the fingers assigned by then
 
@@ -820,6 +820,26 @@ A case is three files in ``tests/cases/NAME/``, read with ``$readmemh``. ``sampl
      - core reset as 06, then an AHB write of b to address a in the first cycle that the core can take it
    * - 11
      - AHB read of address a, with ``rst_n`` falling b ``hclk`` cycles into it for c ``clk`` cycles; the read must get ERROR
+   * - 20
+     - AHB access to address a (a write of b if c bit 0 is set) with ``hresetn`` low from ``hclk`` edge c[15:8] of the transfer for c[23:16] cycles; the access must not have completed before, and the next command's access goes in the first cycle after ``hresetn`` rises
+   * - 21
+     - b rounds of FINGER_CMD writes of finger a, with ``hresetn`` first low at each ``hclk`` edge from 1 (the end of the first data-phase cycle) to c[7:0] for c[15:8] cycles, each write in a slot of c[31:16] ``hclk`` cycles so that its phase against ``clk`` steps; ACTIVE must show the finger for edge 2 or later and not for edge 1, and a release must clear it
+   * - 22
+     - b[31:16] sweeps of reads of address a with ``rst_n`` low for b[15:0] ``clk`` cycles from 0, 1, 2 and more cycles after the address phase, until a read ends before the fall; each read ends with ERROR, or OKAY and c
+   * - 30, 31
+     - start or stop timer a
+   * - 32
+     - timer a[7:0] (less timer a[15:8] if a[16] is set) must lie within b to c cycles
+   * - 33
+     - time the first PEAK word of each pass from source a, delays counted from b, with c[31:16] half chips a pass and c[15:0] a job
+   * - 34
+     - the timed first PEAK words of passes a to b must follow exactly c cycles apart
+   * - 40
+     - open the peak window once a tracker POSITION reports have arrived (failing after c cycles), with every slice busy and the samples streaming, and print ``peak_start_ns``
+   * - 41
+     - close the peak window after c cycles, print ``peak_end_ns``, and check that every slice kept all a lanes busy, that the tracker reported throughout with block b still running, and that every sample word was accepted at the stream's rate
+   * - 42
+     - wait until every expectation of an exact count is met, failing after c cycles
    * - FF
      - end: check the report expectations and print BENCH PASS
 
