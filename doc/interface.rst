@@ -697,7 +697,7 @@ Every functional slice input is registered inside the slice, and every output co
      - 2 each
      - scan chains, ``scan_out`` tied low in the RTL
 
-The job link runs on credit. The slice holds two jobs. After reset the top holds two job credits, and it spends one for each job word sent. The slice returns a credit when a job has sent its last peak word. The peak link runs on credit too. The top holds a four-word queue for each slice, and the slice starts with four peak credits after reset. The top returns a credit when the merge takes a word from the queue.
+The job link runs on credit. After reset the top holds two job credits, and it spends one for each job word sent. The slice returns a job's credit once the job is past its last chip, while a later job holds the slice's other queue entry and at most one earlier job is still finishing, and otherwise when the job has sent its last peak word. The slice therefore holds at most four jobs, and the top has both credits back only once the slice is empty. The peak link runs on credit too. The top holds a four-word queue for each slice, and the slice starts with four peak credits after reset. The top returns a credit when the merge takes a word from the queue.
 
 A job starts at the first ``bc_first`` whose pass id equals the job's. The job word must reach the slice at least 128 cycles before that chip, because the slice slews the job's masks in that time, and after the ``bc_first`` of the pass four passes before its own, because the pass id has two bits. ``bc_state`` must hold the pass's states from the cycle of ``bc_first`` until the slice has registered them. The dispatcher sends the jobs of the next pass during the current one, so back-to-back passes lose no cycle to it.
 

@@ -114,7 +114,7 @@ The transform is the 64-point Hadamard transform of each lane's 64 Walsh chips,
 
 on I and Q alike, built as in "Comparison of Initial Cell Search Algorithms for W-CDMA Systems", section 5.1: the first stage pairs points n and n + 32, each later stage halves the distance, the upper output is the sum and the lower the difference. No result is rounded. Energy is E[k] = Y_I[k]^2 + Y_Q[k]^2, and the best of 64 is the largest E with the lowest k on ties.
 
-A lane's profile entry is the sum of its best energies over the N symbols, and its Walsh index is that of the last symbol. Entry ``LANES`` * slot + lane holds {walsh[33:28], energy[27:0]}, where slot is the job's queue entry. The first symbol writes the entry and every later symbol adds to it. After the last symbol the slice scans the job's entries. Offset k of antenna a is a peak when its energy exceeds the threshold, exceeds the energy at offset k - 1 (if any) and is at least the energy at offset k + 1 (if any), both of the same antenna. Peaks leave antenna 0 first, each antenna in increasing offset, the last word marked ``last``. A job without a peak sends one word with ``empty`` and ``last``, which is zero apart from the tag and those two bits. The scan reads the profile only when a peak credit is free and the accumulation leaves the port idle, so peaks wait in the profile and the slice buffers one outgoing word. The slice returns the job's credit when the last word has left.
+A lane's profile entry is the sum of its best energies over the N symbols, and its Walsh index is that of the last symbol. Entry ``LANES`` * slot + lane holds {walsh[33:28], energy[27:0]}, where slot is the job's number since the slice's reset, modulo 4. The first symbol writes the entry and every later symbol adds to it. After the last symbol the slice scans the job's entries. Offset k of antenna a is a peak when its energy exceeds the threshold, exceeds the energy at offset k - 1 (if any) and is at least the energy at offset k + 1 (if any), both of the same antenna. Peaks leave antenna 0 first, each antenna in increasing offset, the last word marked ``last``. A job without a peak sends one word with ``empty`` and ``last``, which is zero apart from the tag and those two bits. The scan reads the profile only when a peak credit is free and the accumulation leaves the port idle, so peaks wait in the profile and the slice buffers one outgoing word. A job's credit returns once the job is past its last chip, while a later job holds the other queue entry and at most one earlier job is still finishing. Otherwise it returns when the job's last word has left, so the top has both credits back only once the slice is empty. The slice therefore holds at most four jobs: two queue entries with their masks, delays and skips, and the thresholds and tags of up to four jobs, oldest first, beside their profile regions. With the credit back after the last chip, the job word of the pass after next arrives in time for passes of one symbol (L = 263 cycles at 8 lanes).
 
 Each slice finishes one hypothesis (one lane's symbol) every 256/``LANES`` cycles while its job's chips stream without bubbles. ``st_hyp`` pulses for every hypothesis. ``st_busy`` is high from a job's first transform read to its last.
 
