@@ -3,7 +3,8 @@ read_db $::env(IN)
 set block [ord::get_db_block]
 
 # the slice fills the width of the top's core, the 90.72 um strip less its margins and the snap of its pins to the
-# top's tracks; its core height gives 53% starting utilisation of cells and macros
+# top's tracks; its core height gives 53% starting utilisation of cells and macros, up to the 430 rows of the outline
+# fixed at RTL freeze, which later RTL fills more densely instead of lengthening the strip past its area goals
 set width 89.586
 set row 0.27
 set margin_x 0.54
@@ -14,9 +15,10 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set core_width [expr {$width - 2 * $margin_x}]
-set core_height [expr {ceil($area / 0.53 / $core_width / $row) * $row}]
+set core_height [expr {min(ceil($area / 0.53 / $core_width / $row), 430) * $row}]
 set height [expr {$core_height + 2 * $margin_y}]
-puts [format "slice outline %.2f x %.2f um for %.0f um2 of cells and macros" $width $height $area]
+puts [format "slice outline %.2f x %.2f um for %.0f um2 of cells and macros, %.1f%% of the core" $width $height $area \
+  [expr {100 * $area / $core_width / $core_height}]]
 
 # the core stands back from the edge so that the outer rails keep their vias
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" \
