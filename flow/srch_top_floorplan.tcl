@@ -36,7 +36,9 @@ set stretch [expr {ceil($outside / $row) * $row}]
 # grow by whole rows, fewest rows first, until every slice edge stands at least 0.45 um from the nearest strap on
 # the top's side and no strap runs across an edge. The straps are those of flow/srch_top_pdn.tcl: 0.288 um wide,
 # 2.7 um apart, VDD centred 0.513 um above the core's south edge and VSS 0.384 um above it. (r18's slice, 0.54 um
-# shorter than r17's, left slice 3's north edge 0.099 um under a strap whatever the stretch.)
+# shorter than r17's, left slice 3's north edge 0.099 um under a strap whatever the stretch.) The stretch may give up
+# one row of its 40% to the search, since one more row of a channel or band can cost the strip ten (release 1.4's
+# cells: 755.73 um against 753.03 um, and the strip's area goal allows 755.07 um).
 set strap_pitch 2.7
 set strap_half 0.144
 set strap_centres [list [expr {$margin_y + 0.513}] [expr {$margin_y + 0.513 + 0.384}]]
@@ -71,7 +73,7 @@ for {set total 0} {$total <= 40 && !$found} {incr total} {
         set channel_23 [expr {$channel + $rows_23 * $row}]
         set channel_01 [expr {$channel + $rows_01 * $row}]
         if {$channel_23 > 12.0 || $channel_01 > 12.0} continue
-        set stretch [expr {$needed + $rows_stretch * $row}]
+        set stretch [expr {$needed + ($rows_stretch - 1) * $row}]
         set slice3 $band_south
         set slice2 [expr {$slice3 + $slice_height + $channel_23}]
         set slice1 [expr {$slice2 + $slice_height + $stretch}]
@@ -85,7 +87,7 @@ if {!$found} {
   error "no floorplan within 40 rows of the least keeps every slice edge 0.45 um from the M6 straps"
 }
 puts [format "rows added for the slice edges' clearance from the M6 straps: %d in the south band, %d in channel 2-3, %d in the stretch (%.2f um needed), %d in channel 0-1" \
-  $rows_band $rows_23 $rows_stretch $needed $rows_01]
+  $rows_band $rows_23 [expr {$rows_stretch - 1}] $needed $rows_01]
 set height [expr {$slice0 + $slice_height + $band}]
 puts [format "top outline %.2f x %.2f um (%.2f to 1), stretch %.2f um for %.0f um2 of cells and %.0f um2 of memories" \
   $width $height [expr {$height / $width}] $stretch $cell_area $memory_area]
