@@ -102,7 +102,7 @@ A pass reads one chip a cycle. The read data passes the wrapper's register, the 
 Slice
 ~~~~~
 
-The slice holds two jobs in a queue. It takes its oldest queued job at the first ``bc_first`` with the job's pass id, counts off ``skip`` valid chips and then despreads 256 N chips. While the job waits, the slice slews its masks to the job's delay. Lane k, for k below ``LANES``/2, serves antenna 0 and offset k, and lane k + ``LANES``/2 serves antenna 1 and offset k. For code chip t (t = 0 at the job's first chip, received chip n), lane (a, k) takes the sample of antenna a at half chip k modulo 2 of received chip n + k/2 rounded down. With the codes of chip n slewed by d (the job's delay), the despread value is
+The slice queues two job words. It takes its oldest queued job at the first ``bc_first`` with the job's pass id, counts off ``skip`` valid chips and then despreads 256 N chips. While the job waits, the slice slews its masks to the job's delay. Lane k, for k below ``LANES``/2, serves antenna 0 and offset k, and lane k + ``LANES``/2 serves antenna 1 and offset k. For code chip t (t = 0 at the job's first chip, received chip n), lane (a, k) takes the sample of antenna a at half chip k modulo 2 of received chip n + k/2 rounded down. With the codes of chip n slewed by d (the job's delay), the despread value is
 
    y_I = x_I a_I + x_Q a_Q,  y_Q = x_Q a_I - x_I a_Q
 
