@@ -71,7 +71,7 @@ Results
    * - power-cycle simulation on the final netlists (third invocation)
      - ``BENCH PASS`` and ``POWER PASS`` in all three cases: ``sleep`` (27 resets, every reset flop known), ``power_cycle`` (14) and ``power_load`` (9). In the second invocation the three cases had run on the netlist of the first ECO, before the ECO stage was rebuilt, which the Makefile of ``01dfabf`` no longer allows
    * - static IR across the levels (``ir-sum``)
-     - VDDS 0.198% + 1.756% = 1.954%, VSS 0.124% + 1.714% = 1.838%, VDD 1.174% at peak, against 3% at 1.25 times peak
+     - VDDS 0.198% + 1.756% = 1.954%, VSS 0.124% + 1.714% = 1.838%, VDD 1.174% at the workload run's average power (not at peak load), against 3%
    * - own measurements
      - SLVT 14.2% (slice) and 10.7% (top) of cells; slice ``clk`` skew 48.2 ps, insertion 274.3 ps; bump assignment passes (7 VDD, 8 VDDS, 15 VSS)
    * - UPF check on the final netlist

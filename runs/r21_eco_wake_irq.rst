@@ -86,7 +86,7 @@ Sign-off and own checks
    * - own measurements (``make wake-irq-own``)
      - SLVT 10.8% (6,223 of 57,860 cells), bump assignment passes, new flops' clock arrival passes
    * - IR across the levels
-     - VDDS 0.198% + 1.756% = 1.954%, VSS 0.124% + 1.714% = 1.838%, VDD 1.174% at peak (147.1 mW with the slices), against 3% at 1.25 times peak, as release 1.1
+     - VDDS 0.198% + 1.756% = 1.954%, VSS 0.124% + 1.714% = 1.838%, VDD 1.174% at the workload run's average power (147.1 mW with the slices, not at peak load), against 3%, as release 1.1
    * - hand-off (``make wake-irq-handoff``)
      - views of both levels with the changed top, 11 read-back sessions pass; pin order north 67, south 66, west 118
 

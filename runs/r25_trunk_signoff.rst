@@ -57,7 +57,7 @@ Sign-off and own checks
    * - UPF check, bumps, SLVT share
      - pass; pass; 14.2% and 11.3%
      - pass; pass; 14.2% and 10.8%
-   * - static IR at peak
+   * - static IR at the workload run's average power (not at peak load)
      - VDDS 1.9537%, VSS 1.8328%, VDD 1.1501%
      - VDDS 1.954%, VSS 1.838%, VDD 1.174%
 

@@ -104,7 +104,7 @@ Release 1.2 is r20's slice and r21's top (the figures of r22). r25 is the routed
      - 14.2% and 10.8%
      - 14.2% and 11.3%
      - 0.4% and 1.1%
-   * - static IR at peak, levels added (``make ir-sum``)
+   * - static IR at the workload run's average power (not at peak load), levels added (``make ir-sum``)
      - VDDS 1.954%, VSS 1.838%, VDD 1.174%
      - VDDS 1.9537%, VSS 1.8328%, VDD 1.1501%
      - VDDS 1.9361%, VSS 1.8156%, VDD 1.1484%

@@ -83,7 +83,7 @@ Release 1.3 is the design and flow of commit `514e898`, with the records and doc
 
 The recorded runs of the same invocation (`runs/signoff.csv`) ended `SIGNOFF PASS srch_slice: 27 passed` and `SIGNOFF PASS srch_top: 28 passed`, with `lock` not applicable, since no locked limits stood beside that clone.
 
-The project's own checks pass on r27's final netlists and databases: the scan shift through all thirteen chains, the four-state reset check on the RTL and the netlist, the four power-cycle cases (`sleep`, `power_cycle`, `power_load`, `wake_irq`), flat timing at both corners (setup +10.2 ps, hold +3.1 ps at FF, `clk` skew 85.4 ps), the UPF check, static IR at peak (VDDS 1.936%, VSS 1.816%, VDD 1.148%), the SLVT share (0.4% and 1.1%) and the bumps. `make handoff` rebuilt the hand-off views, and OpenROAD and OpenSTA read them back in 11 sessions.
+The project's own checks pass on r27's final netlists and databases: the scan shift through all thirteen chains, the four-state reset check on the RTL and the netlist, the four power-cycle cases (`sleep`, `power_cycle`, `power_load`, `wake_irq`), flat timing at both corners (setup +10.2 ps, hold +3.1 ps at FF, `clk` skew 85.4 ps), the UPF check, static IR at the whole workload run's average power (VDDS 1.936%, VSS 1.816%, VDD 1.148%; not at peak load), the SLVT share (0.4% and 1.1%) and the bumps. `make handoff` rebuilt the hand-off views, and OpenROAD and OpenSTA read them back in 11 sessions.
 
 The release's targets, judged by `make release-targets` against the bounds that release 1.2's baseline gave:
 
@@ -111,7 +111,7 @@ Release 1.2 is release 1.1 plus ECO `wake_irq`, on the design and flow of commit
 | `srch_slice` | `SIGNOFF PASS srch_slice: 29 passed` | routed database of r20 |
 | `srch_top-wake_irq` | `SIGNOFF PASS srch_top-wake_irq: 31 passed` | release 1.1's routed top of r20 with ECO `wake_irq` (r21) |
 
-On the ECO's final netlist the scan shift passes through all eleven chains of the top, the new flops counted in chain 0. The four-state reset check passes, and so do the four power-cycle cases with their check of bit 5 and `irq` across sleep and wake. The UPF check passes, as does flat timing at both corners but for the `clk` skew. Static IR at peak is VDDS 1.954%, VSS 1.838% and VDD 1.174%, as in release 1.1. The flat `clk` skew stays in `signoff/pending`, at 193.0 ps.
+On the ECO's final netlist the scan shift passes through all eleven chains of the top, the new flops counted in chain 0. The four-state reset check passes, and so do the four power-cycle cases with their check of bit 5 and `irq` across sleep and wake. The UPF check passes, as does flat timing at both corners but for the `clk` skew. Static IR at the whole workload run's average power is VDDS 1.954%, VSS 1.838% and VDD 1.174%, as in release 1.1. The flat `clk` skew stays in `signoff/pending`, at 193.0 ps.
 
 Release 1.2 is rebuilt from its own commit. Commit `013511e` is the last that carries the ECO:
 
@@ -134,7 +134,7 @@ Release 1.1 is the design and flow of commit `01dfabf`, with the records and doc
 
 The acceptance results of the statement of work pass on the released databases:
 - the four-state power-cycle simulation of the final netlists, in three cases
-- static IR on all rails: VDDS 1.954%, VSS 1.838% and VDD 1.174% at peak, so at most 2.44% at 1.25 times peak against 3%
+- static IR on all rails: VDDS 1.954%, VSS 1.838% and VDD 1.174% at the whole workload run's average power, against 3% (not measured at peak load)
 - the scan shift through all thirteen chains
 
 `make handoff` builds the released views. One item stays in `signoff/pending`, a target of the project's own that no sign-off check measures: the flat `clk` skew, 192.9 ps against 88.9 ps.
@@ -161,7 +161,7 @@ Every item still pending at the release, with its figure and cause (`signoff/pen
 | `srch_top:drc` | 2 markers of V7.M7.EN.1 | the power grid's M7 strap ends at the core's east edge with a V7 via |
 | `flat_timing` | setup -69.6 ps, hold -28.3 ps, `clk` skew 314.8 ps against 88.9 ps | as above; slices 0 and 3 routed 70 ps after the top's mean |
 
-The acceptance results of the statement of work pass on the released databases: the four-state power-cycle simulation of the final netlists (three cases) and static IR on both rails (VDDS 1.96%, VSS 1.79% and VDD 1.15% at peak, so at most 2.45% at 1.25 times peak against 3%). `make handoff` builds the released views.
+The acceptance results of the statement of work pass on the released databases: the four-state power-cycle simulation of the final netlists (three cases) and static IR on both rails (VDDS 1.96%, VSS 1.79% and VDD 1.15% at the whole workload run's average power, against 3%, not measured at peak load). `make handoff` builds the released views.
 
 r18's top is not released in its place either, though all three power-cycle cases pass on it and its setup and hold are the best so far: its sign-off run fails on routing and electrical, and a release from r18 waits for those two items. r17's top is not released in its place, though its sign-off run is the better one (27 checks passed and none failed, against r14's 26 passed and four failed): two of the three power-cycle cases fail on it, which r14's databases pass, so the released acceptance results would not hold. The build folder now holds r18's databases; the release's views are built again from commit `7bce208`.
 
