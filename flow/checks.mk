@@ -170,8 +170,24 @@ RELEASE_FLAT ?= $(CHECKS)/flat/flat_slow.log
 release_targets = python3 scripts/release_targets.py --reports $(RELEASE_REPORTS) --top-run $(RELEASE_TOP_RUN) \
   --clock-cells $(RELEASE_CHECKS)/srch_top.clock_cells.tsv --flat $(RELEASE_FLAT)
 
-release-targets: clock-cells-srch_top
-	$(release_targets) | tee $(RELEASE_CHECKS)/release_targets.log
+# release 1.2's power was averaged over the whole workload run as it then stood, while sign-off now counts the peak
+# window, so the power targets are judged on runs of each level's power check over that same stretch: from the start
+# of the workload to the end of release 1.2's part of it (FIGURE base_end_ns)
+AVERAGE := build/signoff-average
+.PHONY: power-average
+power-average: power-average-srch_slice power-average-srch_top
+
+$(AVERAGE)/%.toml: signoff/%.toml
+	@mkdir -p $(@D)
+	sed -e 's/^from_ns = "peak_start_ns"$$/from_ns = 0/' -e 's/^to_ns = "peak_end_ns"$$/to_ns = "base_end_ns"/' $< > $@
+	grep -q '^from_ns = 0$$' $@ && grep -q '^to_ns = "base_end_ns"$$' $@
+
+power-average-%: $(AVERAGE)/%.toml
+	signoff run -j $(THREADS) $< --only power --out $(AVERAGE)/$*
+	grep -q '"power_mw"' $(AVERAGE)/$*/report.json
+
+release-targets: clock-cells-srch_top power-average
+	$(release_targets) --power-reports $(AVERAGE) | tee $(RELEASE_CHECKS)/release_targets.log
 
 baseline_command = make release-baseline RELEASE_SOURCE=$(RELEASE_SOURCE) RELEASE_REPORTS=$(RELEASE_REPORTS) \
   RELEASE_TOP_RUN=$(RELEASE_TOP_RUN) RELEASE_FLAT=$(RELEASE_FLAT)

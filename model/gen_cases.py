@@ -108,6 +108,7 @@ PASS_GAPS = 0x34
 PEAK_START = 0x40
 PEAK_END = 0x41
 EXACT_REPORTS = 0x42
+BASE_END = 0x43
 END = 0xFF
 
 # expectation kinds
@@ -875,6 +876,9 @@ def case_workload():
     case.fingers = tracked
     case.check_active()
     case.check_fingers([0, 1, model.FINGERS - 1])
+
+    # the end of the part that release 1.2's power was averaged over
+    case.command(BASE_END)
     peak_load(case, segment, transmitters, block)
     case.finish()
 

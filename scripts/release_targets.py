@@ -11,12 +11,15 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--baseline", action="store_true", help="write the bounds from these inputs, which are release 1.2's")
 parser.add_argument("--bounds", type=pathlib.Path, default=pathlib.Path("scripts/release_targets.json"))
 parser.add_argument("--reports", type=pathlib.Path, default=pathlib.Path("build/signoff"), help="folder of both sign-off runs")
+parser.add_argument("--power-reports", type=pathlib.Path, default=None,
+                    help="folder of both levels' power runs over the window that the bounds were measured on; default --reports")
 parser.add_argument("--top-run", default="srch_top", help="name of the top's sign-off run")
 parser.add_argument("--clock-cells", type=pathlib.Path, default=pathlib.Path("build/dft/release/srch_top.clock_cells.tsv"))
 parser.add_argument("--flat", type=pathlib.Path, default=pathlib.Path("build/dft/flat/flat_slow.log"))
 parser.add_argument("--limits", type=pathlib.Path, default=pathlib.Path("signoff/srch_top.limits.toml"))
 parser.add_argument("--generated", default="", help="the make command that ran this one, for the bounds file")
 args = parser.parse_args()
+power_reports = args.power_reports or args.reports
 
 SLICES = 4
 TREE_KINDS = ("buffer", "inverter", "clock_gate", "other")
@@ -29,8 +32,8 @@ class Unreadable(Exception):
     pass
 
 
-def read_report(level):
-    path = args.reports / level / "report.json"
+def read_report(level, folder):
+    path = folder / level / "report.json"
     try:
         report = json.loads(path.read_text())
     except (OSError, ValueError) as error:
@@ -49,7 +52,7 @@ def figure(report, name):
 
 
 def read_table(level):
-    path = args.reports / level / "power" / "instances.tsv"
+    path = power_reports / level / "power" / "instances.tsv"
     rows = {}
     try:
         with open(path, newline="") as table:
@@ -72,13 +75,21 @@ def srams(rows, path):
 
 # each level's files, read once when a target first needs them
 reports = {}
+power_runs = {}
 tables = {}
 
 
 def report_of(level):
     if level not in reports:
-        reports[level] = read_report(level)
+        reports[level] = read_report(level, args.reports)
     return reports[level]
+
+
+# power, leakage and the power table come from the runs over the bounds' window
+def power_of(level):
+    if level not in power_runs:
+        power_runs[level] = read_report(level, power_reports)
+    return power_runs[level]
 
 
 def table_of(level):
@@ -110,13 +121,13 @@ def setup_ss_ps(level):
 
 
 def cell_leakage(level):
-    path = args.reports / levels[level] / "power" / "instances.tsv"
+    path = power_reports / levels[level] / "power" / "instances.tsv"
     count = len(srams(table_of(levels[level]), path))
-    return figure(report_of(levels[level]), "leakage_power_mw") - SRAM_LEAKAGE_MW * count
+    return figure(power_of(levels[level]), "leakage_power_mw") - SRAM_LEAKAGE_MW * count
 
 
 def slice_power():
-    return figure(report_of("srch_slice"), "power_mw")
+    return figure(power_of("srch_slice"), "power_mw")
 
 
 # the SRAMs at their allotment, as sign-off counts them at the top
@@ -125,7 +136,7 @@ def allotment():
         shares = tomllib.loads(args.limits.read_text())["power"]["macro_mw"]
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
         raise Unreadable(f"{args.limits}: no power.macro_mw ({error})")
-    path = args.reports / args.top_run / "power" / "instances.tsv"
+    path = power_reports / args.top_run / "power" / "instances.tsv"
     total = 0.0
     for name, row in srams(table_of(args.top_run), path).items():
         if row[0] not in shares:
@@ -134,20 +145,23 @@ def allotment():
     return round(total, 6)
 
 
-# the top's run names the figure at which it counted each slice, which a later run of the slice would not match
+# the top's power run names the figure at which it counted each slice, that of one of the slice's runs, which a later
+# run of the slice would not match
 def counted_slice_power():
-    path, report = report_of(args.top_run)
+    path, report = power_of(args.top_run)
     notes = report.get("checks", {}).get("power", {}).get("notes", [])
     found = [float(value) for note in notes for value in re.findall(r"srch_slice counts with the ([0-9.]+) mW", note)]
     if len(found) != 1:
         raise Unreadable(f"{path}: no note of the slices' power in the power check")
-    if abs(found[0] - slice_power()) > 0.005:
-        raise Unreadable(f"{path}: slices counted at {found[0]} mW, but the slice run gives {slice_power():.4f} mW")
-    return slice_power()
+    runs = {figure(report_of("srch_slice"), "power_mw"), figure(power_of("srch_slice"), "power_mw")}
+    if all(abs(found[0] - value) > 0.005 for value in runs):
+        raise Unreadable(f"{path}: slices counted at {found[0]} mW, but the slice's runs give "
+                         + " and ".join(f"{value:.4f}" for value in sorted(runs)) + " mW")
+    return found[0]
 
 
 def top_own_power():
-    return figure(report_of(args.top_run), "power_mw") - SLICES * counted_slice_power() - allotment()
+    return figure(power_of(args.top_run), "power_mw") - SLICES * counted_slice_power() - allotment()
 
 
 def read_clock_cells():
@@ -204,6 +218,15 @@ def measure():
 
 def details():
     lines = []
+    for level in ("slice", "top"):
+        try:
+            path, report = power_of(levels[level])
+            notes = report.get("checks", {}).get("power", {}).get("notes", [])
+            window = [note for note in notes if "counted from" in note]
+            lines.append(f"{level} power {figure((path, report), 'power_mw'):.4f} mW from {path}: "
+                         f"{window[0] if window else 'no window note'}")
+        except Unreadable:
+            pass
     try:
         total, by_kind = tree_power()
         lines.append(f"top's clk tree {total:.4f} mW: " +
@@ -211,14 +234,14 @@ def details():
     except Unreadable:
         pass
     try:
-        top_power = figure(report_of(args.top_run), "power_mw")
+        top_power = figure(power_of(args.top_run), "power_mw")
         lines.append(f"top power_mw {top_power:.4f} = {SLICES} x {counted_slice_power():.4f} (slices) + {allotment():.4f} "
                      f"(SRAM allotments) + {top_own_power():.4f} mW (own)")
     except Unreadable:
         pass
     for level in ("slice", "top"):
         try:
-            path = args.reports / levels[level] / "power" / "instances.tsv"
+            path = power_reports / levels[level] / "power" / "instances.tsv"
             found = srams(table_of(levels[level]), path)
             leakage = sorted({f"{row[0]} {row[3]:.4f} mW" for row in found.values()})
             lines.append(f"{level} SRAM leakage in the power table: {len(found)} SRAMs, {', '.join(leakage)}")
@@ -240,13 +263,13 @@ if args.baseline:
                      "databases and flat timing; not edited by hand",
         "command": " ".join(shlex.quote(word) for word in ["python3", *sys.argv]),
         "baseline": {
-            "top_power_mw": figure(report_of(args.top_run), "power_mw"),
+            "top_power_mw": figure(power_of(args.top_run), "power_mw"),
             "slice_power_counted_mw": counted_slice_power(),
             "top_sram_allotment_mw": allotment(),
             "top_tree_power_by_kind_mw": {kind: {"cells": count, "power_mw": power}
                                           for kind, (count, power) in tree_kinds.items()},
-            "slice_leakage_power_mw": figure(report_of("srch_slice"), "leakage_power_mw"),
-            "top_leakage_power_mw": figure(report_of(args.top_run), "leakage_power_mw"),
+            "slice_leakage_power_mw": figure(power_of("srch_slice"), "leakage_power_mw"),
+            "top_leakage_power_mw": figure(power_of(args.top_run), "leakage_power_mw"),
             "sram_leakage_mw": SRAM_LEAKAGE_MW,
             **figures,
         },

@@ -49,6 +49,7 @@ module srch_tb;
   localparam logic [7:0] OP_PEAK_START = 8'h40;
   localparam logic [7:0] OP_PEAK_END = 8'h41;
   localparam logic [7:0] OP_EXACT_REPORTS = 8'h42;
+  localparam logic [7:0] OP_BASE_END = 8'h43;
   localparam logic [7:0] OP_END = 8'hff;
 
   localparam logic [7:0] KIND_EXACT = 8'h01;
@@ -1791,6 +1792,9 @@ module srch_tb;
         end
         OP_EXACT_REPORTS: begin
           wait_exact(int'(c));
+        end
+        OP_BASE_END: begin
+          $display("FIGURE base_end_ns %.3f", $realtime);
         end
         OP_END: begin
           ahb_drain();
