@@ -356,7 +356,7 @@ IR drop
 
 The statement of work allows a static drop of 3% on VDD and on VDDS at 1.25 times peak-load power, which is 2.4% at peak. The drops of the two levels add, so the limit is shared between them in the levels' limits files: 0.5% inside the slice, from its pins to its cells, and 1.9% in the top, from the bumps to the top's cells and to the slices' pins. The top's share binds both rails there and the ground. Peak load is all slices searching with every lane busy, while the tracker runs 128 fingers and samples stream in. The SRAMs are taken at the statement of work's powers (2.0 mW per ``fakeram_256x64``, 1.2 mW per ``fakeram7_128x64`` and 4.0 mW per ``fakeram7_2048x39``), and each slice at the power of its own sign-off run, so every figure below is an estimate.
 
-.. list-table:: Static drop at peak, final databases (r14)
+.. list-table:: Static drop at peak load, over the workload's peak window, final databases (r28)
    :header-rows: 1
 
    * - Level
@@ -367,18 +367,18 @@ The statement of work allows a static drop of 3% on VDD and on VDDS at 1.25 time
    * - slice
      - 0.5%
      - 0.625%
-     - 26.9 mW each
-     - VDDS 0.170% (1.19 mV), VSS 0.125% (0.88 mV)
+     - 31.3 mW each
+     - VDDS 0.144% (1.0 mV), VSS 0.165% (1.15 mV)
    * - top
      - 1.9%
      - 2.375%
-     - 148.0 mW with the four slices
-     - VDDS 1.793% (12.5 mV), VSS 1.669% (11.7 mV), VDD 1.146% (8.02 mV)
+     - 163.0 mW with the four slices
+     - VDDS 2.053% (14.4 mV), VSS 1.997% (14.0 mV), VDD 1.166% (8.16 mV), over the top's share on VDDS and VSS
    * - block
      - 2.4%
      - 3.0%
      - 
-     - VDDS 1.962%, VSS 1.794%, VDD 1.146% at peak, at most 2.45% at 1.25 x peak
+     - VDDS 2.197%, VSS 2.162%, VDD 1.166% at peak, at most 2.75% at 1.25 x peak
 
 The drop ahead of the bumps, in the package and the chip's own grid, is not part of these shares and is chip integration's to budget.
 

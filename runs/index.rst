@@ -386,5 +386,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 57,032
      - r27_release_1_3
+   * - release 1.4's first build from an empty folder (r28)
+     - slice
+     - sign-off
+     - +10.07
+     - 0
+     - +5.11
+     - 0
+     - 0
+     - 5,845
+     - r28_release_1_4_first_build
+   * - release 1.4's first build from an empty folder (r28)
+     - top
+     - sign-off
+     - +10.06
+     - 0
+     - -0.11
+     - 0
+     - 0
+     - 57,141
+     - r28_release_1_4_first_build
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

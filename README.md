@@ -10,7 +10,9 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-Release 1.3 is built and signed off: the top's clock as a designed trunk, and power recovery at both levels, with the function of release 1.2. Its databases are r27's (`runs/r27_release_1_3.rst`): one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of commit `514e898` with an empty build folder gave `SIGNOFF PASS srch_slice: 27 passed` and `SIGNOFF PASS srch_top: 28 passed`. Every own check passes but `make release-targets`, which meets 8 of the release's 9 targets. The one it misses, the latest `clk` arrival (492.0 ps against 450 ps), stands in `signoff/pending` after four attempts. The table's figures come from r27 unless a row names another run. The release's `--release` runs are in the Release 1.3 section below.
+Release 1.3 is the signed-off release: the design and flow of commit `514e898`, whose databases are r27's (`runs/r27_release_1_3.rst`). Main carries the work of release 1.4 on top of it, which is not signed off yet: four repairs at the ports of `srch_top` (the AHB crossing under each reset alone, tracker blocks that keep their chips and code states, PEAK words with their own pass block, one-symbol passes back to back), each with a bench test that fails on release 1.3's RTL, power and static IR counted over a peak-load window of the `workload` run, and the specification's corrections. Its first build from an empty folder, r28 at commit `6ba6a93` (`runs/r28_release_1_4_first_build.rst`), gave `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF FAIL srch_top`, on a hold miss of 0.109 ps at one port path and on the top's share of the static drop at peak. The power-cycle simulation fails in three of its four cases, and flat `clk` skew, the latest arrival and the slice's power target are missed. Each miss stands in `signoff/pending` with its figure. The section Release 1.4 below gives r28's figures. The table's figures come from r27, release 1.3, unless a row names another run.
+
+Release 1.4's first build did not pass, so nothing of it is released. Release 1.3's databases are rebuilt from commit `514e898`.
 
 - ECO `wake_irq` is rolled into the source. `rtl/top/srch_regs.sv`, `tb/srch_tb.sv` and `tests/power/srch_power_x.sv` carry the ECO's three patches, the `reset_ahb` case reads IRQ_ENABLE and IRQ_STATUS with bit 5 (`model/gen_cases.py`), both design files run the `wake_irq` test, and the power-cycle simulation runs it as a fourth case. The bench is release 1.2's and was not edited during the release.
 - Release 1.2's power is the release's baseline (`runs/r22_power_baseline.rst`), and the bounds of the release's targets are computed from it (`scripts/release_targets.json`). `make signoff` ends with `make release-targets`, which holds both levels' sign-off reports, the top's tree power and the flat timing to them, and `make leakage`.
@@ -33,7 +35,7 @@ Release 1.3 is built and signed off: the top's clock as a designed trunk, and po
 | Outline | about 8 to 1; slice at most 10,600 um2, top at most 68,500 um2 (goals at RTL freeze) | slice 89.59 x 116.64 um (10,449 um2); top 90.72 x 753.03 um (68,315 um2, 8.30 to 1); `goals` passes at both levels (r27) | sign-off `goals`, floorplan check |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | both routed within them with no router violation; sign-off `routing` and `drc` pass at both levels (r27) | `runs/r27_release_1_3.rst` |
 | Slew and clock-pin slew (sign-off `electrical`, `clocks`) | 320 ps, 60 ps at TT | both checks pass at both levels; worst clock-pin slew 52.9 ps at the top, 30.9 ps in the slice (r27) | `runs/r27_release_1_3.rst` |
-| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | r27: slice VDDS 0.198%, VSS 0.124% at 26.5 mW; top VDDS 1.738%, VSS 1.692%, VDD 1.148% at 141.3 mW with the slices; added, VDDS 1.936%, VSS 1.816% and VDD 1.148% at peak (estimates that rest on the SRAM powers) | `make ir-sum`, `runs/r27_release_1_3.rst` |
+| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | r28, at peak load (the workload's peak window): slice VDDS 0.144%, VSS 0.165% at 31.30 mW; top VDDS 2.053%, VSS 1.997% (over the top's 1.9%, pending), VDD 1.166% at 162.97 mW; added, VDDS 2.197%, VSS 2.162%, VDD 1.166%, within 2.4%. r27 was measured at the whole workload's average power only (VDDS 1.936%). Estimates that rest on the SRAM powers | `make ir-sum`, `runs/r27_release_1_3.rst` |
 | Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | passes on r27's final netlists in all four cases (`sleep`, `power_cycle`, `power_load`, `wake_irq`), with every flop that a reset clears known on the first edge after its reset | `make power-cycle`, `runs/r27_release_1_3.rst` |
 | Scan shift through every chain | all chains | passes, two chains in the slice and eleven at the top (r27's stitched netlists) | `make scan-sim` |
 | Mutants | 85% of 30 and 70% of 20 | slice 86.7% and 95%; top 27 of 30 and 19 of 20 (survivors listed under RTL freeze) | sign-off `mutants` |
@@ -59,17 +61,43 @@ Closed:
 - the hand-off (`make handoff`: views for both levels, read back by OpenROAD and OpenSTA, pin order)
 - ECO `wake_irq` on the released top (release 1.2), now rolled into the source
 - release 1.3: the designed trunk, the ECO's window step, flavour recovery at both levels, one clean invocation of `make signoff`, and the `--release` runs (r27); the flat `clk` skew, open since release 1.0, is met (85.4 ps)
+- release 1.4's RTL repairs and their bench tests (in the `reset_ahb`, `reset_core`, `tracker`, `backpressure` and `secded` runs), which pass on the RTL at 8 and 16 lanes and in gate-level simulation of both levels in r28
+- the peak-load window of the `workload` run, and power and IR at both levels counted over it
+- the specification's corrections: thresholds for one profile entry, peak words between a search end's candidates, a load while time is valid, ECC_INJECT's open values, a miss at a count of 3, VDDS during a wake, and the AHB slave's behaviour under each reset
 
 Open:
 
-- the latest `clk` arrival, 492.0 ps against release 1.3's 450 ps (`signoff/pending`). The trunk's three attempts (r24, r25) and the ECO's window step (r26, r27) missed it. The top's registers are padded to the slices' common arrival, the far slices' gates put out their clock at about 220 to 231 ps, and a slice's own tree adds up to 246 ps after its pin. It needs the slices' pins by about 204 ps or a shorter tree inside the slice.
-- small margins: the slice's setup is +10.02 ps against the release's +10 ps, since the recovery keeps 10 ps and no more, and the top's hold at FF is +3.06 ps.
+- release 1.4 is not signed off. In r28 (commit `6ba6a93`) the top misses hold at FF by 0.109 ps on one path (`scan_in[7]` to `u_slice2/scan_in[0]`, in the functional and shift modes), and its static drop at peak, VDDS 2.053% and VSS 1.997%, exceeds the top's share of 1.9% in the locked limits, while the levels together stay within the statement of work's 2.4% at peak (2.197% and 2.162%). Both stand in `signoff/pending`.
+- the four-state power-cycle simulation fails on r28's netlists in `sleep`, `power_cycle` and `power_load` (`wake_irq` passes): after a wake slice 1's peak data reaches the top unknown and about 1,100 top registers follow. The RTL reset check passes. The cause is not found yet; the slice's new threshold and tag queue and its profile regions, which take no reset, are the first suspects (`signoff/pending`, `power_cycle`).
+- the flat `clk` skew, met in release 1.3 at 85.4 ps, is 102.7 ps in r28 (421.7 to 524.3 ps), with slice 3 at the late end; the slice's RTL grew by 3% and now fills release 1.3's outline at 53.9% starting utilisation (`signoff/pending`, `flat_clock_skew`).
+- the latest `clk` arrival, 524.3 ps in r28 (492.0 ps in release 1.3) against release 1.3's 450 ps (`signoff/pending`). The trunk's three attempts (r24, r25) and the ECO's window step (r26, r27) missed it. The top's registers are padded to the slices' common arrival, and a slice's own tree adds up to about 250 ps after its pin. It needs the slices' pins earlier or a shorter tree inside the slice.
+- release 1.3's slice power target: 26.994 mW in r28 against 26.764 mW, both over release 1.2's part of the workload (`signoff/pending`, `release_slice_power`).
+- small margins: the slice's setup is +10.07 ps and the top's +10.06 ps in r28 against the release's +10 ps, since the recovery keeps 10 ps and no more.
 - the constraints count the port budgets from one register's clock, which each session chooses anew from pin loads alone. A stage that changes clock loads can therefore read its port paths differently from a new session (r26: +10.07 ps in the recovery stage, +7.57 ps after, before registers were kept out of the recovery). The recovery stage's check takes back cells that a new session reads short; the ECO stage's own report session is the figure that counts.
 - the recorded sign-off runs of r27 ran without the locked limits beside the clone, so their `lock` check was not applicable; the `--release` runs compared the lock and passed it.
 - the equivalence checks compare with `scan_en` at 0 only, and the RTL comparison rests on random runs for 106 of the top's 25,802 compare points (release 1.2: 93) and 4 of the slice's 13,337 (r27's notes).
 - the top's mutant survivors 13, 32 and 98 (see RTL freeze). Two searches found no stimulus at the top's ports that reaches them, so no top-level test kills them.
 
 The two reset-gate forms stay as built (NOR2 in the slice, AND2 with a reset driver per module in the top). Each level's power-cycle reset check passes with its own form, and one form for both would change the signed-off slice without changing its function.
+
+Release 1.4 (not signed off)
+----------------------------
+
+Release 1.4 is the work on main after release 1.3. Its first build from an empty folder is r28: one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of commit `6ba6a93` with the locked limits beside it (2 h 23 min). The run record `runs/r28_release_1_4_first_build.rst` gives each repair's cause, fix and test, the tool's lines and the figures against release 1.3.
+
+| Check | r28 |
+|---|---|
+| `srch_slice` sign-off | `SIGNOFF PASS srch_slice: 28 passed` |
+| `srch_top` sign-off | `SIGNOFF FAIL srch_top`: 27 passed, `slack` (hold at FF -0.109 ps, one endpoint) and `ir` (VDDS 2.053%, VSS 1.997% against 1.9%) failed |
+| scan shift, four-state reset check, UPF, bumps, SLVT share, hand-off | pass (SLVT 0.4% and 1.3%) |
+| four-state power-cycle simulation | fails in `sleep`, `power_cycle`, `power_load`; passes in `wake_irq` |
+| flat timing | setup +1.7 ps at SS, hold +5.0 ps at FF; `clk` skew 102.7 ps, failed |
+| static IR at peak, levels added (`make ir-sum`) | VDDS 2.197%, VSS 2.162%, VDD 1.166%, within 2.4% |
+| release 1.3's targets (`make release-targets`, power from `make power-average`) | 6 of 9 met; missed flat skew (102.7 ps), latest arrival (524.3 ps), slice power (26.994 mW) |
+| power at peak in sign-off, slice and top | 31.30 and 162.97 mW |
+| sustained hypothesis interval at 8 lanes (bench) | 46.43 cycles (release 1.3: 47.63) |
+
+`signoff run --release` was not run, since the top is not signed off.
 
 Release 1.3
 -----------
