@@ -153,9 +153,15 @@ module srch_despread (
   end
 
   // four-chip sums of y_i = x_i a_i + x_q a_q and y_q = x_q a_i - x_i a_q
-  // y_i is x_i + x_q where a_i equals a_q and x_i - x_q elsewhere, negated for a_i set, and y_q is the other one, negated for a_q clear
+  // y_i is x_i + x_q where a_i equals a_q and x_i - x_q elsewhere, negated for a_i set, and y_q is the other one, negated for a_q clear.
+  // The sums take the reset although the first chip of each group of four ignores the old sum: synthesis merges that
+  // select into the adder, so an unknown old sum after a wake leaks into the netlist's new one in a four-state
+  // simulation, and from there into the Walsh banks and the peak link
   always_ff @(posedge clk) begin
-    if (accumulate) begin
+    if (!rst_n) begin
+      walsh_i <= '0;
+      walsh_q <= '0;
+    end else if (accumulate) begin
       for (int lane = 0; lane < LANES; lane++) begin
         logic [9:0] pair;
         logic same;
