@@ -15,9 +15,12 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513 -nets {VDD VSS}
-# M7 is the only layer on which the top's signals cross a slice, so its straps stand twice as far apart as those of
-# M8 and M9
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 16.2 -offset 1.0 -nets {VDD VDDS VSS}
+# M7 is the only layer on which the top's signals cross a slice. Its straps take the slices' current down from M8 to
+# the slices' M6 straps, and at peak load their cuts and their spreading held most of the top's drop to the slices:
+# at a pitch of 16.2 um the top dropped 2.05% on VDDS and 2.00% on VSS against its 1.9% (r28), and at 8.1 um a grid
+# rebuilt on r28's floorplan drops 1.67% and 1.54% with the slices' peak power alone. The straps then block about a
+# quarter of M7's tracks over a slice, where r28's global route used 23% of the layer
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 8.1 -offset 1.0 -nets {VDD VDDS VSS}
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 8.4 -offset 1.0 -nets {VDD VDDS VSS}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 8.4 -offset 1.0 -nets {VDD VDDS VSS}
 add_pdn_connect -grid top -layers {M1 M2}
