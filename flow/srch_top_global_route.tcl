@@ -65,7 +65,15 @@ foreach port $::env(TEST_PORTS) {
 # hold repair keeps the same setup margin; r19's first global route ended its setup repair at +10.01 ps, and a hold
 # buffer that the hold repair put on the merge unit's turn register took the worst path to -4.07 ps, so setup is
 # repaired once more after it
+# Paths into a slice keep 25 ps more: after routing, the ECO's clock step moves the slices' pins and the top's
+# registers, whose arrivals set the ports' budgets, by tens of ps against each other (r28: scan_in[7] to slice 2's
+# scan_in[0] read +16.2 ps here and -13.5 ps on the routed wires, the budget's register 26.6 ps earlier and the slice's
+# pin 6.0 ps earlier; the ECO's swaps took it to +0.48 ps, and sign-off, counting the budget from another register,
+# read -0.109 ps). At r28's global route four such paths stood under 25 ps and none between 25 and 35 ps
+set slice_clock_pins [get_pins u_slice*/clk]
+set_clock_uncertainty -hold 33 $slice_clock_pins
 repair_timing -hold -hold_margin 10 -setup_margin 10 -skip_buffer_removal -verbose
+unset_clock_uncertainty -hold $slice_clock_pins
 foreach port $::env(TEST_PORTS) {
   set_case_analysis 0 [get_ports $port]
 }
