@@ -3,8 +3,9 @@ read_db $::env(IN)
 set block [ord::get_db_block]
 
 # the slice fills the width of the top's core, the 90.72 um strip less its margins and the snap of its pins to the
-# top's tracks; its core height gives 53% starting utilisation of cells and macros, up to the 430 rows of the outline
-# fixed at RTL freeze, which later RTL fills more densely instead of lengthening the strip past its area goals
+# top's tracks; its core height gives 53% starting utilisation of cells and macros, up to 434 rows. Release 1.4's RTL
+# filled the 430 rows of the outline fixed at RTL freeze to 54.2% when placed; at 434 rows the slice stays within its
+# area goal (10,546 um2) and the strip within its own (754.65 um, with the stretch giving up its row)
 set width 89.586
 set row 0.27
 set margin_x 0.54
@@ -15,7 +16,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set core_width [expr {$width - 2 * $margin_x}]
-set core_height [expr {min(ceil($area / 0.53 / $core_width / $row), 430) * $row}]
+set core_height [expr {min(ceil($area / 0.53 / $core_width / $row), 434) * $row}]
 set height [expr {$core_height + 2 * $margin_y}]
 puts [format "slice outline %.2f x %.2f um for %.0f um2 of cells and macros, %.1f%% of the core" $width $height $area \
   [expr {100 * $area / $core_width / $core_height}]]
