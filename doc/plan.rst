@@ -740,7 +740,7 @@ Peak load is all slices searching with every lane busy, while the tracker runs 1
      - VDD
      - 2.4 mW
 
-The static drop limit of 3% at 1.25 times peak power is 2.4% at peak. Since the drops of the two levels add, it is shared as 0.5% inside the slice and 1.9% in the top. The top's 1.9% binds both rails there: VDDS from the bumps to the slice's pins and VDD from the bumps to the top's cells. The slice's grid has M5 and M6 straps at 2.7 um pitch, twice the kit's density, to keep its own drop within 0.5%. The top's grid has rails on M1 and M2 and straps on M5 and M6 where it has cells, and M7 (16.2 um pitch, since M7 also carries every top wire that crosses a slice), M8 and M9 (8.4 um pitch) carry VDD, VDDS and VSS over the whole strip, so VDD reaches the channels and port bands and VDDS crosses the stretch beside it. Power and static IR are taken over the peak-load window of the ``workload`` run (Verification) at both levels, and the top takes each slice at the slice's own figure from that window.
+The static drop limit of 3% at 1.25 times peak power is 2.4% at peak. Since the drops of the two levels add, it is shared as 0.5% inside the slice and 1.9% in the top. The top's 1.9% binds both rails there: VDDS from the bumps to the slice's pins and VDD from the bumps to the top's cells. The slice's grid has M5 and M6 straps at 2.7 um pitch, twice the kit's density, to keep its own drop within 0.5%. The top's grid has rails on M1 and M2 and straps on M5 and M6 where it has cells, and M7 (8.1 um pitch), M8 and M9 (8.4 um pitch) carry VDD, VDDS and VSS over the whole strip, so VDD reaches the channels and port bands and VDDS crosses the stretch beside it. M7 also carries every top wire that crosses a slice, but its straps take the slices' current from M8 down to the slices' M6 straps, and at 16.2 um they held the top's drop at peak over 1.9% on VDDS and VSS. Power and static IR are taken over the peak-load window of the ``workload`` run (Verification) at both levels, and the top takes each slice at the slice's own figure from that window.
 
 Bumps stand on a 50 um array centred on the strip. Each bump is modelled by the M9 straps of its net that cross its 20 um pad. The array has floor((W - 20) / 50) + 1 = 2 columns and floor((H - 20) / 50) + 1 = 15 rows, at x = 20.36 and 70.36 um and y = 13.555 + 50 j um. A row over a slice carries VDDS and VSS, and a row over the stretch VDD and VSS, in a checkerboard, so the first floorplan has 10 VDDS, 5 VDD and 15 VSS bumps. The few VDD bumps over the stretch are the weak point of the grid, since VDDS shares M8 and M9 with VDD there. The bump sites are tabled in the integration document.
 

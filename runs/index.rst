@@ -406,5 +406,15 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 57,141
      - r28_release_1_4_first_build
+   * - causes of r28's misses, repairs checked short of a build (r29)
+     - both
+     - synthesis (slice), floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r29_release_1_4_repairs
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-Release 1.3 is the signed-off release: the design and flow of commit `514e898`, whose databases are r27's (`runs/r27_release_1_3.rst`). Main carries the work of release 1.4 on top of it, which is not signed off yet: four repairs at the ports of `srch_top` (the AHB crossing under each reset alone, tracker blocks that keep their chips and code states, PEAK words with their own pass block, one-symbol passes back to back), each with a bench test that fails on release 1.3's RTL, power and static IR counted over a peak-load window of the `workload` run, and the specification's corrections. Its first build from an empty folder, r28 at commit `6ba6a93` (`runs/r28_release_1_4_first_build.rst`), gave `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF FAIL srch_top`, on a hold miss of 0.109 ps at one port path and on the top's share of the static drop at peak. The power-cycle simulation fails in three of its four cases, and flat `clk` skew, the latest arrival and the slice's power target are missed. Each miss stands in `signoff/pending` with its figure. The section Release 1.4 below gives r28's figures. The table's figures come from r27, release 1.3, unless a row names another run.
+Release 1.3 is the signed-off release: the design and flow of commit `514e898`, whose databases are r27's (`runs/r27_release_1_3.rst`). Main carries the work of release 1.4 on top of it, which is not signed off yet: four repairs at the ports of `srch_top` (the AHB crossing under each reset alone, tracker blocks that keep their chips and code states, PEAK words with their own pass block, one-symbol passes back to back), each with a bench test that fails on release 1.3's RTL, power and static IR counted over a peak-load window of the `workload` run, and the specification's corrections. Its first build from an empty folder, r28 at commit `6ba6a93` (`runs/r28_release_1_4_first_build.rst`), gave `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF FAIL srch_top`, on a hold miss of 0.109 ps at one port path and on the top's share of the static drop at peak. The power-cycle simulation fails in three of its four cases, and flat `clk` skew, the latest arrival and the slice's power target are missed. Each miss stands in `signoff/pending` with its figure. Commits `b4ee21b` to `f4b68fd` repair the causes of the power-cycle failure, the hold miss and the top's drop (`runs/r29_release_1_4_repairs.rst`): the despreader's four-chip sums take the slice's reset, the top's M7 straps stand at 8.1 um, the top's hold repair keeps 25 ps more on paths into the slices, and the slice has up to 434 rows. They are checked short of a build only: the power-cycle cases pass with the new slice synthesized and r28's final top, a grid rebuilt on r28's floorplan drops 1.67% (VDDS) and 1.54% (VSS) with the slices at peak, and CI passes. A build from an empty folder on `f4b68fd` was started but had not ended when this landed. The section Release 1.4 below gives r28's figures. The table's figures come from r27, release 1.3, unless a row names another run.
 
 Release 1.4's first build did not pass, so nothing of it is released. Release 1.3's databases are rebuilt from commit `514e898`.
 
@@ -30,13 +30,13 @@ Release 1.4's first build did not pass, so nothing of it is released. Release 1.
 | Slice size | about 25,000 cells | 20,948 logic cells in sign-off, 21,892 after synthesis, at 8 lanes (r27, as r18 and r20; r11: 20,841 and 22,063; 31,010 at 16 lanes) | `runs/r18_top_reset_gates.rst` |
 | Top size | about 17,000 cells | 46,605 after synthesis (sign-off's count, r27; r18 and r20: 46,544), planned size corrected | `runs/r01_first_synthesis.rst`, `runs/r18_top_reset_gates.rst` |
 | SLVT share | at most 35% of cells | slice 0.4%, top 1.1% (r27, final, after recovery; release 1.2: 14.2% and 10.8%) | `make vt-share` |
-| Slice starting utilisation | 53% | 52.9% | floorplan check |
+| Slice starting utilisation | 53% | 52.9% (r27); 53.7% at `f4b68fd` (CI's placement, 434 rows; r28: 53.9% in 430 rows) | floorplan check |
 | Channels between slices | at most 12 um | 9.99 um (0-1) and 10.26 um (2-3), r18's floorplan, which r27 keeps | floorplan check |
-| Outline | about 8 to 1; slice at most 10,600 um2, top at most 68,500 um2 (goals at RTL freeze) | slice 89.59 x 116.64 um (10,449 um2); top 90.72 x 753.03 um (68,315 um2, 8.30 to 1); `goals` passes at both levels (r27) | sign-off `goals`, floorplan check |
+| Outline | about 8 to 1; slice at most 10,600 um2, top at most 68,500 um2 (goals at RTL freeze) | slice 89.59 x 116.64 um (10,449 um2); top 90.72 x 753.03 um (68,315 um2, 8.30 to 1); `goals` passes at both levels (r27). At `f4b68fd` the slice is 89.59 x 117.72 um (10,546 um2) and the top 90.72 x 754.65 um (68,462 um2, 8.32 to 1), from the new build's floorplans | sign-off `goals`, floorplan check |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 power | both routed within them with no router violation; sign-off `routing` and `drc` pass at both levels (r27) | `runs/r27_release_1_3.rst` |
 | Slew and clock-pin slew (sign-off `electrical`, `clocks`) | 320 ps, 60 ps at TT | both checks pass at both levels; worst clock-pin slew 52.9 ps at the top, 30.9 ps in the slice (r27) | `runs/r27_release_1_3.rst` |
-| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | r28, at peak load (the workload's peak window): slice VDDS 0.144%, VSS 0.165% at 31.30 mW; top VDDS 2.053%, VSS 1.997% (over the top's 1.9%, pending), VDD 1.166% at 162.97 mW; added, VDDS 2.197%, VSS 2.162%, VDD 1.166%, within 2.4%. r27 was measured at the whole workload's average power only (VDDS 1.936%). Estimates that rest on the SRAM powers | `make ir-sum`, `runs/r27_release_1_3.rst` |
-| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | passes on r27's final netlists in all four cases (`sleep`, `power_cycle`, `power_load`, `wake_irq`), with every flop that a reset clears known on the first edge after its reset | `make power-cycle`, `runs/r27_release_1_3.rst` |
+| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | r28, at peak load (the workload's peak window): slice VDDS 0.144%, VSS 0.165% at 31.30 mW; top VDDS 2.053%, VSS 1.997% (over the top's 1.9%, pending), VDD 1.166% at 162.97 mW; added, VDDS 2.197%, VSS 2.162%, VDD 1.166%, within 2.4%. r27 was measured at the whole workload's average power only (VDDS 1.936%). The grid of `8b4dda6`, rebuilt on r28's floorplan with the slices at peak power and no top cells, drops VDDS 1.67% and VSS 1.54% (r29, an estimate outside sign-off). Estimates that rest on the SRAM powers | `make ir-sum`, `runs/r27_release_1_3.rst` |
+| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | passes on r27's final netlists in all four cases (`sleep`, `power_cycle`, `power_load`, `wake_irq`), with every flop that a reset clears known on the first edge after its reset; fails on r28's in three cases; at `b4ee21b`, `sleep`, `power_cycle` and `power_load` pass with the slice synthesized and r28's final top (r29) | `make power-cycle`, `runs/r27_release_1_3.rst` |
 | Scan shift through every chain | all chains | passes, two chains in the slice and eleven at the top (r27's stitched netlists) | `make scan-sim` |
 | Mutants | 85% of 30 and 70% of 20 | slice 86.7% and 95%; top 27 of 30 and 19 of 20 (survivors listed under RTL freeze) | sign-off `mutants` |
 | Coverage, lines and branches | 90% | slice 100% and 100%; top 99.6% and 98.9% | sign-off `coverage` |
@@ -67,8 +67,9 @@ Closed:
 
 Open:
 
-- release 1.4 is not signed off. In r28 (commit `6ba6a93`) the top misses hold at FF by 0.109 ps on one path (`scan_in[7]` to `u_slice2/scan_in[0]`, in the functional and shift modes), and its static drop at peak, VDDS 2.053% and VSS 1.997%, exceeds the top's share of 1.9% in the locked limits, while the levels together stay within the statement of work's 2.4% at peak (2.197% and 2.162%). Both stand in `signoff/pending`.
-- the four-state power-cycle simulation fails on r28's netlists in `sleep`, `power_cycle` and `power_load` (`wake_irq` passes): after a wake slice 1's peak data reaches the top unknown and about 1,100 top registers follow. The RTL reset check passes. The cause is not found yet; the slice's new threshold and tag queue and its profile regions, which take no reset, are the first suspects (`signoff/pending`, `power_cycle`).
+- release 1.4 is not signed off. In r28 (commit `6ba6a93`) the top misses hold at FF by 0.109 ps on one path (`scan_in[7]` to `u_slice2/scan_in[0]`, in the functional and shift modes), and its static drop at peak, VDDS 2.053% and VSS 1.997%, exceeds the top's share of 1.9% in the locked limits, while the levels together stay within the statement of work's 2.4% at peak (2.197% and 2.162%). Both stand in `signoff/pending` `9ebfa7e` (hold repair margin into the slices) and `8b4dda6` (M7 straps) address them, unmeasured so far.
+- the four-state power-cycle simulation fails on r28's netlists in `sleep`, `power_cycle` and `power_load` (`wake_irq` passes). The cause is a despreader sum whose old value the netlist's merged adder leaks after a wake. The sums now take the reset, and the three cases pass with that slice synthesized; the final netlists of the new RTL have not been simulated (`signoff/pending`, `power_cycle`).
+- the repairs of `b4ee21b` to `f4b68fd` have not been through a build, sign-off or the own checks. In particular, the denser M7 straps take about a quarter of M7's tracks over a slice, and their effect on the top's routing and timing is not known.
 - the flat `clk` skew, met in release 1.3 at 85.4 ps, is 102.7 ps in r28 (421.7 to 524.3 ps), with slice 3 at the late end; the slice's RTL grew by 3% and now fills release 1.3's outline at 53.9% starting utilisation (`signoff/pending`, `flat_clock_skew`).
 - the latest `clk` arrival, 524.3 ps in r28 (492.0 ps in release 1.3) against release 1.3's 450 ps (`signoff/pending`). The trunk's three attempts (r24, r25) and the ECO's window step (r26, r27) missed it. The top's registers are padded to the slices' common arrival, and a slice's own tree adds up to about 250 ps after its pin. It needs the slices' pins earlier or a shorter tree inside the slice.
 - release 1.3's slice power target: 26.994 mW in r28 against 26.764 mW, both over release 1.2's part of the workload (`signoff/pending`, `release_slice_power`).
