@@ -207,7 +207,7 @@ build/%/5_1_global_route.odb: build/%/5_1_global_route.sum
 # the trunk's stages padded again on a global route's wires, in a session of its own
 build/srch_top/5_0_trunk.sum: SETTINGS = $(ROUTE_SETTINGS)
 build/srch_top/5_0_trunk.sum: build/srch_top/4_cts.odb flow/srch_top_trunk.tcl flow/srch_top_route_layers.tcl \
-  flow/clock_trunk.tcl flow/timing.tcl flow/load.tcl constraints/srch_top_func.sdc FORCE
+  flow/srch_top_side_blockages.tcl flow/clock_trunk.tcl flow/timing.tcl flow/load.tcl constraints/srch_top_func.sdc FORCE
 	$(update_sum)
 
 build/srch_top/5_0_trunk.odb: build/srch_top/5_0_trunk.sum
@@ -216,7 +216,8 @@ build/srch_top/5_0_trunk.odb: build/srch_top/5_0_trunk.sum
 
 build/srch_top/5_1_global_route.sum: SETTINGS = $(ROUTE_SETTINGS)
 build/srch_top/5_1_global_route.sum: build/srch_top/5_0_trunk.odb flow/srch_top_global_route.tcl \
-  flow/srch_top_route_layers.tcl flow/timing.tcl flow/load.tcl constraints/srch_top_func.sdc FORCE
+  flow/srch_top_route_layers.tcl flow/srch_top_side_blockages.tcl flow/timing.tcl flow/load.tcl \
+  constraints/srch_top_func.sdc FORCE
 	$(update_sum)
 
 build/srch_top/5_1_global_route.odb: build/srch_top/5_1_global_route.sum
@@ -235,9 +236,10 @@ build/%/5_2_route.sum: build/%/5_1_global_route.odb flow/detail_route.tcl flow/l
 build/%/5_2_route.odb: build/%/5_2_route.sum
 	IN=build/$*/5_1_global_route.odb REPORTS=$(@D)/reports $(openroad) flow/detail_route.tcl $(log)
 
-# the top's detailed route keeps off the strips of the slices' outlines that their abstract leaves open
+# the top's detailed route keeps off the columns beside the slices below M7
 build/srch_top/5_2_route.sum: SETTINGS = $(ROUTE_SETTINGS)
-build/srch_top/5_2_route.sum: build/srch_top/5_1_global_route.odb flow/srch_top_detail_route.tcl flow/load.tcl FORCE
+build/srch_top/5_2_route.sum: build/srch_top/5_1_global_route.odb flow/srch_top_detail_route.tcl \
+  flow/srch_top_side_blockages.tcl flow/load.tcl FORCE
 	$(update_sum)
 
 build/srch_top/5_2_route.odb: build/srch_top/5_2_route.sum

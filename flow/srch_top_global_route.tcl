@@ -94,4 +94,5 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_timing 5_1_global_route
+side_blockages::remove $side_obstructions
 write_db $::env(OUT)

@@ -11,11 +11,8 @@ set_global_routing_layer_adjustment $top_layer 0
 # the top no track across a slice; the layer above stays in its range with no capacity, so nothing is routed there
 set_global_routing_layer_adjustment $above 1.0
 
-# the slice's abstract obstructs M1 to M6 over its core alone, and leaves strips of its outline open: 0.54 um at its
-# west and east sides and 0.15 um along the edge away from its pins. The router counted their tracks, and r16 took
-# 297 nets across the slices on up to 129 um of M3 and M2 in those strips instead of on M7 (strip_net_259 across
-# slice 1: 7.1 kOhm, 443 ps of slew at SS; the sample link's ready path lost 138 and 90 ps on two such crossings).
-# The strips get no capacity below the top layer
+# the slice's abstract obstructs M1 to M6 over its core alone, and leaves a strip of its outline open (0.15 um) along
+# the edge away from its pins; the strips get no capacity below the top layer
 set block [ord::get_db_block]
 set strips 0
 foreach inst [$block getInsts] {
@@ -33,7 +30,7 @@ foreach inst [$block getInsts] {
     error "no M2 obstruction in the slice's abstract"
   }
   lassign $core x0 y0 x1 y1
-  set open [list [list 0 0 $x0 $height] [list $x1 0 $width $height] [list 0 0 $width $y0] [list 0 $y1 $width $height]]
+  set open [list [list 0 0 $width $y0] [list 0 $y1 $width $height]]
   set origin [$inst getBBox]
   foreach box $open {
     lassign $box bx0 by0 bx1 by1
@@ -50,19 +47,10 @@ foreach inst [$block getInsts] {
     }
     incr strips
   }
-
-  # the die's edge beside a slice gets no capacity below M7 either. Neither this nor the strips above keeps every
-  # crossing off M2 to M6: r30's global route still took 130 nets below M7 along the slices' edges (r28: 120)
-  set die [$block getDieArea]
-  set bottom [expr {[$origin yMin] + [ord::microns_to_dbu 0.6]}]
-  set top [expr {[$origin yMax] - [ord::microns_to_dbu 0.6]}]
-  foreach {x0 x1} [list [$die xMin] [$origin xMin] [$origin xMax] [$die xMax]] {
-    if {$x1 <= $x0} continue
-    set region [lmap value [list $x0 $bottom $x1 $top] {ord::dbu_to_microns $value}]
-    foreach layer {M2 M3 M4 M5 M6} {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-    }
-    incr strips
-  }
 }
-puts "$strips open strips of the slices' outlines and the die's edge kept from routing below $top_layer"
+puts "$strips open strips of the slices' outlines kept from routing below $top_layer"
+
+# beside the slices, from the die's edge to each slice's core, M2 to M6 are obstructed while the stage routes; the
+# stage removes the obstructions before it writes its database
+source flow/srch_top_side_blockages.tcl
+set side_obstructions [side_blockages::create {M2 M3 M4 M5 M6}]

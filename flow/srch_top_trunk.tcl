@@ -21,4 +21,5 @@ puts [format "common arrival %.1f ps at SS on the global route" $target]
 
 global_connect
 check_placement -verbose
+side_blockages::remove $side_obstructions
 write_db $::env(OUT)
