@@ -8,7 +8,6 @@
 source flow/load.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
-source flow/timing.tcl
 set block [ord::get_db_block]
 set out [file rootname $::env(OUT)]
 set reports $::env(REPORTS)
@@ -33,9 +32,12 @@ session extract "
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef ${out}_before.spef
 "
-foreach corner $corners {
-  read_spef -corner $corner ${out}_before.spef
-}
+# the extracted wires are read before the constraints, as sign-off reads them: the port budgets count from the
+# register at the mean clock arrival, measured when the constraints are read, and measured without wires it was
+# one 12 ps earlier than sign-off's (r30: the ECO read +10.1 ps on scan_in[3] to slice 0's scan_in[0], sign-off
+# -2.1 ps)
+set ::env(SPEF) ${out}_before.spef
+source flow/timing.tcl
 report_timing 5_3_eco_before
 
 # flavours from slow to fast, by the kit's suffix
@@ -585,9 +587,7 @@ session report "
   source flow/load.tcl
   read_db $::env(OUT)
   set ::clock_tree_built 1
+  set ::env(SPEF) ${out}_before.spef
   source flow/timing.tcl
-  foreach corner \$corners {
-    read_spef -corner \$corner ${out}_before.spef
-  }
   report_timing 5_3_eco
 "

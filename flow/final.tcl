@@ -17,8 +17,19 @@ write_verilog $out.v
 
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $out.spef
-foreach corner $corners {
-  read_spef -corner $corner $out.spef
-}
-write_sdc -no_timestamp $out.sdc
-report_timing 6_final
+
+# the constraints and the stage's figures from a session of its own that reads the extracted wires before the
+# constraints, as sign-off does: the port budgets count from the register at the mean clock arrival, measured when
+# the constraints are read (flow/eco.tcl)
+set stream [open ${out}_report.tcl w]
+puts $stream "
+  source flow/load.tcl
+  read_db $::env(OUT)
+  set ::clock_tree_built 1
+  set ::env(SPEF) $out.spef
+  source flow/timing.tcl
+  write_sdc -no_timestamp $out.sdc
+  report_timing 6_final
+"
+close $stream
+exec openroad -no_init -no_splash -exit ${out}_report.tcl >@ stdout 2>@ stderr

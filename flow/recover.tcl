@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 
 # the typical corner too, for its leakage
 set ::env(CORNER) {slow fast typical}
-source flow/timing.tcl
+set corners $::env(CORNER)
 set out [file rootname $::env(OUT)]
 set stage [file tail $out]
 set reports $::env(REPORTS)
@@ -29,9 +29,10 @@ session extract "
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $out.spef
 "
-foreach corner $corners {
-  read_spef -corner $corner $out.spef
-}
+# the extracted wires are read before the constraints, as sign-off reads them, since the port budgets count from
+# the register at the mean clock arrival measured when the constraints are read (flow/eco.tcl)
+set ::env(SPEF) $out.spef
+source flow/timing.tcl
 report_timing ${stage}_before
 
 # the stage's figures, kept as text so that the closing session defines the same procs
@@ -187,8 +188,8 @@ proc step {cell direction} {
 }
 
 # cells that may step slower: kit logic cells, neither latches nor clock gates nor on the clock network, nor registers.
-# The constraints count the port budgets from the register whose clock arrives nearest the mean, chosen on the wires'
-# pin loads alone when a session reads them. A register's flavour changes its clock pin's load, so after register
+# The constraints count the port budgets from the register whose clock arrives nearest the mean, chosen when a
+# session reads them. A register's flavour changes its clock pin's load, so after register
 # swaps a new session chose another register (a scratch run on r25's routed top after the ECO stage's window step:
 # u_dispatch/context_jobs[0][3]_reg in place of [1][0]), and the rpt_ready paths read +7.57 ps there against +10.07 ps
 # in the stage, which failed the stage's check. Without register swaps the choice stays, and the check passed at
@@ -575,10 +576,8 @@ set check_script "
   read_db $::env(OUT)
   set ::clock_tree_built 1
   set ::env(CORNER) {$corners}
+  set ::env(SPEF) $out.spef
   source flow/timing.tcl
-  foreach corner \$corners {
-    read_spef -corner \$corner $out.spef
-  }
   report_timing $stage
   $figure_procs
   set after \[figures after\]
