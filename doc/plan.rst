@@ -478,7 +478,7 @@ The router brings the wires that cross a slice down from M7 between the slice's 
 
 In the top stretch the two ring buffers (20.33 by 166.6 um) stand back to back in the middle, centred on the stretch, the western one as drawn and the eastern one mirrored (MY), so that their pins face the logic on each side. The western column (24.5 um wide) holds the AHB slave, the power controller, the user table and the dispatcher, next to the west-edge pins. The eastern column holds the tracker, the finger table, the peak merge and the report output. The user table stands against the west edge and the finger table against the east edge, both at the middle of the stretch with their pins towards their column. Samples enter on the north edge and reports leave on the south edge, and every other port is on the west edge beside the stretch.
 
-Some of the top's cells are placed by the floorplan script and fixed, each on the free sites nearest its target: each slice's clock gate and isolation register beside that slice's clock pin, the sample link's data registers in the north port band under their pins, each slice output's clamp at its pin, and the report output stage's registers in the south port band under theirs. In the top's detailed placement every signal net whose pins lie in more than one of the strip's open regions (the port bands, the two channels and the top stretch) gets a buffer at each region that it passes, so that no wire crosses more than one slice without a buffer, and at the edge where a net meets a slice's pin, since design repair passes by nets with a slice's pin on them. Every net that then holds a strip buffer gets repeaters so that no wire runs more than 100 um inside one region, and a wire that leaves its region starts within 20 um of the region's edge: design repair judges a net by its driver's slew and its length, and passed by the dispatcher's job word, which ran 247 um along the stretch from a BUFx4 to the strip buffer at its far end with the driver's slew well within the limit (r18: 629 ps at the far pin at SS, routed). The top's detailed route blocks M6 over the 0.54 um strips at each slice's west and east sides, which its abstract leaves open, while it runs, and removes the blockages before the database is written: the global route gives those strips no capacity, but the detailed router does not keep to that (r18: two M6 markers between a clock branch and slice 1 in its east strip). M6 runs east to west, so within such a strip it carries only jogs. Blockages on M2 to M6 over all three open strips (the third, 0.247 um, along the edge away from the pins) were tried and withdrawn: the vertical wires that had used the strips crowded the 0.576 um between the core's west edge and the slices, and 219 markers were left after twelve passes (r19a).
+Some of the top's cells are placed by the floorplan script and fixed, each on the free sites nearest its target: each slice's clock gate and isolation register beside that slice's clock pin, the sample link's data registers in the north port band under their pins, each slice output's clamp at its pin, and the report output stage's registers in the south port band under theirs. In the top's detailed placement every signal net whose pins lie in more than one of the strip's open regions (the port bands, the two channels and the top stretch) gets a buffer at each region that it passes, so that no wire crosses more than one slice without a buffer, and at the edge where a net meets a slice's pin, since design repair passes by nets with a slice's pin on them. Every net that then holds a strip buffer gets repeaters so that no wire runs more than 100 um inside one region, and a wire that leaves its region starts within 20 um of the region's edge: design repair judges a net by its driver's slew and its length, and passed by the dispatcher's job word, which ran 247 um along the stretch from a BUFx4 to the strip buffer at its far end with the driver's slew well within the limit (r18: 629 ps at the far pin at SS, routed). While the top's trunk, global and detailed routes run, M2 to M6 are obstructed beside each slice, from the die's edge to the slice's core (1.116 um at its west side, 1.098 um at its east) over the slice's height, and the obstructions are removed before each stage writes its database, so that a wire that crosses a slice takes M7. The slice's abstract leaves 0.54 um strips of its outline open at its west and east sides. Region adjustments of the global route did not keep wires out of those strips and the die's edge beside them, since the global route's cells (0.57 um) straddle the slice's edge: r30 took 130 nets across the slices on M2 to M6 there, and three strip buffers' inputs came out over the slew limit. Blockages over the slices' open strips alone, without the die's edge, were tried and withdrawn: the vertical wires that had used the strips crowded the 0.576 um between the die's west edge and the slices, and 219 markers were left after twelve passes (r19a). The strip along the edge away from the pins (0.247 um) gets no global-route capacity below M7.
 
 Clocking
 --------

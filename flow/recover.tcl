@@ -125,6 +125,73 @@ set setup_margin 10.0
 set hold_margin 5.0
 set tolerance 0.01
 
+# the kit's cell one flavour slower (+1) or faster (-1) with the same outline, if there is one
+set flavours {SL L R}
+proc step {cell direction} {
+  global flavours
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} [get_property $cell ref_name] -> base flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $flavours $flavour] + $direction}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
+  }
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  set other [[ord::get_db] findMaster $base[lindex $flavours $index]]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return [$other getName]
+}
+
+# setup paths under the margin at SS first step one flavour faster, every cell on them a step a round, where hold keeps
+# its margin at the cell's outputs at every corner, so that the recovery starts from every endpoint at the margin or
+# more: it can only keep a slack. The slice's route left rst_n to u_walsh/u_walsh1/rdata[30]_reg at +9.74 ps (r31)
+# and had no other step to mend it. Registers, latches and clock cells keep their flavours, as in the recovery, and
+# these swaps are not taken back by the checks below
+set mend_target [expr {$setup_margin + 1.0}]
+set mended {}
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes slow -slack_max $mend_target -group_path_count 200 \
+    -endpoint_path_count 1]
+  if {![llength $paths]} break
+  set seen {}
+  set count 0
+  foreach path_end $paths {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[sta::Pin_is_top_level_port $pin]} continue
+      set cell [$pin instance]
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      if {[regexp {^(TAPCELL|FILLER|DECAP|DLL|DHL|ICG)} [get_property $cell ref_name]]} continue
+      set skip 0
+      foreach cell_pin [get_pins -of_objects $cell] {
+        if {[sta::is_clock $cell_pin]} {
+          set skip 1
+        } elseif {[get_property $cell_pin direction] eq "output"} {
+          set slack [get_property $cell_pin slack_min]
+          if {[string is double -strict $slack] && $slack < 2 * $hold_margin} {
+            set skip 1
+          }
+        }
+      }
+      set faster [step $cell -1]
+      if {$skip || $faster eq ""} continue
+      if {![dict exists $mended $name]} {
+        dict set mended $name [get_property $cell ref_name]
+      }
+      replace_cell $cell $faster
+      incr count
+    }
+  }
+  puts [format "setup mend round %d: %d paths under %.1f ps, %d cells one flavour faster" $round [llength $paths] \
+    $mend_target $count]
+  if {!$count} break
+}
+puts [format "setup mend: %d cells faster, setup at SS now %+.2f ps" [dict size $mended] [worst max slow]]
+
 proc endpoint_slacks {delay scenes margin} {
   set slacks {}
   foreach path_end [find_timing_paths -path_delay $delay -scenes $scenes -slack_max $margin -group_path_count 1000000 \
@@ -166,25 +233,6 @@ set port_start {}
 if {$keep_port_slack} {
   set port_start [port_slacks]
   puts "port slacks kept: [dict size $port_start]"
-}
-
-# the kit's cell one flavour slower (+1) or faster (-1) with the same outline, if there is one
-set flavours {SL L R}
-proc step {cell direction} {
-  global flavours
-  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} [get_property $cell ref_name] -> base flavour]} {
-    return ""
-  }
-  set index [expr {[lsearch $flavours $flavour] + $direction}]
-  if {$index < 0 || $index >= [llength $flavours]} {
-    return ""
-  }
-  set master [[sta::sta_to_db_inst $cell] getMaster]
-  set other [[ord::get_db] findMaster $base[lindex $flavours $index]]
-  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-    return ""
-  }
-  return [$other getName]
 }
 
 # cells that may step slower: kit logic cells, neither latches nor clock gates nor on the clock network, nor registers.

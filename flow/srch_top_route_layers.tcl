@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment $top_layer 0
 # the top no track across a slice; the layer above stays in its range with no capacity, so nothing is routed there
 set_global_routing_layer_adjustment $above 1.0
 
-# the slice's abstract obstructs M1 to M6 over its core alone, and leaves a strip of its outline open (0.15 um) along
+# the slice's abstract obstructs M1 to M6 over its core alone, and leaves a strip of its outline open (0.247 um) along
 # the edge away from its pins; the strips get no capacity below the top layer
 set block [ord::get_db_block]
 set strips 0
