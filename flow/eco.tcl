@@ -283,10 +283,15 @@ foreach name [dict keys $port_registers] {
 
 # one cell at a time from the leaf up, each measured, and a swap that leaves the group further off is undone; a
 # second pass takes the cells a second step
+# A swap also stays only if the worst setup slack at SS stays at or above the lesser of its value before the step and
+# the step's setup target: r31 slowed the north band's sample registers' leaf drivers by a flavour (tap 16, 20 to 24
+# ps early of the mean), which took u_sample/chip_valid_reg to the timebase's clock gates from -11.5 to -24.0 ps,
+# and the setup swaps then stopped at +0.11 ps with every data cell on that path already SLVT
 sta::worst_slack_cmd max
 lassign [::clock_arrival::measure clk] - - means
 set target [dict get $means slow]
 set clock_swaps 0
+set clock_setup_floor [expr {min([worst max slow], $setup_target)}]
 foreach group $clock_groups {
   set error [expr {[clock_group_time $group slow] - $target}]
   set start $error
@@ -300,7 +305,7 @@ foreach group $clock_groups {
       swap_cell $inst [$other getName]
       sta::worst_slack_cmd max
       set next [expr {[clock_group_time $group slow] - $target}]
-      if {abs($next) >= abs($error)} {
+      if {abs($next) >= abs($error) || [worst max slow] < $clock_setup_floor} {
         swap_cell $inst $master
         continue
       }
