@@ -10,8 +10,6 @@ read_db $::env(IN)
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set out [file rootname $::env(OUT)]
-set reports $::env(REPORTS)
-file mkdir $reports
 
 # a session of its own on a script file, since a script read from standard input goes on after an error and ends
 # with success
@@ -38,6 +36,10 @@ session extract "
 # -2.1 ps)
 set ::env(SPEF) ${out}_before.spef
 source flow/timing.tcl
+# the stage's report folder is set after the constraints, since the top's constraints name its report link's ports
+# 'reports'
+set reports $::env(REPORTS)
+file mkdir $reports
 report_timing 5_3_eco_before
 
 # flavours from slow to fast, by the kit's suffix

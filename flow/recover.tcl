@@ -7,8 +7,6 @@ set ::env(CORNER) {slow fast typical}
 set corners $::env(CORNER)
 set out [file rootname $::env(OUT)]
 set stage [file tail $out]
-set reports $::env(REPORTS)
-file mkdir $reports
 
 # a session of its own on a script file, since a script read from standard input goes on after an error and ends
 # with success
@@ -33,6 +31,10 @@ session extract "
 # the register at the mean clock arrival measured when the constraints are read (flow/eco.tcl)
 set ::env(SPEF) $out.spef
 source flow/timing.tcl
+# the stage's report folder is set after the constraints, since the top's constraints name its report link's ports
+# 'reports'
+set reports $::env(REPORTS)
+file mkdir $reports
 report_timing ${stage}_before
 
 # the stage's figures, kept as text so that the closing session defines the same procs
