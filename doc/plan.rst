@@ -581,9 +581,9 @@ The tree stage pads on the placement's wire estimate, which reads the spines at 
      - 252 to 414 ps
      - 157 to 266 ps
 
-After routing, the ECO stage (``flow/eco.tcl``) trims what the estimate left. It first moves each slice and each leaf of ``clk``'s port registers toward the mean, and then works on the window's ends as flat timing reads them: the leaf net that holds the latest late arrival steps its private cells (its driver, and the buffers above it that drive nothing else) one flavour faster, and the leaf net that holds the earliest early arrival one flavour slower, until the window is 85 ps or no trial helps. A trial stays only if setup and hold keep their slack. One flavour step moves a leaf by 7 to 11 ps at SS (r26). No wire changes, since the kit's flavours share outline and pins.
+After routing, the ECO stage (``flow/eco.tcl``) trims what the estimate left. It first moves each slice and each leaf of ``clk``'s port registers toward the mean, keeping a swap only if the worst setup slack at SS stays at or above the lesser of its value before the step and 11 ps (r31), and then works on the window's ends as flat timing reads them: the leaf net that holds the latest late arrival steps its private cells (its driver, and the buffers above it that drive nothing else) one flavour faster, and the leaf net that holds the earliest early arrival one flavour slower, until the window is 85 ps or no trial helps. A trial stays only if setup and hold keep their slack. One flavour step moves a leaf by 7 to 11 ps at SS (r26). No wire changes, since the kit's flavours share outline and pins.
 
-On r25's routed top, before the window step, the top's registers stood at 415 to 488 ps at SS and 245 to 308 ps at FF, and flat timing read every register of ``clk``, slices included, at 404.3 to 499.4 ps, 95.1 ps of skew, against 193.0 ps in release 1.2. The window's late end was the top's own dispatcher leaves, and its early end the merge unit's queue leaves, with the slices' registers inside it at 426 to 486 ps. The step moved ten late leaves and fourteen early ones, and flat timing then read 406.6 to 492.0 ps, 85.4 ps (r26, and release 1.3's build r27, which repeats its stages). The latest register comes at 492 to 499 ps, not the 450 ps that a slice's clock pin 245 um from the root first suggested. The slices set it, since the top's registers are padded to the slices' common arrival. The far slices' gates put out their clock at 229 to 231 ps, since each 125 um of the slices' spine costs about 40 ps of BUFx16f or BUFx24 and 25 to 35 ps of routed wire and the gate adds 30 to 40 ps, and the slice's own tree adds up to 246 ps after its pin (its view, at 20 ps of slew), more in flat timing. Reaching 450 ps would need the slices' pins by about 204 ps, or a shorter tree inside the slice.
+On r25's routed top, before the window step, the top's registers stood at 415 to 488 ps at SS and 245 to 308 ps at FF, and flat timing read every register of ``clk``, slices included, at 404.3 to 499.4 ps, 95.1 ps of skew, against 193.0 ps in release 1.2. The window's late end was the top's own dispatcher leaves, and its early end the merge unit's queue leaves, with the slices' registers inside it at 426 to 486 ps. The step moved ten late leaves and fourteen early ones, and flat timing then read 406.6 to 492.0 ps, 85.4 ps (r26, and release 1.3's build r27, which repeats its stages). The latest register comes at 492 to 499 ps, not the 450 ps that a slice's clock pin 245 um from the root first suggested. The slices set it, since the top's registers are padded to the slices' common arrival. The far slices' gates put out their clock at 229 to 231 ps, since each 125 um of the slices' spine costs about 40 ps of BUFx16f or BUFx24 and 25 to 35 ps of routed wire and the gate adds 30 to 40 ps, and the slice's own tree adds up to 246 ps after its pin (its view, at 20 ps of slew), more in flat timing. Reaching 450 ps would need the slices' pins by about 204 ps, or a shorter tree inside the slice. Since r31 the spines cross the slices on M7 (the routing obstructions beside the slices in Floorplan): the trunk stage read the slice gates at 229.8 to 244.0 ps on its global route and set the common arrival at 442.9 ps, and flat timing read 400.8 to 473.5 ps, 72.7 ps of skew.
 
 The skew limit is the project's, 10% of the period (88.9 ps) over every register of ``clk`` at SS without the timing derates, slices included, measured by flat timing across the hierarchy. The slice's own tree takes 45 ps of it (179 to 224 ps), which leaves the top's registers a window of 44 ps around the common arrival if the slices are centred in it. The latest arrival at any register is the project's target of release 1.3, at most 450 ps at SS by the same measure.
 

@@ -456,5 +456,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 57,502
      - r30_release_1_4_builds
+   * - r31: resumed on f7b0b0f, signed off (r31)
+     - slice
+     - sign-off
+     - +11.02
+     - 0
+     - +5.03
+     - 0
+     - 0
+     - 5,853
+     - r31_release_1_4_signoff
+   * - r31: resumed on f7b0b0f, signed off (r31)
+     - top
+     - sign-off
+     - +10.22
+     - 0
+     - +7.10
+     - 0
+     - 0
+     - 57,485
+     - r31_release_1_4_signoff
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

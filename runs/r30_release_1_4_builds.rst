@@ -69,7 +69,7 @@ The repairs of r29 hold. In A, the four power-cycle cases pass on the final netl
 
 Both builds fail sign-off's slew limit at the top, and the cause is the same in both. Wires that cross a slice run on M3 along the die's edge instead of on M7. In C, ``strip_net_202`` crosses slice 1 on 120 um of M3 at x = 90.37 um, with 54 um of M2 and 54 um of M4 to reach the edge, and its load sees 357.6 ps at SS in sign-off, behind a BUFx24. The global route's guides already put it there. C's global route has 130 nets with guides on M2 to M6 along the slices' edges, and r28's had 120. So neither the adjustments on the slices' open strips nor those on the die's edge (``6c22995``) keep these wires off the lower layers. r28 passed because none of those wires ended over the limit. The denser M7 straps of ``8b4dda6`` take 14% of M7's capacity (1,064,307 to 911,901 in the global route's table), which makes such detours likelier. The second slew repair at the end of the global route (``7b3e83e``) left 7 pins over the limit on the final global routes, against A's 10. After routing, the ECO's flavour swaps could not bring the three edge wires down, since their drivers already had the fastest flavour.
 
-C's setup miss at the top is one port path, ``scan_in[3]`` to ``u_slice0/scan_in[0]``, -2.1 ps. Slice 0's clock stood 15.3 ps late of the mean after the ECO's clock step, and the port's budget counts from the mean. Flat timing reads -13.9 ps on the ``hclk`` to ``clk`` path from ``u_ahb/bus_addr[0]_reg`` to ``u_regs/bus_rdata[5]_reg``, which has 889 ps without clock latency. In A, the same crossing held the top's setup in sign-off to +0.97 ps (``u_ahb/bus_addr[8]_reg`` to ``u_regs/counter[10][9]_reg``). The flow's own reports read the top's worst setup at +11.01 ps after the ECO and +10.09 ps in the final stage, so the flow saw neither miss.
+C's setup miss at the top is one port path, ``scan_in[3]`` to ``u_slice0/scan_in[0]``, -2.1 ps. Slice 0's clock stood 15.3 ps late of the mean after the ECO's clock step, and the port's budget counts from the mean. Flat timing reads -13.9 ps on the same port's path into slice 0, ``scan_in[3]`` to ``u_slice0/chip_data[27]_reg`` through the slice's ``scan_in[0]``. (An earlier version of this record named the ``hclk`` to ``clk`` path from ``u_ahb/bus_addr[0]_reg`` to ``u_regs/bus_rdata[5]_reg`` here, which is the first path in flat timing's report and has +12.33 ps; r31 corrects it.) In A, the same crossing held the top's setup in sign-off to +0.97 ps (``u_ahb/bus_addr[8]_reg`` to ``u_regs/counter[10][9]_reg``). The flow's own reports read the top's worst setup at +11.01 ps after the ECO and +10.09 ps in the final stage, so the flow saw neither miss.
 
 At peak, each slice draws 30.34 mW in C against 31.19 mW in A, and the top 159.16 mW against 162.61 mW.
 

@@ -10,44 +10,45 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-Release 1.3 is the signed-off release: the design and flow of commit `514e898`, whose databases are r27's (`runs/r27_release_1_3.rst`). Main carries release 1.4, which is not signed off: four repairs at the ports of `srch_top` (the AHB crossing under each reset alone, tracker blocks that keep their chips and code states, PEAK words with their own pass block, one-symbol passes back to back), each with a bench test that fails on release 1.3's RTL, power and static IR counted over a peak-load window of the `workload` run, the specification's corrections, and the repairs of r28's misses (`runs/r29_release_1_4_repairs.rst`). Its latest build, C of r30, is one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, whose stages are those of commit `596fd68` (`runs/r30_release_1_4_builds.rst`). It gave `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF FAIL srch_top`, on sign-off's slew limit at three pins (up to 357.6 ps against 320 ps, wires that cross a slice on M3 along the die's edge) and on setup at one port path (-2.1 ps, `scan_in[3]` to `u_slice0/scan_in[0]`). Hold, the static drop at peak and the power-cycle simulation, which failed in r28, now pass. The section Release 1.4 below gives C's figures, and the table's figures come from r27, release 1.3, unless a row names another run. Commits after `596fd68` change documents and comments alone.
+Release 1.4 is the signed-off release: the design and flow of commit `f7b0b0f`, whose databases are r31's (`runs/r31_release_1_4_signoff.rst`). It is release 1.3 plus four repairs at the ports of `srch_top` (the AHB crossing under each reset alone, tracker blocks that keep their chips and code states, PEAK words with their own pass block, one-symbol passes back to back), each with a bench test that fails on release 1.3's RTL, power and static IR counted over a peak-load window of the `workload` run, the specification's corrections, and the repairs of the misses of its first builds (`runs/r29_release_1_4_repairs.rst`, `runs/r30_release_1_4_builds.rst`, `runs/r31_release_1_4_signoff.rst`). r31's build folder started as one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of `9c86b62` with an empty build folder, and was resumed three times in the same folder on later commits, the last `f7b0b0f`; make redid every stage whose inputs had changed, so its stages are those of `f7b0b0f`. It gave `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF PASS srch_top: 29 passed`, and `signoff run --release` passed at both levels. Of release 1.3's nine targets, eight are met; the latest `clk` arrival, 473.5 ps against 450 ps, stays in `signoff/pending`, 18.5 ps earlier than release 1.3's 492.0 ps. The table's figures come from r27, release 1.3, unless a row names another run. Commits after `f7b0b0f` change documents and records alone.
 
-Release 1.4 is not signed off, so nothing of it is released. Release 1.3's databases are rebuilt from commit `514e898`.
+Release 1.4's databases are rebuilt from commit `f7b0b0f`, release 1.3's from `514e898`.
 
 - ECO `wake_irq` is rolled into the source. `rtl/top/srch_regs.sv`, `tb/srch_tb.sv` and `tests/power/srch_power_x.sv` carry the ECO's three patches, the `reset_ahb` case reads IRQ_ENABLE and IRQ_STATUS with bit 5 (`model/gen_cases.py`), both design files run the `wake_irq` test, and the power-cycle simulation runs it as a fourth case. The bench is release 1.2's and was not edited during the release.
 - Release 1.2's power is the release's baseline (`runs/r22_power_baseline.rst`), and the bounds of the release's targets are computed from it (`scripts/release_targets.json`). `make signoff` ends with `make release-targets`, which holds both levels' sign-off reports, the top's tree power and the flat timing to them, and `make leakage`.
 - The top's clock is a designed trunk (Clocking in `doc/plan.rst`, `flow/clock_trunk.tcl`, `runs/r24_clock_trunk.rst`, `runs/r25_trunk_signoff.rst`). The `clk` pin is fixed at the middle of the stretch's west edge, a root beside it feeds a fast spine to the four slice gates and a second spine to twelve taps, the builder builds only under the taps, and the taps are padded to a common arrival at the tree stage and again on a global route's wires (`flow/srch_top_trunk.tcl`, stage `5_0_trunk`). The picture `runs/srch_top_clock_trunk.png` shows it over the floorplan. Rows T1 to T14 of `doc/design_review.rst` review the changed plan against the requirements.
 - After routing, the ECO stage (`flow/eco.tcl`) trims the `clk` window's ends by the flavour of their leaf drivers and repairs setup to +11 ps (`runs/r26_window_trim.rst`). On the routed trunk this took flat `clk` from 404.3 to 499.4 ps (95.1 ps of skew, r25) to 406.6 to 492.0 ps (85.4 ps), and the top's setup from -6.97 to +15.13 ps before recovery.
-- Flavour recovery (`flow/recover.tcl`, stages `5_3_recover` of the slice and `5_4_recover` of the top, `runs/r23_flavour_recovery.rst`) steps data-path cells from SLVT to LVT and from LVT to RVT wherever every path through the cell keeps 10 ps of setup at SS and hold, slew and capacitance hold. Registers keep their flavours, since the constraints' port budgets count from one register's clock, chosen on pin loads (r26). In r27 it swapped 15,146 cells of the slice and 35,533 of the top. Cell leakage at TT fell from 0.0594 to 0.0197 mW in the slice and from 0.1415 to 0.0444 mW at the top, and at SS and 100 C from 0.4150 to 0.1794 mW and from 0.9568 to 0.3825 mW.
-- Against release 1.2, the top's own tree draws 3.81 mW for 8.24 mW (927 buffers for 1,342), the top's own power is 24.90 mW for 29.63 mW, the slice's 26.50 mW for 26.76 mW, and the top's `power_mw` 141.29 mW for 147.08 mW. Setup in sign-off is +10.02 ps in the slice and +10.16 ps at the top (release 1.2: +22.7 and +0.34 ps), hold +8.05 and +3.06 ps at FF (+7.4 and +0.74 ps).
+- Flavour recovery (`flow/recover.tcl`, stages `5_3_recover` of the slice and `5_4_recover` of the top, `runs/r23_flavour_recovery.rst`) steps data-path cells from SLVT to LVT and from LVT to RVT wherever every path through the cell keeps 10 ps of setup at SS and hold, slew and capacitance hold. Registers keep their flavours, since the constraints' port budgets count from one register's clock, chosen when the constraints are read (r26); the recovery, the ECO and the final stage read the extracted wires before the constraints, as sign-off does (r31). Since r31 the recovery first steps the cells of setup paths under 11 ps one flavour faster. In r27 it swapped 15,146 cells of the slice and 35,533 of the top. Cell leakage at TT fell from 0.0594 to 0.0197 mW in the slice and from 0.1415 to 0.0444 mW at the top, and at SS and 100 C from 0.4150 to 0.1794 mW and from 0.9568 to 0.3825 mW.
+- Against release 1.2, release 1.4's top's own tree draws 3.90 mW for 8.24 mW, the top's own power is 25.03 mW for 29.63 mW and the slice's 26.22 mW for 26.76 mW (r31, over the `workload` run's base window). Setup in sign-off is +11.02 ps in the slice and +10.22 ps at the top (release 1.2: +22.7 and +0.34 ps), hold +5.03 and +7.10 ps at FF (+7.4 and +0.74 ps).
+- While the top's trunk, global and detailed routes run, M2 to M6 are obstructed beside each slice (`flow/srch_top_side_blockages.tcl`), so that every wire that crosses a slice, the clock spines included, takes M7 (r31).
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 889 ps | slice +10.02 ps in sign-off; top +10.16 ps in sign-off, +10.2 ps flat (release 1.2: +22.7 and +0.34 ps) | `runs/r27_release_1_3.rst` |
-| Hold, FF | 0 ps | slice +8.05 ps in sign-off; top +3.06 ps at FF in sign-off, passing at every corner; flat +3.1 ps at FF and +10.9 ps at SS | `runs/r27_release_1_3.rst` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 889 ps | r31: slice +11.02 ps in sign-off; top +10.22 ps in sign-off, +10.2 ps flat (release 1.3: +10.02 and +10.16 ps; release 1.2: +22.7 and +0.34 ps) | `runs/r31_release_1_4_signoff.rst` |
+| Hold, FF | 0 ps | r31: slice +5.03 ps in sign-off; top +7.10 ps at FF in sign-off, passing at every corner; flat +5.0 ps at FF and +23.5 ps at SS | `runs/r31_release_1_4_signoff.rst` |
 | Hypothesis interval, scaled to 16 lanes | at most 16 cycles | 16.00 (32.00 at 8 lanes) | bench `workload` |
 | Sustained interval, scaled to 16 lanes | recorded | 23.82 (47.63 at 8 lanes) | bench `workload` |
 | Slice size | about 25,000 cells | 20,948 logic cells in sign-off, 21,892 after synthesis, at 8 lanes (r27, as r18 and r20; r11: 20,841 and 22,063; 31,010 at 16 lanes) | `runs/r18_top_reset_gates.rst` |
 | Top size | about 17,000 cells | 46,605 after synthesis (sign-off's count, r27; r18 and r20: 46,544), planned size corrected | `runs/r01_first_synthesis.rst`, `runs/r18_top_reset_gates.rst` |
-| SLVT share | at most 35% of cells | slice 0.4%, top 1.1% (r27, final, after recovery; release 1.2: 14.2% and 10.8%) | `make vt-share` |
+| SLVT share | at most 35% of cells | slice 0.7%, top 1.3% (r31, final, after recovery; r27: 0.4% and 1.1%; release 1.2: 14.2% and 10.8%) | `make vt-share` |
 | Slice starting utilisation | 53% | 52.9% (r27); 53.7% at `f4b68fd` (CI's placement, 434 rows; r28: 53.9% in 430 rows) | floorplan check |
 | Channels between slices | at most 12 um | 9.99 um (0-1) and 10.26 um (2-3), r18's floorplan, which r27 keeps | floorplan check |
 | Outline | about 8 to 1; slice at most 10,600 um2, top at most 68,500 um2 (goals at RTL freeze) | slice 89.59 x 116.64 um (10,449 um2); top 90.72 x 753.03 um (68,315 um2, 8.30 to 1); `goals` passes at both levels (r27). At `f4b68fd` the slice is 89.59 x 117.72 um (10,546 um2) and the top 90.72 x 754.65 um (68,462 um2, 8.32 to 1), from the new build's floorplans | sign-off `goals`, floorplan check |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | both routed within them with no router violation; sign-off `routing` and `drc` pass at both levels (r27) | `runs/r27_release_1_3.rst` |
-| Slew and clock-pin slew (sign-off `electrical`, `clocks`) | 320 ps, 60 ps at TT | both checks pass at both levels; worst clock-pin slew 52.9 ps at the top, 30.9 ps in the slice (r27) | `runs/r27_release_1_3.rst` |
-| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | r30 build C, at peak load (the workload's peak window): slice VDDS 0.213%, VSS 0.273% at 30.34 mW; top VDDS 1.590%, VSS 1.575%, VDD 0.914% at 159.16 mW; added, VDDS 1.803%, VSS 1.848%, VDD 0.914%, within 2.4% (r28: top VDDS 2.053%, VSS 1.997%, over the top's share). Estimates that rest on the SRAM powers | `make ir-sum`, `runs/r30_release_1_4_builds.rst` |
-| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | passes on the final netlists of r30's builds A and C in all four cases (`sleep`, `power_cycle`, `power_load`, `wake_irq`), with every flop that a reset clears known on the first edge after its reset; failed on r28's in three cases | `make power-cycle`, `runs/r30_release_1_4_builds.rst` |
-| Scan shift through every chain | all chains | passes, two chains in the slice and eleven at the top (r27's stitched netlists) | `make scan-sim` |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 power | both routed within them with no router violation; sign-off `routing` and `drc` pass at both levels (r31) | `runs/r31_release_1_4_signoff.rst` |
+| Slew and clock-pin slew (sign-off `electrical`, `clocks`) | 320 ps, 60 ps at TT | both checks pass at both levels (r31); worst slew at the top 319.0 ps at SS (`place7031/A`); worst clock-pin slew 53.9 ps at the top, 37.2 ps in the slice | `runs/r31_release_1_4_signoff.rst` |
+| Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | r31, at peak load (the workload's peak window): slice VDDS 0.213%, VSS 0.273% at 30.34 mW; top VDDS 1.590%, VSS 1.575%, VDD 0.914% at 159.12 mW; added, VDDS 1.803%, VSS 1.848%, VDD 0.914%, within 2.4% (r28: top VDDS 2.053%, VSS 1.997%, over the top's share). Estimates that rest on the SRAM powers | `make ir-sum`, `runs/r31_release_1_4_signoff.rst` |
+| Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | passes on r31's final netlists in all four cases (`sleep`, `power_cycle`, `power_load`, `wake_irq`), with every flop that a reset clears known on the first edge after its reset (also on r30's; failed on r28's in three cases) | `make power-cycle`, `runs/r31_release_1_4_signoff.rst` |
+| Scan shift through every chain | all chains | passes, two chains in the slice and eleven at the top (r31's stitched netlists) | `make scan-sim` |
 | Mutants | 85% of 30 and 70% of 20 | slice 86.7% and 95%; top 27 of 30 and 19 of 20 (survivors listed under RTL freeze) | sign-off `mutants` |
 | Coverage, lines and branches | 90% | slice 100% and 100%; top 99.6% and 98.9% | sign-off `coverage` |
 | Port registers, ASAP7 (sign-off) | 5% of the period or 30 ps of the mean | passes at both levels (top r27: 24.1 ps at SS in the functional mode) | `runs/r27_release_1_3.rst` |
-| Clock skew (project's limit, 10% of the period) | 88.9 ps | r30 build C: slice 47.5 ps, insertion up to 260.0 ps; flat, every register of `clk` with the slices', 75.6 ps, 419.4 to 495.0 ps (r28: 102.7 ps; release 1.3: 85.4 ps) | `make clock-tree`, `make flat-timing` |
+| Clock skew (project's limit, 10% of the period) | 88.9 ps | r31: slice 47.5 ps, insertion up to 260.0 ps; flat, every register of `clk` with the slices', 72.7 ps, 400.8 to 473.5 ps (r30: 75.6 ps; r28: 102.7 ps; release 1.3: 85.4 ps) | `make clock-tree`, `make flat-timing` |
 | ECO `wake_irq` (release 1.2): cells added, start cells moved (goals of its own configuration) | at most 122 (twice the 61 that the patched synthesis adds), 0 | 15 added (77 fill cells taken out of their sites), 0 moved, 17 resized, 430 nets rerouted; ports, pins, pin order, outline, placement and clock tree unchanged but for the three new sinks (r21) | sign-off `frozen`, `goals`, `runs/r21_eco_wake_irq.rst` |
-| Release 1.3: flat `clk` skew and latest arrival, SS, no derates, slices included | 88.9 ps; 450 ps | 85.4 ps, met; 492.0 ps, missed and pending (release 1.2: 193.0 ps, 696.5 ps) | `make flat-timing`, `make release-targets` |
-| Release 1.3: the top's own tree power; the top's own power | at most 6.18 mW (0.75 of release 1.2's); at most 29.63 mW | 3.81 mW; 24.90 mW | `make release-targets` |
-| Release 1.3: cell leakage, slice and top | at most 0.0475 and 0.1132 mW | 0.0197 and 0.0444 mW | `make release-targets` |
-| Release 1.3: slice power | at most 26.76 mW | 26.50 mW | `make release-targets` |
-| Release 1.3: setup at SS in sign-off | at least +10 ps at each level | slice +10.02 ps; top +10.16 ps | `make release-targets` |
+| Release 1.3: flat `clk` skew and latest arrival, SS, no derates, slices included | 88.9 ps; 450 ps | r31: 72.7 ps, met; 473.5 ps, missed and pending (release 1.3: 85.4 ps, 492.0 ps; release 1.2: 193.0 ps, 696.5 ps) | `make flat-timing`, `make release-targets` |
+| Release 1.3: the top's own tree power; the top's own power | at most 6.18 mW (0.75 of release 1.2's); at most 29.63 mW | r31: 3.90 mW; 25.03 mW (release 1.3: 3.81 and 24.90 mW) | `make release-targets` |
+| Release 1.3: cell leakage, slice and top | at most 0.0475 and 0.1132 mW | r31: 0.0238 and 0.0459 mW (release 1.3: 0.0197 and 0.0444 mW) | `make release-targets` |
+| Release 1.3: slice power | at most 26.76 mW | r31: 26.22 mW (release 1.3: 26.50 mW) | `make release-targets` |
+| Release 1.3: setup at SS in sign-off | at least +10 ps at each level | r31: slice +11.02 ps; top +10.22 ps (release 1.3: +10.02 and +10.16 ps) | `make release-targets` |
 
 Closed:
 
@@ -64,44 +65,50 @@ Closed:
 - release 1.4's RTL repairs and their bench tests (in the `reset_ahb`, `reset_core`, `tracker`, `backpressure` and `secded` runs), which pass on the RTL at 8 and 16 lanes and in gate-level simulation of both levels in r28 and r30
 - the peak-load window of the `workload` run, and power and IR at both levels counted over it
 - release 1.4's repairs of r28's misses, measured in r30's build C: hold at the top, the top's static drop at peak (VDDS 1.590%, VSS 1.575% against 1.9%), the four power-cycle cases, the flat `clk` skew (75.6 ps) and release 1.3's slice power target (26.215 mW, with the slice's tree on BUFx16f)
+- release 1.4, signed off at both levels with `--release` passing (r31): the wires and clock spines that cross a slice kept on M7 (no slew miss, worst 319.0 ps), the port budgets read as sign-off reads them, setup at +11.02 and +10.22 ps in sign-off, flat setup +10.2 ps, and the latest `clk` arrival at 473.5 ps, earlier than release 1.3's 492.0 ps
 - the specification's corrections: thresholds for one profile entry, peak words between a search end's candidates, a load while time is valid, ECC_INJECT's open values, a miss at a count of 3, VDDS during a wake, and the AHB slave's behaviour under each reset
 
 Open:
 
-- release 1.4 is not signed off. In r30's build C the top fails sign-off's slew limit at three pins: `strip_buffer_201/A` (357.6 ps at SS), `strip_buffer_1977/A` and `strip_buffer_1843/A`. Their wires cross a slice on M3 along the die's east edge, where the global route put them although the slices' open strips and the die's edge are given no capacity below M7 (130 nets routed so in C, 120 in r28). The denser M7 straps of `8b4dda6` leave M7 14% less capacity. Build A failed the same way at nine pins.
-- the top's setup at one port path in C: -2.1 ps at SS from `scan_in[3]` to `u_slice0/scan_in[0]`, with slice 0's clock 15.3 ps late of the mean after the ECO's clock step. Flat timing reads -13.9 ps on the `hclk` to `clk` path from `u_ahb/bus_addr[0]_reg` to `u_regs/bus_rdata[5]_reg` (its 889 ps limit without clock latency).
-- the latest `clk` arrival: 495.0 ps in C against release 1.3's 492.0 ps and the release's 450 ps (`signoff/pending`). The slice's tree on BUFx16f took 19 ps off the slice's own insertion, and the trunk's balancing on global routes gave most of it back. This is one attempt.
-- release 1.3's setup targets in C: the slice's setup in sign-off is +9.82 ps and the top's -2.11 ps, against the release's +10 ps. The recovery keeps 10 ps in its own reading and no more.
-- the constraints count the port budgets from one register's clock, which each session chooses anew from pin loads alone. A stage that changes clock loads can therefore read its port paths differently from a new session (r26: +10.07 ps in the recovery stage, +7.57 ps after, before registers were kept out of the recovery). The recovery stage's check takes back cells that a new session reads short; the ECO stage's own report session is the figure that counts.
+- the latest `clk` arrival: 473.5 ps in r31 against the release's 450 ps (`signoff/pending`). The top is padded to the slices' common arrival, 442.9 ps on the trunk stage's global route, and the slices' own trees add 179 to 224 ps after their clock pins. Five attempts have missed it (r24, r25, r26 to r28, r30, r31).
+- margins in r31 that are thin: the top's worst slew is 319.0 ps against 320 ps, and the top's setup +10.22 ps against the release's +10 ps, which the recovery keeps and no more.
+- the constraints count the port budgets from one register's clock, which each session chooses when it reads them. The stages now read the extracted wires first, as sign-off does, but a stage that changes clock loads can still time its ports against another register than a new session (r26: +10.07 ps in the recovery stage, +7.57 ps after, before registers were kept out of the recovery). The recovery stage's check takes back cells that a new session reads short; the ECO stage's own report session is the figure that counts.
+- r31's build folder was resumed three times on later commits, so release 1.4 has no build that is one invocation from an empty folder.
 - the recorded sign-off runs of r27 ran without the locked limits beside the clone, so their `lock` check was not applicable; the `--release` runs compared the lock and passed it.
-- the equivalence checks compare with `scan_en` at 0 only, and the RTL comparison rests on random runs for 106 of the top's 25,802 compare points (release 1.2: 93) and 4 of the slice's 13,337 (r27's notes).
+- the equivalence checks compare with `scan_en` at 0 only, and the RTL comparison rests on random runs for 120 of the top's 26,069 compare points and 2 of the slice's 13,602 (r31's `--release` notes; r27: 106 of 25,802 and 4 of 13,337).
 - the top's mutant survivors 13, 32 and 98 (see RTL freeze). Two searches found no stimulus at the top's ports that reaches them, so no top-level test kills them.
 
 The two reset-gate forms stay as built (NOR2 in the slice, AND2 with a reset driver per module in the top). Each level's power-cycle reset check passes with its own form, and one form for both would change the signed-off slice without changing its function.
 
-Release 1.4 (not signed off)
-----------------------------
+Release 1.4
+-----------
 
-Release 1.4 is the work on main after release 1.3. Its latest build is C of r30 (`runs/r30_release_1_4_builds.rst`), one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder and the locked limits beside it. The clone was moved during the slice's stages from `d31d3f5` to `596fd68`, whose changes only the top's global route and sign-off read, so C's stages are those of `596fd68`. A is the build of `f4b68fd`'s flow, stopped by a session end and resumed in its folder. r28 (`6ba6a93`) was the first build of release 1.4. The pictures `runs/r30_srch_top_clock.png` (the clock tree over the floorplan) and `runs/r30_srch_top_route.png` (metals) are C's final top.
+Release 1.4 is the design and flow of commit `f7b0b0f`, with the records and documents that follow it on main. Both levels are signed off. Its databases are r31's (`runs/r31_release_1_4_signoff.rst`): a build folder that started as one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of `9c86b62` with an empty build folder and the locked limits beside it, and was resumed in the same folder on `b91d0a9`, `569aad8` and `f7b0b0f`. The last invocation took 58 min. `signoff run --release` on that tree, after the recorded runs, each with its own `--out` and with the locked limits beside the clone:
 
-| Check | r28 | A | C |
+| Level | Verdict | Database |
+|---|---|---|
+| `srch_slice` | `SIGNOFF PASS srch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | routed database of r31 |
+| `srch_top` | `SIGNOFF PASS srch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults` | routed database of r31 |
+
+The recorded runs of the last invocation (`runs/signoff.csv`) ended `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF PASS srch_top: 29 passed`, each with `lock` passed. The pictures `runs/r31_srch_top_clock.png` (the clock tree over the floorplan) and `runs/r31_srch_top_route.png` (metals) are r31's final top.
+
+| Check | r28 | r30, build C | r31 |
 |---|---|---|---|
 | `srch_slice` sign-off | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed |
-| `srch_top` sign-off | FAIL: hold -0.109 ps at FF, drop over 1.9% | FAIL: slew at 9 pins (357.5 ps), and the two pending rows that it met | FAIL, 27 passed: slew at 3 pins (357.6 ps), setup -2.11 ps at one port path |
-| top's setup and hold in sign-off | +10.06 ps; -0.11 ps | +0.97 ps; +4.07 ps | -2.11 ps; +6.67 ps |
-| top's static drop at peak, VDDS, VSS, VDD | 2.053%, 1.997%, 1.166% | 1.635%, 1.619%, 1.059% | 1.590%, 1.575%, 0.914% |
+| `srch_top` sign-off | FAIL: hold -0.109 ps at FF, drop over 1.9% | FAIL, 27 passed: slew at 3 pins (357.6 ps), setup -2.11 ps at one port path | PASS, 29 passed |
+| top's setup and hold in sign-off | +10.06 ps; -0.11 ps | -2.11 ps; +6.67 ps | +10.22 ps; +7.10 ps |
+| slice's setup and hold in sign-off | | +9.82 ps; +5.03 ps | +11.02 ps; +5.03 ps |
+| top's static drop at peak, VDDS, VSS, VDD | 2.053%, 1.997%, 1.166% | 1.590%, 1.575%, 0.914% | 1.590%, 1.575%, 0.914% |
 | four-state power-cycle simulation | fails in 3 of 4 cases | passes in all four | passes in all four |
-| flat timing: setup at SS, hold at FF | +1.7 ps, +5.0 ps | +1.0 ps, +4.1 ps | -13.9 ps, +5.0 ps |
-| flat `clk` at SS | 421.7 to 524.3 ps, skew 102.7 ps | 473.2 to 552.7 ps, skew 79.5 ps | 419.4 to 495.0 ps, skew 75.6 ps |
-| slice's own `clk` (`make clock-tree`) | skew 59.2 ps, insertion 297.0 ps | skew 44.1 ps, insertion 279.0 ps | skew 47.5 ps, insertion 260.0 ps |
-| release 1.3's targets (`make release-targets`) | 6 of 9 met | 6 of 9 met: missed latest arrival, slice power (27.084 mW), top setup (+0.97 ps) | 6 of 9 met: missed latest arrival (495.0 ps), slice setup (+9.82 ps), top setup (-2.11 ps); slice power 26.215 mW, met |
-
-`signoff run --release` was not run, since the top is not signed off.
+| flat timing: setup at SS, hold at FF | +1.7 ps, +5.0 ps | -13.9 ps, +5.0 ps | +10.2 ps, +5.0 ps |
+| flat `clk` at SS | 421.7 to 524.3 ps, skew 102.7 ps | 419.4 to 495.0 ps, skew 75.6 ps | 400.8 to 473.5 ps, skew 72.7 ps |
+| slice's own `clk` (`make clock-tree`) | skew 59.2 ps, insertion 297.0 ps | skew 47.5 ps, insertion 260.0 ps | skew 47.5 ps, insertion 260.0 ps |
+| release 1.3's targets (`make release-targets`) | 6 of 9 met | 6 of 9 met | 8 of 9 met: missed the latest arrival (473.5 ps) |
 
 Release 1.3
 -----------
 
-Release 1.3 is the design and flow of commit `514e898`, with the records and documents that follow it on main. Both levels are signed off. Its databases are r27's (`runs/r27_release_1_3.rst`), built by one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder (2 h 28 min on this machine). `signoff run --release` on that tree, after the recorded runs, each with its own `--out` and with the locked limits beside the clone:
+Release 1.3 is the design and flow of commit `514e898`, superseded by release 1.4 and kept for its record. Both levels are signed off. Its databases are r27's (`runs/r27_release_1_3.rst`), built by one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder (2 h 28 min on this machine). `signoff run --release` on that tree, after the recorded runs, each with its own `--out` and with the locked limits beside the clone:
 
 | Level | Verdict | Database |
 |---|---|---|
