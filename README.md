@@ -62,7 +62,7 @@ Closed:
 - the hand-off (`make handoff`: views for both levels, read back by OpenROAD and OpenSTA, pin order)
 - ECO `wake_irq` on the released top (release 1.2), now rolled into the source
 - release 1.3: the designed trunk, the ECO's window step, flavour recovery at both levels, one clean invocation of `make signoff`, and the `--release` runs (r27); the flat `clk` skew, open since release 1.0, is met (85.4 ps)
-- release 1.4's RTL repairs and their bench tests (in the `reset_ahb`, `reset_core`, `tracker`, `backpressure` and `secded` runs), which pass on the RTL at 8 and 16 lanes and in gate-level simulation of both levels in r28 and r30
+- release 1.4's RTL repairs and their bench tests (in the `reset_ahb`, `reset_core`, `tracker`, `backpressure` and `secded` runs), which pass on the RTL at 8 and 16 lanes and in gate-level simulation of both levels in r28, r30 and r31
 - the peak-load window of the `workload` run, and power and IR at both levels counted over it
 - release 1.4's repairs of r28's misses, measured in r30's build C: hold at the top, the top's static drop at peak (VDDS 1.590%, VSS 1.575% against 1.9%), the four power-cycle cases, the flat `clk` skew (75.6 ps) and release 1.3's slice power target (26.215 mW, with the slice's tree on BUFx16f)
 - release 1.4, signed off at both levels with `--release` passing (r31): the wires and clock spines that cross a slice kept on M7 (no slew miss, worst 319.0 ps), the port budgets read as sign-off reads them, setup at +11.02 and +10.22 ps in sign-off, flat setup +10.2 ps, and the latest `clk` arrival at 473.5 ps, earlier than release 1.3's 492.0 ps
