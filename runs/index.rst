@@ -476,5 +476,25 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 57,485
      - r31_release_1_4_signoff
+   * - r32: one invocation of f7b0b0f's stages, signed off
+     - slice
+     - sign-off
+     - +11.02
+     - 0
+     - +5.03
+     - 0
+     - 0
+     - 5,853
+     - r32_release_1_4_clean_build
+   * - r32: one invocation of f7b0b0f's stages, signed off
+     - top
+     - sign-off
+     - +10.22
+     - 0
+     - +7.10
+     - 0
+     - 0
+     - 57,485
+     - r32_release_1_4_clean_build
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.

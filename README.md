@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-Release 1.4 is the signed-off release: the design and flow of commit `f7b0b0f`, whose databases are r31's (`runs/r31_release_1_4_signoff.rst`). It is release 1.3 plus four repairs at the ports of `srch_top` (the AHB crossing under each reset alone, tracker blocks that keep their chips and code states, PEAK words with their own pass block, one-symbol passes back to back), each with a bench test that fails on release 1.3's RTL, power and static IR counted over a peak-load window of the `workload` run, the specification's corrections, and the repairs of the misses of its first builds (`runs/r29_release_1_4_repairs.rst`, `runs/r30_release_1_4_builds.rst`, `runs/r31_release_1_4_signoff.rst`). r31's build folder started as one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of `9c86b62` with an empty build folder, and was resumed three times in the same folder on later commits, the last `f7b0b0f`; make redid every stage whose inputs had changed, so its stages are those of `f7b0b0f`. It gave `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF PASS srch_top: 29 passed`, and `signoff run --release` passed at both levels. Of release 1.3's nine targets, eight are met; the latest `clk` arrival, 473.5 ps against 450 ps, stays in `signoff/pending`, 18.5 ps earlier than release 1.3's 492.0 ps. The table's figures come from r27, release 1.3, unless a row names another run. Commits after `f7b0b0f` change documents and records alone.
+Release 1.4 is the signed-off release: the design and flow of commit `f7b0b0f`, whose databases are r32's (`runs/r32_release_1_4_clean_build.rst`). It is release 1.3 plus four repairs at the ports of `srch_top` (the AHB crossing under each reset alone, tracker blocks that keep their chips and code states, PEAK words with their own pass block, one-symbol passes back to back), each with a bench test that fails on release 1.3's RTL, power and static IR counted over a peak-load window of the `workload` run, the specification's corrections, and the repairs of the misses of its first builds (`runs/r29_release_1_4_repairs.rst`, `runs/r30_release_1_4_builds.rst`, `runs/r31_release_1_4_signoff.rst`). r32 is one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of `3600c4c` with an empty build folder and the locked limits beside it (158 min). It gave `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF PASS srch_top: 29 passed`, and `signoff run --release` passed at both levels. It wrote the same final netlists and GDS as r31, byte for byte, and every sign-off figure but the bench's simulation time, and every verdict line of the own checks, equal r31's, so the rows below that name r31 hold for r32 too. Of release 1.3's nine targets, eight are met; the latest `clk` arrival, 473.5 ps against 450 ps, stays in `signoff/pending`, 18.5 ps earlier than release 1.3's 492.0 ps. The table's figures come from r27, release 1.3, unless a row names another run. Commits after `f7b0b0f` change documents and records alone.
 
 Release 1.4's databases are rebuilt from commit `f7b0b0f`, release 1.3's from `514e898`.
 
@@ -66,6 +66,7 @@ Closed:
 - the peak-load window of the `workload` run, and power and IR at both levels counted over it
 - release 1.4's repairs of r28's misses, measured in r30's build C: hold at the top, the top's static drop at peak (VDDS 1.590%, VSS 1.575% against 1.9%), the four power-cycle cases, the flat `clk` skew (75.6 ps) and release 1.3's slice power target (26.215 mW, with the slice's tree on BUFx16f)
 - release 1.4, signed off at both levels with `--release` passing (r31): the wires and clock spines that cross a slice kept on M7 (no slew miss, worst 319.0 ps), the port budgets read as sign-off reads them, setup at +11.02 and +10.22 ps in sign-off, flat setup +10.2 ps, and the latest `clk` arrival at 473.5 ps, earlier than release 1.3's 492.0 ps
+- release 1.4 built by one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder (r32): SIGNOFF PASS at both levels, `--release` passing, and the same netlists, GDS and figures as r31
 - the specification's corrections: thresholds for one profile entry, peak words between a search end's candidates, a load while time is valid, ECC_INJECT's open values, a miss at a count of 3, VDDS during a wake, and the AHB slave's behaviour under each reset
 
 Open:
@@ -73,7 +74,6 @@ Open:
 - the latest `clk` arrival: 473.5 ps in r31 against the release's 450 ps (`signoff/pending`). The top is padded to the slices' common arrival, 442.9 ps on the trunk stage's global route, and the slices' own trees add 179 to 224 ps after their clock pins. Five attempts have missed it (r24, r25, r26 to r28, r30, r31).
 - margins in r31 that are thin: the top's worst slew is 319.0 ps against 320 ps, and the top's setup +10.22 ps against the release's +10 ps, which the recovery keeps and no more.
 - the constraints count the port budgets from one register's clock, which each session chooses when it reads them. The stages now read the extracted wires first, as sign-off does, but a stage that changes clock loads can still time its ports against another register than a new session (r26: +10.07 ps in the recovery stage, +7.57 ps after, before registers were kept out of the recovery). The recovery stage's check takes back cells that a new session reads short; the ECO stage's own report session is the figure that counts.
-- r31's build folder was resumed three times on later commits, so release 1.4 has no build that is one invocation from an empty folder.
 - the recorded sign-off runs of r27 ran without the locked limits beside the clone, so their `lock` check was not applicable; the `--release` runs compared the lock and passed it.
 - the equivalence checks compare with `scan_en` at 0 only, and the RTL comparison rests on random runs for 120 of the top's 26,069 compare points and 2 of the slice's 13,602 (r31's `--release` notes; r27: 106 of 25,802 and 4 of 13,337).
 - the top's mutant survivors 13, 32 and 98 (see RTL freeze). Two searches found no stimulus at the top's ports that reaches them, so no top-level test kills them.
@@ -83,16 +83,16 @@ The two reset-gate forms stay as built (NOR2 in the slice, AND2 with a reset dri
 Release 1.4
 -----------
 
-Release 1.4 is the design and flow of commit `f7b0b0f`, with the records and documents that follow it on main. Both levels are signed off. Its databases are r31's (`runs/r31_release_1_4_signoff.rst`): a build folder that started as one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of `9c86b62` with an empty build folder and the locked limits beside it, and was resumed in the same folder on `b91d0a9`, `569aad8` and `f7b0b0f`. The last invocation took 58 min. `signoff run --release` on that tree, after the recorded runs, each with its own `--out` and with the locked limits beside the clone:
+Release 1.4 is the design and flow of commit `f7b0b0f`, with the records and documents that follow it on main. Both levels are signed off. Its databases are r32's (`runs/r32_release_1_4_clean_build.rst`): one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of `3600c4c`, whose stages are `f7b0b0f`'s, with an empty build folder and the locked limits beside it. It took 158 min on this machine and was not resumed. It wrote the same final netlists and GDS as r31 (`runs/r31_release_1_4_signoff.rst`, a build folder resumed on later commits), byte for byte, and the same sign-off figures but the bench's simulation time. `signoff run --release` on r32's tree, after the recorded runs, each with its own `--out` and with the locked limits beside the clone:
 
 | Level | Verdict | Database |
 |---|---|---|
-| `srch_slice` | `SIGNOFF PASS srch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | routed database of r31 |
-| `srch_top` | `SIGNOFF PASS srch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults` | routed database of r31 |
+| `srch_slice` | `SIGNOFF PASS srch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | routed database of r32 |
+| `srch_top` | `SIGNOFF PASS srch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults` | routed database of r32 |
 
-The recorded runs of the last invocation (`runs/signoff.csv`) ended `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF PASS srch_top: 29 passed`, each with `lock` passed. The pictures `runs/r31_srch_top_clock.png` (the clock tree over the floorplan) and `runs/r31_srch_top_route.png` (metals) are r31's final top.
+The recorded runs of the invocation (`runs/signoff.csv`) ended `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF PASS srch_top: 29 passed`, each with `lock` passed. The only target of `make signoff` that failed was `release-targets`, on the latest `clk` arrival. The pictures `runs/r31_srch_top_clock.png` (the clock tree over the floorplan) and `runs/r31_srch_top_route.png` (metals) show r31's final top, which r32's GDS equals.
 
-| Check | r28 | r30, build C | r31 |
+| Check | r28 | r30, build C | r31 and r32 |
 |---|---|---|---|
 | `srch_slice` sign-off | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed |
 | `srch_top` sign-off | FAIL: hold -0.109 ps at FF, drop over 1.9% | FAIL, 27 passed: slew at 3 pins (357.6 ps), setup -2.11 ps at one port path | PASS, 29 passed |
