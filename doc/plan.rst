@@ -775,7 +775,7 @@ Besides the cases' own checks, the bench holds every run to the link rules: ``rp
    * - ``pn_wrap``
      - a search whose first code chip has delayed count 32,512 at d = 300, and tracked fingers replaying a block that starts at short-PN count 0
    * - ``job_boundary``
-     - a path between two jobs, the second antenna beside a finger, a stronger candidate in a later batch, replacement of the weakest finger, and paths at both ends of a 64-job window
+     - a path between two jobs, the second antenna beside a finger, a stronger candidate in a later batch, replacement of the weakest finger, paths at both ends of a 64-job window, and a candidate within one chip of one given a finger at the same search end, dropped although FINGER_CMD releases that finger before the candidate's turn
    * - ``tracker``
      - a finger on a path sending Walsh indices other than 0 over seven blocks, the move rule, a release after three misses, and 24 and 12 fingers with samples at one word a cycle past chip 2,048, the second with report back-pressure, each POSITION word as the model gives it from the block's own chips and code states
    * - ``finger_turns``

@@ -761,6 +761,27 @@ def case_job_boundary():
     reports = case.search_and_merge(replace_user, 1)
     assert [word >> 60 for word in reports] == [model.RPT_LOST, model.RPT_ASSIGN] and all((word >> 30) & 0x7F == weaker for word in reports), reports
 
+    # the first search again, with the table full but for one finger, which FINGER_CMD releases
+    # from the last PEAK word on. The releases keep a command pending at the end of each
+    # candidate's scan, so each goes before the next candidate, and both ASSIGN words take that
+    # same finger. The second candidate is still dropped, since it lies within one chip of the
+    # first, given a finger at this search end and released since
+    assert all(finger is not None and finger.user != order_user for finger in case.fingers)
+    spare = 50
+    case.release_finger(spare)
+    candidates = case.search(order_user, 0)
+    case.write(FINGER_IDX, spare)
+    case.wait_reports(case.reports_expected(), 20000)
+    for _ in range(40):
+        case.write(FINGER_CMD, FINGER_RELEASE)
+    reports = model.merge_search(case.fingers, order_user, 0, candidates, after_assign=lambda fingers: fingers.__setitem__(spare, None))
+    for word in reports:
+        case.expect(word)
+    case.wait_searches()
+    ranked = [candidate.delay - first for candidate in sorted(candidates, key=model.Candidate.rank)]
+    assert ranked == [3, 4, 6], ranked
+    assert [word >> 60 for word in reports] == [model.RPT_ASSIGN] * 2 and all((word >> 30) & 0x7F == spare for word in reports), reports
+
     case.check_active()
     case.wait_reports(case.reports_expected(), 5000)
     case.check_slices()

@@ -584,8 +584,11 @@ def finger_energy(energy):
     return min(energy >> FINGER_ENERGY_SHIFT, 0xFFFF)
 
 
-def merge_search(fingers, user_index, carrier, candidates):
-    """Assign a finished search's candidates; fingers is a list of Finger or None, updated in place."""
+def merge_search(fingers, user_index, carrier, candidates, after_assign=None):
+    """Assign a finished search's candidates; fingers is a list of Finger or None, updated in place.
+
+    after_assign, if given, is called with fingers after each assignment, for table commands that
+    the finger table serves before the next candidate's scan."""
     reports = []
     accepted = []
     for candidate in sorted(candidates, key=Candidate.rank):
@@ -613,6 +616,8 @@ def merge_search(fingers, user_index, carrier, candidates):
         fingers[index] = new
         reports.append(assign_report(new, index))
         accepted.append(candidate)
+        if after_assign is not None:
+            after_assign(fingers)
     return reports
 
 
