@@ -498,3 +498,5 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - r32_release_1_4_clean_build
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.
+
+The bench step that tells the merge's accepted-candidate rule from the finger-table scan, with the fault it catches, is recorded in r33_merge_release_test.

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (function, sizes, floorplan, clocking, budge
 Status
 ------
 
-Release 1.4 is the signed-off release: the design and flow of commit `f7b0b0f`, whose databases are r32's (`runs/r32_release_1_4_clean_build.rst`). It is release 1.3 plus four repairs at the ports of `srch_top` (the AHB crossing under each reset alone, tracker blocks that keep their chips and code states, PEAK words with their own pass block, one-symbol passes back to back), each with a bench test that fails on release 1.3's RTL, power and static IR counted over a peak-load window of the `workload` run, the specification's corrections, and the repairs of the misses of its first builds (`runs/r29_release_1_4_repairs.rst`, `runs/r30_release_1_4_builds.rst`, `runs/r31_release_1_4_signoff.rst`). r32 is one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of `3600c4c` with an empty build folder and the locked limits beside it (158 min). It gave `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF PASS srch_top: 29 passed`, and `signoff run --release` passed at both levels. It wrote the same final netlists and GDS as r31, byte for byte, and every sign-off figure but the bench's simulation time, and every verdict line of the own checks, equal r31's, so the rows below that name r31 hold for r32 too. Of release 1.3's nine targets, eight are met; the latest `clk` arrival, 473.5 ps against 450 ps, stays in `signoff/pending`, 18.5 ps earlier than release 1.3's 492.0 ps. The table's figures come from r27, release 1.3, unless a row names another run. Commits after `f7b0b0f` change documents and records alone.
+Release 1.4 is the signed-off release: the design and flow of commit `f7b0b0f`, whose databases are r32's (`runs/r32_release_1_4_clean_build.rst`). It is release 1.3 plus four repairs at the ports of `srch_top` (the AHB crossing under each reset alone, tracker blocks that keep their chips and code states, PEAK words with their own pass block, one-symbol passes back to back), each with a bench test that fails on release 1.3's RTL, power and static IR counted over a peak-load window of the `workload` run, the specification's corrections, and the repairs of the misses of its first builds (`runs/r29_release_1_4_repairs.rst`, `runs/r30_release_1_4_builds.rst`, `runs/r31_release_1_4_signoff.rst`). r32 is one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone of `3600c4c` with an empty build folder and the locked limits beside it (158 min). It gave `SIGNOFF PASS srch_slice: 28 passed` and `SIGNOFF PASS srch_top: 29 passed`, and `signoff run --release` passed at both levels. It wrote the same final netlists and GDS as r31, byte for byte, and every sign-off figure but the bench's simulation time, and every verdict line of the own checks, equal r31's, so the rows below that name r31 hold for r32 too. Of release 1.3's nine targets, eight are met; the latest `clk` arrival, 473.5 ps against 450 ps, stays in `signoff/pending`, 18.5 ps earlier than release 1.3's 492.0 ps. The table's figures come from r27, release 1.3, unless a row names another run. Commits after `f7b0b0f` change documents and records, and `f9857a6` adds a step to the bench's `job_boundary` case and the model call that computes it; the RTL, constraints and flow are `f7b0b0f`'s.
 
 Release 1.4's databases are rebuilt from commit `f7b0b0f`, release 1.3's from `514e898`.
 
@@ -39,8 +39,8 @@ Release 1.4's databases are rebuilt from commit `f7b0b0f`, release 1.3's from `5
 | Static IR drop, 3% at 1.25 x peak, so 2.4% at peak shared as 0.5% slice and 1.9% top | 0.5% in the slice, 1.9% in the top, at peak | r31, at peak load (the workload's peak window): slice VDDS 0.213%, VSS 0.273% at 30.34 mW; top VDDS 1.590%, VSS 1.575%, VDD 0.914% at 159.12 mW; added, VDDS 1.803%, VSS 1.848%, VDD 0.914%, within 2.4% (r28: top VDDS 2.053%, VSS 1.997%, over the top's share). Estimates that rest on the SRAM powers | `make ir-sum`, `runs/r31_release_1_4_signoff.rst` |
 | Four-state power-cycle simulation | nothing unknown past the clamps, correct results after wake | passes on r31's final netlists in all four cases (`sleep`, `power_cycle`, `power_load`, `wake_irq`), with every flop that a reset clears known on the first edge after its reset (also on r30's; failed on r28's in three cases) | `make power-cycle`, `runs/r31_release_1_4_signoff.rst` |
 | Scan shift through every chain | all chains | passes, two chains in the slice and eleven at the top (r31's stitched netlists) | `make scan-sim` |
-| Mutants | 85% of 30 and 70% of 20 | slice 86.7% and 95%; top 27 of 30 and 19 of 20 (survivors listed under RTL freeze) | sign-off `mutants` |
-| Coverage, lines and branches | 90% | slice 100% and 100%; top 99.6% and 98.9% | sign-off `coverage` |
+| Mutants | 85% of 30 and 70% of 20 | slice 86.7% and 95%; top 28 of 30 and 19 of 20 (signoff 1.6d's draw at `f9857a6` and at `384e04e`, `runs/r33_merge_release_test.rst`; r12: 27 of 30; survivors listed under RTL freeze) | sign-off `mutants` |
+| Coverage, lines and branches | 90% | slice 100% and 100%; top 99.6% and 99.1% (`runs/r33_merge_release_test.rst`) | sign-off `coverage` |
 | Port registers, ASAP7 (sign-off) | 5% of the period or 30 ps of the mean | passes at both levels (top r27: 24.1 ps at SS in the functional mode) | `runs/r27_release_1_3.rst` |
 | Clock skew (project's limit, 10% of the period) | 88.9 ps | r31: slice 47.5 ps, insertion up to 260.0 ps; flat, every register of `clk` with the slices', 72.7 ps, 400.8 to 473.5 ps (r30: 75.6 ps; r28: 102.7 ps; release 1.3: 85.4 ps) | `make clock-tree`, `make flat-timing` |
 | ECO `wake_irq` (release 1.2): cells added, start cells moved (goals of its own configuration) | at most 122 (twice the 61 that the patched synthesis adds), 0 | 15 added (77 fill cells taken out of their sites), 0 moved, 17 resized, 430 nets rerouted; ports, pins, pin order, outline, placement and clock tree unchanged but for the three new sinks (r21) | sign-off `frozen`, `goals`, `runs/r21_eco_wake_irq.rst` |
@@ -76,7 +76,7 @@ Open:
 - the constraints count the port budgets from one register's clock, which each session chooses when it reads them. The stages now read the extracted wires first, as sign-off does, but a stage that changes clock loads can still time its ports against another register than a new session (r26: +10.07 ps in the recovery stage, +7.57 ps after, before registers were kept out of the recovery). The recovery stage's check takes back cells that a new session reads short; the ECO stage's own report session is the figure that counts.
 - the recorded sign-off runs of r27 ran without the locked limits beside the clone, so their `lock` check was not applicable; the `--release` runs compared the lock and passed it.
 - the equivalence checks compare with `scan_en` at 0 only, and the RTL comparison rests on random runs for 120 of the top's 26,069 compare points and 2 of the slice's 13,602 (r31's `--release` notes; r27: 106 of 25,802 and 4 of 13,337).
-- the top's mutant survivors 13, 32 and 98 (see RTL freeze). Two searches found no stimulus at the top's ports that reaches them, so no top-level test kills them.
+- the top's mutant survivors 31 and 97 of the current draw, and `u_slice3.u_job.started` of earlier draws (see RTL freeze). Two searches found no stimulus at the top's ports that reaches them, so no top-level test kills them.
 
 The two reset-gate forms stay as built (NOR2 in the slice, AND2 with a reset driver per module in the top). Each level's power-cycle reset check passes with its own form, and one form for both would change the signed-off slice without changing its function.
 
@@ -204,7 +204,9 @@ RTL freeze
 
 The RTL was frozen at commit `3e6be05`. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message. Commit `195eba5` made the changes that the first full pass asked for (the report output stage in the south port band, an isolation register per slice, scan outputs held low outside test mode, a reset for `pass_length`, and the profile's credit assertion waiting for the slice's first reset), each with the report or check behind it. Commit `7bce208` makes the job and Walsh controllers' assertions wait for that reset too, since gatesim from all ones still fired the job controller's at time 0; it changes no netlist. Commits `dd624b1` and `58e70ac` change the sample link for r14's setup report and r15's placement reports, and `b80de5d` the load enables of both links for r15's global route: the write queues count from the registered accepted-word flag, the ready register's next value is one kit gate beside it, and a copy of the reset synchroniser's last flop in each port band gates `smp_ready` and `rpt_valid`; the data registers load whenever `smp_ready` is high and the skid register whenever it is empty. Commit `50b5d18` changes the sample link and the reset synchroniser for r16's routed timing and sign-off: the write queue counts a ring write one cycle late, from a register, so that `smp_ready` may rise a cycle later after the ring takes a word from a full queue, and the reset copies take the synchroniser's second stage, so that its first feeds one flop; `smp_ready` still rises at the third edge after `rst_n`. The bench passes 15 of 15 after each.
 
-The top's mutant survivors are 13 (`u_slice3.u_job.started`), 15 (one clamp gate of slice 1 held open, on bit 2 of the peak word's tag), 32 (`u_slice1.u_code.u_out.advance`, numbered 31 before commit `b80de5d`, which changed the list) and 98 (`u_slice3.u_job.slew_state`), all present since the first mutants run, and the same on the ECO's patched RTL. Survivor 15 changes no output of the top, since the merge takes that bit only while the clamped `pk_valid` is high, but the proof that would set it aside does not finish on the full design; the power-cycle simulation's clamp check sees such a fault. Survivors 13, 32 and 98 were searched for a top-level test and none was found. The bench's runs and 60 random legal programs (report back-pressure, sample gaps, sleep during passes, tracker replays, windows of one job) never reach their triggers, and every output matched the unmutated design in every cycle. 13 needs a second job word before the slice's queued job starts, and the next pass is chosen at least 16 cycles after a launch. 98 needs a job to start before its masks are slewed, and the launch waits 128 cycles after the last job word, against at most about 100 of slewing. 32 needs a job's code chips to span a pass's first chip, and the pass length ends them at least one chip before. Only a bench at the slice's own ports reaches them. Other known weaknesses: another synthesis of the slice's code generator let an unexplained unknown reach slice 0's Walsh bank in an earlier power-cycle simulation, and a register-port read of a finger-table entry that was never written returns unknown data.
+In the draw of signoff 1.6d (`runs/r33_merge_release_test.rst`) the top's mutant survivors are 15 (one clamp gate of slice 1 held open, on bit 2 of the peak word's tag), 31 (`u_slice1.u_code.u_out.advance`) and 97 (`u_slice3.u_job.slew_state`, in the control draw). Earlier draws, from the first mutants run (r04) to the ECO's patched RTL, numbered them 15, 32 (31 before commit `b80de5d`) and 98, and also left 13 (`u_slice3.u_job.started`), which the current draw does not hold. The clamp fault changes no output of the top, since the merge takes that bit only while the clamped `pk_valid` is high, but the proof that would set it aside does not finish on the full design; the power-cycle simulation's clamp check sees such a fault. The faults on `started`, `advance` and `slew_state` were searched for a top-level test and none was found. The bench's runs and 60 random legal programs (report back-pressure, sample gaps, sleep during passes, tracker replays, windows of one job) never reach their triggers, and every output matched the unmutated design in every cycle. `started` needs a second job word before the slice's queued job starts, and the next pass is chosen at least 16 cycles after a launch. `slew_state` needs a job to start before its masks are slewed, and the launch waits 128 cycles after the last job word, against at most about 100 of slewing. `advance` needs a job's code chips to span a pass's first chip, and the pass length ends them at least one chip before. Only a bench at the slice's own ports reaches them. Other known weaknesses: another synthesis of the slice's code generator let an unexplained unknown reach slice 0's Walsh bank in an earlier power-cycle simulation, and a register-port read of a finger-table entry that was never written returns unknown data.
+
+The merge's list of candidates given a finger at a search end (`accepted_valid` in `rtl/top/srch_merge.sv`) drops a later candidate within one chip of them. While the earlier candidate's finger stays active the finger-table scan drops the same candidate, so the list decides only when that finger is released, rewritten or moved before the later candidate's scan. The last step of `job_boundary` releases it by FINGER_CMD between candidates. A fault that never sets `accepted_valid[0]` passes every other run and fails this step with an unexpected ASSIGN word (`runs/r33_merge_release_test.rst`). The step has run on the RTL only: the final netlists have not yet been simulated with it.
 
 Building and testing
 --------------------
