@@ -496,7 +496,27 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 57,485
      - r32_release_1_4_clean_build
+   * - r33: one invocation of e66c991 (f7b0b0f's stages, job_boundary's release step), signed off
+     - slice
+     - sign-off
+     - +11.02
+     - 0
+     - +5.03
+     - 0
+     - 0
+     - 5,853
+     - r33_merge_release_test
+   * - r33: one invocation of e66c991 (f7b0b0f's stages, job_boundary's release step), signed off
+     - top
+     - sign-off
+     - +10.22
+     - 0
+     - +7.10
+     - 0
+     - 0
+     - 57,485
+     - r33_merge_release_test
 
 The scan, four-state and measurement scripts of the project are recorded in r07_own_checks, and the diagnosis of the power-cycle failure in r09_power_cycle_diagnosis.
 
-The bench step that tells the merge's accepted-candidate rule from the finger-table scan, with the fault it catches, is recorded in r33_merge_release_test.
+The bench step that tells the merge's accepted-candidate rule from the finger-table scan, with the fault it catches and the build that signs it off at gate level, is recorded in r33_merge_release_test.

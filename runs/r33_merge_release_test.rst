@@ -42,4 +42,27 @@ The bench binary that ``signoff run --only bench`` builds (Verilator), on the RT
 
 The same run of the top at commit ``384e04e`` gave the same coverage, mutant figures and survivors: the fault is not in signoff's draw, so the draw's figures do not change.
 
-Not run: the gate-level simulation (sign-off ``gatesim``) of the new step.
+Build and sign-off with the step
+--------------------------------
+
+One invocation of ``make -k -j3 signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``e66c991`` (the step and this record's first version; RTL, constraints and flow of ``f7b0b0f``), with an empty build folder and the locked limits beside the clone, on a new machine of the same kind (15 cores). It started at 02:41 and ended at 05:36 (175 min wall time), and was not stopped or resumed. As in r32, the one target that failed was ``release-targets``, on the latest ``clk`` arrival that ``signoff/pending`` lists.
+
+::
+
+    SIGNOFF PASS srch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS srch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  gatesim      22 of 22 items passed (slice)
+    PASS  gatesim      24 of 24 items passed (top)
+        synth/test=job_boundary  passes from seed1, seed2, seed3, ones
+        final/test=job_boundary  passes from seed1, seed2, seed3, ones
+    FAIL  latest flat clk arrival at SS: 473.5000 ps, above 450.0000 ps
+    FAIL  release 1.3 targets: 1 of 9 missed (clk_latest_arrival_ps)
+
+``signoff run --release`` afterwards, each with its own ``--out``, each passing ``lock``:
+
+::
+
+    SIGNOFF PASS srch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``--record`` wrote the same figures to ``runs/signoff.csv`` as r32 did, so the file did not change. The own checks' verdict lines give r32's figures: flat setup +10.2 ps, hold +5.0 ps at FF, ``clk`` 400.8 to 473.5 ps (skew 72.7 ps); static IR at peak VDDS 1.8029%, VSS 1.8483%, VDD 0.9140%; SLVT 0.7% and 1.3%; scan, reset and the four power-cycle cases passing; the hand-off read back in 11 sessions. r32's netlists and GDS are not on this machine, so the files were not compared byte for byte. Their SHA-256 digests begin: slice ``6_final.v`` ``f041c2f5f484d6b1``, GDS ``ed9325639ae42b29``; top ``6_final.v`` ``3d342ff6b602b285``, GDS ``0c9e665c9c8c1763``.

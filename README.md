@@ -67,6 +67,7 @@ Closed:
 - release 1.4's repairs of r28's misses, measured in r30's build C: hold at the top, the top's static drop at peak (VDDS 1.590%, VSS 1.575% against 1.9%), the four power-cycle cases, the flat `clk` skew (75.6 ps) and release 1.3's slice power target (26.215 mW, with the slice's tree on BUFx16f)
 - release 1.4, signed off at both levels with `--release` passing (r31): the wires and clock spines that cross a slice kept on M7 (no slew miss, worst 319.0 ps), the port budgets read as sign-off reads them, setup at +11.02 and +10.22 ps in sign-off, flat setup +10.2 ps, and the latest `clk` arrival at 473.5 ps, earlier than release 1.3's 492.0 ps
 - release 1.4 built by one invocation of `make -k -j3 signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder (r32): SIGNOFF PASS at both levels, `--release` passing, and the same netlists, GDS and figures as r31
+- a bench step that holds the merge's rule for candidates near one given a finger at the same search end, with that finger released between candidates; it fails with `accepted_valid[0]` never set, and passes on the RTL and, in r33's build, on both netlists of the top
 - the specification's corrections: thresholds for one profile entry, peak words between a search end's candidates, a load while time is valid, ECC_INJECT's open values, a miss at a count of 3, VDDS during a wake, and the AHB slave's behaviour under each reset
 
 Open:
@@ -206,7 +207,7 @@ The RTL was frozen at commit `3e6be05`. From then on an RTL change needs a reaso
 
 In the draw of signoff 1.6d (`runs/r33_merge_release_test.rst`) the top's mutant survivors are 15 (one clamp gate of slice 1 held open, on bit 2 of the peak word's tag), 31 (`u_slice1.u_code.u_out.advance`) and 97 (`u_slice3.u_job.slew_state`, in the control draw). Earlier draws, from the first mutants run (r04) to the ECO's patched RTL, numbered them 15, 32 (31 before commit `b80de5d`) and 98, and also left 13 (`u_slice3.u_job.started`), which the current draw does not hold. The clamp fault changes no output of the top, since the merge takes that bit only while the clamped `pk_valid` is high, but the proof that would set it aside does not finish on the full design; the power-cycle simulation's clamp check sees such a fault. The faults on `started`, `advance` and `slew_state` were searched for a top-level test and none was found. The bench's runs and 60 random legal programs (report back-pressure, sample gaps, sleep during passes, tracker replays, windows of one job) never reach their triggers, and every output matched the unmutated design in every cycle. `started` needs a second job word before the slice's queued job starts, and the next pass is chosen at least 16 cycles after a launch. `slew_state` needs a job to start before its masks are slewed, and the launch waits 128 cycles after the last job word, against at most about 100 of slewing. `advance` needs a job's code chips to span a pass's first chip, and the pass length ends them at least one chip before. Only a bench at the slice's own ports reaches them. Other known weaknesses: another synthesis of the slice's code generator let an unexplained unknown reach slice 0's Walsh bank in an earlier power-cycle simulation, and a register-port read of a finger-table entry that was never written returns unknown data.
 
-The merge's list of candidates given a finger at a search end (`accepted_valid` in `rtl/top/srch_merge.sv`) drops a later candidate within one chip of them. While the earlier candidate's finger stays active the finger-table scan drops the same candidate, so the list decides only when that finger is released, rewritten or moved before the later candidate's scan. The last step of `job_boundary` releases it by FINGER_CMD between candidates. A fault that never sets `accepted_valid[0]` passes every other run and fails this step with an unexpected ASSIGN word (`runs/r33_merge_release_test.rst`). The step has run on the RTL only: the final netlists have not yet been simulated with it.
+The merge's list of candidates given a finger at a search end (`accepted_valid` in `rtl/top/srch_merge.sv`) drops a later candidate within one chip of them. While the earlier candidate's finger stays active the finger-table scan drops the same candidate, so the list decides only when that finger is released, rewritten or moved before the later candidate's scan. The last step of `job_boundary` releases it by FINGER_CMD between candidates. A fault that never sets `accepted_valid[0]` passes every other run and fails this step with an unexpected ASSIGN word (`runs/r33_merge_release_test.rst`). With the step, a build of `e66c991` from an empty folder (r33, 175 min) gave SIGNOFF PASS at both levels and `--release` passing, and sign-off's gate-level simulation passes `job_boundary` on the synthesized and final netlists of the top; its recorded figures equal r32's.
 
 Building and testing
 --------------------
